@@ -1,0 +1,589 @@
+================================
+Transmit scheduler specification
+================================
+
+1 Design
+========
+
+tx_sched is the transmit scheduler of the NIC's receiver-driven transport. One
+instance serves both 800G ports. Grants from the receive pipeline raise each
+message's granted offset, the host queue engine sets messages up, and the scheduler
+issues one descriptor a cycle for the eligible message with the fewest remaining
+bytes. A message may send up to the larger of its granted offset and its first
+window, and never past its length. Its rank key is its remaining bytes.
+
+The block is one flat ASAP7 block. It runs at 1.175 GHz (0.851 ns) at the SS corner,
+0.63 V and 100 C, and holds about 80,000 standard cells and 32 SRAM macros. Everything
+seen at its ports and registers is given in the Interface specification. This
+document describes how the block meets it.
+
+The names below are fixed. The sign-off limits, constraints and scripts use them.
+
+================  ==============================================================
+Item              Name
+================  ==============================================================
+Top module        tx_sched
+Sizing parameter  RANK_ENTRIES, default 128, legal 32 to 160
+Clocks            core_clk (0.851 ns), axi_clk (1.702 ns, core_clk divided by 2)
+Resets            core_rst_n, axi_rst_n, active low, synchronous to their clocks
+Modes             func, shift (scan shift, both clock pins at 100 MHz)
+Port prefixes     grant0\_, grant1\_, setup\_, cmpl\_, desc\_, s_axi\_, scan\_
+SRAM              kit macro fakeram_256x64 behind the wrapper sram_256x64
+Clock gate        kit cell ICGx1_ASAP7_75t_L behind the wrapper clock_gate
+================  ==============================================================
+
+2 Function and units
+====================
+
+Grants enter at the west edge. The grant intake decodes the bank from ID[3:0] and
+drives two row buses, one for the eight banks along the north edge and one for the
+eight along the south edge. Each bank keeps 256 messages in a pair of SRAMs and
+performs one read-modify-write operation every two cycles. A bank whose message
+becomes eligible sends a candidate to its row merge, and the two row merges feed the
+ranked list in the middle of the block. The head of the list sends chunks to the
+transmit unit at the east edge. Setups come in at the north edge and go to the banks
+on a setup bus, and completions are merged from the banks into a queue at the north
+pins.
+
+The block has the units below, one module per file. The estimates are before scan
+insertion and timing repair, and the measured counts come from the first synthesis
+of the full design.
+
+==================  ==============  ========================================  ===========  ==========================================
+Unit                Modules         Function                                  Estimate     Measured
+==================  ==============  ========================================  ===========  ==========================================
+Grant intake        grant_intake,   two skid buffers, bank decode, grant      2,500        to be filled from the first synthesis run
+                    pipe_station    credits per bank, row-bus stations
+Setup, completion   setup_cmpl      setup skid buffer, setup credits per      2,000        to be filled from the first synthesis run
+                                    bank, completion credit pools, 16 to 1
+                                    completion merge, completion queue
+Bank (16)           bank,           grant, setup and write-back queues,       16 x 2,200   to be filled from the first synthesis run
+                    sram_256x64     read-modify-write engine over SRAM A
+                                    and B, candidate and deferred queues,
+                                    backlog bitmap, init sweep
+Row merge (2)       row_merge       8 to 1 candidate merge, S6 station        no figure    to be filled from the first synthesis run
+Ranked list         rank_list       RANK_ENTRIES sorted entries, insert       340 an       to be filled from the first synthesis run
+                                    arbiter, insert and head update,          entry
+                                    write-back and completion credits
+Backlog refill      backlog_refill  backlog flags per bank, probe requests    2,000        to be filled from the first synthesis run
+Transmit            transmit        chunk register, output station,           2,000        to be filled from the first synthesis run
+                                    output queue, sequence count,
+                                    completion write-back
+Registers           axi_regs,       AXI4-Lite slave, configuration,           3,000        to be filled from the first synthesis run
+                    core_status     counters, status
+Clocks and reset    clock_gate,     clock gate and reset stage wrappers       in units     to be filled from the first synthesis run
+                    reset_pipe
+==================  ==============  ========================================  ===========  ==========================================
+
+The fixed units come to about 46,700 cells. At the default of 128 entries the list
+adds about 43,500, for about 90,200 in all. Section 9.6 gives how RANK_ENTRIES is
+set from the first synthesis.
+
+3 Pipeline
+==========
+
+The grant-to-descriptor path is eleven register stages long. The Interface
+specification, section 6.1, gives the bound that it makes and its exact condition.
+The stations on the long buses are part of the eleven stages and are placed as
+below.
+
+=====  ====================================  ==========================  ========================================
+Stage  Register                              Place                       Work in the following cycle
+=====  ====================================  ==========================  ========================================
+S1     grant skid buffer                     west pins                   bank decode, row select
+S2     row-bus station                       west third of the street    wire to the bank
+S3     bank grant queue                      bank                        port arbitration, SRAM address
+S4     SRAM A and B read                     bank                        new limit, eligibility, key, write data
+S5     candidate register, SRAM A write      bank                        wire to the row merge
+S6     row merge station (8 to 1)            street at the list          wire to the list
+S7     insert register (two rows)            list centre                 key broadcast, 24-bit compare, shift
+S8     list entries                          list                        head select, chunk
+S9     transmit register                     list head, east end         wire east
+S10    output station                        east third                  wire to the pins
+S11    output queue head                     east pins                   transfer at the pins
+=====  ====================================  ==========================  ========================================
+
+The other paths are shorter and have no bound of their own. A setup is registered in
+a skid buffer at the north pins and carried on the setup bus to the bank's setup
+queue. Write-backs leave the list registered, in slot 0 (pop) and slot 1 (eviction
+or bounce), together with the transmit unit's completion write-back, and reach the
+bank's write-back queue through stations on the row buses. A bank's completion
+register feeds the 16 to 1 completion merge, which fills the completion queue at
+the north pins.
+
+Each output lane ends in a small queue at its pins. An incoming ready (desc_ready,
+cmpl_ready, s_axi_bready, s_axi_rready) drives only the load enable of that queue's
+output register and its read pointer. A registered copy of each transfer returns a
+credit to the logic behind the queue, so no incoming ready reaches the list or a
+bank in the cycle it arrives.
+
+4 Memories
+==========
+
+Each of the 16 banks holds 256 messages in two fakeram_256x64 macros. The macro is
+single-port, 16.72 x 42.0 um, with pins on its left edge on M4 and obstructions on
+M1 to M4. It has no write mask, so a write always covers the whole word. The wrapper
+sram_256x64 has the ports clk, ce, we, addr[7:0], wdata[63:0] and rdata[63:0].
+
+SRAM A holds the dynamic state of a message and is written by each bank operation.
+Its word is laid out as below.
+
+=======  ===============================================
+Bits     Field
+=======  ===============================================
+[23:0]   sent offset
+[47:24]  granted offset
+[50:48]  priority
+[51]     valid
+[52]     listed
+[53]     backlog
+[63:54]  zero
+=======  ===============================================
+
+SRAM B holds the static part, written only by a setup. Its word is laid out as
+below.
+
+=======  ===============================================
+Bits     Field
+=======  ===============================================
+[23:0]   length
+[39:24]  first window
+[47:40]  flow
+[63:48]  buffer handle
+=======  ===============================================
+
+A bank operation reads A and B at one edge and writes A, and B for a setup, at the
+next. The port therefore alternates read and write, and a bank completes one
+operation every two cycles. The write lands before the next read, so no bypass is
+needed inside a bank. The read-to-write path (SRAM clock to output, update logic,
+SRAM setup) is the bank's critical path and sits in the channel between its two
+SRAMs.
+
+A bank operation is a grant, a setup, a write-back from the list or the transmit
+unit, a deferred re-send, a backlog probe, or a word of the init sweep. The bank
+chooses among them in the order below.
+
+1. Write-backs.
+2. Deferred re-sends, when the candidate queue has room.
+3. Grants and setups, round robin.
+4. Refill probes. A pending probe is taken in any case when none of the last seven
+   operations was a probe, so probes keep at least one operation in eight.
+
+After core_rst_n is released, each bank writes all 256 words of A and B to zero,
+which takes 256 cycles. The grant and setup readies stay low until the sweep ends.
+The SRAMs start with random contents in simulation, so no logic may read a word that
+the sweep or a setup has not written.
+
+5 Ranked list
+=============
+
+The ranked list holds RANK_ENTRIES entries in flops, sorted by key, with entry 0 as
+the head. Each entry holds the fields below.
+
+============  =====  ==========================================================
+Field         Bits   Meaning
+============  =====  ==========================================================
+valid         1      entry in use
+key           24     remaining bytes (length minus sent)
+id            12     message ID
+sent          24     sent offset, the offset of the next chunk
+credit        24     bytes that the message may still send from this insertion
+priority      3      priority at insertion
+flow          8      flow of the message
+last          1      registered last-chunk flag
+============  =====  ==========================================================
+
+One insert and one head update are made each cycle. For an insert the candidate's
+key is broadcast to all entries, each compares it with its own key, and the entries
+at and below the insertion point shift down by one. Equal keys go behind the older
+entry. The head sends a chunk of min(MAX_CHUNK, credit, key) bytes, where MAX_CHUNK
+is the value in use, and its key and credit fall by the chunk while its offset rises
+by it.
+
+Each entry carries a last-chunk flag (credit or key at most MAX_CHUNK), computed
+whenever the entry is written. The head pops in the same cycle in which it sends its
+last chunk, so the lane does not idle for a pop. A pop with key zero is the message's
+end.
+
+An insert, a head update and a pop in one cycle form a single shift pattern. Entry 0
+compares the new key with its own key after this cycle's chunk, and a head that the
+new entry displaces moves to entry 1 with its updated key, credit and offset.
+
+Into a full list, a candidate with a key below the last entry's takes a place and
+the last entry is evicted. Otherwise the candidate is bounced. Whether an insert must
+wait for write-back credits is decided from registered state only and registered
+with the key at S7 (section 6, rule 4), which keeps the tail compare off the wait
+decision.
+
+Each pop, eviction and bounce sends a write-back to the message's bank, and the
+transmit unit sends a completion write-back after a last descriptor has transferred.
+The kinds are below.
+
+========  ====================  ==================================================
+Kind      Sent by               Action in the bank
+========  ====================  ==================================================
+POP       list, credit used up  write sent, clear listed, evaluate again, may emit
+                                a new candidate
+EVICT     list, full-list       write sent, clear listed, set backlog
+          insert
+BOUNCE    list, full-list       write sent, clear listed, set backlog
+          insert
+COMPLETE  transmit              clear the word (valid 0), queue a completion of
+                                status sent with the buffer handle
+========  ====================  ==================================================
+
+A grant to a listed message updates only its SRAM word. Its list entry keeps the
+credit from its insertion. When that credit runs out the POP lets the bank insert
+the message again with the new credit, and the message misses about nine cycles
+while other messages send.
+
+6 Flow control, ordering and backlog
+====================================
+
+The rules below keep the block free of lost updates and of deadlock. The testbench
+checks each of them at the ports.
+
+1. A message has at most one list entry, candidate or deferred-queue entry. The bank
+   sets listed when it emits or defers a candidate, and only a write-back clears it.
+2. The granted offset only rises, to the larger of the stored and the granted value.
+   The priority changes only as follows: a grant whose offset is above the stored
+   granted offset writes its priority, one whose offset equals it writes the larger
+   of the two priorities, and one whose offset is below it leaves the priority as it
+   is. Grants therefore commute, in particular two grants with equal offsets and
+   different priorities, and the two lanes need no order between them.
+3. No bank operation waits for the list. When a bank's candidate queue (2 entries) is
+   full, the message's index goes into the bank's deferred queue (8 entries). The
+   bank re-sends deferred messages as ordinary candidates, ahead of new grants, as
+   soon as its candidate queue has room, and they may evict like any candidate. Only
+   when the deferred queue is also full is the message flagged backlog. Otherwise
+   backlog is kept for messages that were evicted or bounced.
+4. The list waits for a bank only for write-back credits, which banks return without
+   condition because rule 3 keeps write-backs from blocking. The head does not pop
+   into a bank without a credit, and an insert that would evict or bounce into a bank
+   without a credit waits. When the list holds RANK_ENTRIES - 1 entries or more in
+   the cycle in which a candidate is taken into S7, the candidate may go on only if
+   the registered write-back credits of the banks of the last two entries, of the
+   entry now in S7 and of the candidate are each at least 2. Otherwise the insert
+   waits and the test is made again each cycle. An insert into a full list in a pop
+   cycle takes the freed place, so at most one write-back credit is taken a cycle.
+   The registered count can therefore lag by one credit taken in the cycle before,
+   and the eviction or bounce of this cycle needs a second.
+5. The head does not send the last chunk of a message without a completion credit
+   from the list pool (8) and a write-back credit for the message's bank. Both are
+   reserved at this final pop. The transmit unit sends the COMPLETE write-back only
+   after the last descriptor has transferred at the east pins, so no completion
+   leaves before its message's last descriptor. Completions that a bank makes itself
+   (a refused setup, a zero-length setup) use a second pool of 8 credits held by the
+   setup intake, so a bank does not wait on cmpl_ready.
+6. Grants and setups enter a bank only with a credit held by the intake. Both lanes
+   can write one bank's grant queue in the same cycle, lane 0 ahead. The grant queue
+   depth of 8 is set so that the workload with random message IDs does not stall a
+   lane.
+7. Each bank mirrors its backlog flags in a 256-bit bitmap of flops with a rotating
+   find-first that starts after the last index it re-admitted, so a probe reads only
+   backlogged words. The refill unit probes banks with backlog round robin, while
+   the list has free places and with no more probes outstanding than free places. It
+   also probes at least once every 16 cycles while backlog exists, even when the
+   list is full, so short messages in the backlog are not starved. A re-admitted
+   message is an ordinary candidate and may evict or bounce. Write-backs, deferred
+   re-sends, grants and setups take the bank's port before refill probes, and probes
+   keep at least one bank operation in eight, so a grant flood into one bank cannot
+   stop refill.
+8. A new MAX_CHUNK value is taken into use only at an edge at which the list is
+   empty and S7 holds no insert, because the last-chunk flags were computed with the
+   old value. No descriptor ever has a chunk of 0 bytes.
+
+The credit pools that carry these rules are below.
+
+=============================  ==========  ==================  ====================================
+Pool                           Size        Held by             Returned
+=============================  ==========  ==================  ====================================
+Grant queue, per bank          8           grant intake        by the bank, one per dequeue
+Setup queue, per bank          2           setup intake        by the bank, one per dequeue
+Completion, setup pool         8           setup intake        unused by the bank, or when the
+                                                               completion transfers at the pins
+Write-back queue, per bank     8           ranked list         by the bank, one per dequeue
+Completion, list pool          8           ranked list         when the completion transfers
+Descriptor output queue        8           ranked list         on each descriptor transfer
+=============================  ==========  ==================  ====================================
+
+Each credit return is a registered pulse. The insert arbiter at S7 takes the two row
+stations round robin. Re-admitted messages come from their banks through the row
+merges like any other candidate.
+
+The buffer handle from SRAM B returns to the host in the message's completion. A grant
+whose flow differs from the stored flow is dropped and counted, as is a grant for a
+free ID. A setup for a busy ID is refused with a busy completion, and a zero-length
+setup completes at once. The Interface specification, sections 4 and 7, gives these
+outcomes and the order wherever requests meet, and section 9 gives the host rule on
+reusing an ID.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+core_clk and axi_clk both enter at the middle of the south edge. The chip's clock
+generator aligns every rising edge of axi_clk with a rising edge of core_clk, and
+the constraints declare axi_clk as a clock generated from the core_clk port, divided
+by two. No crossing between them needs a synchronizer, and the block has none. The
+two trees are built to the same insertion delay at their leaves, so paths between
+the clocks see no more skew than paths within one. The SRAM clock pins may be
+clocked ahead of the bank registers to meet the SRAMs' 50 ps hold with fewer delay
+cells.
+
+The constraints for each mode are below.
+
+=====  ===================================  =================  ================
+Mode   Clocks                               Setup uncertainty  Hold uncertainty
+=====  ===================================  =================  ================
+func   core_clk 0.851 ns, axi_clk 1.702 ns  25 ps              8 ps
+shift  both 10 ns (100 MHz)                 25 ps              8 ps
+=====  ===================================  =================  ================
+
+7.2 Resets
+----------
+
+Both resets are synchronous and pipelined inside the block, because ASAP7's scan
+flops have no asynchronous reset. A reset_pipe for each clock gives two taps: the
+port reset, sampled once, and the logic reset, sampled twice. The port registers
+(readies and valids) are cleared from the port tap one edge ahead of the logic behind
+them and are released last, after the init sweep for the grant and setup readies, so
+no port accepts a transfer at the edge at which its logic enters reset.
+
+The enable of each clock gate is its functional enable ORed with its domain's logic
+reset, so gated registers see the reset too. What each reset does alone, its
+minimum length and the exact edges are given in the Interface specification,
+section 8.
+
+7.3 Test
+--------
+
+All registers except the SRAMs are scanned. The flow swaps flops for SDFH* cells
+after the floorplan and stitches 16 chains by location after a first placement, each
+chain holding the registers of one clock only. In shift mode scan_en also opens each
+clock gate through its test enable. Register groups with a common enable (list
+entries, bank queues, configuration) sit behind the clock_gate wrapper.
+
+8 Floorplan
+===========
+
+The die is a 2:1 rectangle with its long side east-west, and the core sits inside it
+with a margin for pins. The outline is set from the first synthesis at a starting
+utilization of 66%, frozen at RTL freeze, and never grows after that. The sizes,
+the bank channel width, the bus streets, the track budget and the power grid pitch
+are derived in the Floorplan document, together with the bus plan.
+
+Banks 0 to 7 sit in a row along the north core edge and banks 8 to 15 along the
+south edge, macros flush with the edge. In each bank SRAM A is mirrored and SRAM B
+is not, so their pins face one channel that holds the bank's SRAM-facing registers.
+The band between the rows holds the logic: grant intake at the west end, the ranked
+list in the middle with its head at its east end, transmit at the east end, and
+registers and the completion queue under the middle of the north row. A bus street
+along the inner edge of each macro row holds the row's stations, repeaters and
+vertical drops.
+
+The long horizontal bus segments run on M6 over the macro rows, which the SRAMs
+leave free above M4. The M6 supply straps are subtracted first, at most 75% of the
+remaining M6 tracks over a macro row are filled, and the rest of the wires go on M6
+over the streets and the band. The north pins reach the band over the north row on
+M5 and M7. The block routes on M1 to M7, and its supply pins are its M7 straps.
+
+9 Budgets
+=========
+
+9.1 Cycle
+---------
+
+The clock period leaves the time below for logic and wires on a register-to-register
+path.
+
+===============================================  ========
+Item                                             Time
+===============================================  ========
+core_clk period                                  851 ps
+setup uncertainty                                -25 ps
+available after uncertainty                      826 ps
+after the 5% late derate on cells and nets       787 ps
+===============================================  ========
+
+9.2 SRAM path
+-------------
+
+The bank's read-to-write path starts at the SRAM clock and ends at its setup. The
+SRAM has only a typical view, which takes a 10% derate, so its 240 ps clock to
+output and 55 ps setup count as 325 ps. That leaves 826 - 325 = 501 ps, or 477 ps
+after the 5% derate, for the update logic and wires in the bank. These figures rest
+on the typical-only SRAM model and are estimates.
+
+9.3 Insert path
+---------------
+
+The insert at S7 is the other known risk. Deciding the credit wait from the tail
+compare would put a wait mux and a return across the list into the cycle. The
+estimates for that path and for the path as built, with the wait taken from
+registered state, are below.
+
+==========================================  ==================  ===========
+Step                                        Wait from compare   As built
+==========================================  ==================  ===========
+S7 clock to output                          75 ps               75 ps
+key broadcast                               180 ps              180 ps
+24-bit compare                              180 ps              180 ps
+wait mux                                    30 ps               --
+return across 175 um                        235 ps              --
+select                                      50 ps               50 ps
+fan-out to the entries                      105 ps              105 ps
+shift mux                                   55 ps               55 ps
+entry setup                                 35 ps               35 ps
+total                                       945 ps              680 ps
+with 5% derate                              992 ps              714 ps
+==========================================  ==================  ===========
+
+Against the 826 ps available, the path as built leaves about 110 ps. The broadcast
+grows with RANK_ENTRIES, so this path is reported by name in the placed timing at
+the slow corner.
+
+9.4 Ports
+---------
+
+A port path inside the block gets the period less the outside budget and the setup
+uncertainty, as below.
+
+=======================  =========  =======  ==============
+Ports                    Period     Budget   Inside
+=======================  =========  =======  ==============
+grant lanes              851 ps     340 ps   486 ps
+descriptor lane          851 ps     380 ps   446 ps
+setup and completion     851 ps     460 ps   366 ps
+resets                   851 ps     460 ps   366 ps
+AXI4-Lite                1,702 ps   850 ps   827 ps
+scan, shift mode         10 ns      2.0 ns   7.975 ns
+=======================  =========  =======  ==============
+
+Each input is registered at the pins and each output leaves from a register. The
+incoming readies are the tightest inputs, which is why each drives only its output
+queue's load enable and read pointer (section 3).
+
+9.5 Latency
+-----------
+
+The eleven stages of section 3 are the whole budget from the west pins to the east
+pins, stations included. If placed timing at the slow corner, with scan flops, clock
+gates, OCV and uncertainty in, is more than about 5% short, the RTL is changed first,
+within the eleven stages.
+
+9.6 Cells and area
+------------------
+
+The cell count is taken at the first synthesis, and RANK_ENTRIES is then set, within
+32 to 160, to come nearest 80,000 cells. At the estimates of section 2 that is about
+98 entries. The sign-off cell ceiling of 160,000 is twice the planned size, because
+synthesis settings alone move the count by half, and the planned size stays 80,000.
+SLVT cells are at most 25% of all cells, and LVT is unrestricted.
+
+9.7 Power
+---------
+
+Static IR drop is at most 3% on each rail, with each SRAM taken at 3 mW at full
+access rate (96 mW for the 32 macros). The strap pitch is set from this limit in the
+Floorplan document.
+
+10 Verification plan
+====================
+
+10.1 Model and testbench
+------------------------
+
+This specification and a transaction-level reference model in SystemVerilog come
+before the RTL. The self-checking testbench is written from the Interface
+specification by an engineer other than the RTL's author. It drives and observes
+only the ports, and compares every descriptor, completion and register read with
+the model. It checks per-message byte accounting and order in all runs and the
+global order only in the latency and sort runs. Each run has a watchdog, and all runs
+together stay under 40 seconds, because the gate-level and mutant checks repeat
+them many times.
+
+The runs are selected by plusarg as below.
+
+==============  =======================================================================
+Run             Content
+==============  =======================================================================
+latency         Grant to an idle, unlisted message that then ranks first, checked to
+                transfer its descriptor exactly 11 cycles later, and a grant to a
+                message with a write-back in flight.
+workload        Both grant lanes busy with random IDs over all banks, the descriptor
+                lane busy, at least 2,000 cycles measured after the list has filled.
+                It includes single-chunk credits, grant pairs with the lanes swapped,
+                and a short unscheduled message injected under saturation with a bound
+                on the cycles to its first descriptor. It gives the activity for power.
+full_list       Eviction, bounce, deferred queue, backlog and refill, a burst of 64
+                setups with the drain rate measured, refill against concurrent grants,
+                back-to-back evictions into one bank, a backlogged short message under
+                a full list, and a grant flood into one bank with backlog present.
+backpressure    Random ready patterns on desc_ready, cmpl_ready, s_axi_bready and
+                s_axi_rready, checked for no loss and no duplicate, and desc_ready low
+                with cmpl_ready high to show no completion before the last descriptor.
+errors          Grants to free IDs, flow mismatches, busy-ID setups, zero-length
+                setups and grants beyond the length, with cmpl_ready held low.
+registers       Reset values and responses of all addresses, MAX_CHUNK written 0,
+                above 4096 and during traffic, and a read and a write performed in one
+                cycle.
+reset_core      core_rst_n alone in mid-traffic, at the minimum length, in each cycle
+                phase of a transfer, with an access in the first cycle after it ends.
+reset_axi       axi_rst_n alone, likewise, in each core cycle of an AXI transfer.
+reset_both      Both resets at their minimum lengths, in either order and overlapping.
+sort            Directed ordering: an insert beside a sending head, equal keys, and
+                grants with equal offsets and different priorities in both orders.
+==============  =======================================================================
+
+The testbench prints the figures below, which the sign-off goals take.
+
+==============================  ========  ==================
+Figure                          Run       Target
+==============================  ========  ==================
+FIGURE grant_to_desc_cycles     latency   exactly 11
+FIGURE grants_per_cycle         workload  2.0
+FIGURE descriptors_per_cycle    workload  1.0
+==============================  ========  ==================
+
+The latency run fails unless the count is exactly 11, so its pass on the routed
+netlist shows the bound there as well as on the RTL.
+
+10.2 Gate level, mutants and coverage
+-------------------------------------
+
+The sign-off command repeats each testbench run on the synthesized netlist and on the
+routed netlist, from three random start states and from all ones, so the reset runs
+also start from random states there. Mutants are drawn from the first landing whose
+testbench passes. The runs must catch 26 of 30 mutants drawn over all modules and 14
+of 20 in control logic, and a survivor is answered with a better test. From RTL
+freeze on, all runs together must reach 90% of the RTL's lines and branches. The last
+netlist of each flow run is proved equal to the RTL by equivalence checking.
+
+10.3 The project's own checks
+-----------------------------
+
+The scripts below cover what the sign-off command does not measure. A script that
+cannot run fails.
+
+============================  ================================================================
+Script                        Check
+============================  ================================================================
+Scan shift simulation         In shift mode on the routed netlist, a pattern is shifted
+                              through each of the 16 chains and must come out at its scan_out
+                              after the chain's length in cycles.
+Four-state reset simulation   The RTL and the netlist start from unknown state and from random
+                              two-state starts, both resets are held for their minimum
+                              length, and no control output (readies and valids) may be
+                              unknown afterwards. The block then idles and sends no
+                              descriptor or completion.
+Floorplan check               In CI, the placed design and the flow settings are held to the
+                              outline, utilization, keep-outs, pin sides, macro orientation,
+                              scan chains and routing layers.
+Utilization and SLVT share    Utilization of the placed core and the SLVT share of all cells.
+Bus plan figures              For each bus longer than 200 um, from the final routed
+                              database: width, stations, layer pair, worst stage slack and
+                              repeater count per segment.
+============================  ================================================================
