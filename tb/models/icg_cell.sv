@@ -1,0 +1,23 @@
+// ============================================================================
+// icg_cell.sv -- behavioural integrated clock gate for own simulations
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

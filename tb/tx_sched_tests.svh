@@ -1,0 +1,1172 @@
+// ============================================================================
+// tx_sched_tests.svh -- test sequences of the tx_sched testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  task automatic light_traffic(int live, int grant_pct);
+    shape_mode       = SHAPE_LIGHT;
+    live_target      = live;
+    grantable_target = live / 4;
+    grant_auto_pct   = grant_pct;
+    grant_finish     = 0;
+    setup_auto_pct   = 60;
+    setup_auto       = 1;
+    grant_auto       = 1;
+  endtask
+
+  // Stops new work, grants every open message to its length and waits for all to complete.
+  task automatic finish_traffic(int timeout, string what);
+    int waited;
+    setup_auto   = 0;
+    grant_finish = 1;
+    waited       = 0;
+    while (grantable.size() > 0 && waited < timeout) begin
+      @(cycle_done);
+      waited++;
+    end
+    wait_lanes_idle(200);
+    grant_auto   = 0;
+    grant_finish = 0;
+    wait_quiescent(timeout, what);
+  endtask
+
+  task automatic wait_first_descriptor(int id, int timeout);
+    int waited;
+    waited = 0;
+    while (model.first_desc[id] < 0 && waited < timeout) begin
+      @(cycle_done);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_list_count(int wanted, int timeout, output int count);
+    bit backlog;
+    bit pending;
+    bit init_done;
+    int waited;
+    waited = 0;
+    count  = -1;
+    while (waited < timeout) begin
+      read_status(count, backlog, pending, init_done);
+      if (verbose)
+        $display("list count %0d backlog %0b at %0d, %0d live", count, backlog, cycle, model.live);
+      if (count == wanted)
+        break;
+      wait_cycles(16);
+      waited += 24;
+    end
+  endtask
+
+  task automatic read_capability();
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_read(12'h004, data, response, 0);
+    if (data[31:8] != 24'h010010 || data[7:0] < 32 || data[7:0] > 160)
+      model.error($sformatf("CAPABILITY read %h", data));
+    else
+      model.rank_entries = int'(data[7:0]);
+  endtask
+
+  // ==========================================================================
+  // Grant to descriptor latency
+  // ==========================================================================
+  task automatic test_latency();
+    int          banks [8];
+    int          id;
+    int          length;
+    int          lane;
+    int          prio;
+    int          flow;
+    int          worst;
+    int          best;
+    longint      latency;
+    descriptor_t d;
+
+    banks = '{0, 5, 10, 15, 3, 12, 7, 8};
+    initial_reset();
+    read_capability();
+    model.keep_log = 1;
+    worst = 0;
+    best  = 1 << 30;
+
+    for (int trial = 0; trial < 10; trial++) begin
+      lane   = trial % 2;
+      id     = alloc_id(banks[trial % 8]);
+      length = (trial >= 8) ? urange(8193, 12000) : urange(1, 4096);
+      prio   = urand(8);
+      flow   = urand(256);
+      push_setup(id, length, 0, flow, urand(65536));
+      wait_cycles(60);
+
+      model.log = {};
+      push_grant(lane, id, length, prio, flow);
+      wait_first_descriptor(id, 300);
+      if (model.first_desc[id] < 0) begin
+        model.error($sformatf("latency trial %0d: no descriptor for id %03h", trial, id));
+        continue;
+      end
+
+      latency = model.first_desc[id] - grant_cycle[id];
+      $display("latency: id %03h bank %0d lane %0d length %0d: %0d cycles",
+               id, id % 16, lane, length, latency);
+      worst = max2(worst, int'(latency));
+      best  = min2(best, int'(latency));
+
+      wait_quiescent(400, "latency trial");
+      for (int k = 0; k < model.log.size(); k++) begin
+        d = model.log[k];
+        if (d.id != id || d.offset != 4096 * k || d.prio != prio ||
+            d.bytes != min2(4096, length - 4096 * k) || d.cycle != model.first_desc[id] + k)
+          model.error($sformatf("latency trial %0d: descriptor %0d is id %03h offset %0d bytes %0d prio %0d at %0d",
+                                trial, k, d.id, d.offset, d.bytes, d.prio, d.cycle - model.first_desc[id]));
+      end
+    end
+
+    $display("FIGURE grant_to_desc_cycles %0d", worst);
+    if (worst != 11 || best != 11)
+      model.error($sformatf("grant to descriptor took %0d to %0d cycles, the bound is exactly 11", best, worst));
+    check_counters("latency");
+  endtask
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+  task automatic test_workload();
+    int     count;
+    longint start;
+    longint window;
+    longint grants_start;
+    longint descs_start;
+    longint fallbacks_start;
+    real    grant_rate;
+    real    desc_rate;
+    int     small_id;
+    longint small_wait;
+    longint evictions;
+    longint bounces;
+
+    initial_reset();
+    read_capability();
+    shape_mode       = SHAPE_WORKLOAD;
+    live_target      = model.rank_entries + 200;
+    grantable_target = 100;
+    grant_step       = 12000;
+    void'($value$plusargs("live_target=%d", live_target));
+    void'($value$plusargs("grant_step=%d", grant_step));
+    grant_auto_pct   = 100;
+    setup_auto_pct   = 100;
+    setup_auto       = 1;
+    grant_auto       = 1;
+    window           = 2500;
+
+    wait_list_count(model.rank_entries, 4000, count);
+    if (count != model.rank_entries)
+      model.error($sformatf("workload: list holds %0d entries, never filled", count));
+
+    start           = cycle;
+    grants_start    = grant_transfers;
+    descs_start     = desc_transfers;
+    fallbacks_start = grant_fallbacks;
+
+    // a small unscheduled message in the middle of the saturated run
+    wait_cycles(1000);
+    small_id = alloc_id(-1);
+    id_reserved[small_id] = 1;
+    push_setup(small_id, 1500, 1500, urand(256), urand(65536));
+    $display("workload: small message %03h set up at %0d", small_id, cycle);
+    wait_cycles(int'(window) - 1000);
+
+    grant_rate = real'(grant_transfers - grants_start) / real'(cycle - start);
+    desc_rate  = real'(desc_transfers - descs_start) / real'(cycle - start);
+    $display("FIGURE grants_per_cycle %0.3f", grant_rate);
+    $display("FIGURE descriptors_per_cycle %0.3f", desc_rate);
+    $display("workload: %0d cycles measured, %0d grants to a free id because no message could take one",
+             cycle - start, grant_fallbacks - fallbacks_start);
+    if (grant_rate < 1.99)
+      model.error($sformatf("grant rate %0.3f below 1.99", grant_rate));
+    if (desc_rate < 0.99)
+      model.error($sformatf("descriptor rate %0.3f below 0.99", desc_rate));
+
+    wait_first_descriptor(small_id, 2000);
+    small_wait = (model.first_desc[small_id] < 0) ? -1 : model.first_desc[small_id] - model.setup_cycle[small_id];
+    $display("FIGURE small_message_first_descriptor_cycles %0d", small_wait);
+    if (small_wait < 0 || small_wait > 500)
+      model.error($sformatf("small message waited %0d cycles for its first descriptor (bound 500)", small_wait));
+
+    finish_traffic(30000, "workload drain");
+    check_counters("workload");
+    read_register(12'h020, evictions);
+    read_register(12'h024, bounces);
+    $display("workload: %0d evictions, %0d bounces", evictions, bounces);
+    expect_idle_status("workload");
+  endtask
+
+  // ==========================================================================
+  // Full list: eviction, bounce, backlog and refill
+  // ==========================================================================
+  task automatic test_full_list();
+    int     rank;
+    int     count;
+    int     plug;
+    int     tails [$];
+    int     evictors [$];
+    int     short_ids [$];
+    int     big [$];
+    int     spare [$];
+    int     id;
+    int     flow;
+    int     starved;
+    int     heavy;
+    int     next_big;
+    longint value;
+    longint bounces_before;
+    longint start;
+    longint descs_start;
+    longint wait_cycles_seen;
+    real    rate;
+
+    initial_reset();
+    read_capability();
+    rank = model.rank_entries;
+    flow = 8'h5A;
+
+    // ---------------------------------------------------------------- Case 1
+    // A plug message fills the output queue, then rank-1 messages of bank 0
+    // fill the list in falling key order, then smaller keys from other banks
+    // arrive back to back and each evicts a bank 0 tail.
+    desc_ready_mode = READY_OFF;
+    plug = alloc_id(15);
+    push_setup(plug, 8 * 4096 + 1000, 8 * 4096 + 1000, flow, 1);
+    wait_cycles(40);
+    for (int i = 0; i < rank - 1; i++) begin
+      id = alloc_id(0);
+      tails.push_back(id);
+      push_setup(id, 30000 - 40 * i, 0, flow, 100 + i);
+    end
+    wait_lanes_idle(2000);
+    wait_cycles(60);
+    for (int i = 0; i < tails.size(); i++)
+      push_grant(0, tails[i], model.length[tails[i]], i % 8, flow, 2);
+    wait_lanes_idle(2000);
+    wait_list_count(rank, 400, count);
+    if (count != rank)
+      model.error($sformatf("Case 1: list holds %0d entries before the evictions, expected %0d", count, rank));
+
+    for (int j = 0; j < 60; j++) begin
+      id = alloc_id(1 + j % 14);
+      evictors.push_back(id);
+      push_setup(id, 20000 - 50 * j, 0, flow, 1000 + j);
+    end
+    wait_lanes_idle(2000);
+    wait_cycles(80);
+    for (int j = 0; j < evictors.size(); j++)
+      push_grant(j % 2, evictors[j], model.length[evictors[j]], 7, flow);
+    wait_lanes_idle(2000);
+    wait_cycles(300);
+    read_register(12'h020, value);
+    if (value != evictors.size())
+      model.error($sformatf("Case 1: EVICTIONS %0d, expected %0d", value, evictors.size()));
+    wait_list_count(rank, 100, count);
+    if (count != rank)
+      model.error($sformatf("Case 1: list holds %0d entries after the evictions", count));
+
+    // ---------------------------------------------------------------- drain and refill
+    desc_ready_mode = READY_ON;
+    start       = cycle;
+    descs_start = desc_transfers;
+    wait_quiescent(12000, "full list drain");
+    rate = real'(desc_transfers - descs_start) / real'(cycle - start);
+    $display("FIGURE drain_descriptors_per_cycle %0.3f", rate);
+    read_register(12'h020, value);
+    if (value != evictors.size())
+      model.error($sformatf("refill: EVICTIONS %0d after the drain, expected %0d", value, evictors.size()));
+    expect_idle_status("full list drain");
+
+    // ---------------------------------------------------------------- Case 3
+    // One-chunk messages fill the list, the next ones and a short message of
+    // bank 0 bounce, then a flood of larger candidates takes every free place.
+    // Only the guaranteed refill probe can bring the short message back.
+    desc_ready_mode = READY_OFF;
+    for (int i = 0; i < rank + 12; i++) begin
+      id = alloc_id(1 + i % 15);
+      short_ids.push_back(id);
+      push_setup(id, 1000 + 20 * i, 1000 + 20 * i, flow, 2000 + i);
+    end
+    wait_lanes_idle(2000);
+    wait_cycles(60);
+    read_register(12'h024, bounces_before);
+    starved = alloc_id(0);
+    id_reserved[starved] = 1;
+    push_setup(starved, 5000, 5000, flow, 3000);
+    for (int i = 0; i < 600; i++) begin
+      id = alloc_id(1 + i % 15);
+      big.push_back(id);
+      push_setup(id, urange(6000, 8000), 0, flow, 4000 + i);
+    end
+    wait_lanes_idle(3000);
+    wait_cycles(60);
+    read_register(12'h024, value);
+    if (value <= bounces_before)
+      model.error($sformatf("Case 3: BOUNCES %0d did not rise with the list full (%0d before)", value, bounces_before));
+
+    desc_ready_mode = READY_ON;
+    start    = cycle;
+    next_big = 0;
+    while (model.first_desc[starved] < 0 && cycle - start < 3000 && next_big < big.size()) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (grant_queue[lane].size() < 2 && next_big < big.size()) begin
+          push_grant(lane, big[next_big], model.length[big[next_big]], urand(8), flow);
+          next_big++;
+        end
+      @(cycle_done);
+    end
+    wait_first_descriptor(starved, 3000);
+    wait_cycles_seen = (model.first_desc[starved] < 0) ? -1 : model.first_desc[starved] - start;
+    $display("FIGURE backlog_first_descriptor_cycles %0d", wait_cycles_seen);
+    if (wait_cycles_seen < 0 || wait_cycles_seen > 1500)
+      model.error($sformatf("Case 3: backlogged short message waited %0d cycles (bound 1500)", wait_cycles_seen));
+    while (next_big < big.size()) begin
+      push_grant(next_big % 2, big[next_big], model.length[big[next_big]], urand(8), flow);
+      next_big++;
+    end
+    wait_quiescent(15000, "Case 3 drain");
+
+    // ---------------------------------------------------------------- R19
+    // Bank 0 holds backlogged messages while both lanes flood it with grants.
+    desc_ready_mode = READY_OFF;
+    for (int i = 0; i < rank + 4; i++) begin
+      id = alloc_id(1 + i % 15);
+      push_setup(id, 2000 + 10 * i, 2000 + 10 * i, flow, 5000 + i);
+    end
+    for (int i = 0; i < 20; i++) begin
+      id = alloc_id(0);
+      spare.push_back(id);
+      push_setup(id, 12000 + 100 * i, 12000 + 100 * i, flow, 6000 + i);
+    end
+    heavy = alloc_id(0);
+    push_setup(heavy, 100000, 0, flow, 7000);
+    wait_lanes_idle(2000);
+    wait_cycles(80);
+
+    desc_ready_mode = READY_ON;
+    start = cycle;
+    while (cycle - start < 1200) begin
+      for (int lane = 0; lane < 2; lane++)
+        if (grant_queue[lane].size() < 2)
+          push_grant(lane, heavy, 1000, urand(8), flow);
+      @(cycle_done);
+      count = 0;
+      foreach (spare[i])
+        if (model.first_desc[spare[i]] >= 0)
+          count++;
+      if (count == spare.size())
+        break;
+    end
+    $display("FIGURE flood_backlog_drain_cycles %0d", cycle - start);
+    if (count != spare.size())
+      model.error($sformatf("R19: %0d of %0d backlogged bank 0 messages sent under a grant flood",
+                            count, spare.size()));
+    wait_lanes_idle(500);
+    push_grant(0, heavy, 100000, 0, flow);
+    wait_quiescent(8000, "R19 drain");
+
+    read_register(12'h020, value);
+    read_register(12'h024, bounces_before);
+    $display("full list: %0d evictions, %0d bounces", value, bounces_before);
+    check_counters("full list");
+    expect_idle_status("full list");
+  endtask
+
+  // ==========================================================================
+  // Backpressure on every lane
+  // ==========================================================================
+  task automatic test_backpressure();
+    int     id;
+    int     long_id;
+    int     smalls [$];
+    longint completions_before;
+    longint descs_before;
+
+    initial_reset();
+    read_capability();
+    model.evictions_high = 0;
+    model.bounces_high   = 0;
+
+    light_traffic(40, 70);
+    grant_delay     = 600;
+    busy_setup_pct  = 3;
+    empty_setup_pct = 3;
+    grant_drop_pct  = 2;
+    axi_auto        = 1;
+    axi_auto_pct    = 50;
+    axi_gap_pct     = 30;
+
+    desc_ready_mode = READY_RANDOM;  desc_ready_pct = 50;
+    cmpl_ready_mode = READY_RANDOM;  cmpl_ready_pct = 50;
+    bready_mode     = READY_RANDOM;  bready_pct     = 50;
+    rready_mode     = READY_RANDOM;  rready_pct     = 50;
+    wait_cycles(900);
+
+    desc_ready_mode = READY_PATTERN;
+    cmpl_ready_mode = READY_PATTERN;
+    bready_mode     = READY_PATTERN;
+    rready_mode     = READY_PATTERN;
+    wait_cycles(900);
+
+    desc_ready_mode = READY_RANDOM;  desc_ready_pct = 90;
+    cmpl_ready_mode = READY_RANDOM;  cmpl_ready_pct = 20;
+    bready_mode     = READY_RANDOM;  bready_pct     = 10;
+    rready_mode     = READY_RANDOM;  rready_pct     = 90;
+    wait_cycles(600);
+
+    busy_setup_pct  = 0;
+    empty_setup_pct = 0;
+    grant_drop_pct  = 0;
+    desc_ready_mode = READY_RANDOM;  desc_ready_pct = 70;
+    cmpl_ready_mode = READY_RANDOM;  cmpl_ready_pct = 70;
+    finish_traffic(8000, "backpressure drain");
+    axi_auto = 0;
+    wait_cycles(60);
+
+    // ---------------------------------------------------------------- Case 2
+    desc_ready_mode = READY_OFF;
+    cmpl_ready_mode = READY_ON;
+    id = alloc_id(-1);
+    push_setup(id, 12000, 12000, 3, 0);
+    completions_before = cmpl_transfers;
+    wait_cycles(200);
+    if (cmpl_transfers != completions_before)
+      model.error("Case 2: completion while the last descriptor is held at desc_*");
+    desc_ready_mode = READY_PATTERN;
+    wait_quiescent(400, "Case 2");
+    if (model.last_desc[id] < 0)
+      model.error("Case 2: message never sent");
+
+    // ---------------------------------------------------------------- completions held
+    cmpl_ready_mode = READY_OFF;
+    desc_ready_mode = READY_ON;
+    long_id = alloc_id(-1);
+    push_setup(long_id, 60000, 60000, 4, 1);
+    for (int i = 0; i < 12; i++) begin
+      id = alloc_id(-1);
+      smalls.push_back(id);
+      push_setup(id, 500 + i, 500 + i, 4, 100 + i);
+    end
+    wait_cycles(300);
+    descs_before = desc_transfers;
+    if (cmpl_transfers != completions_before + 1)
+      model.error("completion transferred while cmpl_ready was low");
+    cmpl_ready_mode = READY_RANDOM;
+    cmpl_ready_pct  = 30;
+    wait_quiescent(2000, "completions held");
+
+    check_counters("backpressure");
+    expect_idle_status("backpressure");
+  endtask
+
+  // ==========================================================================
+  // Errors and limits
+  // ==========================================================================
+  task automatic priority_case(int lane0_offset, int lane0_prio, int lane1_offset, int lane1_prio,
+                               int spacing, int expected, ref int ids [$], ref int expect_prio [$]);
+    int id;
+    id = alloc_id(-1);
+    ids.push_back(id);
+    expect_prio.push_back(expected);
+    push_setup(id, 100000 + 100 * ids.size(), 50000, 9, ids.size());
+    wait_cycles(64);
+    if (spacing == 0) begin
+      push_grant(0, id, lane0_offset, lane0_prio, 9);
+      push_grant(1, id, lane1_offset, lane1_prio, 9);
+    end else begin
+      push_grant(0, id, lane0_offset, lane0_prio, 9);
+      wait_cycles(spacing);
+      push_grant(1, id, lane1_offset, lane1_prio, 9);
+    end
+  endtask
+
+  task automatic test_errors();
+    int          id;
+    int          busy_id;
+    int          empty_id;
+    int          big_id;
+    int          late_id;
+    bit          late_granted;
+    int          prio_ids [$];
+    int          prio_expected [$];
+    int          free_id;
+    int          count;
+    bit          backlog;
+    bit          pending;
+    bit          init_done;
+    logic [31:0] data;
+    logic [1:0]  response;
+    descriptor_t d;
+
+    initial_reset();
+    read_capability();
+    model.keep_log       = 1;
+    model.evictions_high = 0;
+    model.bounces_high   = 0;
+
+    // ---------------------------------------------------------------- the long message
+    big_id = alloc_id(-1);
+    push_setup(big_id, (1 << 24) - 1, 65535, 8'hE1, 16'hBEEF);
+    wait_cycles(64);
+    push_grant(1, big_id, (1 << 24) - 1, 5, 8'hE1);
+
+    // ---------------------------------------------------------------- dropped grants
+    free_id = alloc_id(-1);
+    id_claimed[free_id] = 1;
+    push_grant(0, free_id, 5000, 3, 7);
+    id = alloc_id(-1);
+    push_setup(id, 20000, 0, 8'h21, 11);
+    wait_cycles(64);
+    push_grant(1, id, 20000, 2, 8'h22);
+    wait_cycles(80);
+    if (model.first_desc[id] >= 0)
+      model.error("grant with a wrong flow gave the message credit");
+    push_grant(0, id, 20000, 2, 8'h21);
+
+    // ---------------------------------------------------------------- busy and empty setups
+    busy_id = alloc_id(-1);
+    push_setup(busy_id, 30000, 0, 8'h31, 16'h1111);
+    wait_cycles(64);
+    push_setup(busy_id, 777, 777, 8'h32, 16'h2222);
+    wait_cycles(64);
+    push_grant(0, busy_id, 30000, 1, 8'h31);
+
+    empty_id = alloc_id(-1);
+    push_setup(empty_id, 0, 100, 8'h41, 16'h3333);
+    wait_cycles(64);
+    if (model.valid[empty_id])
+      model.error("zero-length setup left the id in use");
+    push_grant(1, empty_id, 400, 0, 8'h41);
+    wait_cycles(20);
+    push_setup(empty_id, 500, 500, 8'h41, 16'h4444);
+
+    // grant beyond the length
+    id = alloc_id(-1);
+    push_setup(id, 5000, 0, 8'h51, 5);
+    wait_cycles(64);
+    push_grant(0, id, (1 << 24) - 1, 6, 8'h51);
+    wait_cycles(100);
+
+    // ---------------------------------------------------------------- MAX_CHUNK limits
+    expect_write(12'h008, 32'h0000_0000, 4'hF, RESP_SLVERR, "MAX_CHUNK 0");
+    expect_write(12'h008, 32'h0000_1001, 4'hF, RESP_SLVERR, "MAX_CHUNK 4097");
+    expect_write(12'h008, 32'h0000_1FFF, 4'hF, RESP_SLVERR, "MAX_CHUNK 8191");
+    expect_write(12'h008, 32'h0000_0000, 4'h2, RESP_SLVERR, "MAX_CHUNK byte 1 cleared");
+    expect_write(12'h008, 32'h0000_00FF, 4'h1, RESP_SLVERR, "MAX_CHUNK byte 0 over 4096");
+    expect_read(12'h008, 32'h0000_1000, "MAX_CHUNK after rejected writes");
+    expect_write(12'h008, 32'h0000_0800, 4'h2, RESP_OKAY, "MAX_CHUNK byte 1");
+    expect_write(12'h008, 32'h0000_00FF, 4'h1, RESP_OKAY, "MAX_CHUNK byte 0");
+    expect_read(12'h008, 32'h0000_08FF, "MAX_CHUNK by bytes");
+    expect_write(12'h008, 32'h0000_1000, 4'hF, RESP_OKAY, "MAX_CHUNK 4096");
+
+    // R12: a change while the long message is listed stays pending
+    set_max_chunk(1500);
+    read_status(count, backlog, pending, init_done);
+    if (!pending)
+      model.error("R12: STATUS chunk_pending clear while the list is busy");
+    expect_read(12'h008, 1500, "MAX_CHUNK while pending");
+
+    // ---------------------------------------------------------------- R13
+    cmpl_ready_mode = READY_OFF;
+    id = alloc_id(-1);
+    push_setup(id, 50000, 0, 8'h61, 6);
+    wait_cycles(64);
+    push_grant(0, id, 20000, 0, 8'h61);
+    for (int i = 0; i < 4; i++) begin
+      push_setup(alloc_id(-1), 0, 0, 8'h62, 16'h5000 + i);
+      push_setup(id, 1000, 1000, 8'h63, 16'h6000 + i);
+    end
+    wait_first_descriptor(id, 400);
+    if (model.first_desc[id] < 0)
+      model.error("R13: descriptors stopped while bank completions wait on cmpl_ready");
+
+    // A setup offered while the completion pool is empty must wait at the
+    // port; once taken, a grant 100 cycles later must find it stored.
+    late_id = alloc_id(-1);
+    push_setup(late_id, 3000, 0, 8'h64, 16'h7777);
+    for (int waited = 0; waited < 300 && !model.valid[late_id]; waited++)
+      @(cycle_done);
+    $display("errors: setup with an empty completion pool transferred %0b at %0d", model.valid[late_id], cycle);
+    late_granted = model.valid[late_id];
+    if (late_granted) begin
+      wait_cycles(100);
+      push_grant(0, late_id, 3000, 2, 8'h64);
+      wait_cycles(20);
+    end
+    cmpl_ready_mode = READY_ON;
+    wait_cycles(40);
+    push_grant(1, id, 50000, 0, 8'h61);
+    if (!late_granted) begin
+      for (int waited = 0; waited < 300 && !model.valid[late_id]; waited++)
+        @(cycle_done);
+      if (!model.valid[late_id])
+        model.error("setup still refused after cmpl_ready returned");
+      wait_cycles(100);
+      push_grant(0, late_id, 3000, 2, 8'h64);
+    end
+    if (model.valid[late_id]) begin
+      wait_first_descriptor(late_id, 300);
+      if (model.first_desc[late_id] < 0) begin
+        // Count the drop the design made, and grant again so that the run goes on.
+        model.error("grant transferred 100 cycles after its setup was dropped: the setup waited for a completion credit");
+        model.grant_drops++;
+        push_grant(0, late_id, 3000, 2, 8'h64);
+      end
+    end
+
+    // ---------------------------------------------------------------- R16 and Case 6
+    desc_ready_mode = READY_OFF;
+    priority_case(60000, 2, 60000, 5, 0, 5, prio_ids, prio_expected);
+    priority_case(60000, 5, 60000, 2, 0, 5, prio_ids, prio_expected);
+    priority_case(60000, 2, 56000, 5, 0, 2, prio_ids, prio_expected);
+    priority_case(56000, 5, 60000, 2, 0, 2, prio_ids, prio_expected);
+    priority_case(56000, 5, 60000, 2, 10, 2, prio_ids, prio_expected);
+    priority_case(60000, 2, 56000, 5, 10, 2, prio_ids, prio_expected);
+    priority_case(60000, 3, 60000, 1, 10, 3, prio_ids, prio_expected);
+    priority_case(60000, 1, 60000, 3, 10, 3, prio_ids, prio_expected);
+    priority_case(0, 4, 60000, 6, 10, 6, prio_ids, prio_expected);
+    wait_cycles(40);
+    desc_ready_mode = READY_ON;
+    foreach (prio_ids[i]) begin
+      for (int waited = 0; waited < 30000 && model.sent[prio_ids[i]] < 60000; waited++)
+        @(cycle_done);
+      push_grant(i % 2, prio_ids[i], model.length[prio_ids[i]], 0, 9);
+    end
+
+    wait_quiescent(30000, "errors");
+    foreach (model.log[k]) begin
+      d = model.log[k];
+      foreach (prio_ids[i])
+        if (d.id == prio_ids[i] && d.offset >= 50000 && d.offset < 60000 && d.prio != prio_expected[i])
+          model.error($sformatf("Case 6: id %03h offset %0d priority %0d, expected %0d",
+                                d.id, d.offset, d.prio, prio_expected[i]));
+        else if (d.id == prio_ids[i] && d.offset < 50000 && d.prio != 0)
+          model.error($sformatf("Case 6: id %03h offset %0d priority %0d before any grant",
+                                d.id, d.offset, d.prio));
+    end
+    model.log = {};
+    settle_max_chunk();
+
+    // ---------------------------------------------------------------- Case 4
+    // MAX_CHUNK written at each offset around an insert into the empty list.
+    for (int shift = -6; shift <= 8; shift++) begin
+      id = alloc_id(-1);
+      push_setup(id, 9000 + 37 * (shift + 6), 0, 8'h71, 7);
+      wait_cycles(64);
+      if (shift < 0) begin
+        push_grant(0, id, model.length[id], 1, 8'h71);
+        wait_cycles(-shift);
+        void'(axi_post_write(12'h008, (shift % 2 == 0) ? 4096 : 1000, 4'hF));
+      end else begin
+        void'(axi_post_write(12'h008, (shift % 2 == 0) ? 4096 : 1000, 4'hF));
+        wait_cycles(shift);
+        push_grant(0, id, model.length[id], 1, 8'h71);
+      end
+      wait_quiescent(400, "Case 4");
+      wait_cycles(20);
+      settle_max_chunk();
+    end
+    set_max_chunk(4096);
+    settle_max_chunk();
+
+    check_counters("errors");
+    expect_idle_status("errors");
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [31:0] value;
+    int          tags [$];
+    int          write_tag;
+    int          read_tag;
+    logic [11:0] ro_address [9];
+    logic [11:0] unmapped [7];
+    logic [11:0] addresses [8];
+    logic [31:0] expected [8];
+
+    initial_reset();
+    read_capability();
+    model.evictions_high = 0;
+    model.bounces_high   = 0;
+
+    // ---------------------------------------------------------------- reset values
+    expect_read(12'h000, VERSION_VALUE, "VERSION");
+    expect_read(12'h004, model.capability(), "CAPABILITY");
+    expect_read(12'h008, 32'd4096, "MAX_CHUNK");
+    expect_read(12'h00C, 32'h0000_0001, "STATUS");
+    for (int a = 4; a <= 9; a++)
+      expect_read(12'(a * 4), 32'd0, "counter");
+    expect_read(12'h028, 32'd0, "SCRATCH");
+    if (model.capability() != 32'h0100_1080 && model.rank_entries == 128)
+      model.error("CAPABILITY model disagrees with the specification example");
+
+    // low address bits are ignored
+    expect_read(12'h001, VERSION_VALUE, "VERSION at 001");
+    expect_read(12'h002, VERSION_VALUE, "VERSION at 002");
+    expect_read(12'h00B, 32'd4096, "MAX_CHUNK at 00B");
+
+    // unmapped reads and writes
+    unmapped = '{12'h02C, 12'h030, 12'h400, 12'h7FC, 12'h800, 12'hFFC, 12'hFFF};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, response);
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+    end
+
+    // read-only registers
+    ro_address = '{12'h000, 12'h004, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024};
+    foreach (ro_address[i]) begin
+      expect_write(ro_address[i], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "read-only");
+      expect_write(ro_address[i], 32'h0000_0000, 4'h5, RESP_SLVERR, "read-only");
+    end
+    expect_read(12'h000, VERSION_VALUE, "VERSION after writes");
+    expect_read(12'h00C, 32'h0000_0001, "STATUS after writes");
+    for (int a = 4; a <= 9; a++)
+      expect_read(12'(a * 4), 32'd0, "counter after writes");
+
+    // ---------------------------------------------------------------- WSTRB
+    expect_write(12'h028, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "SCRATCH");
+    expect_read(12'h028, 32'hFFFF_FFFF, "SCRATCH");
+    expect_write(12'h028, 32'h0000_0000, 4'h2, RESP_OKAY, "SCRATCH byte 1");
+    expect_read(12'h028, 32'hFFFF_00FF, "SCRATCH byte 1");
+    expect_write(12'h028, 32'h1234_5678, 4'h5, RESP_OKAY, "SCRATCH bytes 0 and 2");
+    expect_read(12'h028, 32'hFF34_0078, "SCRATCH bytes 0 and 2");
+    expect_write(12'h028, 32'hAAAA_AAAA, 4'h0, RESP_OKAY, "SCRATCH no strobe");
+    expect_read(12'h028, 32'hFF34_0078, "SCRATCH no strobe");
+    expect_write(12'h028, 32'hCAFE_0000, 4'hC, RESP_OKAY, "SCRATCH upper half");
+    expect_read(12'h028, 32'hCAFE_0078, "SCRATCH upper half");
+
+    expect_write(12'h008, 32'd1, 4'hF, RESP_OKAY, "MAX_CHUNK 1");
+    expect_read(12'h008, 32'd1, "MAX_CHUNK 1");
+    expect_write(12'h008, 32'd4096, 4'hF, RESP_OKAY, "MAX_CHUNK 4096");
+    expect_write(12'h008, 32'd4097, 4'hF, RESP_SLVERR, "MAX_CHUNK 4097");
+    expect_write(12'h008, 32'h0000_0A00, 4'h2, RESP_OKAY, "MAX_CHUNK byte 1");
+    expect_read(12'h008, 32'd2560, "MAX_CHUNK byte 1");
+    expect_write(12'h008, 32'h0000_0000, 4'h2, RESP_SLVERR, "MAX_CHUNK to zero by strobe");
+    expect_read(12'h008, 32'd2560, "MAX_CHUNK after the rejected write");
+    expect_write(12'h008, 32'd4096, 4'hF, RESP_OKAY, "MAX_CHUNK 4096");
+    settle_max_chunk();
+
+    // ---------------------------------------------------------------- same cycle
+    // The write takes effect first when a read and a write meet in one cycle.
+    for (int order = -1; order <= 1; order++) begin
+      expect_write(12'h028, 32'h1111_0000 + order + 1, 4'hF, RESP_OKAY, "SCRATCH before");
+      wait_axi_edge();
+      if (order < 0) begin
+        read_tag = axi_post_read(12'h028, 0);
+        wait_axi_edge();
+        write_tag = axi_post_write(12'h028, 32'h2222_0000 + order + 1, 4'hF, 0);
+      end else if (order == 0) begin
+        read_tag  = axi_post_read(12'h028, 0);
+        write_tag = axi_post_write(12'h028, 32'h2222_0000 + order + 1, 4'hF, 0);
+      end else begin
+        write_tag = axi_post_write(12'h028, 32'h2222_0000 + order + 1, 4'hF, 0);
+        wait_axi_edge();
+        read_tag = axi_post_read(12'h028, 0);
+      end
+      axi_wait_read(read_tag, data, response);
+      axi_wait_write(write_tag, response);
+      value = (order < 0) ? 32'h1111_0000 + order + 1 : 32'h2222_0000 + order + 1;
+      if (data !== value)
+        model.error($sformatf("read %0s the write: SCRATCH %h, expected %h",
+                              order < 0 ? "one cycle before" : order == 0 ? "in the cycle of" : "one cycle after",
+                              data, value));
+    end
+
+    // W ahead of AW, and back to back reads under a ready pattern
+    begin
+      axi_item_t item;
+      item = '{tag: axi_next_tag++, address: 12'h028, data: 32'h0BAD_F00D, strobe: 4'hF};
+      axi_check_tag[item.tag] = 1;
+      reserve_address(12'h028);
+      w_queue.push_back(item);
+      wait_cycles(8);
+      aw_queue.push_back(item);
+      axi_wait_write(item.tag, response);
+      if (response !== RESP_OKAY)
+        model.error("write with W ahead of AW not answered OKAY");
+      expect_read(12'h028, 32'h0BAD_F00D, "SCRATCH after W ahead of AW");
+    end
+
+    rready_mode = READY_PATTERN;
+    bready_mode = READY_PATTERN;
+    addresses = '{12'h000, 12'h028, 12'h004, 12'h100, 12'h008, 12'h010, 12'h028, 12'h000};
+    expected  = '{VERSION_VALUE, 32'h0BAD_F00D, 32'h0, 32'h0, 32'd4096, 32'h0,
+                  32'h0BAD_F00D, VERSION_VALUE};
+    expected[2] = model.capability();
+    tags = {};
+    foreach (addresses[i])
+      tags.push_back(axi_post_read(addresses[i], 0));
+    foreach (tags[i]) begin
+      axi_wait_read(tags[i], data, response);
+      if (data !== expected[i] || response !== ((addresses[i] == 12'h100) ? RESP_DECERR : RESP_OKAY))
+        model.error($sformatf("read %0d of %03h: %h resp %0d, expected %h", i, addresses[i],
+                              data, response, expected[i]));
+    end
+
+    // ---------------------------------------------------------------- counters under traffic
+    light_traffic(40, 60);
+    grant_delay     = 600;
+    busy_setup_pct  = 4;
+    empty_setup_pct = 4;
+    grant_drop_pct  = 3;
+    axi_auto        = 1;
+    axi_auto_pct    = 70;
+    axi_gap_pct     = 20;
+    desc_ready_mode = READY_RANDOM;  desc_ready_pct = 80;
+    rready_mode     = READY_RANDOM;  rready_pct     = 60;
+    bready_mode     = READY_RANDOM;  bready_pct     = 60;
+    wait_cycles(1500);
+    busy_setup_pct  = 0;
+    empty_setup_pct = 0;
+    grant_drop_pct  = 0;
+    finish_traffic(6000, "registers drain");
+    axi_auto = 0;
+    wait_cycles(40);
+    rready_mode = READY_ON;
+    bready_mode = READY_ON;
+    check_counters("registers");
+    for (int a = 8; a <= 9; a++)
+      expect_read(12'(a * 4), 32'd0, "EVICTIONS or BOUNCES without a full list");
+    expect_idle_status("registers");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // First accesses wait at the lanes through the reset and go in the first
+  // cycle in which ready is 1.
+  task automatic push_first_core_accesses(int variant);
+    int id;
+    int free_id;
+    id = alloc_id(variant % 16);
+    push_setup(id, 3000 + variant, 3000 + variant, 8'h80 + variant, 16'hF000 + variant);
+    if (variant % 2 == 0) begin
+      free_id = alloc_id(-1);
+      id_claimed[free_id] = 1;
+      push_grant(0, free_id, 100, 1, 1);
+    end
+  endtask
+
+  task automatic core_reset_with_accesses(int length, int variant);
+    core_rst_n <= 1'b0;
+    wait_cycles(2);
+    push_first_core_accesses(variant);
+    wait_cycles(length - 2);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic push_first_axi_accesses();
+    void'(axi_post_read(12'h028));
+    void'(axi_post_read(12'h008));
+    void'(axi_post_read(12'h000));
+  endtask
+
+  task automatic axi_reset_with_accesses(int axi_cycles);
+    wait_axi_edge();
+    axi_rst_n <= 1'b0;
+    wait_axi_edge();
+    wait_axi_edge();
+    push_first_axi_accesses();
+    repeat (axi_cycles - 2) wait_axi_edge();
+    axi_rst_n <= 1'b1;
+  endtask
+
+  task automatic reset_traffic_start();
+    light_traffic(24, 70);
+    grant_delay     = 600;
+    axi_auto        = 1;
+    axi_auto_pct    = 60;
+    axi_gap_pct     = 20;
+    desc_ready_mode = READY_RANDOM;  desc_ready_pct = 80;
+    cmpl_ready_mode = READY_RANDOM;  cmpl_ready_pct = 80;
+    rready_mode     = READY_RANDOM;  rready_pct     = 70;
+    bready_mode     = READY_RANDOM;  bready_pct     = 70;
+  endtask
+
+  // After a core reset with nothing set up, the lanes stay quiet.
+  task automatic idle_after_core_reset();
+    longint descs;
+    longint completions;
+    setup_auto = 0;
+    grant_auto = 0;
+    axi_auto   = 0;
+    wait_cycles(20);
+    core_reset(8);
+    descs       = desc_transfers;
+    completions = cmpl_transfers;
+    desc_ready_mode = READY_ON;
+    cmpl_ready_mode = READY_ON;
+    wait_ready(400);
+    wait_cycles(100);
+    if (desc_transfers != descs || cmpl_transfers != completions)
+      model.error("R4: descriptor or completion after a core reset with nothing set up");
+  endtask
+
+  task automatic test_core_reset();
+    initial_reset();
+    read_capability();
+    set_max_chunk(2048);
+    settle_max_chunk();
+    reset_traffic_start();
+    axi_auto_max_chunk = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(urange(60, 200));
+      wait_axi_edge();
+      if (round % 2 == 1)
+        wait_cycles(1);
+      core_reset_with_accesses((round < 4) ? 8 : urange(8, 20), round);
+      wait_ready(400);
+    end
+
+    idle_after_core_reset();
+    reset_traffic_start();
+    wait_cycles(200);
+    finish_traffic(6000, "core reset drain");
+    axi_auto = 0;
+    rready_mode = READY_ON;
+    bready_mode = READY_ON;
+    check_counters("core reset");
+    expect_read(12'h008, 32'd2048, "MAX_CHUNK kept through core resets");
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          tag;
+
+    initial_reset();
+    read_capability();
+    reset_traffic_start();
+    axi_auto_max_chunk = 1;
+
+    for (int round = 0; round < 10; round++) begin
+      wait_cycles(urange(40, 120));
+      // a transfer in flight at each phase of the reset
+      axi_wait_free(12'h028);
+      axi_wait_free(12'h000);
+      void'(axi_post_write(12'h028, 32'h5000_0000 + round, 4'hF));
+      void'(axi_post_read(12'h000));
+      repeat (round % 6) wait_axi_edge();
+      axi_reset_with_accesses((round < 5) ? 4 : urange(4, 8));
+      wait_cycles(40);
+      axi_write(12'h028, 32'h6000_0000 + round, 4'hF, response);
+    end
+
+    axi_auto = 0;
+    wait_cycles(40);
+    finish_traffic(6000, "axi reset drain");
+    rready_mode = READY_ON;
+    bready_mode = READY_ON;
+    check_counters("axi reset");
+  endtask
+
+  task automatic test_both_resets();
+    initial_reset();
+    read_capability();
+    reset_traffic_start();
+    axi_auto_max_chunk = 1;
+
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(urange(80, 160));
+      wait_axi_edge();
+      case (round)
+        0, 5: fork
+          core_reset_with_accesses(8, round);
+          axi_reset_with_accesses(4);
+        join
+        1: fork
+          core_reset_with_accesses(12, round);
+          begin wait_cycles(3); axi_reset_with_accesses(4); end
+        join
+        2: fork
+          axi_reset_with_accesses(6);
+          begin wait_cycles(3); core_reset_with_accesses(8, round); end
+        join
+        3: fork
+          core_reset_with_accesses(30, round);
+          begin wait_cycles(6); axi_reset_with_accesses(4); end
+        join
+        default: fork
+          axi_reset_with_accesses(12);
+          begin wait_cycles(1); core_reset_with_accesses(9, round); end
+        join
+      endcase
+      wait_ready(400);
+    end
+
+    idle_after_core_reset();
+    reset_traffic_start();
+    wait_cycles(200);
+    axi_auto = 0;
+    wait_cycles(40);
+    finish_traffic(6000, "reset drain");
+    rready_mode = READY_ON;
+    bready_mode = READY_ON;
+    check_counters("both resets");
+  endtask
+
+  // ==========================================================================
+  // Ranked order
+  // ==========================================================================
+  rank_predictor predictor;
+
+  // Grants each message once on an idle system and compares the descriptors
+  // with the order and edges that the list rules give.
+  task automatic order_case(string name, int keys [$], int credits [$], int gaps [$], int first_lane);
+    int          ids [$];
+    int          flows [$];
+    int          banks [$];
+    int          bank;
+    int          swap;
+    int          waited;
+    descriptor_t got;
+    descriptor_t want;
+    bit          failed;
+
+    for (int b = 0; b < 16; b++)
+      banks.push_back(b);
+    for (int b = 15; b > 0; b--) begin
+      swap = urand(b + 1);
+      bank = banks[b];
+      banks[b] = banks[swap];
+      banks[swap] = bank;
+    end
+
+    foreach (keys[i]) begin
+      ids.push_back(alloc_id(banks[i % 16]));
+      flows.push_back(urand(256));
+      push_setup(ids[i], keys[i], 0, flows[i], i);
+    end
+    wait_lanes_idle(200);
+    wait_cycles(64);
+
+    model.log = {};
+    foreach (keys[i]) begin
+      wait_cycles(gaps[i]);
+      push_grant((first_lane + i) % 2, ids[i], credits[i], urand(8), flows[i]);
+    end
+    wait_lanes_idle(100);
+
+    predictor.clear();
+    predictor.max_chunk = model.max_chunk_written;
+    foreach (keys[i])
+      predictor.add(ids[i], keys[i], credits[i], 0, grant_cycle[ids[i]]);
+    predictor.run();
+
+    waited = 0;
+    while (model.log.size() < predictor.predicted.size() && waited < 2000) begin
+      @(cycle_done);
+      waited++;
+    end
+
+    failed = 0;
+    foreach (predictor.predicted[k]) begin
+      want = predictor.predicted[k];
+      if (k >= model.log.size()) begin
+        model.error($sformatf("%s: descriptor %0d missing", name, k));
+        failed = 1;
+        break;
+      end
+      got = model.log[k];
+      if (got.id != want.id || got.offset != want.offset || got.bytes != want.bytes ||
+          got.cycle != want.cycle) begin
+        model.error($sformatf("%s: descriptor %0d is id %03h offset %0d bytes %0d at %0d, expected id %03h offset %0d bytes %0d at %0d",
+                              name, k, got.id, got.offset, got.bytes, got.cycle,
+                              want.id, want.offset, want.bytes, want.cycle));
+        failed = 1;
+        break;
+      end
+    end
+    if (failed)
+      foreach (ids[i])
+        $display("  %s: id %03h key %0d credit %0d granted at %0d", name, ids[i], keys[i], credits[i],
+                 grant_cycle[ids[i]]);
+
+    foreach (ids[i])
+      if (credits[i] < keys[i])
+        push_grant(i % 2, ids[i], keys[i], 0, flows[i]);
+    wait_quiescent(3000, name);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_sort();
+    int keys [$];
+    int credits [$];
+    int gaps [$];
+    int spacing [6][2];
+
+    initial_reset();
+    read_capability();
+    predictor = new();
+    model.keep_log       = 1;
+    model.evictions_high = 0;
+    model.bounces_high   = 0;
+
+    // R2: head of 10,000 sends while 8,000 and then 7,000 arrive
+    spacing = '{'{1, 1}, '{1, 2}, '{2, 1}, '{3, 1}, '{4, 2}, '{6, 1}};
+    for (int s = 0; s < 6; s++) begin
+      keys    = '{10000, 8000, 7000};
+      credits = keys;
+      gaps    = '{0, spacing[s][0], spacing[s][1]};
+      order_case($sformatf("R2 spacing %0d,%0d", spacing[s][0], spacing[s][1]), keys, credits, gaps, s % 2);
+    end
+
+    // keys into an idle list, equal keys among them
+    for (int round = 0; round < 4; round++) begin
+      keys = {};
+      gaps = {};
+      for (int i = 0; i < 12; i++) begin
+        keys.push_back(urange(1, 24000));
+        gaps.push_back((i == 0) ? 0 : urange(1, 2));
+      end
+      keys[5] = keys[2];
+      keys[9] = keys[2];
+      keys[10] = keys[4];
+      credits = keys;
+      order_case($sformatf("idle list %0d", round), keys, credits, gaps, round % 2);
+    end
+
+    // R3: one-chunk credits back to back
+    keys    = {};
+    credits = {};
+    gaps    = {};
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back(9000 + 100 * i);
+      credits.push_back(urange(500, 4096));
+      gaps.push_back((i == 0) ? 0 : 1);
+    end
+    order_case("R3 one-chunk credits", keys, credits, gaps, 0);
+
+    // the same rules with a smaller MAX_CHUNK
+    set_max_chunk(1000);
+    settle_max_chunk();
+    for (int round = 0; round < 2; round++) begin
+      keys = {};
+      gaps = {};
+      for (int i = 0; i < 10; i++) begin
+        keys.push_back(urange(1, 6000));
+        gaps.push_back((i == 0) ? 0 : 1);
+      end
+      keys[7] = keys[3];
+      credits = keys;
+      credits[2] = min2(keys[2], 1500);
+      order_case($sformatf("MAX_CHUNK 1000 round %0d", round), keys, credits, gaps, round % 2);
+    end
+    set_max_chunk(4096);
+    settle_max_chunk();
+
+    check_counters("sort");
+    expect_idle_status("sort");
+  endtask
