@@ -831,15 +831,26 @@ module bank
     end
   end
 
-  // Rotating find-first in groups of 16: first a later word in the start
-  // word's own group, else the lowest word of the next non-empty group.
+  // Rotating find-first in groups of 16, in two registered steps: the group
+  // is chosen first (a later word in the start word's group, else the next
+  // non-empty group), then the word inside it. A probe waits until both
+  // steps have seen every bitmap change and every move of the start.
+  logic                  group_from_start;
+  logic [3:0]            group_pick;
+  logic [15:0]           pick_bits;
+  logic [15:0]           pick_later;
+  logic                  readmitted;
+  logic                  rotate_moved;
+  logic                  bitmap_settling;
+  logic                  group_pick_valid;
+
   always_comb begin
     start_group = rotate_start[INDEX_W-1:4];
     for (int group_index = 0; group_index < 16; group_index++) begin
       group_any[group_index]    = |backlog_bitmap[group_index * 16 +: 16];
       groups_later[group_index] = group_any[group_index] && 4'(group_index) > start_group;
     end
-    start_bits  = backlog_bitmap[start_group * 16 +: 16];
+    start_bits = backlog_bitmap[start_group * 16 +: 16];
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       start_later[bit_index] = start_bits[bit_index] && 4'(bit_index) > rotate_start[3:0];
     end
@@ -848,7 +859,14 @@ module bank
     end else begin
       next_group = lowest_of_16(group_any);
     end
-    next_bits = backlog_bitmap[next_group * 16 +: 16];
+  end
+
+  always_comb begin
+    next_bits = backlog_bitmap[group_pick * 16 +: 16];
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      pick_later[bit_index] = next_bits[bit_index] && 4'(bit_index) > rotate_start[3:0];
+    end
+    pick_bits = group_from_start ? pick_later : next_bits;
   end
 
   always_ff @(posedge clk) begin
@@ -857,7 +875,13 @@ module bank
       bitmap_update_index <= '0;
       bitmap_update_value <= 1'b0;
       bitmap_changed      <= 1'b0;
+      bitmap_settling     <= 1'b0;
+      readmitted          <= 1'b0;
       rotate_start        <= '0;
+      rotate_moved        <= 1'b0;
+      group_from_start    <= 1'b0;
+      group_pick          <= '0;
+      group_pick_valid    <= 1'b0;
       first_valid         <= 1'b0;
       first_index         <= '0;
     end else begin
@@ -865,19 +889,21 @@ module bank
       bitmap_update_index <= op_index;
       bitmap_update_value <= backlog_new;
       bitmap_changed      <= bitmap_update;
-      if (op_active && op_probe && write_state.listed) begin
-        rotate_start <= op_index;
+      bitmap_settling     <= bitmap_changed;
+      readmitted          <= op_active && op_probe && write_state.listed;
+      rotate_moved        <= readmitted;
+      if (readmitted) begin
+        rotate_start <= bitmap_update_index;
       end
-      first_valid <= group_any != '0;
-      if (start_later != '0) begin
-        first_index <= {start_group, lowest_of_16(start_later)};
-      end else begin
-        first_index <= {next_group, lowest_of_16(next_bits)};
-      end
+      group_from_start <= start_later != '0;
+      group_pick       <= start_later != '0 ? start_group : next_group;
+      group_pick_valid <= group_any != '0;
+      first_valid      <= group_pick_valid;
+      first_index      <= {group_pick, lowest_of_16(pick_bits)};
     end
   end
 
-  assign backlog_stale = bitmap_update || bitmap_changed;
+  assign backlog_stale = bitmap_update || bitmap_changed || bitmap_settling || readmitted || rotate_moved;
   assign backlog_any   = first_valid;
 
   // ---------------------------------------------------------------- probes

@@ -67,10 +67,12 @@ module rank_list
   logic                   cmpl_credit_ok;
   logic                   desc_credit_ok;
 
+  // A pop and an eviction never share a cycle, so at most one credit is taken
+  // a cycle: one in the cycle before the decision and one in the cycle itself.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_has_credit[b] = wb_credits[b] != '0;
-      bank_has_room[b] = wb_credits[b] >= CREDIT_W'(3);
+      bank_has_room[b] = wb_credits[b] >= CREDIT_W'(2);
     end
   end
 

@@ -277,10 +277,23 @@ module setup_cmpl
     end
   end
 
+  // The read covers only the store's own slots, so no pointer value reads
+  // past its end.
+  completion_t store_head;
+
+  always_comb begin
+    store_head = store[0];
+    for (int slot = 1; slot < STORE_DEPTH; slot++) begin
+      if (store_read_pointer == STORE_PTR_W'(slot)) begin
+        store_head = store[slot];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (store_count != '0) begin
-        head <= store[store_read_pointer];
+        head <= store_head;
       end else begin
         head <= merge_cmpl;
       end

@@ -22,7 +22,7 @@ package tx_sched_pkg;
   // ---------------------------------------------------------------- queue depths
   localparam int GQ_DEPTH      = 8;
   localparam int SQ_DEPTH      = 2;
-  localparam int WBQ_DEPTH     = 8;
+  localparam int WBQ_DEPTH     = 4;
   localparam int CQ_DEPTH      = 2;
   localparam int DQ_DEPTH      = 8;
   localparam int DESC_QUEUE    = 8;

@@ -210,7 +210,7 @@ package tx_sched_model_pkg;
       top        = 0;
       state_prio = 0;
       seen       = '{0, 0};
-      foreach (grants[id][k]) begin
+      for (int k = 0; k < grants[id].size(); k++) begin
         if (seen[grants[id][k].lane] >= ((grants[id][k].lane == 0) ? lane0_count : lane1_count))
           continue;
         seen[grants[id][k].lane]++;
@@ -232,7 +232,7 @@ package tx_sched_model_pkg;
       int limit;
       int state_prio;
       lanes = '{0, 0};
-      foreach (grants[id][k])
+      for (int k = 0; k < grants[id].size(); k++)
         lanes[grants[id][k].lane]++;
       for (int a = 0; a <= lanes[0]; a++)
         for (int b = 0; b <= lanes[1]; b++) begin

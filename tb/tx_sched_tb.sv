@@ -266,6 +266,8 @@ module tx_sched_tb;
   longint      grant_cycle [4096];
   longint      grant_issue_cycle [4096];
   longint      grant_transfers;
+  longint      lane_idle_cycles;
+  longint      lane_stall_cycles;
   longint      desc_transfers;
   longint      cmpl_transfers;
   longint      setup_transfers;
@@ -722,6 +724,10 @@ module tx_sched_tb;
     end
 
     for (int lane = 0; lane < 2; lane++) begin
+      if (!grant_valid_q[lane])
+        lane_idle_cycles++;
+      else if (!grant_xfer[lane])
+        lane_stall_cycles++;
       if (grant_xfer[lane]) begin
         id = int'(grant_data_q[lane][11:0]);
         model.on_grant(grant_data_q[lane], lane, cycle);

@@ -140,6 +140,8 @@
     longint grants_start;
     longint descs_start;
     longint fallbacks_start;
+    longint idle_start;
+    longint stall_start;
     real    grant_rate;
     real    desc_rate;
     int     small_id;
@@ -169,6 +171,8 @@
     grants_start    = grant_transfers;
     descs_start     = desc_transfers;
     fallbacks_start = grant_fallbacks;
+    idle_start      = lane_idle_cycles;
+    stall_start     = lane_stall_cycles;
 
     // a small unscheduled message in the middle of the saturated run
     wait_cycles(1000);
@@ -184,6 +188,8 @@
     $display("FIGURE descriptors_per_cycle %0.3f", desc_rate);
     $display("workload: %0d cycles measured, %0d grants to a free id because no message could take one",
              cycle - start, grant_fallbacks - fallbacks_start);
+    $display("workload: grant lanes idle %0d and held by ready %0d lane-cycles",
+             lane_idle_cycles - idle_start, lane_stall_cycles - stall_start);
     if (grant_rate < 1.99)
       model.error($sformatf("grant rate %0.3f below 1.99", grant_rate));
     if (desc_rate < 0.99)
@@ -622,6 +628,7 @@
     end
 
     // ---------------------------------------------------------------- R16 and Case 6
+    model.log = {};
     desc_ready_mode = READY_OFF;
     priority_case(60000, 2, 60000, 5, 0, 5, prio_ids, prio_expected);
     priority_case(60000, 5, 60000, 2, 0, 5, prio_ids, prio_expected);
