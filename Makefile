@@ -1,0 +1,88 @@
+# ============================================================================
+# Makefile -- build stages of the tx_sched block
+# ============================================================================
+# Stages: sim bench synth floorplan place cts route finish signoff early
+# check-floorplan equiv clean. The make includes in tools/ hold the rules of
+# the tool steps, and this file adds sign-off and continuous integration.
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+CONFIG  := signoff/tx_sched.toml
+THREADS := 4
+
+RTL_FILES := rtl/tx_sched_pkg.sv $(filter-out rtl/tx_sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Sizing parameter of the top; empty keeps the RTL's default.
+RANK_ENTRIES ?=
+
+# ---------------------------------------------------------------- content stamps
+# $(call inputs_stamp,STAGE,FILES,SETTINGS) makes $(STAMPS)/STAGE.sum from the
+# checksums of FILES and the SETTINGS text. The file is rewritten only when
+# these change, so a stage that depends on it is redone when the content of
+# its inputs changes, never for a date alone. A stage that writes a result
+# only when its content differs keeps the stages after it from running again.
+define inputs_stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(call publish,NEW,FILE) moves NEW over FILE only where the content differs.
+publish = if cmp -s $(1) $(2); then rm -f $(1); else mv -f $(1) $(2); fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all ci signoff early early-synth clean
+all: finish
+
+include $(sort $(wildcard tools/*.mk))
+
+# ---------------------------------------------------------------- sign-off
+PLACED_DEF ?= $(BUILD)/layout/2_place.def
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(THREADS)
+
+early-synth: synth
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
+
+signoff: finish
+	signoff run $(CONFIG) -j $(THREADS)
+
+# ---------------------------------------------------------------- continuous integration
+# The flow runs at full size up to the last layout stage that has a rule,
+# and the early check reads what it placed, or else the synthesized netlist.
+# Every step runs even after a failure, and the target fails if any did.
+has_rule = ! $(MAKE) --no-print-directory -n $(1) 2>&1 >/dev/null | grep -q "No rule to make target '$(1)'" 
+
+ci:
+	@failed=""; \
+	step() { echo "==== $$*"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$1"; }; \
+	echo "==== signoff --only lock,design,bench"; \
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS) || failed="$$failed bench"; \
+	flow=""; \
+	for stage in route cts place floorplan; do \
+	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
+	done; \
+	if [ -z "$$flow" ]; then echo "no layout stage has a rule"; failed="$$failed flow"; else step $$flow; fi; \
+	if $(call has_rule,place); then step early; else step early-synth; fi; \
+	step check-floorplan; \
+	step equiv; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS (flow up to $$flow)"
+
+# ---------------------------------------------------------------- helpers
+print-%:
+	@echo $($*)
+
+# ---------------------------------------------------------------- clean
+clean:
+	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/synth_rank* $(BUILD)/equiv \
+	       $(BUILD)/layout $(BUILD)/signoff_ci $(BUILD)/signoff_early* $(BUILD)/signoff $(CLEAN_DIRS)

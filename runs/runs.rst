@@ -1,0 +1,23 @@
+================
+Runs of tx_sched
+================
+
+1. Run table
+============
+
+Every run of the flow that decided something has a row below. Slacks are
+setup (WNS, TNS) and hold at the slow corner in functional mode. A dash marks
+a figure that the stage does not have yet.
+
+.. table:: Runs
+
+   =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
+   Run        Date        Stage        WNS         TNS         Hold        Overflow  DRC    Area            Cells
+   =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
+   synth-1    2026-12-24  synthesis    -19.8 ps    -75.7 ps    -11.3 ps    --        --     49,224.6 um2    189,348
+   synth-2    2026-12-24  synthesis    met         0           -11.3 ps    --        --     44,174.1 um2    140,607
+   =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
+
+Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
+wire load, before any repair. The record of each run is in a file of its own
+(synth-1 and synth-2: First synthesis of tx_sched).
