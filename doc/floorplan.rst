@@ -1,0 +1,360 @@
+=========
+Floorplan
+=========
+
+1 Design
+========
+
+tx_sched is laid out as a 2:1 rectangle with its long side east-west. The 32 SRAMs
+of the 16 banks stand in two rows, banks 0 to 7 along the north core edge and banks
+8 to 15 along the south edge, and the logic fills the band between the rows. The
+grant lanes enter on the west edge, the descriptor lane leaves on the east edge,
+the host lanes and the register bus use the north edge, and clocks, resets and scan
+use the middle of the south edge. Routing uses M1 to M7, since M8 and M9 belong to
+the chip's grid, and the supply pins of the block are its M7 straps.
+
+The figures in this document come from the synthesized netlist with RANK_ENTRIES
+48 (134,288 cells, 35,054 registers), unless a table names another. The outline
+follows the netlist until RTL freeze, when the core area is entered as a fixed
+setting and never grows.
+
+2 Outline
+=========
+
+The core area is sized from the netlist at the starting utilization of 66%:
+
+   core area = (standard-cell area with scan + 32 x 702.24 um2) / 0.66
+
+Every DFFHQN flop is counted at the size of the SDFH scan flop of the same drive
+that replaces it after the floorplan (1.350 against 1.080 um wide at drive 1), so
+scan does not raise the utilization later. The SRAM area is that of its LEF,
+16.72 x 42.00 um.
+
+The die is 2:1 and the core lies a margin m inside it on all four sides, which
+leaves room for the pins. With die height H, the core is (2H - 2m) x (H - 2m), and
+H is the positive root of
+
+   (2H - 2m)(H - 2m) = core area
+
+The core height is then rounded up to whole rows of 0.27 um and the die width set
+to exactly twice the die height, so the die aspect is 2.000 and the core area
+exceeds its target by less than one row. The margin of 2.16 um is a multiple of
+the row height, of the M4 track pitch (0.048 um) and of the site width (0.054 um),
+so rows, tracks and SRAM pins share one grid.
+
+The outline is given in the table below.
+
+=====================================  ==================
+Figure                                 Value
+=====================================  ==================
+Standard-cell area with scan           23,299.1 um2
+SRAM area (32 macros)                  22,471.7 um2
+Core area target                       69,349.6 um2
+Core, width x height                   374.760 x 185.220 um (686 rows)
+Core area                              69,413.0 um2
+Die, width x height                    379.080 x 189.540 um
+Die aspect                             2.000
+Utilization at the floorplan           65.9%
+=====================================  ==================
+
+The first estimate of 11,800 um2 of cells gave a core of about 322 x 161 um. The
+netlist holds twice that logic, so its core is 16% wider and 15% taller.
+
+3 SRAM rows
+===========
+
+Each bank is SRAM A, a channel and SRAM B. SRAM A is mirrored about its vertical
+axis (orientation MY) so that its pins face east, and SRAM B is not (R0), so that
+its pins face west. Both sets of pins face the channel, which holds the bank's
+SRAM-facing registers and the pin escapes. Neighbouring banks abut back to back,
+SRAM B of one bank against SRAM A of the next. Bank k of the north row is column k
+from the west, and bank 8 + k is column k of the south row. Each row is flush with
+its core edge, and the row is snapped to the M4 track pitch inside the edge, so the
+SRAM pins lie on tracks. No macro is rotated or flipped top to bottom.
+
+The channel takes whatever the core width leaves after eight banks:
+
+   channel = floor((core width / 8 - 2 x 16.72 um) / 0.054 um) x 0.054 um
+
+and the row is centred in the core. The flow stops if the channel falls below
+5.0 um, which is the least that holds the M3, M5 and M7 escapes of the 278 SRAM
+pins that face it. The row fit is shown below.
+
+=====================================  ==================
+Figure                                 Value
+=====================================  ==================
+Channel                                13.392 um
+Bank pitch (2 x 16.72 um + channel)    46.832 um
+Row length (8 banks)                   374.656 um
+Clearance at each row end              0.052 um
+North row, y                           145.344 to 187.344 um
+South row, y                           2.160 to 44.160 um
+Band between the rows (inside halos)   45.160 to 144.344 um
+=====================================  ==================
+
+The north row lies 0.036 um below the core edge, which the M4 track pitch leaves.
+At the first estimate the channel would have been 6.6 um. A netlist under about
+8,300 um2 of cells with scan would bring the channel below 5.0 um, and the
+floorplan then stops before any placement.
+
+4 Keep-outs and blockages
+=========================
+
+A halo of 1.0 um on every side of each SRAM is kept free of rows, so no cell sits
+against an SRAM pin. The channel between the two SRAMs of a bank is open to the
+placer, which fills it with the bank's SRAM-facing logic. Its mouth, 3.0 um deep on
+the band side and as wide as the channel with its halos, carries a soft blockage,
+so that global placement leaves it free while the pin escapes fan out into the
+band and legalization may still use it. With the channel density capped at 40% by
+a partial blockage the placer left the channels empty, and the negative slack
+doubled on the netlist with RANK_ENTRIES 128 (section 11).
+
+5 Pins
+======
+
+Pins are placed by port name prefix, each interface on its own edge and range.
+West and east pins use the horizontal layers M4 and M6 and stay within the band,
+since the SRAMs block M4 over the rows. North and south pins use the vertical layers
+M5 and M7, which pass over the SRAM rows. The ranges are given below, measured
+from the die's lower left corner.
+
+===========================================  ======  ======  ========================
+Ports                                        Edge    Count   Range
+===========================================  ======  ======  ========================
+grant0\_\*, grant1\_\*                       West    132     y 50.12 to 139.39 um
+desc\_\*                                     East    98      y 50.12 to 139.39 um
+setup\_\*                                    North   130     x 37.91 to 151.63 um
+cmpl\_\*                                     North   34      x 159.21 to 197.12 um
+s_axi\_\*                                    North   106     x 204.70 to 341.17 um
+scan_in[15:0]                                South   16      x 144.05 to 178.17 um
+core_clk, axi_clk, core_rst_n, axi_rst_n,    South   5       x 178.17 to 200.91 um
+scan_en
+scan_out[15:0]                               South   16      x 200.91 to 235.03 um
+===========================================  ======  ======  ========================
+
+The west and east ranges span 5% to 95% of the band, and the north and south ranges
+are fixed shares of the die width, so they scale with the outline. scan_in and
+scan_out are placed in index order.
+
+6 Power grid
+============
+
+The grid has rails on M1 and M2 along every row, vertical straps on M5, horizontal
+straps on M6 and vertical straps on M7, which are the block's supply pins. The
+chip's M8 grid lands on them. Over the SRAMs, M5 straps of the SRAM grid cross the
+macros' M4 supply stripes and meet the core grid's M6 straps. M6 runs at 10.8 um
+over the whole core and at 5.4 um in the band, where the cells draw most, so that
+the SRAM rows keep their M6 tracks for the row buses (section 7). The vias between
+M6 and M7 use a cut pitch of 0.078 um, since the default cut spacing breaks the
+kit's via rule there.
+
+The core's M5 pitch is the one nearest 5.4 um that divides the bank pitch a whole
+number of times (46.832 / 9 = 5.204 um), and the straps are centred on the channel
+rows. Every channel then has the same straps, and no channel row reaches more than
+half a pitch past its last strap. With a fixed 5.4 um pitch some channel rows ran
+up to one pitch beyond their last strap, which gave the worst drop (section 6.2).
+
+The straps are given in the table below. A pitch is the step between two straps of
+one net, and each VDD strap has its VSS strap beside it at the given spacing.
+
+======  ==========  ========  ========  =========  ===============================
+Layer   Direction   Width     Spacing   Pitch      Extent
+======  ==========  ========  ========  =========  ===============================
+M1      rails       0.018 um            0.54 um    every row
+M2      rails       0.018 um            0.54 um    every row
+M5      vertical    0.216 um  0.072 um  5.204 um   core, outside the SRAM halos
+M5      vertical    0.120 um  0.072 um  5.4 um     over each SRAM
+M6      horizontal  0.288 um  0.096 um  10.8 um    core
+M6      horizontal  0.288 um  0.096 um  10.8 um    band, halfway between the above
+M7      vertical    0.544 um  0.096 um  10.8 um    core (supply pins)
+======  ==========  ========  ========  =========  ===============================
+
+6.1 Drop budget
+---------------
+
+The specification allows a static drop of 3% per rail. The chip's M8 and M9 grid
+and its bumps add their own drop to the block's, so the block takes 1.5% of the
+supply (10.5 mV at the typical corner's 0.70 V) and leaves 1.5% to the chip. The
+SRAMs draw the specification's 3 mW each (96 mW in all). By a vectorless estimate
+at the typical corner the cells of the placed netlist draw 264 mW, which is
+10.1 uA/um2 on average over the band. The list's clock gates and entries draw about
+three times that, so the grid is sized for J = 30 uA/um2.
+
+Fed from the M7 straps, the worst drop of one rail between straps is the sum of six
+terms, with row height h = 0.27 um, pitches P5, P6 and P7 between straps of one net,
+and resistance per um of strap r (the resistance per square over the width):
+
+====================================  ===============================  ============  ============
+Term                                  Drop                             All 10.8 um   As built
+====================================  ===============================  ============  ============
+M1 and M2 rails between M5 straps     J h r_rail P5^2 / 8              3.3 mV        0.8 mV
+V2 to V4 stack, rail to M5            J h P5 (17.2 + 17.2 + 11.8 ohm)  4.0 mV        2.0 mV
+M5 strap between M6 straps            J P5 r5 P6^2 / 8                 18.2 mV       1.3 mV
+V5 array at M5 and M6 crossings       J P5 P6 x 11.8 ohm / n5          20.6 mV       2.6 mV
+M6 strap between M7 straps            J P6 r6 P7^2 / 8                 6.2 mV        3.1 mV
+V6 array at M6 and M7 crossings       J P6 P7 x 8.2 ohm / n6           1.0 mV        0.5 mV
+Sum                                                                    53.4 mV       10.3 mV
+====================================  ===============================  ============  ============
+
+Here r_rail = 27.9 ohm/um for the two 18 nm rails in parallel, r5 = 3.86 ohm/um at
+0.120 um and 2.14 ohm/um at 0.216 um, and r6 = 1.32 ohm/um. A V5 array holds two
+bar cuts under a 0.120 um strap and four under a 0.216 um strap (n5), and a V6
+array holds 28 cuts (n6). The first column is a grid with all three pitches at
+10.8 um and M5 at 0.120 um, where the M5 strap and the V5 array dominate. The built
+grid halves P5, halves P6 in the band and widens M5 to 0.216 um, which brings the
+sum to 10.3 mV, or 1.47% of the supply.
+
+The sum holds where a rail runs between two M5 straps. At the ends of a channel
+row a rail reaches past its last M5 strap, since the straps stop at the SRAM
+halos. A rail that reaches a length L past its strap drops J h r_rail L^2 / 2 there,
+as much as the first term at L = P5 / 2, which is why the straps are centred on the
+channel rows.
+
+An SRAM draws 4.3 mA from its 55 M4 VDD stripes. Three M5 straps cross it, so each
+collects 1.4 mA over 42 um and hands it to an M6 strap every 10.8 um: 1.9 mV along
+the M5 strap, 2.2 mV in the V5 arrays and 1.3 mV along M6, 5.4 mV in all above the
+macro's own pins.
+
+6.2 Measured drop
+-----------------
+
+The static drop was computed on placed netlists with the cells' vectorless power at
+the typical corner and 3 mW in each SRAM, fed from the M7 straps. The grids that
+were tried are compared below, each with its own placement. Netlist 128 is the one
+with RANK_ENTRIES 128 (189,348 cells), netlist 48 the one of this document.
+
+========  =====================================================  ===========  ===========
+Netlist   Grid and placement                                     VDD          VSS
+========  =====================================================  ===========  ===========
+128       All pitches 10.8 um, M5 0.120 um, channels capped      4.93% (1)    4.60% (1)
+128       P5 5.4 um, P6 5.4 um in the band, channels capped      1.84%        1.78%
+128       The above with M5 0.216 um                             1.48%        1.36%
+128       The above with open channels                           1.94%        2.26%
+128       The above with P6 5.4 um over the rows too             1.85%        2.19%
+48        M5 0.216 um at 5.4 um, P6 5.4 um in the band           2.64%        2.40%
+48        As built: M5 pitch from the bank pitch                 1.59%        2.09%
+========  =====================================================  ===========  ===========
+
+(1) The scan flops had no supply connection in that run and drew no current, so
+the figure is low.
+
+Once the channels hold cells, the rails at the channel ends dominate unless the M5
+straps are centred on the channel rows. With the built grid the worst VDD drop lies
+in the top row of a channel, and the worst VSS drop at the VSS pin of the SRAMs in
+the north row (2.09%). The analysis feeds each SRAM's 3 mW into one point of its
+supply pin, so that figure includes the M4 stripe around that point and is high. In
+the band the worst drop is 1.46% (VDD) and 1.32% (VSS). The built grid meets the
+specification's 3% with 0.9% to spare for the chip, but exceeds the block's share of
+1.5% at the SRAMs. These figures rest on a vectorless activity and on the SRAMs'
+stated power. The sign-off drop takes the activity of the testbench's workload.
+
+7 Track budget over the SRAM rows
+=================================
+
+The long horizontal segments of the row buses (grant, setup, write-back and
+candidate) run on M6 over the macro rows, where the SRAMs leave every layer above M4
+free. About 630 wires cross the busiest cut, west of the north row's merge station.
+A 10 um bus street along the inner edge of each row holds the stations and
+repeaters. The budget below subtracts the tracks that the supply straps block, with
+the wide-metal spacing of 0.072 um, and fills the rest to at most 75%.
+
+======================================  ========  ==========  ==========
+Area                                    Tracks    Free        At 75%
+======================================  ========  ==========  ==========
+M6 over one SRAM row (42.0 um)          656       603         452
+M6 over the bus street (10.0 um)        157       131         98
+M4 in the bus street (10.0 um)          208       208         156
+Sum                                                           706
+======================================  ========  ==========  ==========
+
+M6 alone, over the row and the street, holds 550 wires, so the busiest cut needs
+about 80 wires on M4 in the street as well, and the bus plan must keep to 452 wires
+on M6 over each row. With M6 at 5.4 um over the rows the row would keep 551 free
+tracks and the sum would fall to 667. It lowered the worst drop by less than 0.1%
+on netlist 128 (section 6.2).
+
+8 Taps
+======
+
+Well taps (TAPCELL_ASAP7_75t_L) stand at both ends of every row piece and every
+25 um along a row, against the kit's rule of 30 um from any cell. The flow then walks every row and adds taps wherever a point lies more than 25 um from
+one, which covers the short rows in the channels and at the row ends, where tap
+insertion may leave none. With a 13.39 um channel the rows there are 11.4 um long
+and already carry their end taps, so no tap had to be added.
+
+9 Scan
+======
+
+After the floorplan, every DFFHQN flop is replaced by the SDFH scan flop of the same
+drive and threshold voltage. SE joins scan_en, and SI stays open until the chains
+are stitched. After the first global placement the flops are split by clock domain,
+traced from each clock pin back through buffers and clock gates to core_clk or
+axi_clk. The 16 chains are shared out so that the longest chain is as short as
+possible, each domain gets whole chains, and each chain takes a vertical strip of
+its domain with an equal number of flops. A chain runs up the west half of its strip
+and down the east half, so that both ends lie toward the scan ports on the south
+edge. The tie cells that hold scan_out low in the RTL are removed, scan_in[i]
+drives the first SI, and the last QN drives scan_out[i] through a buffer.
+
+The chains are listed below.
+
+==========  ========  =======  =====================
+Chains      Clock     Flops    Flops a chain
+==========  ========  =======  =====================
+15          core_clk  34,869   2,324 to 2,325
+1           axi_clk   185      185
+==========  ========  =======  =====================
+
+ASAP7's SDFH has only an inverted output, so each stage inverts the shifted data. A
+pattern shifted in at scan_in[i] leaves scan_out[i] inverted once for every flop of
+the chain, and the scan shift simulation must account for it.
+
+10 Checks
+=========
+
+The floorplan check (make check-floorplan) reads the placed DEF and the layout
+settings and fails on any of the items below.
+
+==================  =========================================================
+Item                Rule
+==================  =========================================================
+core_margin         Core 2.16 um inside the die on each side
+core_area           Core within 0.5% above the frozen area, once it is set
+utilization         Cells and SRAMs at most 75% of the core after placement
+macro_count         32 SRAMs, each named with its bank and side
+macro_orientation   SRAM A MY, SRAM B R0 in every bank
+macro_rows          Banks 0 to 7 within 0.05 um of the north edge, 8 to 15 of
+                    the south edge, in column order, back to back, in the core
+macro_channel       All channels equal and at least 5.0 um
+keepouts            No cell and no row inside an SRAM's 1.0 um halo
+pin_sides           Every port on its edge, range and layers
+scan_swap           No DFFHQN flop left
+scan_chains         16 chains from scan_in[i] to scan_out[i], each flop in one
+                    chain, one clock a chain, scan_en on every SE
+scan_balance        Chains of one clock differ by one flop at most
+routing_layers      Routing, pin and supply layers at M7 or below
+==================  =========================================================
+
+11 Placement
+============
+
+Global placement is timing driven at a target density of 0.60, which the placer
+raises to what the free area needs. The scan chains are stitched after it, and
+design repair and legalization follow. The placed figures at the slow corner, with
+ideal clocks and wires estimated from the placement, are given below.
+
+====================================  ================  ================  ================
+Figure                                Netlist 128,      Netlist 128,      Netlist 48,
+                                      channels capped   channels open     channels open
+====================================  ================  ================  ================
+Cells and SRAMs over the core         68%               68%               68%
+Worst setup slack                     -143.9 ps         -161.4 ps         -138.6 ps
+Total negative setup slack            -48.4 ns          -22.6 ns          -11.5 ns
+Worst hold slack                      13.7 ps           3.9 ps            5.3 ps
+Global route wire length              2.43 m            2.28 m            1.76 m
+Die area above 100% of routing fill   7.2%              0.3%              1.8%
+====================================  ================  ================  ================
+
+The worst paths lie inside the banks: the backlog bitmap's rotating find-first
+(rotate_start and backlog_bitmap to first_index, about 700 ps of logic in 23 gates)
+and the read of SRAM A into the same logic. The runs record gives the paths.

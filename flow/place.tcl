@@ -1,0 +1,47 @@
+# =============================================================================
+# place.tcl -- global placement, scan stitch, repair and legalization
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/libs.tcl
+set_thread_count $::env(NUM_CORES)
+set results $::env(RESULTS_DIR)
+
+read_db $results/1_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+    -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ----------------------------------------------------------------- global placement
+global_placement -timing_driven -density $PLACE_DENSITY
+write_db $results/2_1_global.odb
+
+# ----------------------------------------------------------------- scan chains
+source $flow_dir/scan_stitch.tcl
+write_db $results/2_2_stitch.odb
+
+# ----------------------------------------------------------------- repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------- setup repair
+# Ideal clocks still; the tree's own skew is left to the clock tree stage.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db  $results/2_place.odb
+write_def $results/2_place.def
+write_verilog $results/2_place.v

@@ -1,0 +1,87 @@
+# =============================================================================
+# settings.tcl -- layout settings of tx_sched by flow stage
+# =============================================================================
+
+# ----------------------------------------------------------------- libraries
+set VT_FLAVOURS              {L SL}
+set LIB_CORNER               SS
+set MACRO_MASTER             fakeram_256x64
+
+# ----------------------------------------------------------------- floorplan
+set CORE_UTILIZATION         0.66
+set DIE_ASPECT               2.0
+set DIE_ASPECT_RANGE         {1.99 2.01}
+set CORE_MARGIN              2.16
+set PLACE_SITE               asap7sc7p5t
+
+# Core area in um2, empty until RTL freeze: the floorplan then sizes the core
+# from the netlist with its scan flops. At freeze the printed figure is
+# entered here and the outline never grows.
+set CORE_AREA                ""
+
+# ----------------------------------------------------------------- macros
+# Bank number and side (a: dynamic SRAM A, b: static SRAM B) are taken from
+# each SRAM's hierarchical name.
+set MACRO_BANK_PATTERN       {bank\D*(\d+)}
+set MACRO_SIDE_PATTERN       {sram_?([ab])\M}
+set MACRO_BANKS_PER_ROW      8
+set MACRO_ORIENT_A           MY
+set MACRO_ORIENT_B           R0
+set MACRO_HALO               {1.0 1.0}
+set MACRO_CHANNEL_MIN        5.0
+set MACRO_EDGE_TOLERANCE     0.05
+set CHANNEL_MOUTH_DEPTH      3.0
+
+# ----------------------------------------------------------------- taps
+set TAP_CELL_NAME            TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE             25
+set TAP_LIMIT                30
+
+# ----------------------------------------------------------------- power grid
+# M6 runs at PDN_M6's pitch over the whole core and at half of it in the band
+# between the SRAM rows, where the cells draw most. Over the rows the wider
+# pitch leaves M6 tracks to the row buses.
+set PDN_RAIL_WIDTH           0.018
+set PDN_M5                   {width 0.216 spacing 0.072 pitch 5.4  offset 1.0}
+set PDN_M6                   {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set PDN_M7                   {width 0.544 spacing 0.096 pitch 10.8 offset 3.0}
+set PDN_SRAM_M5              {width 0.120 spacing 0.072 pitch 5.4  offset 1.0}
+set PDN_M6_M7_CUT_PITCH      0.078
+set PDN_PIN_LAYER            M7
+
+# ----------------------------------------------------------------- pins
+set IO_PLACER_H              {M4 M6}
+set IO_PLACER_V              {M5 M7}
+set IO_MIN_DISTANCE          2
+
+# Pin ranges as fractions of the edge. The west and east ranges are fractions
+# of the band between the macro rows.
+#   ports                                       edge    from    to
+set PIN_RANGES {
+    {grant0_*  grant1_*}                        left    0.05    0.95
+    {desc_*}                                    right   0.05    0.95
+    {setup_*}                                   top     0.10    0.40
+    {cmpl_*}                                    top     0.42    0.52
+    {s_axi_*}                                   top     0.54    0.90
+    {scan_in*}                                  bottom  0.38    0.47
+    {core_clk axi_clk core_rst_n axi_rst_n scan_en} bottom 0.47 0.53
+    {scan_out*}                                 bottom  0.53    0.62
+}
+
+# ----------------------------------------------------------------- scan
+set SCAN_SWAP                {{^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$} {SDFHx\1_\2}}
+set SCAN_CELL_PATTERN        {^SDFHx[0-9]_ASAP7_75t_}
+set SCAN_ENABLE              scan_en
+set SCAN_CHAINS              16
+set SCAN_IN                  scan_in
+set SCAN_OUT                 scan_out
+set SCAN_CLOCKS              {core_clk axi_clk}
+set SCAN_OUT_BUFFER          BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------- placement
+set PLACE_DENSITY            0.60
+set MIN_ROUTING_LAYER        M2
+set MAX_ROUTING_LAYER        M7
+set MIN_CLK_ROUTING_LAYER    M4
+set DONT_USE_CELLS           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
+set PLACE_UTILIZATION_MAX    0.75
