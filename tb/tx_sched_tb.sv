@@ -1067,7 +1067,7 @@ module tx_sched_tb;
   end
 
   // ==========================================================================
-  // Helpers for the tests
+  // Test steps
   // ==========================================================================
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);

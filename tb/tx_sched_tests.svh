@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // Shared steps
+  // Common steps
   // ==========================================================================
   task automatic light_traffic(int live, int grant_pct);
     shape_mode       = SHAPE_LIGHT;
@@ -716,7 +716,7 @@
       expect_read(12'(a * 4), 32'd0, "counter");
     expect_read(12'h028, 32'd0, "SCRATCH");
     if (model.capability() != 32'h0100_1080 && model.rank_entries == 128)
-      model.error("CAPABILITY model disagrees with the specification example");
+      model.error("CAPABILITY encoding differs from 0x01001080 at 128 entries");
 
     // low address bits are ignored
     expect_read(12'h001, VERSION_VALUE, "VERSION at 001");
