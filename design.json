@@ -65,7 +65,8 @@
       "+test=core_reset +seed=6",
       "+test=axi_reset +seed=7",
       "+test=both_resets +seed=8",
-      "+test=sort +seed=9"
+      "+test=sort +seed=9",
+      "+test=contention +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1406,6 +1406,7 @@ module tx_sched_tb;
       "axi_reset":    test_axi_reset();
       "both_resets":  test_both_resets();
       "sort":         test_sort();
+      "contention":   test_contention();
       default: begin
         $display("BENCH ERROR: unknown test %s", test_name);
         $display("BENCH FAIL");

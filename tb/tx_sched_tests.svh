@@ -730,6 +730,20 @@
       axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
     end
 
+    // every word address once, so no unmapped word aliases a register
+    for (int block = 0; block < 16; block++) begin
+      tags = {};
+      for (int word = 64 * block; word < 64 * block + 64; word++)
+        tags.push_back(axi_post_read(12'(word * 4) | 12'(urand(4))));
+      axi_wait_read(tags[tags.size() - 1], data, response);
+    end
+    for (int block = 0; block < 16; block++) begin
+      tags = {};
+      for (int word = max2(11, 64 * block); word < 64 * block + 64; word++)
+        tags.push_back(axi_post_write(12'(word * 4), rand32(), 4'(urand(16))));
+      axi_wait_write(tags[tags.size() - 1], response);
+    end
+
     // read-only registers
     ro_address = '{12'h000, 12'h004, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024};
     foreach (ro_address[i]) begin
@@ -1176,4 +1190,128 @@
 
     check_counters("sort");
     expect_idle_status("sort");
+  endtask
+
+  // ==========================================================================
+  // Requests that meet inside one bank
+  // ==========================================================================
+  task automatic test_contention();
+    int     rank;
+    int     flow;
+    int     id;
+    int     length;
+    int     count;
+    int     bank_pair [2];
+    int     others [$];
+    int     poppers [$];
+    int     spares [$];
+    int     heavy [2];
+    longint start;
+
+    initial_reset();
+    read_capability();
+    rank = model.rank_entries;
+    flow = 8'h3C;
+
+    // ---------------------------------------------------------------- completion merge
+    // One-chunk messages of the other banks drain from a full list while
+    // zero-length setups for one bank arrive back to back, so that bank's
+    // completions meet a busy completion merge.
+    for (int bank = 0; bank < 16; bank++) begin
+      desc_ready_mode = READY_OFF;
+      for (int i = 0; i < rank; i++) begin
+        id     = alloc_id((bank + 1 + i % 15) % 16);
+        length = urange(200, 4000);
+        push_setup(id, length, length, flow, 16'h1000 + i);
+      end
+      wait_lanes_idle(1000);
+      wait_cycles(30);
+      desc_ready_mode = READY_ON;
+      for (int i = 0; i < 10; i++)
+        push_setup(alloc_id(bank), 0, urand(100), flow, 16'hE000 + 16 * bank + i);
+      wait_quiescent(2000, $sformatf("completion merge, bank %0d", bank));
+    end
+
+    // ---------------------------------------------------------------- write-back slots
+    // Messages of one bank alternate between a last chunk and a chunk that
+    // uses up the credit, so pop and completion write-backs reach the bank
+    // at the same edge, at every position of its write-back queue. A random
+    // desc_ready moves the completions off the bank's two-cycle rhythm.
+    for (int bank = 0; bank < 16; bank++) begin
+      desc_ready_mode = READY_OFF;
+      poppers = {};
+      for (int i = 0; i < 40; i++) begin
+        id     = alloc_id(bank);
+        length = urange(1500, 4000);
+        if (i % 2 == 0) begin
+          push_setup(id, length, length, flow, 16'h2000 + i);
+        end else begin
+          push_setup(id, length, urange(200, length / 2), flow, 16'h2000 + i);
+          poppers.push_back(id);
+        end
+      end
+      wait_lanes_idle(1000);
+      wait_cycles(40);
+      desc_ready_mode = READY_RANDOM;
+      desc_ready_pct  = 50;
+      wait_cycles(200);
+      foreach (poppers[i])
+        push_grant(i % 2, poppers[i], model.length[poppers[i]], urand(8), flow);
+      wait_quiescent(2000, $sformatf("write-back slots, bank %0d", bank));
+      desc_ready_mode = READY_ON;
+    end
+
+    // ---------------------------------------------------------------- refill under a grant flood
+    // Two banks hold backlogged messages while each grant lane floods one of
+    // them. Only the probe share of the bank can bring the messages back.
+    for (int pair = 0; pair < 8; pair++) begin
+      bank_pair = '{pair, 15 - pair};
+      desc_ready_mode = READY_OFF;
+      others = {};
+      for (int bank = 0; bank < 16; bank++)
+        if (bank != bank_pair[0] && bank != bank_pair[1])
+          others.push_back(bank);
+      for (int i = 0; i < rank + 4; i++) begin
+        id = alloc_id(others[i % others.size()]);
+        push_setup(id, 2000 + 10 * i, 2000 + 10 * i, flow, 16'h3000 + i);
+      end
+      spares = {};
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < 4; i++) begin
+          id = alloc_id(bank_pair[lane]);
+          spares.push_back(id);
+          push_setup(id, 12000 + 100 * i, 12000 + 100 * i, flow, 16'h4000 + 8 * lane + i);
+        end
+        heavy[lane] = alloc_id(bank_pair[lane]);
+        push_setup(heavy[lane], 100000, 0, flow, 16'h5000 + lane);
+      end
+      wait_lanes_idle(2000);
+      wait_cycles(80);
+
+      desc_ready_mode = READY_ON;
+      start = cycle;
+      count = 0;
+      while (cycle - start < 800 && count < spares.size()) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (grant_queue[lane].size() < 2)
+            push_grant(lane, heavy[lane], 1000, urand(8), flow);
+        @(cycle_done);
+        count = 0;
+        foreach (spares[i])
+          if (model.first_desc[spares[i]] >= 0)
+            count++;
+      end
+      $display("contention: banks %0d and %0d, backlog sent under the flood after %0d cycles",
+               bank_pair[0], bank_pair[1], cycle - start);
+      if (count != spares.size())
+        model.error($sformatf("refill: %0d of %0d backlogged messages of banks %0d and %0d sent under a grant flood",
+                              count, spares.size(), bank_pair[0], bank_pair[1]));
+      wait_lanes_idle(500);
+      for (int lane = 0; lane < 2; lane++)
+        push_grant(lane, heavy[lane], 100000, 0, flow);
+      wait_quiescent(4000, $sformatf("refill, banks %0d and %0d", bank_pair[0], bank_pair[1]));
+    end
+
+    check_counters("contention");
+    expect_idle_status("contention");
   endtask

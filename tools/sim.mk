@@ -22,7 +22,8 @@ BENCH_RUNS     := test=latency \
                   test=core_reset+seed=6 \
                   test=axi_reset+seed=7 \
                   test=both_resets+seed=8 \
-                  test=sort+seed=9
+                  test=sort+seed=9 \
+                  test=contention+seed=10
 
 BENCH_BINARY   := $(BENCH_DIR)/verilator/tx_sched_tb
 
