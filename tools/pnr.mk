@@ -1,5 +1,5 @@
 # =============================================================================
-# pnr.mk -- layout stages from the netlist to the placed design
+# pnr.mk -- layout stages from the netlist to the final GDS
 # =============================================================================
 
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -8,10 +8,13 @@ LAYOUT_SDC      ?= constraints/tx_sched_func.sdc
 LAYOUT_DIR      ?= build/layout
 LAYOUT_THREADS  ?= 4
 LAYPNR          ?= laypnr
+LAYOUT_HOOKS    ?= tools/pnr_hooks.tcl
+KLAYOUT         ?= klayout
 
 LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
-LAYOUT_SCRIPTS  := $(wildcard flow/*.tcl)
+LAYOUT_STAGES   := flow/cts.tcl flow/route.tcl flow/finish.tcl
+LAYOUT_SCRIPTS  := $(filter-out $(LAYOUT_STAGES),$(wildcard flow/*.tcl))
 
 # The stage scripts keep to OpenROAD's commands and read these variables.
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) \
@@ -19,7 +22,8 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) \
              SDC_FILE=$(LAYOUT_SDC) \
              RESULTS_DIR=$(LAYOUT_DIR) \
              REPORTS_DIR=$(LAYOUT_REPORTS) \
-             NUM_CORES=$(LAYOUT_THREADS)
+             NUM_CORES=$(LAYOUT_THREADS) \
+             PNR_HOOKS=$(LAYOUT_HOOKS)
 
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
@@ -37,6 +41,26 @@ $(LAYOUT_REPORTS)/2_place_setup.rpt: $(LAYOUT_DIR)/2_place.odb
 $(LAYOUT_REPORTS)/2_place_ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/2_place_ir.log flow/report_ir.tcl
 
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb flow/cts.tcl $(wildcard $(LAYOUT_HOOKS))
+	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/3_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(wildcard $(LAYOUT_HOOKS))
+	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/4_route.log flow/route.tcl
+
+$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb flow/finish.tcl $(wildcard $(LAYOUT_HOOKS))
+	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/5_finish.log flow/finish.tcl
+
+# The GDS is merged by KLayout from the final DEF and the cells' GDS. The
+# SRAM abstract has no layout, so its cell stays empty apart from its pins.
+LAYOUT_GDS_FILES := $(foreach flavour,L SL SRAM,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/5_final.odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -rd design_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
+	    -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef" \
+	    -rd gds="$(LAYOUT_GDS_FILES)" -rd empty="fakeram_*" \
+	    -r scripts/merge_gds.py 2>&1 | tee $(LAYOUT_LOGS)/5_gds.log
+
 # The picture is drawn by OpenROAD from the DEF, since the layout tool draws none.
 $(LAYOUT_REPORTS)/2_place.png: $(LAYOUT_DIR)/2_place.odb
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(LAYOUT_DIR)/2_place.def \
@@ -52,5 +76,17 @@ check-floorplan: $(LAYOUT_DIR)/2_place.odb
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 place-report: $(LAYOUT_REPORTS)/2_place_setup.rpt $(LAYOUT_REPORTS)/2_place_ir_VDD.csv $(LAYOUT_REPORTS)/2_place.png
+cts: $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/4_route.odb
+finish: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.gds
 
-.PHONY: floorplan place place-report check-floorplan
+.PHONY: floorplan place place-report cts route finish check-floorplan
+
+# ----------------------------------------------------------------- timing check
+# The report of the last stage that has been run decides.
+LAYOUT_TIMING_LOG ?= $(LAYOUT_LOGS)/2_place_report.log
+
+check-layout-timing: $(LAYOUT_REPORTS)/2_place_setup.rpt
+	scripts/check_layout_timing.sh $(LAYOUT_TIMING_LOG)
+
+.PHONY: check-layout-timing
