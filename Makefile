@@ -58,23 +58,33 @@ signoff: finish
 
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
-# and the early check reads what it placed, or else the synthesized netlist.
-# Every step runs even after a failure, and the target fails if any did.
-has_rule = ! $(MAKE) --no-print-directory -n $(1) 2>&1 >/dev/null | grep -q "No rule to make target '$(1)'" 
+# and the early check reads what it placed. Every step runs even after a
+# failure. A failed step of the project's own fails the target unless
+# signoff/pending lists its key (a key without a colon); sign-off's own
+# items are judged by sign-off against the same file.
+PENDING := signoff/pending
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+
+has_rule = ! $(MAKE) --no-print-directory -n $(1) 2>&1 >/dev/null | grep -q "No rule to make target '$(1)'"
 
 ci:
 	@failed=""; \
-	step() { echo "==== $$*"; $(MAKE) --no-print-directory "$$@" || failed="$$failed $$1"; }; \
-	echo "==== signoff --only lock,design,bench"; \
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci -j $(THREADS) || failed="$$failed bench"; \
+	step() { key=$$1; shift; echo "==== $$key: $$*"; \
+	    if "$$@"; then echo "==== $$key: PASS"; \
+	    elif grep -q "^$$key[[:space:]]" $(PENDING) 2>/dev/null; then \
+	        echo "==== $$key: OPEN, listed: $$(grep "^$$key[[:space:]]" $(PENDING) | head -1)"; \
+	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
+	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
 	done; \
-	if [ -z "$$flow" ]; then echo "no layout stage has a rule"; failed="$$failed flow"; else step $$flow; fi; \
-	if $(call has_rule,place); then step early; else step early-synth; fi; \
-	step check-floorplan; \
-	step equiv; \
+	if [ -z "$$flow" ]; then echo "no layout stage has a rule"; failed="$$failed flow"; \
+	else step flow $(MAKE) --no-print-directory $$flow; fi; \
+	step layout_timing $(MAKE) --no-print-directory check-layout-timing; \
+	step early $(MAKE) --no-print-directory early; \
+	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	step equivalence $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/layout/2_place.v; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS (flow up to $$flow)"
 

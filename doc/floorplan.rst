@@ -355,6 +355,9 @@ Global route wire length              2.43 m            2.28 m            1.76 m
 Die area above 100% of routing fill   7.2%              0.3%              1.8%
 ====================================  ================  ================  ================
 
-The worst paths lie inside the banks: the backlog bitmap's rotating find-first
-(rotate_start and backlog_bitmap to first_index, about 700 ps of logic in 23 gates)
-and the read of SRAM A into the same logic. The runs record gives the paths.
+On netlist 48 the worst paths start in the bank's operation register
+(op_wb_sent to defer_count, cand_count and the SRAM A write data, 430 to 510 ps of
+logic in 15 to 19 gates and about 250 ps of buffers and 120 ps of wire over 100 um),
+at the SRAM reads into the bank's queues (240 ps of SRAM and 410 to 570 ps of
+logic), and at the list head into the transmit register (775 ps of logic in 24
+gates). Their detail stands in the run record of the first placements.

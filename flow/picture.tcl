@@ -10,13 +10,13 @@ foreach flavour {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# The grid hides the cells, so only cells, macros and the outline are drawn.
-set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6} {
-    lappend options [list "Layers/$layer" false]
-}
+# The grid and the wires hide the cells, so nets are left out: cells,
+# macros, pins and the outline remain.
 set arguments {}
-foreach option $options {
-    lappend arguments -display_option $option
+foreach option {Nets/Power Nets/Ground} {
+    lappend arguments -display_option [list $option false]
+}
+foreach option {Nets/Signal Nets/Clock} {
+    lappend arguments -display_option [list $option false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$arguments $::env(PICTURE_FILE)

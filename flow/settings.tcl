@@ -85,3 +85,19 @@ set MAX_ROUTING_LAYER        M7
 set MIN_CLK_ROUTING_LAYER    M4
 set DONT_USE_CELLS           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 set PLACE_UTILIZATION_MAX    0.75
+
+# ----------------------------------------------------------------- clock tree
+# Times in ps. The skew bound is the port register window of the sign-off
+# limits, and the sink slew the clock pin limit at the typical corner.
+set CLOCK_WIRE_LAYER         M5
+set CTS_ROOT_BUFFER          BUFx12_ASAP7_75t_L
+set CTS_MAX_SKEW             25
+set CTS_MAX_SINK_SLEW        60
+set MACRO_CLOCK_PIN          clk
+set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
+set SRAM_CLOCK_TAP_PATTERN   {^ICG}
+set HOLD_MARGIN              5
+
+# ----------------------------------------------------------------- routing
+set ROUTE_LAYER_ADJUSTMENT   0.25
+set FILL_CELLS               {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -16,8 +16,12 @@ a figure that the stage does not have yet.
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
    synth-1    2026-12-24  synthesis    -19.8 ps    -75.7 ps    -11.3 ps    --        --     49,224.6 um2    189,348
    synth-2    2026-12-24  synthesis    met         0           -11.3 ps    --        --     44,174.1 um2    140,607
+   route-1    2026-12-24  finish       +19.2 ps    0           +11.6 ps    0         0      44,692 um2      135,281
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
 wire load, before any repair. The record of each run is in a file of its own
-(synth-1 and synth-2: First synthesis of tx_sched).
+(synth-1 and synth-2: First synthesis of tx_sched; route-1: First routed
+layout of tx_sched). Routed slacks are read after extraction with the
+platform's rules, and the cell count of a layout leaves out fill, taps and
+SRAMs.

@@ -1,0 +1,124 @@
+# =============================================================================
+# cts.tcl -- clock trees, port budgets and timing repair
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/libs.tcl
+set_thread_count $::env(NUM_CORES)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/2_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+    -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# The platform's clock wire value (51 ohm/um) is about M5's threefold. The
+# trunks are routed on M5 and up, so the tree is sized for M5.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+# Options and checks that only the layout tool has are added by its hooks.
+set tool_options [dict create clock_tree_synthesis {}]
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------- SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the bank registers, and hold repair then needs many buffers.
+# Their clock pins are taken off before the tree is built and joined to the
+# register tree afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $MACRO_MASTER} {
+        continue
+    }
+    set iterm [$inst findITerm $MACRO_CLOCK_PIN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach other [$net getITerms] {
+        if {[regexp $SRAM_CLOCK_TAP_PATTERN [[[$other getInst] getMaster] getName]]} {
+            lappend sinks $other
+        }
+    }
+    lappend sram_clocks [list $iterm $net $sinks]
+    $iterm disconnect
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------- clock trees
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER {*}[dict get $tool_options clock_tree_synthesis]
+
+# ----------------------------------------------------------------- SRAM clock pins onto the tree
+# Each SRAM gets a buffer of its own at its clock pin, fed from the clock net
+# of the nearest clock gate. The SRAM is so clocked about 60 ps ahead of its
+# bank registers, which its read paths need. On a register's leaf net
+# instead, its 25 fF pin delayed the branch, and its read paths missed by
+# up to 50 ps.
+set sram_buffer_master [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
+set count 0
+foreach entry $sram_clocks {
+    lassign $entry iterm net sinks
+    lassign [$iterm getAvgXY] - x y
+    set nearest ""
+    set best_distance Inf
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] - sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set nearest $sink
+        }
+    }
+    if {$nearest eq ""} {
+        $iterm connect $net
+        continue
+    }
+    set feed [$nearest getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
+    set buffer_net [odb::dbNet_create $block sram_clock_net_$count]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    incr count
+}
+global_connect
+detailed_placement
+puts "cts: $count SRAM clock buffers added"
+
+# ----------------------------------------------------------------- port budgets on the tree
+# The SDC is read again with the tree built, so that port delays count from
+# the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+# ----------------------------------------------------------------- repair
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/3_cts_hold.rpt
+
+write_db  $results/3_cts.odb
+write_def $results/3_cts.def
