@@ -13,8 +13,9 @@ the host lanes and the register bus use the north edge, and clocks, resets and s
 use the middle of the south edge. Routing uses M1 to M7, since M8 and M9 belong to
 the chip's grid, and the supply pins of the block are its M7 straps.
 
-The figures in this document come from the synthesized netlist with RANK_ENTRIES
-48 (134,288 cells, 35,054 registers), unless a table names another. The outline
+The figures in this document come from the synthesized netlist that the first
+routed layout was made from (RANK_ENTRIES 48, 114,740 cells, 30,030 registers),
+unless a table names another. The outline
 follows the netlist until RTL freeze, when the core area is entered as a fixed
 setting and never grows.
 
@@ -47,18 +48,18 @@ The outline is given in the table below.
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Standard-cell area with scan           23,299.1 um2
+Standard-cell area with scan           20,030.9 um2
 SRAM area (32 macros)                  22,471.7 um2
-Core area target                       69,349.6 um2
-Core, width x height                   374.760 x 185.220 um (686 rows)
-Core area                              69,413.0 um2
-Die, width x height                    379.080 x 189.540 um
+Core area target                       64,397.8 um2
+Core, width x height                   361.260 x 178.470 um (661 rows)
+Core area                              64,474.1 um2
+Die, width x height                    365.580 x 182.790 um
 Die aspect                             2.000
 Utilization at the floorplan           65.9%
 =====================================  ==================
 
 The first estimate of 11,800 um2 of cells gave a core of about 322 x 161 um. The
-netlist holds twice that logic, so its core is 16% wider and 15% taller.
+netlist holds 1.7 times that logic, so its core is 12% wider and 11% taller.
 
 3 SRAM rows
 ===========
@@ -83,16 +84,16 @@ pins that face it. The row fit is shown below.
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Channel                                13.392 um
-Bank pitch (2 x 16.72 um + channel)    46.832 um
-Row length (8 banks)                   374.656 um
-Clearance at each row end              0.052 um
-North row, y                           145.344 to 187.344 um
+Channel                                11.664 um
+Bank pitch (2 x 16.72 um + channel)    45.104 um
+Row length (8 banks)                   360.832 um
+Clearance at each row end              0.214 um
+North row, y                           138.624 to 180.624 um
 South row, y                           2.160 to 44.160 um
-Band between the rows (inside halos)   45.160 to 144.344 um
+Band between the rows (inside halos)   45.160 to 137.624 um
 =====================================  ==================
 
-The north row lies 0.036 um below the core edge, which the M4 track pitch leaves.
+The north row lies 0.006 um below the core edge, which the M4 track pitch leaves.
 At the first estimate the channel would have been 6.6 um. A netlist under about
 8,300 um2 of cells with scan would bring the channel below 5.0 um, and the
 floorplan then stops before any placement.
@@ -107,7 +108,7 @@ the band side and as wide as the channel with its halos, carries a soft blockage
 so that global placement leaves it free while the pin escapes fan out into the
 band and legalization may still use it. With the channel density capped at 40% by
 a partial blockage the placer left the channels empty, and the negative slack
-doubled on the netlist with RANK_ENTRIES 128 (section 11).
+doubled on the 189k netlist (section 11).
 
 5 Pins
 ======
@@ -121,15 +122,15 @@ from the die's lower left corner.
 ===========================================  ======  ======  ========================
 Ports                                        Edge    Count   Range
 ===========================================  ======  ======  ========================
-grant0\_\*, grant1\_\*                       West    132     y 50.12 to 139.39 um
-desc\_\*                                     East    98      y 50.12 to 139.39 um
-setup\_\*                                    North   130     x 37.91 to 151.63 um
-cmpl\_\*                                     North   34      x 159.21 to 197.12 um
-s_axi\_\*                                    North   106     x 204.70 to 341.17 um
-scan_in[15:0]                                South   16      x 144.05 to 178.17 um
-core_clk, axi_clk, core_rst_n, axi_rst_n,    South   5       x 178.17 to 200.91 um
+grant0\_\*, grant1\_\*                       West    132     y 49.78 to 133.00 um
+desc\_\*                                     East    98      y 49.78 to 133.00 um
+setup\_\*                                    North   130     x 36.56 to 146.23 um
+cmpl\_\*                                     North   34      x 153.54 to 190.10 um
+s_axi\_\*                                    North   106     x 197.41 to 329.02 um
+scan_in[15:0]                                South   16      x 138.92 to 171.82 um
+core_clk, axi_clk, core_rst_n, axi_rst_n,    South   5       x 171.82 to 193.76 um
 scan_en
-scan_out[15:0]                               South   16      x 200.91 to 235.03 um
+scan_out[15:0]                               South   16      x 193.76 to 226.66 um
 ===========================================  ======  ======  ========================
 
 The west and east ranges span 5% to 95% of the band, and the north and south ranges
@@ -149,7 +150,7 @@ M6 and M7 use a cut pitch of 0.078 um, since the default cut spacing breaks the
 kit's via rule there.
 
 The core's M5 pitch is the one nearest 5.4 um that divides the bank pitch a whole
-number of times (46.832 / 9 = 5.204 um), and the straps are centred on the channel
+number of times (45.104 / 8 = 5.638 um), and the straps are centred on the channel
 rows. Every channel then has the same straps, and no channel row reaches more than
 half a pitch past its last strap. With a fixed 5.4 um pitch some channel rows ran
 up to one pitch beyond their last strap, which gave the worst drop (section 6.2).
@@ -162,7 +163,7 @@ Layer   Direction   Width     Spacing   Pitch      Extent
 ======  ==========  ========  ========  =========  ===============================
 M1      rails       0.018 um            0.54 um    every row
 M2      rails       0.018 um            0.54 um    every row
-M5      vertical    0.216 um  0.072 um  5.204 um   core, outside the SRAM halos
+M5      vertical    0.216 um  0.072 um  5.638 um   core, outside the SRAM halos
 M5      vertical    0.120 um  0.072 um  5.4 um     over each SRAM
 M6      horizontal  0.288 um  0.096 um  10.8 um    core
 M6      horizontal  0.288 um  0.096 um  10.8 um    band, halfway between the above
@@ -176,8 +177,8 @@ The specification allows a static drop of 3% per rail. The chip's M8 and M9 grid
 and its bumps add their own drop to the block's, so the block takes 1.5% of the
 supply (10.5 mV at the typical corner's 0.70 V) and leaves 1.5% to the chip. The
 SRAMs draw the specification's 3 mW each (96 mW in all). By a vectorless estimate
-at the typical corner the cells of the placed netlist draw 264 mW, which is
-10.1 uA/um2 on average over the band. The list's clock gates and entries draw about
+at the typical corner the cells of the placed netlist draw 225 mW, which is
+9.6 uA/um2 on average over the band. The list's clock gates and entries draw about
 three times that, so the grid is sized for J = 30 uA/um2.
 
 Fed from the M7 straps, the worst drop of one rail between straps is the sum of six
@@ -187,13 +188,13 @@ and resistance per um of strap r (the resistance per square over the width):
 ====================================  ===============================  ============  ============
 Term                                  Drop                             All 10.8 um   As built
 ====================================  ===============================  ============  ============
-M1 and M2 rails between M5 straps     J h r_rail P5^2 / 8              3.3 mV        0.8 mV
-V2 to V4 stack, rail to M5            J h P5 (17.2 + 17.2 + 11.8 ohm)  4.0 mV        2.0 mV
+M1 and M2 rails between M5 straps     J h r_rail P5^2 / 8              3.3 mV        0.9 mV
+V2 to V4 stack, rail to M5            J h P5 (17.2 + 17.2 + 11.8 ohm)  4.0 mV        2.1 mV
 M5 strap between M6 straps            J P5 r5 P6^2 / 8                 18.2 mV       1.3 mV
-V5 array at M5 and M6 crossings       J P5 P6 x 11.8 ohm / n5          20.6 mV       2.6 mV
+V5 array at M5 and M6 crossings       J P5 P6 x 11.8 ohm / n5          20.6 mV       2.7 mV
 M6 strap between M7 straps            J P6 r6 P7^2 / 8                 6.2 mV        3.1 mV
 V6 array at M6 and M7 crossings       J P6 P7 x 8.2 ohm / n6           1.0 mV        0.5 mV
-Sum                                                                    53.4 mV       10.3 mV
+Sum                                                                    53.4 mV       10.6 mV
 ====================================  ===============================  ============  ============
 
 Here r_rail = 27.9 ohm/um for the two 18 nm rails in parallel, r5 = 3.86 ohm/um at
@@ -201,8 +202,9 @@ Here r_rail = 27.9 ohm/um for the two 18 nm rails in parallel, r5 = 3.86 ohm/um 
 bar cuts under a 0.120 um strap and four under a 0.216 um strap (n5), and a V6
 array holds 28 cuts (n6). The first column is a grid with all three pitches at
 10.8 um and M5 at 0.120 um, where the M5 strap and the V5 array dominate. The built
-grid halves P5, halves P6 in the band and widens M5 to 0.216 um, which brings the
-sum to 10.3 mV, or 1.47% of the supply.
+grid (P5 = 5.638 um, P6 = 5.4 um in the band, P7 = 10.8 um) roughly halves P5,
+halves P6 in the band and widens M5 to 0.216 um, which brings the sum to 10.6 mV,
+or 1.52% of the supply, at the block's share.
 
 The sum holds where a rail runs between two M5 straps. At the ends of a channel
 row a rail reaches past its last M5 strap, since the straps stop at the SRAM
@@ -220,33 +222,36 @@ macro's own pins.
 
 The static drop was computed on placed netlists with the cells' vectorless power at
 the typical corner and 3 mW in each SRAM, fed from the M7 straps. The grids that
-were tried are compared below, each with its own placement. Netlist 128 is the one
-with RANK_ENTRIES 128 (189,348 cells), netlist 48 the one of this document.
+were tried are compared below, each with its own placement. The netlists are named
+by their cell count: 189k has RANK_ENTRIES 128, 134k and 115k have 48, and 115k is
+the one of this document.
 
 ========  =====================================================  ===========  ===========
 Netlist   Grid and placement                                     VDD          VSS
 ========  =====================================================  ===========  ===========
-128       All pitches 10.8 um, M5 0.120 um, channels capped      4.93% (1)    4.60% (1)
-128       P5 5.4 um, P6 5.4 um in the band, channels capped      1.84%        1.78%
-128       The above with M5 0.216 um                             1.48%        1.36%
-128       The above with open channels                           1.94%        2.26%
-128       The above with P6 5.4 um over the rows too             1.85%        2.19%
-48        M5 0.216 um at 5.4 um, P6 5.4 um in the band           2.64%        2.40%
-48        As built: M5 pitch from the bank pitch                 1.59%        2.09%
+189k      All pitches 10.8 um, M5 0.120 um, channels capped      4.93% (1)    4.60% (1)
+189k      P5 5.4 um, P6 5.4 um in the band, channels capped      1.84%        1.78%
+189k      The above with M5 0.216 um                             1.48%        1.36%
+189k      The above with open channels                           1.94%        2.26%
+189k      The above with P6 5.4 um over the rows too             1.85%        2.19%
+134k      M5 0.216 um at 5.4 um, P6 5.4 um in the band           2.64%        2.40%
+134k      M5 pitch from the bank pitch                           1.59%        2.09%
+115k      As built                                               1.61%        1.66%
 ========  =====================================================  ===========  ===========
 
 (1) The scan flops had no supply connection in that run and drew no current, so
 the figure is low.
 
 Once the channels hold cells, the rails at the channel ends dominate unless the M5
-straps are centred on the channel rows. With the built grid the worst VDD drop lies
-in the top row of a channel, and the worst VSS drop at the VSS pin of the SRAMs in
-the north row (2.09%). The analysis feeds each SRAM's 3 mW into one point of its
-supply pin, so that figure includes the M4 stripe around that point and is high. In
-the band the worst drop is 1.46% (VDD) and 1.32% (VSS). The built grid meets the
-specification's 3% with 0.9% to spare for the chip, but exceeds the block's share of
-1.5% at the SRAMs. These figures rest on a vectorless activity and on the SRAMs'
-stated power. The sign-off drop takes the activity of the testbench's workload.
+straps are centred on the channel rows. With the built grid the worst drop lies in
+the top row of a channel (x = 205 um, y = 180 um, in the channel of bank 4), and in
+the band it is 1.27% (VDD) and 1.19% (VSS). On the 134k netlist the worst VSS drop
+lay at the VSS pin of an SRAM in the north row. The analysis feeds each SRAM's 3 mW
+into one point of its supply pin, so that figure includes the M4 stripe around that
+point and is high. The built grid meets the specification's 3% with 1.3% to spare
+for the chip, but exceeds the block's share of 1.5% by 0.2% in the channels. These
+figures rest on a vectorless activity and on the SRAMs' stated power. The sign-off
+drop takes the activity of the testbench's workload.
 
 7 Track budget over the SRAM rows
 =================================
@@ -271,7 +276,7 @@ M6 alone, over the row and the street, holds 550 wires, so the busiest cut needs
 about 80 wires on M4 in the street as well, and the bus plan must keep to 452 wires
 on M6 over each row. With M6 at 5.4 um over the rows the row would keep 551 free
 tracks and the sum would fall to 667. It lowered the worst drop by less than 0.1%
-on netlist 128 (section 6.2).
+on the 189k netlist (section 6.2).
 
 8 Taps
 ======
@@ -279,7 +284,7 @@ on netlist 128 (section 6.2).
 Well taps (TAPCELL_ASAP7_75t_L) stand at both ends of every row piece and every
 25 um along a row, against the kit's rule of 30 um from any cell. The flow then walks every row and adds taps wherever a point lies more than 25 um from
 one, which covers the short rows in the channels and at the row ends, where tap
-insertion may leave none. With a 13.39 um channel the rows there are 11.4 um long
+insertion may leave none. With an 11.66 um channel the rows there are 9.7 um long
 and already carry their end taps, so no tap had to be added.
 
 9 Scan
@@ -301,7 +306,7 @@ The chains are listed below.
 ==========  ========  =======  =====================
 Chains      Clock     Flops    Flops a chain
 ==========  ========  =======  =====================
-15          core_clk  34,869   2,324 to 2,325
+15          core_clk  29,845   1,989 to 1,990
 1           axi_clk   185      185
 ==========  ========  =======  =====================
 
@@ -339,25 +344,25 @@ routing_layers      Routing, pin and supply layers at M7 or below
 ============
 
 Global placement is timing driven at a target density of 0.60, which the placer
-raises to what the free area needs. The scan chains are stitched after it, and
-design repair and legalization follow. The placed figures at the slow corner, with
-ideal clocks and wires estimated from the placement, are given below.
+raises to what the free area needs. The scan chains are stitched after it, then
+design repair, legalization, and setup repair with ideal clocks follow. The placed
+figures at the slow corner, with ideal clocks and wires estimated from the
+placement, are given below. The runs on the 189k and 134k netlists had no setup
+repair in the placement stage.
 
-====================================  ================  ================  ================
-Figure                                Netlist 128,      Netlist 128,      Netlist 48,
-                                      channels capped   channels open     channels open
-====================================  ================  ================  ================
-Cells and SRAMs over the core         68%               68%               68%
-Worst setup slack                     -143.9 ps         -161.4 ps         -138.6 ps
-Total negative setup slack            -48.4 ns          -22.6 ns          -11.5 ns
-Worst hold slack                      13.7 ps           3.9 ps            5.3 ps
-Global route wire length              2.43 m            2.28 m            1.76 m
-Die area above 100% of routing fill   7.2%              0.3%              1.8%
-====================================  ================  ================  ================
+====================================  ===========  ===========  ===========  ===========
+Figure                                189k,        189k,        134k,        115k,
+                                      capped       open         open         open
+====================================  ===========  ===========  ===========  ===========
+Cells and SRAMs over the core         68%          68%          68%          68%
+Worst setup slack                     -143.9 ps    -161.4 ps    -138.6 ps    +16.4 ps
+Total negative setup slack            -48.4 ns     -22.6 ns     -11.5 ns     0
+Worst hold slack                      13.7 ps      3.9 ps       5.3 ps       1.8 ps
+Global route wire length              2.43 m       2.28 m       1.76 m       1.58 m
+Die area above 100% of routing fill   7.2%         0.3%         1.8%         0.9%
+====================================  ===========  ===========  ===========  ===========
 
-On netlist 48 the worst paths start in the bank's operation register
-(op_wb_sent to defer_count, cand_count and the SRAM A write data, 430 to 510 ps of
-logic in 15 to 19 gates and about 250 ps of buffers and 120 ps of wire over 100 um),
-at the SRAM reads into the bank's queues (240 ps of SRAM and 410 to 570 ps of
-logic), and at the list head into the transmit register (775 ps of logic in 24
-gates). Their detail stands in the run record of the first placements.
+"Capped" and "open" refer to the channel density cap of section 4. Before setup
+repair the worst paths lay inside the banks, at the SRAM reads into the bank's
+queues and the backlog find-first, and at the list head into the transmit
+register. They are listed in the run record of the first placements.
