@@ -90,3 +90,71 @@ check-layout-timing: $(LAYOUT_REPORTS)/2_place_setup.rpt
 	scripts/check_layout_timing.sh $(LAYOUT_TIMING_LOG)
 
 .PHONY: check-layout-timing
+
+# ----------------------------------------------------------------- layout reports
+LAYOUT_REPORT_SDC ?= constraints/tx_sched_func.sdc
+LAYOUT_REPORT_RUN = $(LAYOUT_ENV) TIMING_SDC=$(LAYOUT_REPORT_SDC) \
+                    $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
+
+report-cells: $(LAYOUT_DIR)/5_final.odb
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_cells.log scripts/report_cells.tcl
+
+# One corner a run, since several corners in one session mix clock latencies.
+report-clocks: $(LAYOUT_DIR)/5_final.odb
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	CLOCK_CORNER=slow $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_clocks_slow.log scripts/report_clocks.tcl
+	CLOCK_CORNER=fast $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_clocks_fast.log scripts/report_clocks.tcl
+
+# Rewrites doc/bus_plan.rst, which is committed.
+bus-plan: $(LAYOUT_DIR)/5_final.odb
+	mkdir -p $(LAYOUT_LOGS)
+	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/bus_plan.log scripts/bus_plan.tcl
+
+.PHONY: report-cells report-clocks bus-plan
+
+# ----------------------------------------------------------------- self-tests of the layout checks
+# $(call expect_failure,LOG,MESSAGE,COMMAND): COMMAND must exit non-zero and
+# print MESSAGE, so a tool that does not start is no pass.
+expect_failure = if $(3) > $(1) 2>&1; then echo "$(1): a bad input passed"; exit 1; fi; \
+                 grep -F '$(2)' $(1) || { echo "$(1): failed without '$(2)'"; exit 1; }
+
+REPORT_CASE     := tests/cases/layout_reports_bad
+REPORT_TEST_DIR := build/layout_reports_test
+REPORT_TEST_ENV = $(LAYOUT_ENV) REPORTS_DIR=$(REPORT_TEST_DIR)/reports \
+                  BUS_PLAN_DOC=$(abspath $(REPORT_TEST_DIR))/bus_plan.rst
+REPORT_TEST_PNR = $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
+
+selftest-floorplan:
+	mkdir -p $(REPORT_TEST_DIR)
+	$(call expect_failure,$(REPORT_TEST_DIR)/floorplan_bad.log,check_floorplan: FAILED,\
+	    $(LAYOUT_ENV) LAYOUT_DEF=tests/cases/floorplan_bad/bad_place.def $(REPORT_TEST_PNR) scripts/check_floorplan.tcl)
+
+# A missing database, and a small one with 80% SLVT cells and no axi_clk sink.
+selftest-layout-reports:
+	rm -rf $(REPORT_TEST_DIR)/small $(REPORT_TEST_DIR)/missing
+	mkdir -p $(REPORT_TEST_DIR)
+	$(LAYOUT_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small $(LAYPNR) -exit -no_splash $(REPORT_CASE)/make_db.tcl
+	$(call expect_failure,$(REPORT_TEST_DIR)/cells_missing.log,report_cells: FAIL no database,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/missing $(REPORT_TEST_PNR) scripts/report_cells.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/cells_slvt.log,report_cells: FAIL SLVT share,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small $(REPORT_TEST_PNR) scripts/report_cells.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/clocks_missing.log,report_clocks: FAIL no parasitics,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small LAYOUT_SPEF=$(REPORT_TEST_DIR)/missing.spef $(REPORT_TEST_PNR) scripts/report_clocks.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/clocks_sinks.log,report_clocks: FAIL axi_clk reaches no register clock pin,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small $(REPORT_TEST_PNR) scripts/report_clocks.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/bus_missing.log,bus_plan: FAIL no database,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/missing $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/bus_small.log,bus_plan: FAIL,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
+
+# The final database with 300 extra M6 wires over the north row.
+selftest-bus-plan-limit: $(LAYOUT_DIR)/5_final.odb
+	rm -rf $(REPORT_TEST_DIR)/crowd
+	$(LAYOUT_ENV) LAYOUT_ODB=$(LAYOUT_DIR)/5_final.odb RESULTS_DIR=$(REPORT_TEST_DIR)/crowd \
+	    $(LAYPNR) -exit -no_splash $(REPORT_CASE)/crowd_m6.tcl
+	$(call expect_failure,$(REPORT_TEST_DIR)/bus_crowd.log,bus_plan: FAIL M6 over an SRAM row exceeds,\
+	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/crowd LAYOUT_SPEF=$(LAYOUT_DIR)/5_final.spef $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
+	rm -f $(REPORT_TEST_DIR)/crowd/5_final.odb
+
+.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit

@@ -68,3 +68,96 @@ $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 bench-poppy: $(BENCH_DIR)/poppy_files.f
 	poppy sim -f $(BENCH_DIR)/poppy_files.f --top tx_sched_tb --seed $(BENCH_SEED) \
 	  --threads $(BENCH_THREADS) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=0.851
+
+# ============================================================================
+# Netlist scan shift and reset X checks
+# ============================================================================
+
+SIMCHECK_DIR     ?= build/simchecks
+SIMCHECK_THREADS ?= 4
+SIMCHECK_SEED    ?= 1
+SIMCHECK_FLAGS   := --timescale 1ns/1ps --threads $(SIMCHECK_THREADS) --seed $(SIMCHECK_SEED) +seed=$(SIMCHECK_SEED)
+
+CLEAN_DIRS += $(SIMCHECK_DIR)
+
+# ---------------------------------------------------------------- cell models
+# The platform has models of the RVT cells only. The build folder gets a copy
+# of each file with the names of the L and SL cells. The copies are read as
+# libraries, so the testbench's clock gate model takes the place of the
+# platform's ICG.
+ASAP7_MODEL_DIR   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ASAP7_MODEL_FILES := $(notdir $(wildcard $(ASAP7_MODEL_DIR)/asap7sc7p5t_*.v)) empty.v
+SIMCHECK_CELLS    := $(foreach flavour,L SL,$(addprefix $(SIMCHECK_DIR)/cells/$(flavour)/,$(ASAP7_MODEL_FILES)))
+
+$(SIMCHECK_DIR)/cells/L/%.v: $(ASAP7_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIMCHECK_DIR)/cells/SL/%.v: $(ASAP7_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# ---------------------------------------------------------------- scan shift
+# The chain table comes from the netlist under test. Point SCAN_NETLIST at
+# another netlist (build/layout/2_place.v, say) to check that one.
+SCAN_NETLIST  ?= build/layout/5_final.v
+SCAN_RUN      ?= $(SIMCHECK_DIR)/scan_$(basename $(notdir $(SCAN_NETLIST)))
+SCAN_MODELS   := models/fakeram_256x64.sv tb/models/icg_cell.sv
+SCAN_SELFTEST := $(SIMCHECK_DIR)/scan_selftest
+
+$(SCAN_RUN)/scan_chains.svh: $(SCAN_NETLIST) scripts/scan_chains.py $(SIMCHECK_CELLS) $(SCAN_MODELS)
+	@mkdir -p $(@D)
+	TIMEFORMAT='scan chains: %1R s'; time python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) \
+	  --cells $(SIMCHECK_CELLS) $(SCAN_MODELS) --include $@ --order $(@D)/scan_chains.txt \
+	  | tee $(@D)/trace.log
+
+$(SCAN_RUN)/files.f: $(SCAN_NETLIST) $(SIMCHECK_CELLS) $(SCAN_MODELS) tb/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(foreach cell,$(SIMCHECK_CELLS),'-v $(cell)') $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $@
+
+# Shift through every chain with both clock ports on the one shift clock
+scan-shift: $(SCAN_RUN)/scan_chains.svh $(SCAN_RUN)/files.f
+	TIMEFORMAT='scan shift simulation: %1R s'; time poppy sim -f $(SCAN_RUN)/files.f +incdir+$(SCAN_RUN) \
+	  --top scan_shift_tb -nospecify $(SIMCHECK_FLAGS) 2>&1 | tee $(SCAN_RUN)/sim.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_RUN)/sim.log
+
+# Two faulty copies of the netlist. Two SI pins swapped within one chain
+# must fail the trace. A scan enable tied low passes the trace and must
+# fail the simulation. Either must fail for its own reason.
+selftest-scan-shift: $(SCAN_RUN)/scan_chains.svh
+	@mkdir -p $(SCAN_SELFTEST)
+	python3 scripts/scan_fault.py --fault swap_si --chain 3 --netlist $(SCAN_NETLIST) \
+	  --order $(SCAN_RUN)/scan_chains.txt --output $(SCAN_SELFTEST)/swap_si.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_SELFTEST)/swap_si.v SCAN_RUN=$(SCAN_SELFTEST)/swap_si
+	grep -q 'scan chains: FAIL: .* scan flops on no chain' $(SCAN_SELFTEST)/swap_si/trace.log
+	python3 scripts/scan_fault.py --fault se_low --chain 5 --netlist $(SCAN_NETLIST) \
+	  --order $(SCAN_RUN)/scan_chains.txt --output $(SCAN_SELFTEST)/se_low.v
+	! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_SELFTEST)/se_low.v SCAN_RUN=$(SCAN_SELFTEST)/se_low
+	grep -q '^scan chains: PASS' $(SCAN_SELFTEST)/se_low/trace.log
+	grep -q '^ *5 .* FAIL$$' $(SCAN_SELFTEST)/se_low/sim.log
+	grep -q 'SCAN SHIFT FAIL: 1 of' $(SCAN_SELFTEST)/se_low/sim.log
+	@echo "selftest-scan-shift: both faulty netlists rejected"
+
+# ---------------------------------------------------------------- reset X check
+# Four-state run of the RTL from unknown registers with idle inputs. The
+# self-test runs the same bench on a small module with one unreset register.
+RESET_XCHECK_DIR := $(SIMCHECK_DIR)/reset_xcheck
+RESET_XCHECK_BAD := tests/cases/reset_unreset/unreset_top.sv
+
+reset-xcheck:
+	@mkdir -p $(RESET_XCHECK_DIR)
+	printf '%s\n' $(RTL_FILES) $(BENCH_MODELS) tb/reset_xcheck_tb.sv > $(RESET_XCHECK_DIR)/files.f
+	TIMEFORMAT='reset X check: %1R s'; time poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb \
+	  $(SIMCHECK_FLAGS) 2>&1 | tee $(RESET_XCHECK_DIR)/sim.log
+	grep -q '^RESET XCHECK PASS' $(RESET_XCHECK_DIR)/sim.log
+
+selftest-reset-xcheck:
+	@mkdir -p $(RESET_XCHECK_DIR)
+	! poppy sim $(RESET_XCHECK_BAD) tb/reset_xcheck_tb.sv --top reset_xcheck_tb \
+	  +define+RESET_XCHECK_DUT=unreset_top $(SIMCHECK_FLAGS) > $(RESET_XCHECK_DIR)/selftest.log 2>&1
+	cat $(RESET_XCHECK_DIR)/selftest.log
+	grep -q '^ *desc_valid .* FAIL$$' $(RESET_XCHECK_DIR)/selftest.log
+	grep -q 'RESET XCHECK FAIL: 1 of' $(RESET_XCHECK_DIR)/selftest.log
+	@echo "selftest-reset-xcheck: the unreset register was found"
+
+.PHONY: scan-shift selftest-scan-shift reset-xcheck selftest-reset-xcheck
