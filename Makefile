@@ -42,7 +42,12 @@ FORCE:
 .PHONY: all ci signoff early early-synth clean
 all: finish
 
+# The layout stages read the functional constraints with scan_en left free.
+LAYOUT_SDC := constraints/tx_sched_layout.sdc
+
 include $(sort $(wildcard tools/*.mk))
+
+$(LAYOUT_DIR)/1_floorplan.odb: constraints/tx_sched_func.sdc
 
 # ---------------------------------------------------------------- sign-off
 PLACED_DEF ?= $(BUILD)/layout/2_place.def
@@ -81,12 +86,39 @@ ci:
 	done; \
 	if [ -z "$$flow" ]; then echo "no layout stage has a rule"; failed="$$failed flow"; \
 	else step flow $(MAKE) --no-print-directory $$flow; fi; \
-	step layout_timing $(MAKE) --no-print-directory check-layout-timing; \
+	step route_check $(MAKE) --no-print-directory check-route; \
+	step layout_timing $(MAKE) --no-print-directory check-layout-timing LAYOUT_TIMING_LOG=$(BUILD)/layout/logs/4_route.log; \
 	step early $(MAKE) --no-print-directory early; \
 	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
-	step equivalence $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/layout/2_place.v; \
+	step equivalence $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/layout/4_route.v; \
+	step scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/4_route.v; \
+	step reset_xcheck $(MAKE) --no-print-directory reset-xcheck; \
+	step selftest $(MAKE) --no-print-directory selftest SCAN_NETLIST=$(BUILD)/layout/4_route.v; \
 	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
 	echo "CI PASS (flow up to $$flow)"
+
+# ---------------------------------------------------------------- own checks
+check-route: route
+	scripts/check_route.sh $(LAYOUT_LOGS)/4_route.log
+
+# Each own check must reject its bad input: the target fails if one passes.
+# The rules of the checks that run a tool stand in the tools' make includes.
+SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
+             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck
+
+selftest-route:
+	! scripts/check_route.sh tests/cases/route_bad/4_route.log
+
+selftest-layout-timing:
+	! scripts/check_layout_timing.sh tests/cases/timing_bad/2_place_report.log
+
+selftest-pin-ranges:
+	! python3 scripts/pin_ranges.py tests/cases/pin_ranges_bad/no_pins.def
+
+selftest: $(SELFTESTS)
+	@echo "selftest: every own check rejected its bad input"
+
+.PHONY: check-route selftest selftest-route selftest-layout-timing selftest-pin-ranges
 
 # ---------------------------------------------------------------- helpers
 print-%:

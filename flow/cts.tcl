@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+set lib_corners $REPAIR_CORNERS
 source $flow_dir/libs.tcl
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
@@ -96,10 +97,67 @@ global_connect
 detailed_placement
 puts "cts: $count SRAM clock buffers added"
 
-# ----------------------------------------------------------------- port budgets on the tree
-# The SDC is read again with the tree built, so that port delays count from
-# the registers' mean clock arrival.
+# ----------------------------------------------------------------- clock balance
+# axi_clk has 185 registers against about 30,000 on core_clk, so its tree is
+# shallower and reaches its leaves about 75 ps sooner. Buffers ahead of its
+# root bring its mean register arrival to core_clk's at the slow corner.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] eq $::MACRO_MASTER} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc delay_clock_root {port master_name name} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set loads [$net getITerms]
+    lassign [[lindex $loads 0] getAvgXY] - x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+lassign $CLOCK_BALANCE_CLOCKS deep_clock shallow_clock
+set gap [expr {[mean_register_arrival $deep_clock] - [mean_register_arrival $shallow_clock]}]
+puts [format "cts: %s registers reached %.1f ps after %s registers" $deep_clock $gap $shallow_clock]
+set added 0
+while {$added < $CLOCK_BALANCE_LIMIT && $gap > 0} {
+    delay_clock_root $shallow_clock $CLOCK_BALANCE_BUFFER clock_balance_${shallow_clock}_$added
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_register_arrival $deep_clock] - [mean_register_arrival $shallow_clock]}]
+    set step [expr {$gap - $new_gap}]
+    set gap $new_gap
+    incr added
+    puts [format "cts: %d balance buffers, gap %.1f ps" $added $gap]
+    if {$step <= 0 || $gap < $step / 2.0} {
+        break
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------- port budgets on the tree
+# The SDC is read again with the tree built and balanced, so that port delays
+# count from the registers' mean clock arrival.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

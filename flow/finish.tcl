@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+set lib_corners $REPAIR_CORNERS
 source $flow_dir/libs.tcl
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
@@ -37,16 +38,23 @@ if {[llength [info procs check_final_routing]]} {
     check_final_routing $reports/5_final_drc.rpt
 }
 
-# ----------------------------------------------------------------- routed timing at the slow corner
+# ----------------------------------------------------------------- routed timing at both corners
+# One extraction serves both corners, read into each, since a single read
+# leaves the fast corner without parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_final.spef
-read_spef $results/5_final.spef
+foreach corner $lib_corners {
+    read_spef -corner $corner $results/5_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
 report_clock_skew -setup -digits 1
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_final_hold.rpt
+foreach corner $lib_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_final_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $reports/5_final_hold_$corner.rpt
+    report_checks -corner $corner -path_delay min -format end -group_path_count 1
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_final_drv.rpt

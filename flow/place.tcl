@@ -23,9 +23,15 @@ write_db $results/2_1_global.odb
 source $flow_dir/scan_stitch.tcl
 write_db $results/2_2_stitch.odb
 
+# ----------------------------------------------------------------- port buffers
+# Every port meets one buffer, placed by the pin, before the logic behind it.
+# The scan ports exist only once the chains are stitched.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------- repair and legalize
+# The margins leave room for routed wires, which the estimate misses.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 detailed_placement
 
 # ----------------------------------------------------------------- setup repair

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+set lib_corners $REPAIR_CORNERS
 source $flow_dir/libs.tcl
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
@@ -33,6 +34,7 @@ global_route -congestion_report_file $reports/4_route_congestion.rpt -verbose
 # by up to 8 ps after extraction without this step.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
@@ -57,5 +59,22 @@ detailed_route -output_drc $reports/4_route_drc.rpt \
     -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
     -verbose 1
 
+# ----------------------------------------------------------------- routing completeness
+# A signal net with two or more pins and no wire is counted as unrouted.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"
+
 write_db  $results/4_route.odb
 write_def $results/4_route.def
+write_verilog $results/4_route.v

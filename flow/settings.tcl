@@ -85,6 +85,8 @@ set MAX_ROUTING_LAYER        M7
 set MIN_CLK_ROUTING_LAYER    M4
 set DONT_USE_CELLS           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 set PLACE_UTILIZATION_MAX    0.75
+set SLEW_MARGIN              15
+set CAP_MARGIN               10
 
 # ----------------------------------------------------------------- clock tree
 # Times in ps. The skew bound is the port register window of the sign-off
@@ -96,7 +98,11 @@ set CTS_MAX_SINK_SLEW        60
 set MACRO_CLOCK_PIN          clk
 set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
 set SRAM_CLOCK_TAP_PATTERN   {^ICG}
-set HOLD_MARGIN              5
+set HOLD_MARGIN              8
+set REPAIR_CORNERS           {SS FF}
+set CLOCK_BALANCE_CLOCKS     {core_clk axi_clk}
+set CLOCK_BALANCE_BUFFER     BUFx4_ASAP7_75t_L
+set CLOCK_BALANCE_LIMIT      8
 
 # ----------------------------------------------------------------- routing
 set ROUTE_LAYER_ADJUSTMENT   0.25
