@@ -13,11 +13,11 @@ the host lanes and the register bus use the north edge, and clocks, resets and s
 use the middle of the south edge. Routing uses M1 to M7, since M8 and M9 belong to
 the chip's grid, and the supply pins of the block are its M7 straps.
 
-The figures in this document come from the synthesized netlist that the first
-routed layout was made from (RANK_ENTRIES 48, 114,740 cells, 30,030 registers),
-unless a table names another. The outline
-follows the netlist until RTL freeze, when the core area is entered as a fixed
-setting and never grows.
+The figures in this document come from the synthesized netlist of the frozen RTL
+(commit 902b097, RANK_ENTRIES 48, 114,740 cells, 30,030 registers), which the first
+routed layout was made from, unless a table names another. The outline was sized
+from this netlist and is frozen with the RTL. From then on the core area is a fixed
+setting of the layout (CORE_AREA), and the outline never grows.
 
 2 Outline
 =========
@@ -60,6 +60,11 @@ Utilization at the floorplan           65.9%
 
 The first estimate of 11,800 um2 of cells gave a core of about 322 x 161 um. The
 netlist holds 1.7 times that logic, so its core is 12% wider and 11% taller.
+
+This outline is the one handed over at RTL freeze: a die of 365.58 x 182.79 um
+(aspect 2.000) and a core of 361.26 x 178.47 um, sized from 66% utilization of this
+netlist with its scan flops. The core area of 64,474.1 um2 is the figure that the
+layout settings keep fixed from then on.
 
 3 SRAM rows
 ===========
@@ -116,26 +121,35 @@ doubled on the 189k netlist (section 11).
 Pins are placed by port name prefix, each interface on its own edge and range.
 West and east pins use the horizontal layers M4 and M6 and stay within the band,
 since the SRAMs block M4 over the rows. North and south pins use the vertical layers
-M5 and M7, which pass over the SRAM rows. The ranges are given below, measured
-from the die's lower left corner.
+M5 and M7, which pass over the SRAM rows. The allowed range of each interface is a
+fixed share of an edge (PIN_RANGES in the layout settings): of the band between the
+SRAM rows (45.160 to 137.624 um) for the west and east edges, and of the die width
+for the north and south edges. It therefore scales with the outline.
 
-===========================================  ======  ======  ========================
-Ports                                        Edge    Count   Range
-===========================================  ======  ======  ========================
-grant0\_\*, grant1\_\*                       West    132     y 49.78 to 133.00 um
-desc\_\*                                     East    98      y 49.78 to 133.00 um
-setup\_\*                                    North   130     x 36.56 to 146.23 um
-cmpl\_\*                                     North   34      x 153.54 to 190.10 um
-s_axi\_\*                                    North   106     x 197.41 to 329.02 um
-scan_in[15:0]                                South   16      x 138.92 to 171.82 um
-core_clk, axi_clk, core_rst_n, axi_rst_n,    South   5       x 171.82 to 193.76 um
-scan_en
-scan_out[15:0]                               South   16      x 193.76 to 226.66 um
-===========================================  ======  ======  ========================
+The pins of each interface, as placed in the final DEF of the first routed layout
+(run record: First routed layout of tx_sched, sha256 07aeb60d of the DEF), are
+given below, against their allowed ranges. Positions are pin centres measured from
+the die's lower left corner. The table was generated from that DEF by
+scripts/pin_ranges.py, which fails on a DEF without a PINS section, on a port that
+no range names and on a port off its range's edge.
 
-The west and east ranges span 5% to 95% of the band, and the north and south ranges
-are fixed shares of the die width, so they scale with the outline. scan_in and
-scan_out are placed in index order.
+=================================================  =====  =====  ======  ==================  ==================
+Ports                                              Edge   Count  Layers  Placed (um)         Allowed (um)
+=================================================  =====  =====  ======  ==================  ==================
+grant0\_\*, grant1\_\*                             West   132    M4 M6   y 49.79 to 132.94   y 49.78 to 133.00
+desc\_\*                                           East   98     M4 M6   y 113.15 to 129.37  y 49.78 to 133.00
+setup\_\*                                          North  130    M5 M7   x 36.56 to 146.17   x 36.56 to 146.23
+cmpl\_\*                                           North  34     M5 M7   x 153.55 to 190.04  x 153.54 to 190.10
+s_axi\_\*                                          North  106    M5 M7   x 197.44 to 328.96  x 197.41 to 329.02
+scan_in\*                                          South  16     M5      x 138.97 to 140.41  x 138.92 to 171.82
+core_clk, axi_clk, core_rst_n, axi_rst_n, scan_en  South  5      M5 M7   x 176.60 to 193.74  x 171.82 to 193.76
+scan_out\*                                         South  16     M5      x 202.04 to 203.48  x 193.76 to 226.66
+=================================================  =====  =====  ======  ==================  ==================
+
+scan_in and scan_out are placed in index order. The pin placer puts each pin near
+the cells that it connects to, so a placed range can be much narrower than the
+allowed one, as for desc\_\* and the scan ports. The supply pins VDD and VSS are the 34 vertical M7 straps of each net
+(section 6), over the full core height.
 
 6 Power grid
 ============

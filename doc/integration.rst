@@ -8,41 +8,63 @@ Integration notes
 tx_sched is the transmit scheduler, delivered as one flat ASAP7 hard block with a
 2:1 outline, long side east-west. It is handed over as GDS, LEF, Liberty, netlist,
 SPEF and SDC. Its ports, registers and behaviour are given in the Interface
-specification. This document lists what the chip must provide around it.
+specification. This document lists what the chip must provide around it. The state
+of sign-off and the figures of the final layout are given in the README and the run
+records in runs/.
 
-2 Pins
-======
+2 Outline and pins
+==================
 
-The pins sit on the edges below, which face the units that the block talks to.
+The outline is fixed at RTL freeze and never grows. Its figures are below.
+
+=====================  ==================================
+Figure                 Value
+=====================  ==================================
+Die                    365.58 x 182.79 um (aspect 2.000)
+Core                   361.26 x 178.47 um, 2.16 um inside
+                       the die on each side
+Routing layers         M1 to M7
+Supply pins            VDD and VSS on M7
+=====================  ==================================
+
+The pins sit on the edges below, which face the units that the block talks to. The
+range of each interface in um is given in the Floorplan document, section 5.
 
 ==========  =====================================================  ================
 Edge        Ports                                                  Neighbour
 ==========  =====================================================  ================
-West        grant0\_*, grant1\_*                                   receive pipeline
-East        desc\_*                                                packet builder
-North       setup\_*, cmpl\_*, s_axi\_*                            host queue
+West        grant0\_\*, grant1\_\* on M4 and M6                    receive pipeline
+East        desc\_\* on M4 and M6                                  packet builder
+North       setup\_\*, cmpl\_\*, s_axi\_\* on M5 and M7            host queue
                                                                    engine,
                                                                    register bus
-South       core_clk, axi_clk, core_rst_n, axi_rst_n (middle),     clock and reset,
-            scan_en, scan_in[15:0], scan_out[15:0]                 test
+South       core_clk, axi_clk, core_rst_n, axi_rst_n, scan_en      clock and reset,
+            (middle), scan_in[15:0], scan_out[15:0]                test
 ==========  =====================================================  ================
 
 3 Clocks
 ========
 
-core_clk (1.175 GHz) and axi_clk (587.5 MHz) must come from one clock generator,
-with axi_clk at half the frequency of core_clk and every rising edge of axi_clk
-aligned with a rising edge of core_clk at the block's pins. The block has no
-synchronizer between the two, so it cannot take unrelated clocks. Inside the block
-both trees have the same insertion delay, so any skew between the two pins adds
-directly to the paths between the clocks.
+core_clk (1.175 GHz, 0.851 ns) and axi_clk (587.5 MHz, 1.702 ns) must come from one
+clock generator, with axi_clk at exactly half the frequency of core_clk and every
+rising edge of axi_clk aligned with a rising edge of core_clk at the block's pins.
+The block has no synchronizer between the two, so it cannot take unrelated clocks.
+The constraints declare axi_clk as generated from the core_clk port, divided by 2.
+Any skew between the two pins adds directly to the paths between the clocks, so the
+chip must keep it, together with the clocks' jitter, within the uncertainty that the
+constraints allow (25 ps for setup, 8 ps for hold).
+
+In scan shift mode both clock pins must carry the same 100 MHz shift clock, with
+aligned edges.
 
 4 Resets
 ========
 
-core_rst_n and axi_rst_n are active low and must be synchronous to their own clocks.
-axi_rst_n must change only at axi_clk edges. They may be asserted and released in any
-order. Each must be held for at least its minimum length.
+core_rst_n and axi_rst_n are active low and synchronous. core_rst_n must be asserted
+and released at core_clk edges, and axi_rst_n at axi_clk edges. The block samples
+each reset in plain flops and has no reset synchronizer, so the chip must
+synchronize both resets to their own clocks. The resets may be asserted and released
+in any order. Each must be held for at least its minimum length, as below.
 
 ===========  =====================================  ======================================
 Reset        Minimum length                         What it does alone
@@ -65,25 +87,77 @@ because no completion will come for it.
 5 Host rules
 ============
 
-The host must not set up an ID again until the completion of its previous setup has
-transferred and the receive pipeline has stopped sending grants for it. Grants for a
-message should follow its setup. The Interface specification, sections 7 and 9,
-gives the outcome when they meet.
+A message ID is free again at the edge at which its completion of status sent
+transfers on cmpl_*, and a new setup for it may transfer from that edge on. A
+zero-length setup leaves its ID free, and a setup refused as busy leaves the stored
+message in place. The block keeps no order between a grant and a setup of one ID,
+so the host must set an ID up again only after its completion has transferred and
+the receive pipeline has stopped sending grants for the old message. A reused ID
+should get a flow other than the old message's, so that a late grant for the old
+message is dropped (and counted in GRANT_DROPS) instead of raising the new
+message's granted offset. The Interface specification, sections 7 and 9, gives the
+outcome wherever a grant and a setup meet.
 
-6 Power
+6 Port timing
+=============
+
+The functional constraints give each interface the budget below, which is the part
+of the clock period that lies outside the block. It counts from the mean clock
+arrival at the block's port registers: an input arrives no later than its budget
+after the launching edge, and an output must leave its budget to the receiver
+before the capturing edge. Every input and output also has a minimum delay of 0.
+
+================================================  ========  ==========  ==========
+Ports                                             Clock     Budget      In shift
+================================================  ========  ==========  ==========
+grant0\_\*, grant1\_\*                            core_clk  340 ps      2.0 ns
+desc\_\*                                          core_clk  380 ps      2.0 ns
+setup\_\*, cmpl\_\*                               core_clk  460 ps      2.0 ns
+core_rst_n, scan_en, scan_in[15:0], scan_out      core_clk  460 ps      2.0 ns
+s_axi\_\*                                         axi_clk   850 ps      2.0 ns
+axi_rst_n                                         axi_clk   460 ps      2.0 ns
+================================================  ========  ==========  ==========
+
+The constraints take every input as driven by a BUFx2_ASAP7_75t_L and every output
+as loaded with 5 fF. The chip's drivers and loads at the block's pins must be no
+weaker and no heavier than these. Every output except scan_out comes straight from a
+register, and every input goes to a register at its pin or, for the incoming
+readies, to the load enable of the output queue at the pins. The budgets therefore
+cover the wires and logic outside the block alone.
+
+7 Power
 =======
 
-The block's supply pins are its M7 straps, and the chip grid on M8 must land on
-them. The block routes on M1 to M7, and M8 and M9 belong to the chip grid. The
-block's static IR-drop limit of 3% on each rail is counted from its M7 straps, so the
-chip's own drop down to the straps comes on top and must be budgeted at the chip
-level. Each of the 32 SRAMs draws about 3 mW at full access rate.
+The block's VDD and VSS pins are its vertical M7 straps, 34 of each net, 0.544 um
+wide at a 10.8 um pitch over the full core height. The chip's grid on M8 and M9
+lies above and must land on these straps. Nothing of the block lies above M7, so M8
+and M9 are free for the chip over the whole outline. The block routes on M1 to M7
+only.
 
-7 Scan
+The static IR-drop limit of 3% on each rail is shared out between the two levels,
+since their drops add. The block takes 1.5% of the supply, counted from its M7
+straps, and leaves 1.5% to the chip grid, its bumps and its vias down to the straps
+(Floorplan document, section 6.1). Each of the 32 SRAMs is taken at 3 mW at full
+access rate.
+
+8 Scan
 ======
 
-The block has full scan in 16 chains, each holding the registers of one clock only,
-and scan_in[k] feeds the chain that ends at scan_out[k]. In shift mode scan_en is 1,
-both core_clk and axi_clk run at 100 MHz, and scan_en also opens every clock gate of
-the block. The scan ports have a 2.0 ns budget in shift mode. In functional mode
-scan_en must be held at 0.
+The block has full scan in 16 chains, each holding the registers of one clock only:
+15 chains on core_clk of about 1,990 flops each and one of 185 flops on axi_clk.
+scan_in[k] feeds the chain that ends at scan_out[k]. ASAP7's scan flop has only an
+inverted output, so the data leaves a chain inverted once for each of its flops. In
+shift mode scan_en is 1, both clock pins run at 100 MHz, and scan_en also opens
+every clock gate of the block. In functional mode scan_en must be held at 0, since
+the functional constraints are timed with scan_en at 0.
+
+9 SRAM model
+============
+
+The SRAM macro fakeram_256x64 has a typical view only. The constraints of both modes
+derate its timing by 10% each way (0.90 early, 1.10 late) in place of the slow and
+fast corners' own spread, so every figure on a path through an SRAM is an estimate.
+The chip must time the block again with the real memory's corner views. The
+macro's cell in the block's GDS holds only the pins of its LEF abstract, because the
+platform has no layout for it, so the real memory layout must be merged at chip
+level.

@@ -16,12 +16,15 @@ the chunk size, status and event counters.
 The block holds up to 4,096 messages, each named by a 12-bit message ID. The data
 lanes run on core_clk at 1.175 GHz. The registers run on axi_clk at 587.5 MHz,
 which is core_clk divided by two, with every rising edge of axi_clk aligned with a
-rising edge of core_clk. The parameter RANK_ENTRIES (default 128, legal 32 to 160)
-sets how many eligible messages are ranked exactly. It changes no rule and no rate
-in this document.
+rising edge of core_clk. The parameter RANK_ENTRIES (48 in this design, legal 32 to
+160) sets how many eligible messages are ranked exactly. It changes no rule and no
+rate in this document.
 
 2 Ports
 =======
+
+2.1 Port list
+-------------
 
 A valid/ready lane transfers at a rising edge of its clock at which valid and ready
 are both 1. A valid, once raised, stays 1 with stable data until its transfer. The
@@ -75,16 +78,54 @@ s_axi_rvalid           out    1      axi_clk   North    850 ps
 s_axi_rready           in     1      axi_clk   North    850 ps
 s_axi_rdata            out    32     axi_clk   North    850 ps
 s_axi_rresp            out    2      axi_clk   North    850 ps
-scan_en                in     1      both      South    460 ps in func, 2.0 ns in shift
-scan_in                in     16     both      South    460 ps in func, 2.0 ns in shift
-scan_out               out    16     both      South    460 ps in func, 2.0 ns in shift
+scan_en                in     1      core_clk  South    460 ps in func, 2.0 ns in shift
+scan_in                in     16     core_clk  South    460 ps in func, 2.0 ns in shift
+scan_out               out    16     core_clk  South    460 ps in func, 2.0 ns in shift
 =====================  =====  =====  ========  =======  ==========================
 
 The clocks and resets enter at the middle of the south edge. The AXI4-Lite slave
 has no AWPROT or ARPROT. In functional mode (func) scan_en is 0. In scan shift mode
 (shift) scan_en is 1, both clock pins run at 100 MHz, and scan_in[k] feeds the chain
 that ends at scan_out[k]. The chains are stitched in the layout, so in the RTL
-scan_in is unread and scan_out is tied to 0.
+scan_in is unread and scan_out is tied to 0. The scan ports are timed against
+core_clk in both modes.
+
+2.2 Input readies
+-----------------
+
+Every ready is a register. Each is 0 from edge e1 of its domain's reset until the
+logic behind it is ready again (section 8), and otherwise 0 only as below.
+
+==============================  ==================================================
+Ready                           0 while
+==============================  ==================================================
+grant0_ready, grant1_ready      the lane's skid buffer holds two grants. The oldest
+                                grant of a lane waits there while the grant queue
+                                of its bank (8 grants) is full.
+setup_ready                     the skid buffer holds two setups, which happens
+                                while the setup queue of the oldest setup's bank
+                                (2 setups) is full, or the setup completion pool
+                                (8 credits) holds no credit beyond those of the
+                                setups already held.
+s_axi_awready, s_axi_wready,    the channel's one-entry register holds a request
+s_axi_arready                   that has not been performed (section 5.3).
+==============================  ==================================================
+
+A setup holds a credit of the setup completion pool from the time it leaves the skid
+buffer until its bank has stored it. A setup that is answered with status empty or
+busy holds its credit until its completion has transferred on the completion lane.
+With cmpl_ready held at 0 the block therefore takes at most eight setups that are
+answered empty or busy, and setup_ready then stays 0 until one of their completions
+transfers. Completions of status sent use a pool of their own (section 6.1) and
+never hold setup_ready low.
+
+The two grant lanes are independent, since a lane that waits for its bank does not
+hold up the other. The grants of one lane to one message are applied in the order
+of their transfers. The grants of the two lanes are applied in any interleaving,
+whatever the edges at which they transferred. Section 4.3 makes the final granted
+offset and priority of a message independent of that interleaving. The interleaving
+can still change when the message is next inserted into the ranked list, and with
+it the timing of its descriptors and the priority that they carry.
 
 3 Lane formats
 ==============
@@ -306,9 +347,9 @@ word aligned, and address bits [1:0] are ignored. The register map is below.
 Address  Name           Access  Reset       Contents
 =======  =============  ======  ==========  ===================================
 0x000    VERSION        RO      0x54580100  constant
-0x004    CAPABILITY     RO      0x01001080  [7:0] RANK_ENTRIES, [15:8] 16 banks,
-                                            [31:16] 256 messages a bank (reset
-                                            value shown for RANK_ENTRIES = 128)
+0x004    CAPABILITY     RO      0x01001030  [7:0] RANK_ENTRIES, [15:8] 16 banks,
+                                            [31:16] 256 messages a bank (value
+                                            shown for RANK_ENTRIES = 48)
 0x008    MAX_CHUNK      RW      0x00001000  [12:0] chunk size in bytes, 1 to
                                             4096
 0x00C    STATUS         RO      0x00000000  [0] init_done, [1] chunk_pending,
@@ -450,9 +491,14 @@ is given below, or the order is stated to be free.
 ====================================  ==========================================
 Requests                              Outcome
 ====================================  ==========================================
-Both grant lanes to one bank          Both transfer at the same edge. The bank
-                                      takes lane 0's grant first. Neither lane
-                                      waits while the bank's grant credits last.
+Grants on the two lanes               Applied in any interleaving, also when
+                                      they transferred at different edges
+                                      (section 2.2). Grants of one lane to one
+                                      message are applied in transfer order.
+Both grant lanes to one bank          When both reach the bank at one edge,
+                                      lane 0's grant is applied first. Neither
+                                      lane waits for the other while the bank's
+                                      grant queue has room for both.
 Grants to one message                 In any order, on one lane or two, the
                                       final granted offset is the largest offset
                                       and the priority follows section 4.3, so
@@ -600,11 +646,21 @@ messages find free IDs and are dropped and counted.
 9 Host rules
 ============
 
-The host must not set an ID up again until the completion of its last setup has
-transferred and the receive pipeline has stopped sending grants for it. A grant for
-the old message that reaches the new one would raise its granted offset. A setup
-refused as busy leaves the stored message in place, so the host must not treat a
-busy completion as the end of that message.
+An ID is free again at the edge at which the completion of status sent of its
+message transfers, and a setup for it may transfer at that edge or any later one. A
+zero-length setup leaves its ID free, so the ID needs no wait after a completion of
+status empty. A setup refused as busy leaves the stored message in place, so the
+host must not treat a busy completion as the end of that message.
+
+The block keeps no order between a grant and a setup of one ID (section 7), and a
+grant can wait inside the block behind other work of its bank, with no bound given
+here. A grant for the old message that is still inside the block when the new setup
+is stored is applied to the new message if its flow matches, and raises its granted
+offset. The host must therefore set an ID up again only after its completion has
+transferred and the receive pipeline has stopped sending grants for the old message.
+A reused ID should also get a flow other than the old message's, so that a grant for
+the old message that was still inside the block is dropped and counted in
+GRANT_DROPS.
 
 Grants for a message are meant to follow its setup. A grant that meets the setup of
 its ID is dropped or applied, as section 7 gives.

@@ -13,9 +13,10 @@ bytes. A message may send up to the larger of its granted offset and its first
 window, and never past its length. Its rank key is its remaining bytes.
 
 The block is one flat ASAP7 block. It runs at 1.175 GHz (0.851 ns) at the SS corner,
-0.63 V and 100 C, and holds about 80,000 standard cells and 32 SRAM macros. Everything
-seen at its ports and registers is given in the Interface specification. This
-document describes how the block meets it.
+0.63 V and 100 C, and holds 32 SRAM macros and 114,740 synthesized cells with a
+ranked list of 48 entries. The plan's figure was 80,000 cells (section 9.6).
+Everything seen at its ports and registers is given in the Interface specification.
+This document describes how the block meets it.
 
 The names below are fixed. The sign-off limits, constraints and scripts use them.
 
@@ -23,7 +24,7 @@ The names below are fixed. The sign-off limits, constraints and scripts use them
 Item              Name
 ================  ==============================================================
 Top module        tx_sched
-Sizing parameter  RANK_ENTRIES, default 128, legal 32 to 160
+Sizing parameter  RANK_ENTRIES, 48 in tx_sched, legal 32 to 160
 Clocks            core_clk (0.851 ns), axi_clk (1.702 ns, core_clk divided by 2)
 Resets            core_rst_n, axi_rst_n, active low, synchronous to their clocks
 Modes             func, shift (scan shift, both clock pins at 100 MHz)
@@ -45,39 +46,44 @@ transmit unit at the east edge. Setups come in at the north edge and go to the b
 on a setup bus, and completions are merged from the banks into a queue at the north
 pins.
 
-The block has the units below, one module per file. The estimates are before scan
-insertion and timing repair, and the measured counts come from the first synthesis
-of the full design.
+The block has the units below, one module per file. The estimates are the plan's,
+before scan insertion and timing repair. The measured counts come from a synthesis
+of the frozen RTL at 48 entries with the units kept apart (make synth-units), which
+gives 114,706 cells against 114,740 for the flat netlist. A bank's count includes
+its two SRAMs.
 
-==================  ==============  ========================================  ===========  ==========================================
+==================  ==============  ========================================  ===========  ===========
 Unit                Modules         Function                                  Estimate     Measured
-==================  ==============  ========================================  ===========  ==========================================
-Grant intake        grant_intake,   two skid buffers, bank decode, grant      2,500        to be filled from the first synthesis run
-                    pipe_station    credits per bank, row-bus stations
-Setup, completion   setup_cmpl      setup skid buffer, setup credits per      2,000        to be filled from the first synthesis run
-                                    bank, completion credit pools, 16 to 1
+==================  ==============  ========================================  ===========  ===========
+Grant intake        grant_intake    two skid buffers, bank decode, grant      2,500        1,079
+                                    credits per bank
+Setup, completion   setup_cmpl      setup skid buffer, setup credits per      2,000        3,194
+                                    bank, completion credit pool, 16 to 1
                                     completion merge, completion queue
-Bank (16)           bank,           grant, setup and write-back queues,       16 x 2,200   to be filled from the first synthesis run
+Bank (16)           bank,           grant, setup and write-back queues,       16 x 2,200   16 x 5,278
                     sram_256x64     read-modify-write engine over SRAM A
                                     and B, candidate and deferred queues,
                                     backlog bitmap, init sweep
-Row merge (2)       row_merge       8 to 1 candidate merge, S6 station        no figure    to be filled from the first synthesis run
-Ranked list         rank_list       RANK_ENTRIES sorted entries, insert       340 an       to be filled from the first synthesis run
-                                    arbiter, insert and head update,          entry
+Row merge (2)       row_merge       8 to 1 candidate merge, S6 station        no figure    2 x 932
+Ranked list         rank_list       RANK_ENTRIES sorted entries, insert       340 an       18,577
+                                    register and arbiter, head update,        entry
                                     write-back and completion credits
-Backlog refill      backlog_refill  backlog flags per bank, probe requests    2,000        to be filled from the first synthesis run
-Transmit            transmit        chunk register, output station,           2,000        to be filled from the first synthesis run
+Backlog refill      backlog_refill  probe requests and probe period           2,000        296
+Transmit            transmit        transmit register, output station,        2,000        2,121
                                     output queue, sequence count,
                                     completion write-back
-Registers           axi_regs,       AXI4-Lite slave, configuration,           3,000        to be filled from the first synthesis run
+Registers           axi_regs,       AXI4-Lite slave, configuration,           3,000        1,912
                     core_status     counters, status
-Clocks and reset    clock_gate,     clock gate and reset stage wrappers       in units     to be filled from the first synthesis run
+Top level           tx_sched,       row-bus stations for grants, setups and   in units     1,210
+                    pipe_station,   write-backs, reset stages
                     reset_pipe
-==================  ==============  ========================================  ===========  ==========================================
+==================  ==============  ========================================  ===========  ===========
 
-The fixed units come to about 46,700 cells. At the default of 128 entries the list
-adds about 43,500, for about 90,200 in all. Section 9.6 gives how RANK_ENTRIES is
-set from the first synthesis.
+The banks hold 74% of the cells. A bank has about 1,340 flops: the grant, setup and
+write-back queues, the candidate and deferred queues, the 256-bit backlog bitmap and
+the operation registers. Every flop is a DFFHQN with only an inverted output, so a
+flop read in true form needs an inverter as well. Section 9.6 gives how
+RANK_ENTRIES was set.
 
 3 Pipeline
 ==========
@@ -104,18 +110,21 @@ S11    output queue head                     east pins                   transfe
 =====  ====================================  ==========================  ========================================
 
 The other paths are shorter and have no bound of their own. A setup is registered in
-a skid buffer at the north pins and carried on the setup bus to the bank's setup
-queue. Write-backs leave the list registered, in slot 0 (pop) and slot 1 (eviction
-or bounce), together with the transmit unit's completion write-back, and reach the
-bank's write-back queue through stations on the row buses. A bank's completion
-register feeds the 16 to 1 completion merge, which fills the completion queue at
-the north pins.
+a skid buffer at the north pins, then in the setup bus register, and reaches the
+bank's setup queue through a station for each row. Write-backs leave the list
+registered, in slot 0 (pop) and slot 1 (eviction or bounce), together with the
+transmit unit's completion write-back in slot 2, and reach the bank's write-back
+queue through a station for each row and slot. A bank's completion register feeds
+the 16 to 1 completion merge, which fills the completion queue at the north pins.
 
 Each output lane ends in a small queue at its pins. An incoming ready (desc_ready,
-cmpl_ready, s_axi_bready, s_axi_rready) drives only the load enable of that queue's
-output register and its read pointer. A registered copy of each transfer returns a
-credit to the logic behind the queue, so no incoming ready reaches the list or a
-bank in the cycle it arrives.
+cmpl_ready, s_axi_bready, s_axi_rready) drives the load enable of that queue's
+output register, its valid and its read pointer. A registered copy of each transfer
+returns a credit to the logic behind the queue, so no incoming ready reaches the
+list or a bank in the cycle it arrives. cmpl_ready reaches a little further: it
+also decides whether a completion from the merge enters the store behind the output
+register or goes to the output register directly, so it drives the store's write
+enable and count.
 
 4 Memories
 ==========
@@ -159,20 +168,47 @@ needed inside a bank. The read-to-write path (SRAM clock to output, update logic
 SRAM setup) is the bank's critical path and sits in the channel between its two
 SRAMs.
 
+The queues of a bank are below. Each entry sits behind its own clock gate, which
+serves as its write enable.
+
+=================  =======  ================  =============================================
+Queue              Entries  Writes a cycle    Holds
+=================  =======  ================  =============================================
+Grant queue        8        2, lane 0 first   index, offset, priority, flow
+Setup queue        2        1                 index, length, first window, flow, handle
+Write-back queue   4        3                 index, sent offset, kind (slot 0, 1, 2 in
+                                              that order)
+Candidate queue    2        1                 candidate for the row merge
+Deferred queue     8        1                 index of a message to send again
+Completion         1        1                 completion for the completion merge
+=================  =======  ================  =============================================
+
 A bank operation is a grant, a setup, a write-back from the list or the transmit
 unit, a deferred re-send, a backlog probe, or a word of the init sweep. The bank
 chooses among them in the order below.
 
-1. Write-backs.
-2. Deferred re-sends, when the candidate queue has room.
-3. Grants and setups, round robin.
-4. Refill probes. A pending probe is taken in any case when none of the last seven
-   operations was a probe, so probes keep at least one operation in eight.
+1. A pending refill probe, when none of the last seven operations was a probe, so
+   probes keep at least one operation in eight.
+2. Write-backs.
+3. Deferred re-sends, when the candidate queue has room.
+4. Grants and setups, round robin.
+5. Refill probes.
+
+A setup and a COMPLETE write-back both make a completion only from an empty
+completion register, so each waits while the register is full.
+
+Each bank mirrors the backlog flags of SRAM A in a 256-bit bitmap of flops and finds
+the next backlogged word with a rotating find-first in two registered steps. The
+first step picks the group of 16 words (a later word in the group of the start, or
+else the next group that holds one), and the second the word inside it. A change of
+the bitmap is applied one edge after the SRAM write, and a probe waits until both
+steps have seen every change and every move of the start, which keeps the bitmap
+off the read-to-write path.
 
 After core_rst_n is released, each bank writes all 256 words of A and B to zero,
-which takes 256 cycles. The grant and setup readies stay low until the sweep ends.
-The SRAMs start with random contents in simulation, so no logic may read a word that
-the sweep or a setup has not written.
+which takes 256 cycles. The grant and setup readies stay low until every bank has
+ended its sweep. The SRAMs start with random contents in simulation, so no logic may
+read a word that the sweep or a setup has not written.
 
 5 Ranked list
 =============
@@ -190,7 +226,9 @@ sent          24     sent offset, the offset of the next chunk
 credit        24     bytes that the message may still send from this insertion
 priority      3      priority at insertion
 flow          8      flow of the message
-last          1      registered last-chunk flag
+last_chunk    1      min(key, credit) is at most MAX_CHUNK, so the next chunk
+                     is the entry's last
+message_end   1      the last chunk also ends the message (key at most credit)
 ============  =====  ==========================================================
 
 One insert and one head update are made each cycle. For an insert the candidate's
@@ -198,32 +236,34 @@ key is broadcast to all entries, each compares it with its own key, and the entr
 at and below the insertion point shift down by one. Equal keys go behind the older
 entry. The head sends a chunk of min(MAX_CHUNK, credit, key) bytes, where MAX_CHUNK
 is the value in use, and its key and credit fall by the chunk while its offset rises
-by it.
+by it. A head that is not on its last chunk always sends exactly MAX_CHUNK.
 
-Each entry carries a last-chunk flag (credit or key at most MAX_CHUNK), computed
-whenever the entry is written. The head pops in the same cycle in which it sends its
-last chunk, so the lane does not idle for a pop. A pop with key zero is the message's
-end.
+Both flags are computed whenever the entry is written. The head pops in the same
+cycle in which it sends its last chunk, so the lane does not idle for a pop. A pop
+with message_end set is the message's end.
 
 An insert, a head update and a pop in one cycle form a single shift pattern. Entry 0
 compares the new key with its own key after this cycle's chunk, and a head that the
-new entry displaces moves to entry 1 with its updated key, credit and offset.
+new entry displaces moves to entry 1 with its updated key, credit and offset. With a
+pop, the entries ahead of the insertion point move up and those behind it hold.
 
 Into a full list, a candidate with a key below the last entry's takes a place and
-the last entry is evicted. Otherwise the candidate is bounced. Whether an insert must
-wait for write-back credits is decided from registered state only and registered
-with the key at S7 (section 6, rule 4), which keeps the tail compare off the wait
-decision.
+the last entry is evicted. Otherwise the candidate is bounced. An insert into a full
+list in a cycle with a pop takes the freed place and neither evicts nor bounces.
+Whether an insert must wait for write-back credits is decided from registered state
+only and registered with the key at S7 (section 6, rule 4), which keeps the tail
+compare off the wait decision.
 
-Each pop, eviction and bounce sends a write-back to the message's bank, and the
-transmit unit sends a completion write-back after a last descriptor has transferred.
-The kinds are below.
+Each pop with key above zero, eviction and bounce sends a write-back to the
+message's bank, and the transmit unit sends a completion write-back after a last
+descriptor has transferred. The final pop of a message sends none itself. The kinds
+are below.
 
 ========  ====================  ==================================================
 Kind      Sent by               Action in the bank
 ========  ====================  ==================================================
 POP       list, credit used up  write sent, clear listed, evaluate again, may emit
-                                a new candidate
+          with bytes left       a new candidate
 EVICT     list, full-list       write sent, clear listed, set backlog
           insert
 BOUNCE    list, full-list       write sent, clear listed, set backlog
@@ -257,38 +297,41 @@ checks each of them at the ports.
    soon as its candidate queue has room, and they may evict like any candidate. Only
    when the deferred queue is also full is the message flagged backlog. Otherwise
    backlog is kept for messages that were evicted or bounced.
-4. The list waits for a bank only for write-back credits, which banks return without
-   condition because rule 3 keeps write-backs from blocking. The head does not pop
-   into a bank without a credit, and an insert that would evict or bounce into a bank
-   without a credit waits. When the list holds RANK_ENTRIES - 1 entries or more in
-   the cycle in which a candidate is taken into S7, the candidate may go on only if
-   the registered write-back credits of the banks of the last two entries, of the
-   entry now in S7 and of the candidate are each at least 2. Otherwise the insert
-   waits and the test is made again each cycle. An insert into a full list in a pop
-   cycle takes the freed place, so at most one write-back credit is taken a cycle.
-   The registered count can therefore lag by one credit taken in the cycle before,
-   and the eviction or bounce of this cycle needs a second.
+4. The list waits for a bank only for write-back credits (4 a bank), which banks
+   return without condition because rule 3 keeps write-backs from blocking. The head
+   does not send a last chunk without a write-back credit of its bank, and an insert
+   that would evict or bounce into a bank without a credit waits. When the list
+   holds RANK_ENTRIES - 1 entries or more in the cycle in which a candidate is taken
+   into S7, the candidate may go on only if the registered write-back credits of the
+   banks of the last two entries, of the entry now in S7 and of the candidate are
+   each at least 2. Otherwise the insert waits and the test is made again each
+   cycle. A pop and an eviction or bounce never share a cycle, so at most one
+   write-back credit is taken a cycle. The registered count can therefore lag by
+   the one credit taken in the cycle before, and the eviction or bounce of this
+   cycle needs a second.
 5. The head does not send the last chunk of a message without a completion credit
    from the list pool (8) and a write-back credit for the message's bank. Both are
    reserved at this final pop. The transmit unit sends the COMPLETE write-back only
    after the last descriptor has transferred at the east pins, so no completion
    leaves before its message's last descriptor. Completions that a bank makes itself
    (a refused setup, a zero-length setup) use a second pool of 8 credits held by the
-   setup intake, so a bank does not wait on cmpl_ready.
-6. Grants and setups enter a bank only with a credit held by the intake. Both lanes
-   can write one bank's grant queue in the same cycle, lane 0 ahead. The grant queue
-   depth of 8 is set so that the workload with random message IDs does not stall a
-   lane.
-7. Each bank mirrors its backlog flags in a 256-bit bitmap of flops with a rotating
-   find-first that starts after the last index it re-admitted, so a probe reads only
-   backlogged words. The refill unit probes banks with backlog round robin, while
-   the list has free places and with no more probes outstanding than free places. It
-   also probes at least once every 16 cycles while backlog exists, even when the
-   list is full, so short messages in the backlog are not starved. A re-admitted
-   message is an ordinary candidate and may evict or bounce. Write-backs, deferred
-   re-sends, grants and setups take the bank's port before refill probes, and probes
-   keep at least one bank operation in eight, so a grant flood into one bank cannot
-   stop refill.
+   setup intake, so a bank does not wait on cmpl_ready. The intake takes a setup only
+   while this pool holds a credit beyond those needed by the setups already in its
+   skid buffer, so setup_ready is 0 while the pool is used up.
+6. Grants and setups enter a bank only with a credit held by the intake. The two
+   grant lanes are independent: each lane keeps its own order, and a lane waits only
+   for a credit of its oldest grant's bank. Grants of the two lanes may therefore
+   reach a bank in any interleaving, which rule 2 makes harmless. Both lanes can
+   write one bank's grant queue in the same cycle, lane 0 ahead, when the bank has
+   two credits left. The grant queue depth of 8 is set so that the workload with
+   random message IDs does not stall a lane.
+7. The refill unit probes banks with backlog round robin, while the list has free
+   places and with no more probes outstanding than free places. It also probes at
+   least once every 16 cycles while backlog exists, even when the list is full, so
+   short messages in the backlog are not starved. A bank's find-first starts after
+   the last index it re-admitted (section 4). A re-admitted message is an ordinary
+   candidate and may evict or bounce. Probes keep at least one bank operation in
+   eight, so a grant flood into one bank cannot stop refill.
 8. A new MAX_CHUNK value is taken into use only at an edge at which the list is
    empty and S7 holds no insert, because the last-chunk flags were computed with the
    old value. No descriptor ever has a chunk of 0 bytes.
@@ -300,16 +343,19 @@ Pool                           Size        Held by             Returned
 =============================  ==========  ==================  ====================================
 Grant queue, per bank          8           grant intake        by the bank, one per dequeue
 Setup queue, per bank          2           setup intake        by the bank, one per dequeue
-Completion, setup pool         8           setup intake        unused by the bank, or when the
-                                                               completion transfers at the pins
-Write-back queue, per bank     8           ranked list         by the bank, one per dequeue
+Completion, setup pool         8           setup intake        by the bank when it stores the
+                                                               setup, else when the completion
+                                                               transfers at the pins
+Write-back queue, per bank     4           ranked list         by the bank, one per dequeue
 Completion, list pool          8           ranked list         when the completion transfers
 Descriptor output queue        8           ranked list         on each descriptor transfer
 =============================  ==========  ==================  ====================================
 
-Each credit return is a registered pulse. The insert arbiter at S7 takes the two row
-stations round robin. Re-admitted messages come from their banks through the row
-merges like any other candidate.
+The completion queue at the pins holds 16 completions (the output register and a
+store of 15), one for each credit of the two pools. Each credit return is a
+registered pulse. The insert arbiter at S7 takes the two row stations round robin.
+Re-admitted messages come from their banks through the row merges like any other
+candidate.
 
 The buffer handle from SRAM B returns to the host in the message's completion. A grant
 whose flow differs from the stored flow is dropped and counted, as is a grant for a
@@ -328,10 +374,10 @@ core_clk and axi_clk both enter at the middle of the south edge. The chip's cloc
 generator aligns every rising edge of axi_clk with a rising edge of core_clk, and
 the constraints declare axi_clk as a clock generated from the core_clk port, divided
 by two. No crossing between them needs a synchronizer, and the block has none. The
-two trees are built to the same insertion delay at their leaves, so paths between
-the clocks see no more skew than paths within one. The SRAM clock pins may be
-clocked ahead of the bank registers to meet the SRAMs' 50 ps hold with fewer delay
-cells.
+two trees are to reach their leaves with the same insertion delay, so that paths
+between the clocks see no more skew than paths within one. The layout run records
+in runs/ give how far the built trees meet this. The SRAM clock pins may be clocked
+ahead of the bank registers to meet the SRAMs' 50 ps hold with fewer delay cells.
 
 The constraints for each mode are below.
 
@@ -341,6 +387,9 @@ Mode   Clocks                               Setup uncertainty  Hold uncertainty
 func   core_clk 0.851 ns, axi_clk 1.702 ns  25 ps              8 ps
 shift  both 10 ns (100 MHz)                 25 ps              8 ps
 =====  ===================================  =================  ================
+
+Both modes derate cells and nets by 5% each way. The SRAM has a typical view only,
+so its delays take 10% each way in place of the corner's own spread.
 
 7.2 Resets
 ----------
@@ -360,20 +409,24 @@ section 8.
 7.3 Test
 --------
 
-All registers except the SRAMs are scanned. The flow swaps flops for SDFH* cells
-after the floorplan and stitches 16 chains by location after a first placement, each
-chain holding the registers of one clock only. In shift mode scan_en also opens each
-clock gate through its test enable. Register groups with a common enable (list
-entries, bank queues, configuration) sit behind the clock_gate wrapper.
+All registers except the SRAMs are scanned. The flow swaps the DFFHQN flops for
+SDFH cells after the floorplan and stitches 16 chains by location after a first
+placement, each chain holding the registers of one clock only: 15 chains on
+core_clk of about 1,990 flops each and one chain of 185 flops on axi_clk. The SDFH
+cell has only an inverted output, so every stage inverts the shifted data. In shift
+mode scan_en also opens each clock gate through its test enable. Register groups
+with a common enable (list entries, bank queues, configuration) sit behind the
+clock_gate wrapper.
 
 8 Floorplan
 ===========
 
-The die is a 2:1 rectangle with its long side east-west, and the core sits inside it
-with a margin for pins. The outline is set from the first synthesis at a starting
-utilization of 66%, frozen at RTL freeze, and never grows after that. The sizes,
-the bank channel width, the bus streets, the track budget and the power grid pitch
-are derived in the Floorplan document, together with the bus plan.
+The die is a 2:1 rectangle with its long side east-west, 365.58 x 182.79 um, and the
+core, 361.26 x 178.47 um, sits 2.16 um inside it on each side. The core was sized
+from this netlist with its scan flops at a starting utilization of 66%. The outline
+is frozen with the RTL and never grows after that. The sizes, the bank channel
+width, the bus streets, the track budget, the pin ranges and the power grid pitch
+are derived in the Floorplan document.
 
 Banks 0 to 7 sit in a row along the north core edge and banks 8 to 15 along the
 south edge, macros flush with the edge. In each bank SRAM A is mirrored and SRAM B
@@ -431,8 +484,8 @@ Step                                        Wait from compare   As built
 S7 clock to output                          75 ps               75 ps
 key broadcast                               180 ps              180 ps
 24-bit compare                              180 ps              180 ps
-wait mux                                    30 ps               --
-return across 175 um                        235 ps              --
+wait mux                                    30 ps               none
+return across 175 um                        235 ps              none
 select                                      50 ps               50 ps
 fan-out to the entries                      105 ps              105 ps
 shift mux                                   55 ps               55 ps
@@ -442,14 +495,15 @@ with 5% derate                              992 ps              714 ps
 ==========================================  ==================  ===========
 
 Against the 826 ps available, the path as built leaves about 110 ps. The broadcast
-grows with RANK_ENTRIES, so this path is reported by name in the placed timing at
-the slow corner.
+grows with RANK_ENTRIES, so this path is to be reported by name in the placed
+timing at the slow corner.
 
 9.4 Ports
 ---------
 
 A port path inside the block gets the period less the outside budget and the setup
-uncertainty, as below.
+uncertainty, as below. Every input also has a minimum delay of 0, which sets its
+hold.
 
 =======================  =========  =======  ==============
 Ports                    Period     Budget   Inside
@@ -464,7 +518,7 @@ scan, shift mode         10 ns      2.0 ns   7.975 ns
 
 Each input is registered at the pins and each output leaves from a register. The
 incoming readies are the tightest inputs, which is why each drives only its output
-queue's load enable and read pointer (section 3).
+queue's load enable, valid and read pointer (section 3).
 
 9.5 Latency
 -----------
@@ -477,10 +531,36 @@ within the eleven stages.
 9.6 Cells and area
 ------------------
 
-The cell count is taken at the first synthesis, and RANK_ENTRIES is then set, within
-32 to 160, to come nearest 80,000 cells. At the estimates of section 2 that is about
-98 entries. The sign-off cell ceiling of 160,000 is twice the planned size, because
-synthesis settings alone move the count by half, and the planned size stays 80,000.
+The plan set RANK_ENTRIES, within 32 to 160, to come nearest 80,000 cells. The frozen
+RTL (commit 902b097) was synthesized flat at the slow corner on LVT and SLVT cells
+at the three sizes below (make synth at 48 entries, the same script with
+RANK_ENTRIES set for 32 and 64). The area includes the 32 SRAMs at 688.0 um2 each.
+
+=============  ========  =========  ============  ==========
+RANK_ENTRIES   Cells     Registers  Area          SLVT share
+=============  ========  =========  ============  ==========
+32             108,572   28,462     38,941.8 um2  9.1%
+48             114,740   30,030     39,856.7 um2  9.2%
+64             120,301   31,598     40,751.7 um2  9.4%
+=============  ========  =========  ============  ==========
+
+From the two ends, a list entry costs about 367 cells (98 registers), and the block
+outside the list about 96,800 cells. The block outside the list is already 1.2
+times the planned 80,000, so no legal size comes near the plan. The banks account
+for most of the excess, with about 5,280 cells each against the plan's 2,200.
+
+RANK_ENTRIES is 48 because of the grant rate. With 32 entries the workload run
+(seed 1) reached only 1.985 grants a cycle against the 2.0 that the requirements
+set, and failed its bound of 1.99. At 48 and at 64 it held 2.000, so 48 is the
+smallest of the sizes run that holds the rate. The margin at 48 is thin and depends
+on the random traffic: of 30 further seeds (11 to 40), 29 passed at 1.994 to 2.000,
+and seed 39 reached 1.986 and failed. The same seed gives 2.000 at 32 and at 64
+entries. This is a known weakness of the design.
+
+At 114,740 cells the block is 1.4 times the planned 80,000 cells. This is a miss
+against the requirements, and it stands. The standard-cell area is 17,841 um2
+before scan, 1.5 times the plan's 11,800 um2. The sign-off cell ceiling of 160,000
+is twice the planned size, because synthesis settings alone move the count by half.
 SLVT cells are at most 25% of all cells, and LVT is unrestricted.
 
 9.7 Power
@@ -500,43 +580,86 @@ This specification and a transaction-level reference model in SystemVerilog come
 before the RTL. The self-checking testbench is written from the Interface
 specification by an engineer other than the RTL's author. It drives and observes
 only the ports, and compares every descriptor, completion and register read with
-the model. It checks per-message byte accounting and order in all runs and the
-global order only in the latency and sort runs. Each run has a watchdog, and all runs
-together stay under 40 seconds, because the gate-level and mutant checks repeat
-them many times.
+the model. The model keeps the grants of each lane in order and accepts any
+interleaving of the two lanes. It checks per-message byte accounting and order in
+all runs, and the global order and edges only in the latency and sort runs.
+Assertions at the ports check the lane rules, descriptor bytes of 1 to 4096, the
+last flag against remaining, known values on every valid, and scan_out held low.
+Each run has a watchdog and stops at its twentieth error.
 
-The runs are selected by plusarg as below.
+The runs are selected by plusarg. The 11 runs below are the ones that the sign-off
+configuration and make bench run.
 
-==============  =======================================================================
-Run             Content
-==============  =======================================================================
-latency         Grant to an idle, unlisted message that then ranks first, checked to
-                transfer its descriptor exactly 11 cycles later, and a grant to a
-                message with a write-back in flight.
-workload        Both grant lanes busy with random IDs over all banks, the descriptor
-                lane busy, at least 2,000 cycles measured after the list has filled.
-                It includes single-chunk credits, grant pairs with the lanes swapped,
-                and a short unscheduled message injected under saturation with a bound
-                on the cycles to its first descriptor. It gives the activity for power.
-full_list       Eviction, bounce, deferred queue, backlog and refill, a burst of 64
-                setups with the drain rate measured, refill against concurrent grants,
-                back-to-back evictions into one bank, a backlogged short message under
-                a full list, and a grant flood into one bank with backlog present.
-backpressure    Random ready patterns on desc_ready, cmpl_ready, s_axi_bready and
-                s_axi_rready, checked for no loss and no duplicate, and desc_ready low
-                with cmpl_ready high to show no completion before the last descriptor.
-errors          Grants to free IDs, flow mismatches, busy-ID setups, zero-length
-                setups and grants beyond the length, with cmpl_ready held low.
-registers       Reset values and responses of all addresses, MAX_CHUNK written 0,
-                above 4096 and during traffic, and a read and a write performed in one
-                cycle.
-reset_core      core_rst_n alone in mid-traffic, at the minimum length, in each cycle
-                phase of a transfer, with an access in the first cycle after it ends.
-reset_axi       axi_rst_n alone, likewise, in each core cycle of an AXI transfer.
-reset_both      Both resets at their minimum lengths, in either order and overlapping.
-sort            Directed ordering: an insert beside a sending head, equal keys, and
-                grants with equal offsets and different priorities in both orders.
-==============  =======================================================================
+============  =============================  =====================================================
+Run           Plusargs                       What it checks
+============  =============================  =====================================================
+latency       +test=latency                  Ten grants, alternating lanes, to idle unlisted
+                                             messages of eight banks that then rank first. Each
+                                             first descriptor must transfer exactly 11 cycles
+                                             after its grant, and every later chunk in the next
+                                             cycle.
+workload      +test=workload +seed=1         Both grant lanes busy with random IDs over all
+                                             banks and the descriptor lane busy, 2,500 cycles
+                                             measured after the list has filled. It fails below
+                                             1.99 grants or 0.99 descriptors a cycle. A
+                                             1,500-byte unscheduled message is set up in the
+                                             middle and must send within 500 cycles. It gives
+                                             the activity for power.
+full_list     +test=full_list +seed=2        Back-to-back evictions of the tails of one bank by
+                                             60 smaller keys (Case 1), the drain of the full
+                                             list with its rate measured, a short backlogged
+                                             message under a full list and a flood of larger
+                                             candidates (Case 3, bound 1,500 cycles), and a
+                                             grant flood into one bank with 20 backlogged
+                                             messages that must all send within 1,200 cycles.
+backpressure  +test=backpressure +seed=3     Random and patterned readies on desc_ready,
+                                             cmpl_ready, s_axi_bready and s_axi_rready under
+                                             traffic with busy and empty setups and dropped
+                                             grants, with no loss and no duplicate. desc_ready low with
+                                             cmpl_ready high shows no completion before the last
+                                             descriptor (Case 2), and no completion transfers
+                                             while cmpl_ready is low.
+errors        +test=errors +seed=4           Grants to free IDs, flow mismatches, busy-ID and
+                                             zero-length setups, grants beyond the length, the
+                                             longest message, MAX_CHUNK writes of 0, 4097 and
+                                             8191 and by byte strobes, a change while the list
+                                             is busy. With cmpl_ready low, bank completions do
+                                             not stop the descriptors and a setup waits at the
+                                             port while the setup pool is used up. Grant pairs
+                                             with equal and different offsets in both lane
+                                             orders (Case 6), and MAX_CHUNK written at each
+                                             offset from 6 cycles before to 8 after an insert
+                                             into the empty list (Case 4).
+registers     +test=registers +seed=5        Reset values, every word address read once and
+                                             every unmapped one written, read-only and unmapped
+                                             responses, WSTRB on
+                                             SCRATCH and MAX_CHUNK, a read and a write in the
+                                             same cycle and one cycle apart, W ahead of AW, and
+                                             the counters under traffic.
+core_reset    +test=core_reset +seed=6       core_rst_n alone in mid-traffic, eight times, at
+                                             the minimum length and longer, at both phases of
+                                             axi_clk, with setups and grants waiting to go in
+                                             the first cycle after it. A reset with nothing set
+                                             up must leave the lanes quiet, and MAX_CHUNK keeps
+                                             its written value.
+axi_reset     +test=axi_reset +seed=7        axi_rst_n alone, ten times, with a write and a read
+                                             in flight at each phase, at the minimum length and
+                                             longer, and reads waiting for the first cycle after
+                                             it.
+both_resets   +test=both_resets +seed=8      Both resets together, overlapping in either order,
+                                             at their minimum lengths and longer.
+sort          +test=sort +seed=9             An insert beside a sending head at six spacings
+                                             (R2), idle-list orders with equal keys, one-chunk
+                                             credits back to back (R3), and the same with
+                                             MAX_CHUNK 1000. Every descriptor is compared with
+                                             the predicted order and edge.
+contention    +test=contention +seed=10      Zero-length setups for each bank while the list
+                                             drains, so that its completions meet a busy
+                                             completion merge. Pop and completion write-backs
+                                             of one bank at the same edge, at every place of its
+                                             write-back queue. Refill of two banks at once while
+                                             each grant lane floods one of them.
+============  =============================  =====================================================
 
 The testbench prints the figures below, which the sign-off goals take.
 
@@ -549,7 +672,9 @@ FIGURE descriptors_per_cycle    workload  1.0
 ==============================  ========  ==================
 
 The latency run fails unless the count is exactly 11, so its pass on the routed
-netlist shows the bound there as well as on the RTL.
+netlist will show the bound there as well as on the RTL. The runs also print the
+first-descriptor wait of the short message (workload), the drain rate and the
+backlog waits (full_list), which have their own bounds in the runs or none.
 
 10.2 Gate level, mutants and coverage
 -------------------------------------
@@ -565,15 +690,15 @@ netlist of each flow run is proved equal to the RTL by equivalence checking.
 10.3 The project's own checks
 -----------------------------
 
-The scripts below cover what the sign-off command does not measure. A script that
+The checks below cover what the sign-off command does not measure. A check that
 cannot run fails.
 
 ============================  ================================================================
-Script                        Check
+Check                         Content
 ============================  ================================================================
 Scan shift simulation         In shift mode on the routed netlist, a pattern is shifted
                               through each of the 16 chains and must come out at its scan_out
-                              after the chain's length in cycles.
+                              after the chain's length in cycles, inverted once for each flop.
 Four-state reset simulation   The RTL and the netlist start from unknown state and from random
                               two-state starts, both resets are held for their minimum
                               length, and no control output (readies and valids) may be
@@ -581,9 +706,11 @@ Four-state reset simulation   The RTL and the netlist start from unknown state a
                               descriptor or completion.
 Floorplan check               In CI, the placed design and the flow settings are held to the
                               outline, utilization, keep-outs, pin sides, macro orientation,
-                              scan chains and routing layers.
+                              scan chains and routing layers (make check-floorplan).
+Pin range table               The pins of each interface, read from a DEF, against the ranges
+                              of the layout settings (scripts/pin_ranges.py).
 Utilization and SLVT share    Utilization of the placed core and the SLVT share of all cells.
 Bus plan figures              For each bus longer than 200 um, from the final routed
                               database: width, stations, layer pair, worst stage slack and
-                              repeater count per segment.
+                              repeater count per segment (the bus plan).
 ============================  ================================================================
