@@ -166,7 +166,11 @@ report_clock_latency -digits 1
 
 # ----------------------------------------------------------------- repair
 repair_timing -setup -setup_margin 0
+# The delay cells are kept for hold alone: the first fast-corner repair took
+# 16,000 buffers, mostly between neighbouring scan flops.
+unset_dont_use $HOLD_BUFFER_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_BUFFER_CELLS
 detailed_placement
 check_placement -verbose
 

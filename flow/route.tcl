@@ -36,7 +36,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin 0
+# The delay cells are kept for hold alone: the first fast-corner repair took
+# 16,000 buffers, mostly between neighbouring scan flops.
+unset_dont_use $HOLD_BUFFER_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_BUFFER_CELLS
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_route_congestion_repair.rpt
 

@@ -14,10 +14,9 @@ set DIE_ASPECT_RANGE         {1.99 2.01}
 set CORE_MARGIN              2.16
 set PLACE_SITE               asap7sc7p5t
 
-# Core area in um2, empty until RTL freeze: the floorplan then sizes the core
-# from the netlist with its scan flops. At freeze the printed figure is
-# entered here and the outline never grows.
-set CORE_AREA                ""
+# Core area in um2, fixed at RTL freeze from 66% utilization of the netlist
+# with its scan flops. The outline never grows.
+set CORE_AREA                64397.8
 
 # ----------------------------------------------------------------- macros
 # Bank number and side (a: dynamic SRAM A, b: static SRAM B) are taken from
@@ -99,6 +98,7 @@ set MACRO_CLOCK_PIN          clk
 set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
 set SRAM_CLOCK_TAP_PATTERN   {^ICG}
 set HOLD_MARGIN              8
+set HOLD_BUFFER_CELLS        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set REPAIR_CORNERS           {SS FF}
 set CLOCK_BALANCE_CLOCKS     {core_clk axi_clk}
 set CLOCK_BALANCE_BUFFER     BUFx4_ASAP7_75t_L
@@ -106,4 +106,6 @@ set CLOCK_BALANCE_LIMIT      8
 
 # ----------------------------------------------------------------- routing
 set ROUTE_LAYER_ADJUSTMENT   0.25
-set FILL_CELLS               {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set FILL_CELLS               {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                              DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                              FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
