@@ -18,6 +18,10 @@ ranked list of 48 entries. The plan's figure was 80,000 cells (section 9.6).
 Everything seen at its ports and registers is given in the Interface specification.
 This document describes how the block meets it.
 
+The RTL is frozen at commit 902b097. From there on an RTL change needs a reason from
+a report, a review or a failing test, stated in its commit and its run record, and
+the outline of the Floorplan document stays as it is.
+
 The names below are fixed. The sign-off limits, constraints and scripts use them.
 
 ================  ==============================================================
