@@ -20,12 +20,16 @@ a figure that the stage does not have yet.
    place-2    2026-12-24  placement    -161.4 ps   -22.6 ns    +3.9 ps     0         --     54,138 um2      196,218
    place-3    2026-12-24  placement    -138.6 ps   -11.5 ns    +5.3 ps     0         --     47,018 um2      --
    route-1    2026-12-24  finish       +19.2 ps    0           +11.6 ps    0         0      44,692 um2      135,281
+   route-2    2026-12-24  finish       +10.5 ps    0           +6.1 ps     0         0      45,623 um2      147,284
+   route-3    2026-12-24  finish       +18.5 ps    0           +6.7 ps     0         0      45,310 um2      146,757
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
 wire load, before any repair. The record of each run is in a file of its own
 (synth-1 and synth-2: First synthesis of tx_sched; place-1 to place-3: First
-placements of tx_sched; route-1: First routed layout of tx_sched). Placement
+placements of tx_sched; route-1: First routed layout of tx_sched; route-2 and route-3: Second routed
+layout of tx_sched). From route-2 on, the hold figure is the worst of the slow
+and fast corners. Placement
 slacks are read with ideal clocks and wires estimated from the placement, and
 its overflow is that of a global route on the placed cells. Routed slacks are
 read after extraction with the platform's rules, and the cell count of a layout
