@@ -67,6 +67,16 @@ $(LAYOUT_REPORTS)/2_place.png: $(LAYOUT_DIR)/2_place.odb
 	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The committed picture of the routed layout, with its signal and clock wires.
+doc/layout.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(LAYOUT_DIR)/final.def \
+	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl
+
+layout-picture: doc/layout.png
+
+.PHONY: layout-picture
+
 # ----------------------------------------------------------------- checks
 # The floorplan check reads the placed DEF, so it runs under either tool.
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
