@@ -580,15 +580,18 @@ Floorplan document.
 10.1 Model and testbench
 ------------------------
 
-This specification and a transaction-level reference model in SystemVerilog come
-before the RTL. The self-checking testbench is written from the Interface
-specification by an engineer other than the RTL's author. It drives and observes
+The testbench checks the block against a transaction-level reference model in
+SystemVerilog. Both are written from the Interface specification, not from the
+RTL. The testbench drives and observes
 only the ports, and compares every descriptor, completion and register read with
 the model. The model keeps the grants of each lane in order and accepts any
 interleaving of the two lanes. It checks per-message byte accounting and order in
 all runs, and the global order and edges only in the latency and sort runs.
 Assertions at the ports check the lane rules, descriptor bytes of 1 to 4096, the
-last flag against remaining, known values on every valid, and scan_out held low.
+last flag against remaining, and known values on every valid. scan_out is not
+checked in these runs: the RTL ties it to 0, but in a netlist with stitched chains
+it carries the last flop of each chain. The chains are checked by the scan shift
+run of section 10.3.
 Each run has a watchdog and stops at its twentieth error.
 
 The runs are selected by plusarg. The 11 runs below are the ones that the sign-off
@@ -703,17 +706,24 @@ Check                         Content
 Scan shift simulation         In shift mode on the routed netlist, a pattern is shifted
                               through each of the 16 chains and must come out at its scan_out
                               after the chain's length in cycles, inverted once for each flop.
-Four-state reset simulation   The RTL and the netlist start from unknown state and from random
-                              two-state starts, both resets are held for their minimum
-                              length, and no control output (readies and valids) may be
-                              unknown afterwards. The block then idles and sends no
-                              descriptor or completion.
+                              Every scan flop must lie on exactly one chain (make scan-shift).
+Four-state reset simulation   The RTL starts from unknown state in the four-state simulator,
+                              both resets are held for their minimum length, and none of the
+                              ten readies and valids may be unknown in the 800 cycles after,
+                              with idle lanes and unknown data inputs (make reset-xcheck).
+                              Netlists from random starts are run by the sign-off command's
+                              gate-level runs.
 Floorplan check               In CI, the placed design and the flow settings are held to the
                               outline, utilization, keep-outs, pin sides, macro orientation,
                               scan chains and routing layers (make check-floorplan).
 Pin range table               The pins of each interface, read from a DEF, against the ranges
                               of the layout settings (scripts/pin_ranges.py).
-Utilization and SLVT share    Utilization of the placed core and the SLVT share of all cells.
+Utilization and SLVT share    Utilization of the routed core and the SLVT share of all cells,
+                              at most 25% (make report-cells).
+Clock report                  Insertion delay at the register and SRAM clock pins, skew, and
+                              the paths between the two clocks, one corner a run (make
+                              report-clocks). The constraints set no clock slew limit, so no
+                              check of slew at each clock pin is made.
 Bus plan figures              For each bus longer than 200 um, from the final routed
                               database: width, stations, layer pair, worst stage slack and
                               repeater count per segment (the bus plan).

@@ -69,10 +69,6 @@ module tx_sched_port_checks (
     cmpl_valid |-> !$isunknown(cmpl_data))
     else $error("unknown data on a valid completion");
 
-  scan_quiet: assert property (@(posedge core_clk) disable iff (!core_armed)
-    scan_out == 16'h0000)
-    else $error("scan_out is not tied low");
-
   // ------------------------------------------------------------------------
   // Register interface
   // ------------------------------------------------------------------------
