@@ -30,10 +30,10 @@ R3     With a credit of one chunk the head     high         A registered last-ch
        cycle.
 R4     From a random start with core_rst_n     high         Every clock gate's enable includes its  core_reset, both_resets (a core reset
        held, the list-entry clock gate stays                domain's reset.                         with nothing set up leaves the lanes
-       closed, and entry 0 keeps a random                                                           quiet). Open: the four-state reset
-       valid entry that sends after the                                                             simulation and the gate-level runs
-       sweep.                                                                                       from random start states have not been
-                                                                                                    run.
+       closed, and entry 0 keeps a random                                                           quiet), make reset-xcheck (four-state
+       valid entry that sends after the                                                             RTL from unknown state), gate-level
+       sweep.                                                                                       runs of the sign-off command from
+                                                                                                    random starts.
 R5     The core is 322.3 um wide at 66% but a  high         The die is 2:1 with the core inside     make check-floorplan (core margins,
        row of eight banks needs 323.5 um, and               it, the bank channel width is derived   macro rows, channels), and the die
        a 2:1 core with a 2 um margin gives a                from the core width, and the row fit    aspect of 2.000 (Floorplan document,
@@ -75,9 +75,9 @@ R13    A zero-length setup is never eligible   medium       A zero-length setup 
 R14    About 630 wires cross the busiest cut,  medium       Long horizontal segments run on M6      the bus plan (wires, layers and slack
        where a 10 um street has 156 M6 and                  over the macro rows, the street keeps   of each bus from a routed database),
        208 M4 tracks.                                       stations, repeaters and drops, and the  and the routed layout's congestion
-                                                            bus plan allots the tracks.             (layout run records in runs/). Open
-                                                                                                    until the bus plan's figures come from
-                                                                                                    the database that signs off.
+                                                            bus plan allots the tracks.             (layout run records in runs/), from
+                                                                                                    route-3, the layout of the first whole
+                                                                                                    sign-off run.
 R15    The locked cell figure of 160,000,      medium       None. The ceiling is twice the planned  make synth: 114,740 cells at 48
        with the size check's factor of 1.5,                 size because synthesis settings alone   entries, 1.4 times the plan, a miss
        lets a 240,000-cell netlist pass.                    move the count by half. The planned     against the requirements
@@ -88,9 +88,9 @@ R16    Same-cycle grants of 40,000 at          low          The priority is writ
        priority 2 and 36,000 at priority 5                  grant whose offset is not below the     swapped, in one cycle and ten cycles
        give a result that depends on which                  stored one (see C6).                    apart), workload (random grants on
        lane carries which.                                                                          both lanes)
-R17    A grant to a message whose write-back   low          The condition names a message that is   latency on the RTL. Open on the routed
-       is in flight gives t + 13, which the                 not listed and has no write-back in     netlist, where the gate-level runs
-       11-cycle condition did not exclude.                  flight, with its bank and the           have not been made.
+R17    A grant to a message whose write-back   low          The condition names a message that is   latency on the RTL, and on the routed
+       is in flight gives t + 13, which the                 not listed and has no write-back in     netlist in the sign-off command's
+       11-cycle condition did not exclude.                  flight, with its bank and the           gate-level runs.
                                                             descriptor lane idle.
 R18    The buffer handle and the grant's flow  low          The handle returns in the completion,   errors (flow mismatch dropped and
        had no consumer.                                     and a grant whose flow differs from     counted), and the handle of every
@@ -127,9 +127,9 @@ C5     The M6 tracks counted over a macro row  medium       The M6 supply straps
        include those under the supply straps,               first, at most 75% of the remaining     section 7), and the routed layout's
        and a row filled to the last track                   tracks over a macro row are filled,     congestion (layout run records in
        does not route.                                      and the rest of the wires go on M6      runs/), and the M6 wires over the rows
-                                                            over the streets and the band.          in the bus plan. Open until the bus
-                                                                                                    plan's figures come from the database
-                                                                                                    that signs off.
+                                                            over the streets and the band.          in the bus plan of route-3, the
+                                                                                                    layout of the first whole sign-off
+                                                                                                    run.
 C6     Two grants with equal offsets and       low          A grant with an equal offset keeps the  errors (equal offsets and different
        different priorities leave the                       larger priority, a higher offset        priorities in both lane orders)
        priority of whichever comes last, so                 writes its own, and a lower one leaves
