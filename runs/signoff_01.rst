@@ -136,10 +136,27 @@ blocks break too, which the check does not judge.
 4. Follow-up run
 ================
 
-With the testbench and the allowances mended, the failed checks were run
-again on the same layout (see the README for the result)::
+With the testbench and the allowances mended (commit 4aa4297), the failed
+checks other than DRC were run again on the same layout, with the RTL
+checks that the testbench change touches::
 
    signoff run signoff/tx_sched.toml --only bench,coverage,mutants,gatesim,power,ir,structure --out build/signoff_fix -j 8
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 117 s
+   PASS  bench        15 of 15 items passed, 120 s
+   PASS  coverage     3 of 3 items passed, 160 s
+   PASS  gatesim      22 of 22 items passed, 918 s
+   PASS  mutants      2 of 2 items passed, 1026 s
+   PASS  power        4 of 4 items passed, 1891 s
+   PASS  ir           2 of 2 items passed, 2362 s
+
+All 44 runs on the routed netlist (11 runs from three random starts and from
+all ones) passed, the latency run among them. The workload drew 228.1 mW at
+TT, of which the SRAMs' stated power is 201.5 mW, and the static drop was
+1.04% on VDD and 1.36% on VSS, both worst at the SRAM A of bank 13. The
+mutants that survive are the same three as before (28, 29 and 108).
 
 5. Not checked
 ==============
