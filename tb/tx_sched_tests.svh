@@ -1122,6 +1122,66 @@
     wait_cycles(20);
   endtask
 
+  // Two messages, one in each bank row, granted on both lanes at the same
+  // edge. The insert arbiter at S7 takes the rows round robin and starts with
+  // the north row after reset (Specification, section 6), so the north
+  // message's first descriptor comes 11 cycles after its grant and the south
+  // one's a cycle later, whatever their keys. After a take from one row alone,
+  // the other row goes first.
+  task automatic row_turn_case(string name, int north_bank, int south_bank, int north_lane,
+                               bit north_first);
+    int     north;
+    int     south;
+    int     flows [2];
+    longint first_cycle;
+    longint second_cycle;
+    int     first_id;
+    int     second_id;
+
+    north    = alloc_id(north_bank);
+    flows[0] = urand(256);
+    push_setup(north, urange(2048, 4096), 0, flows[0], 16'h7000 + north_bank);
+    south    = alloc_id(south_bank);
+    flows[1] = urand(256);
+    push_setup(south, urange(1, 1024), 0, flows[1], 16'h7100 + south_bank);
+    wait_lanes_idle(200);
+    wait_cycles(64);
+
+    push_grant(north_lane, north, model.length[north], urand(8), flows[0]);
+    push_grant(1 - north_lane, south, model.length[south], urand(8), flows[1]);
+    wait_first_descriptor(north, 300);
+    wait_first_descriptor(south, 300);
+    if (grant_cycle[north] != grant_cycle[south])
+      model.error($sformatf("%s: grants driven at %0d and %0d, not at one edge", name,
+                            grant_cycle[north], grant_cycle[south]));
+    first_id     = north_first ? north : south;
+    second_id    = north_first ? south : north;
+    first_cycle  = model.first_desc[first_id] - grant_cycle[first_id];
+    second_cycle = model.first_desc[second_id] - grant_cycle[second_id];
+    $display("%s: north %03h after %0d cycles, south %03h after %0d cycles", name,
+             north, model.first_desc[north] - grant_cycle[north],
+             south, model.first_desc[south] - grant_cycle[south]);
+    if (first_cycle != 11 || second_cycle != 12)
+      model.error($sformatf("%s: the %s row should go first: descriptors of %03h after %0d and of %03h after %0d cycles",
+                            name, north_first ? "north" : "south", first_id, first_cycle,
+                            second_id, second_cycle));
+    wait_quiescent(1000, name);
+  endtask
+
+  // One message of one row alone, so that the arbiter turns to the other row.
+  task automatic single_take(int bank);
+    int id;
+    int flow;
+    id   = alloc_id(bank);
+    flow = urand(256);
+    push_setup(id, urange(1, 4096), 0, flow, 16'h7200 + bank);
+    wait_lanes_idle(200);
+    wait_cycles(64);
+    push_grant(urand(2), id, model.length[id], urand(8), flow);
+    wait_first_descriptor(id, 300);
+    wait_quiescent(1000, "single take");
+  endtask
+
   task automatic test_sort();
     int keys [$];
     int credits [$];
@@ -1134,6 +1194,13 @@
     model.keep_log       = 1;
     model.evictions_high = 0;
     model.bounces_high   = 0;
+
+    // Row arbitration at S7: the first take after reset must be this pair.
+    row_turn_case("rows after reset", 3, 12, 1, 1);
+    single_take(5);
+    row_turn_case("rows after a north take", 6, 9, 0, 0);
+    single_take(14);
+    row_turn_case("rows after a south take", 0, 15, 1, 1);
 
     // R2: head of 10,000 sends while 8,000 and then 7,000 arrive
     spacing = '{'{1, 1}, '{1, 2}, '{2, 1}, '{3, 1}, '{4, 2}, '{6, 1}};
@@ -1303,6 +1370,14 @@
       end
       $display("contention: banks %0d and %0d, backlog sent under the flood after %0d cycles",
                bank_pair[0], bank_pair[1], cycle - start);
+      for (int lane = 0; lane < 2; lane++) begin
+        longint firsts [$];
+        for (int i = 0; i < 4; i++)
+          if (model.first_desc[spares[4 * lane + i]] >= 0)
+            firsts.push_back(model.first_desc[spares[4 * lane + i]] - start);
+        firsts.sort();
+        $display("contention: bank %0d, backlogged first descriptors at %p", bank_pair[lane], firsts);
+      end
       if (count != spares.size())
         model.error($sformatf("refill: %0d of %0d backlogged messages of banks %0d and %0d sent under a grant flood",
                               count, spares.size(), bank_pair[0], bank_pair[1]));
@@ -1310,6 +1385,80 @@
       for (int lane = 0; lane < 2; lane++)
         push_grant(lane, heavy[lane], 100000, 0, flow);
       wait_quiescent(4000, $sformatf("refill, banks %0d and %0d", bank_pair[0], bank_pair[1]));
+    end
+
+    // ---------------------------------------------------------------- probe share
+    // Both grant lanes flood one bank that holds 16 messages behind a full
+    // list: its candidate and deferred queues take ten, so at least six wait
+    // in its backlog. Once the list drains, re-sends go ahead of grants and
+    // grants ahead of probes, and a probe is forced only when none of the
+    // bank's last seven operations was a probe (Specification, section 4).
+    // Each probe brings back one message and an operation takes two cycles,
+    // so the last three messages come back at least 16 cycles apart; with a
+    // larger probe share they would come closer.
+    for (int round = 0; round < 2; round++) begin
+      int     probe_bank;
+      int     flood;
+      longint others_done;
+      longint firsts [$];
+      int     ahead [$];
+      probe_bank = (round == 0) ? 4 : 11;
+      desc_ready_mode = READY_OFF;
+      ahead = {};
+      for (int i = 0; i < rank; i++) begin
+        id = alloc_id((probe_bank + 1 + i % 15) % 16);
+        ahead.push_back(id);
+        push_setup(id, 2000 + 10 * i, 2000 + 10 * i, flow, 16'h6000 + i);
+      end
+      spares = {};
+      for (int i = 0; i < 16; i++) begin
+        id = alloc_id(probe_bank);
+        spares.push_back(id);
+        push_setup(id, 3000 + 10 * i, 3000 + 10 * i, flow, 16'h6100 + i);
+      end
+      flood = alloc_id(probe_bank);
+      push_setup(flood, 100000, 0, flow, 16'h6200);
+      wait_lanes_idle(2000);
+      wait_cycles(80);
+
+      // The flood fills the bank's grant queue before the list opens.
+      start = cycle;
+      count = 0;
+      while (cycle - start < 1100 && count < spares.size()) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (grant_queue[lane].size() < 2)
+            push_grant(lane, flood, 1000, urand(8), flow);
+        if (cycle - start == 100)
+          desc_ready_mode = READY_ON;
+        @(cycle_done);
+        count = 0;
+        foreach (spares[i])
+          if (model.first_desc[spares[i]] >= 0)
+            count++;
+      end
+      wait_lanes_idle(500);
+
+      others_done = 0;
+      foreach (ahead[i])
+        if (model.first_desc[ahead[i]] > others_done)
+          others_done = model.first_desc[ahead[i]];
+      others_done -= start;
+      firsts = {};
+      foreach (spares[i])
+        if (model.first_desc[spares[i]] >= 0)
+          firsts.push_back(model.first_desc[spares[i]] - start);
+      firsts.sort();
+      $display("probe share: bank %0d, list drained at %0d, its messages back at %p", probe_bank,
+               others_done, firsts);
+      if (firsts.size() != spares.size())
+        model.error($sformatf("probe share: %0d of %0d backlogged messages of bank %0d sent under a grant flood",
+                              firsts.size(), spares.size(), probe_bank));
+      for (int k = firsts.size() - 2; k > 0 && k < firsts.size(); k++)
+        if (firsts[k] - firsts[k - 1] < 16)
+          model.error($sformatf("probe share: bank %0d brought back messages %0d cycles apart under a grant flood",
+                                probe_bank, firsts[k] - firsts[k - 1]));
+      push_grant(0, flood, 100000, 0, flow);
+      wait_quiescent(4000, $sformatf("probe share, bank %0d", probe_bank));
     end
 
     check_counters("contention");
