@@ -357,7 +357,9 @@ Descriptor output queue        8           ranked list         on each descripto
 
 The completion queue at the pins holds 16 completions (the output register and a
 store of 15), one for each credit of the two pools. Each credit return is a
-registered pulse. The insert arbiter at S7 takes the two row stations round robin.
+registered pulse. The insert arbiter at S7 takes the two row stations round robin:
+when both hold a candidate, the row that was not taken last goes first, and the
+north row goes first after reset.
 Re-admitted messages come from their banks through the row merges like any other
 candidate.
 
@@ -655,7 +657,10 @@ axi_reset     +test=axi_reset +seed=7        axi_rst_n alone, ten times, with a 
                                              it.
 both_resets   +test=both_resets +seed=8      Both resets together, overlapping in either order,
                                              at their minimum lengths and longer.
-sort          +test=sort +seed=9             An insert beside a sending head at six spacings
+sort          +test=sort +seed=9             Grants into both bank rows at one edge: the north
+                                             row first after reset, and the other row after a
+                                             take from one row alone (section 6). An insert
+                                             beside a sending head at six spacings
                                              (R2), idle-list orders with equal keys, one-chunk
                                              credits back to back (R3), and the same with
                                              MAX_CHUNK 1000. Every descriptor is compared with
@@ -665,7 +670,10 @@ contention    +test=contention +seed=10      Zero-length setups for each bank wh
                                              completion merge. Pop and completion write-backs
                                              of one bank at the same edge, at every place of its
                                              write-back queue. Refill of two banks at once while
-                                             each grant lane floods one of them.
+                                             each grant lane floods one of them. Both lanes
+                                             flooding one bank with 16 messages waiting: the
+                                             last three come back at least 16 cycles apart,
+                                             one probe in eight operations (section 4).
 ============  =============================  =====================================================
 
 The testbench prints the figures below, which the sign-off goals take.
