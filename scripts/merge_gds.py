@@ -34,7 +34,11 @@ for name in gds_files:
     cells.read(name)
 
 # Vias of the DEF come as cells of their own and stay as they are. Every
-# LEF macro needs a layout, unless it is named as empty.
+# LEF macro needs a layout, unless it is named as empty. The reader fills
+# each macro cell with its LEF abstract (pins and obstructions); that is no
+# layout, so it is cleared in every cell. A cell named as empty (the SRAM,
+# whose abstract is all the kit gives) stays an empty black box, to be
+# replaced by the memory's own layout at integration.
 macros = set()
 for name in lef_files:
     with open(name) as lef:
@@ -45,15 +49,18 @@ for name in lef_files:
 
 missing = []
 replaced = 0
+emptied = 0
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name not in macros:
         continue
+    cell.clear()
     source = cells.cell(cell.name)
     if source is None:
-        if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_patterns):
+        if any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_patterns):
+            emptied += 1
+        else:
             missing.append(cell.name)
         continue
-    cell.clear()
     cell.copy_tree(source)
     replaced += 1
 
@@ -64,4 +71,4 @@ if missing:
 # ----------------------------------------------------------------- write
 # The top cell takes the design's name, as the database has it.
 layout.write(out)
-print(f"merge_gds: {replaced} cells from GDS, {top.name} written to {out}")
+print(f"merge_gds: {replaced} cells from GDS, {emptied} left empty, {top.name} written to {out}")
