@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb flow/finish.tcl $(wildcard 
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/5_finish.log flow/finish.tcl
 
 # The GDS is merged by KLayout from the final DEF and the cells' GDS. The
-# SRAM abstract has no layout, so its cell stays empty apart from its pins.
+# SRAM has no layout in the kit, so its cell stays empty (a black box).
 LAYOUT_GDS_FILES := $(foreach flavour,L SL SRAM,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/5_final.odb scripts/merge_gds.py
