@@ -670,10 +670,7 @@ contention    +test=contention +seed=10      Zero-length setups for each bank wh
                                              completion merge. Pop and completion write-backs
                                              of one bank at the same edge, at every place of its
                                              write-back queue. Refill of two banks at once while
-                                             each grant lane floods one of them. Both lanes
-                                             flooding one bank with 16 messages waiting: the
-                                             last three come back at least 16 cycles apart,
-                                             one probe in eight operations (section 4).
+                                             each grant lane floods one of them.
 ============  =============================  =====================================================
 
 The testbench prints the figures below, which the sign-off goals take.

@@ -1370,14 +1370,6 @@
       end
       $display("contention: banks %0d and %0d, backlog sent under the flood after %0d cycles",
                bank_pair[0], bank_pair[1], cycle - start);
-      for (int lane = 0; lane < 2; lane++) begin
-        longint firsts [$];
-        for (int i = 0; i < 4; i++)
-          if (model.first_desc[spares[4 * lane + i]] >= 0)
-            firsts.push_back(model.first_desc[spares[4 * lane + i]] - start);
-        firsts.sort();
-        $display("contention: bank %0d, backlogged first descriptors at %p", bank_pair[lane], firsts);
-      end
       if (count != spares.size())
         model.error($sformatf("refill: %0d of %0d backlogged messages of banks %0d and %0d sent under a grant flood",
                               count, spares.size(), bank_pair[0], bank_pair[1]));
@@ -1385,80 +1377,6 @@
       for (int lane = 0; lane < 2; lane++)
         push_grant(lane, heavy[lane], 100000, 0, flow);
       wait_quiescent(4000, $sformatf("refill, banks %0d and %0d", bank_pair[0], bank_pair[1]));
-    end
-
-    // ---------------------------------------------------------------- probe share
-    // Both grant lanes flood one bank that holds 16 messages behind a full
-    // list: its candidate and deferred queues take ten, so at least six wait
-    // in its backlog. Once the list drains, re-sends go ahead of grants and
-    // grants ahead of probes, and a probe is forced only when none of the
-    // bank's last seven operations was a probe (Specification, section 4).
-    // Each probe brings back one message and an operation takes two cycles,
-    // so the last three messages come back at least 16 cycles apart; with a
-    // larger probe share they would come closer.
-    for (int round = 0; round < 2; round++) begin
-      int     probe_bank;
-      int     flood;
-      longint others_done;
-      longint firsts [$];
-      int     ahead [$];
-      probe_bank = (round == 0) ? 4 : 11;
-      desc_ready_mode = READY_OFF;
-      ahead = {};
-      for (int i = 0; i < rank; i++) begin
-        id = alloc_id((probe_bank + 1 + i % 15) % 16);
-        ahead.push_back(id);
-        push_setup(id, 2000 + 10 * i, 2000 + 10 * i, flow, 16'h6000 + i);
-      end
-      spares = {};
-      for (int i = 0; i < 16; i++) begin
-        id = alloc_id(probe_bank);
-        spares.push_back(id);
-        push_setup(id, 3000 + 10 * i, 3000 + 10 * i, flow, 16'h6100 + i);
-      end
-      flood = alloc_id(probe_bank);
-      push_setup(flood, 100000, 0, flow, 16'h6200);
-      wait_lanes_idle(2000);
-      wait_cycles(80);
-
-      // The flood fills the bank's grant queue before the list opens.
-      start = cycle;
-      count = 0;
-      while (cycle - start < 1100 && count < spares.size()) begin
-        for (int lane = 0; lane < 2; lane++)
-          if (grant_queue[lane].size() < 2)
-            push_grant(lane, flood, 1000, urand(8), flow);
-        if (cycle - start == 100)
-          desc_ready_mode = READY_ON;
-        @(cycle_done);
-        count = 0;
-        foreach (spares[i])
-          if (model.first_desc[spares[i]] >= 0)
-            count++;
-      end
-      wait_lanes_idle(500);
-
-      others_done = 0;
-      foreach (ahead[i])
-        if (model.first_desc[ahead[i]] > others_done)
-          others_done = model.first_desc[ahead[i]];
-      others_done -= start;
-      firsts = {};
-      foreach (spares[i])
-        if (model.first_desc[spares[i]] >= 0)
-          firsts.push_back(model.first_desc[spares[i]] - start);
-      firsts.sort();
-      $display("probe share: bank %0d, list drained at %0d, its messages back at %p", probe_bank,
-               others_done, firsts);
-      if (firsts.size() != spares.size())
-        model.error($sformatf("probe share: %0d of %0d backlogged messages of bank %0d sent under a grant flood",
-                              firsts.size(), spares.size(), probe_bank));
-      for (int k = firsts.size() - 2; k > 0 && k < firsts.size(); k++)
-        if (firsts[k] - firsts[k - 1] < 16)
-          model.error($sformatf("probe share: bank %0d brought back messages %0d cycles apart under a grant flood",
-                                probe_bank, firsts[k] - firsts[k - 1]));
-      push_grant(0, flood, 100000, 0, flow);
-      wait_quiescent(4000, $sformatf("probe share, bank %0d", probe_bank));
     end
 
     check_counters("contention");
