@@ -158,6 +158,9 @@ The SRAM macro fakeram_256x64 has a typical view only. The constraints of both m
 derate its timing by 10% each way (0.90 early, 1.10 late) in place of the slow and
 fast corners' own spread, so every figure on a path through an SRAM is an estimate.
 The chip must time the block again with the real memory's corner views. The
-macro's cell in the block's GDS holds only the pins of its LEF abstract, because the
-platform has no layout for it, so the real memory layout must be merged at chip
-level.
+macro's cell in the block's GDS is empty, because the platform has no layout for
+it: the 32 instances are placed, and the routed wires end on the pin positions of
+its LEF abstract. The real memory layout must be merged into that cell at chip
+level, and the chip's DRC then checks the spacing of the block's wires to the
+memory's pins and supply stripes, which the block's DRC could not see (the
+router held them to the abstract, with no violation).

@@ -33,4 +33,11 @@ and fast corners. Placement
 slacks are read with ideal clocks and wires estimated from the placement, and
 its overflow is that of a global route on the placed cells. Routed slacks are
 read after extraction with the platform's rules, and the cell count of a layout
-leaves out fill, taps and SRAMs.
+leaves out fill, taps and SRAMs. Route-3 was built again from the files of
+commit 5ecee5d on a second machine with the same figures (Whole sign-off runs
+with the SRAM cell empty, section 1); from commit 537e90c its GDS leaves the
+SRAM cell empty.
+
+The sign-off runs have records of their own: First whole sign-off run (route-3,
+commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks) and
+Whole sign-off runs with the SRAM cell empty (runs A, B and C).

@@ -15,6 +15,7 @@ tx_sched,excepted_endpoints,0
 tx_sched,exceptions,2
 tx_sched,hold_slack_ns,0.006743
 tx_sched,period_ns,0.851
+tx_sched,power_mw,228.069
 tx_sched,setup_slack_ns,0.016722
 tx_sched,synth_cells,114708
 tx_sched,timed_endpoints,125938
