@@ -670,7 +670,11 @@ contention    +test=contention +seed=10      Zero-length setups for each bank wh
                                              completion merge. Pop and completion write-backs
                                              of one bank at the same edge, at every place of its
                                              write-back queue. Refill of two banks at once while
-                                             each grant lane floods one of them.
+                                             each grant lane floods one of them. For each bank,
+                                             both lanes flooding it while four or more of its
+                                             14 messages wait in its backlog: the last three
+                                             come back at least 16 cycles apart, one probe in
+                                             eight operations (section 4).
 ============  =============================  =====================================================
 
 The testbench prints the figures below, which the sign-off goals take.

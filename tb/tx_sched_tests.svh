@@ -1379,6 +1379,74 @@
       wait_quiescent(4000, $sformatf("refill, banks %0d and %0d", bank_pair[0], bank_pair[1]));
     end
 
+    // ---------------------------------------------------------------- probe share
+    // For each bank in turn: a full list and four more messages of the other
+    // banks, then 14 messages of this bank, which find the list full. Its
+    // candidate queue (2) and deferred queue (8) hold at most ten of them, so
+    // at least four wait in its backlog. Both grant lanes then flood the bank
+    // while the list drains. Re-sends go ahead of grants, so the deferred
+    // queue empties within a few operations, and under the flood a probe is
+    // forced only when none of the bank's last seven operations was a probe
+    // (Specification, section 4). Each probe brings back one message and an
+    // operation takes two cycles, so the last three messages come back at
+    // least 16 cycles apart; a larger probe share would bring them closer.
+    for (int probe_bank = 0; probe_bank < 16; probe_bank++) begin
+      int     flood;
+      longint firsts [$];
+      desc_ready_mode = READY_OFF;
+      others = {};
+      for (int bank = 0; bank < 16; bank++)
+        if (bank != probe_bank)
+          others.push_back(bank);
+      for (int i = 0; i < rank + 4; i++) begin
+        id = alloc_id(others[i % others.size()]);
+        push_setup(id, 2000 + 10 * i, 2000 + 10 * i, flow, 16'h6000 + i);
+      end
+      spares = {};
+      for (int i = 0; i < 14; i++) begin
+        id = alloc_id(probe_bank);
+        spares.push_back(id);
+        push_setup(id, 3000 + 10 * i, 3000 + 10 * i, flow, 16'h6100 + i);
+      end
+      flood = alloc_id(probe_bank);
+      push_setup(flood, 100000, 0, flow, 16'h6200);
+      wait_lanes_idle(2000);
+      wait_cycles(80);
+
+      desc_ready_mode = READY_ON;
+      start = cycle;
+      count = 0;
+      while (cycle - start < 1500 && count < spares.size()) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (grant_queue[lane].size() < 2)
+            push_grant(lane, flood, 1000, urand(8), flow);
+        @(cycle_done);
+        count = 0;
+        foreach (spares[i])
+          if (model.first_desc[spares[i]] >= 0)
+            count++;
+      end
+      wait_lanes_idle(500);
+
+      firsts = {};
+      foreach (spares[i])
+        if (model.first_desc[spares[i]] >= 0)
+          firsts.push_back(model.first_desc[spares[i]] - start);
+      firsts.sort();
+      if (verbose)
+        $display("probe share: bank %0d, messages back at %p", probe_bank, firsts);
+      if (firsts.size() != spares.size())
+        model.error($sformatf("probe share: %0d of %0d messages of bank %0d sent under a grant flood",
+                              firsts.size(), spares.size(), probe_bank));
+      else
+        for (int k = firsts.size() - 2; k < firsts.size(); k++)
+          if (firsts[k] - firsts[k - 1] < 16)
+            model.error($sformatf("probe share: bank %0d brought back its last messages %0d cycles apart under a grant flood",
+                                  probe_bank, firsts[k] - firsts[k - 1]));
+      push_grant(0, flood, 100000, 0, flow);
+      wait_quiescent(4000, $sformatf("probe share, bank %0d", probe_bank));
+    end
+
     check_counters("contention");
     expect_idle_status("contention");
   endtask
