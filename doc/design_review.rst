@@ -98,7 +98,9 @@ R18    The buffer handle and the grant's flow  low          The handle returns i
                                                             counted.
 R19    Refill probes at the lowest priority    low          Probes keep at least one bank           full_list (a grant flood into one bank
        never run under a grant flood into one               operation in eight.                     with 20 backlogged messages),
-       bank.                                                                                        contention (two banks flooded at once)
+       bank.                                                                                        contention (two banks flooded at once;
+                                                                                                    each bank flooded, its last backlogged
+                                                                                                    messages 16 cycles apart)
 C1     Back-to-back inserts into a full list   high         Near a full list, an insert goes on     full_list (60 back-to-back evictions
        evict into one bank while its                        only while the banks of the last two    of one bank's tails), contention (pop
        registered write-back credit still                   entries, the S7 entry and the           and completion write-backs at one

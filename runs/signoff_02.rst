@@ -71,7 +71,7 @@ The whole run on the files of commit 650225b, with the same command, took
 
 The testbench of that commit held a probe-share case that was then found to
 fail on the unchanged RTL in other banks, and was taken out (commit 30f5f65,
-section 6). Run B therefore stands for the layout checks; run C below is
+section 7). Run B therefore stands for the layout checks; run C below is
 the record of the committed testbench.
 
 5. Run C: the committed state
@@ -114,11 +114,33 @@ rest on the SRAM's stated power, and every path through an SRAM on its
 typical view, so those figures are estimates. runs/signoff.csv holds the
 figures that ``--record`` wrote.
 
-6. Mutants
+6. Run D: the release bars
+==========================
+
+The whole run on the files of commit 4a7da69 with the release bars::
+
+   signoff run signoff/tx_sched.toml --release -j 8
+
+took 38 minutes beside a CI run on the same machine, and ended::
+
+   PASS  mutants      2 of 2 items passed, 2153 s
+     note: survivor 29 (all): rtl/bank.sv:668: bit 27 of a constant inverted ...
+   PASS  drc          3 of 3 items passed, 2274 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+The record check held the run's figures to runs/signoff.csv (run C's).
+Every figure equals run C's except two: the control mutants, now 20 of 20
+(the probe-share case of section 7 caught 108), and the longest testbench
+run, 19,577 cycles in place of 12,857 (the same case). Mutants over all
+modules stay at 29 of 30.
+
+7. Mutants
 ==========
 
 The first whole run left three mutants alive (28, 29 and 108). The
-testbench now answers one of them.
+testbench now answers two of them.
 
 * 28, the reset value of the S7 row pointer (rank_list, row_turn) inverted.
   The sort run now starts with grants into both bank rows at one edge: the
@@ -128,13 +150,17 @@ testbench now answers one of them.
   RTL, failed the sort run (south first); sign-off's draw caught it in runs
   B and C.
 * 108, the probe-share counter of bank 15 stepping by 5 in place of 1, so
-  that a probe is forced after three operations instead of seven. A case
-  that flooded one bank and held its last three returning messages 16
-  cycles apart caught the mutant in banks 4 and 11, but failed on the RTL
-  as it stands in five banks of 16, where the last messages came back from
-  the deferred queue and not by probes; it was taken out. Two more set-ups
-  put no message into the flooded bank's backlog. The mutant survives: no
-  port-level test yet tells a probe share of one in four from one in eight.
+  that a probe is forced after three operations instead of seven. A first
+  case (commit 0824bce) held the last three of 16 messages of a flooded bank
+  to 16 cycles apart; run for every bank it failed on the RTL as it stands
+  in five banks of 16, where the last messages came back from the deferred
+  queue and not by probes, and it was taken out (commit 30f5f65), so run C
+  still counted 108 as a survivor. The case of commit 4a7da69 first fills
+  the list and four more places with other banks' messages, so that at
+  least four of the bank's 14 messages wait in its backlog; on the RTL the
+  last five come back exactly 16 cycles apart in every bank, for eight
+  seeds, and with the mutant applied by hand in every bank they come 4
+  cycles apart and the contention run fails in all 16 banks.
 * 29, bit 27 of the init sweep's write data to SRAM B. SRAM B holds a
   message's static fields, and is read only for a message whose SRAM A word
   is valid; that word becomes valid only at a setup into a free index, which
@@ -142,4 +168,5 @@ testbench now answers one of them.
   wrote there. This follows from reading bank.sv (the uses of static_read:
   window, length and flow compares gated by the valid bit, the candidate's
   flow, and the completion's handle of a completing message); it was not
-  proved, and sign-off's own analysis did not decide it.
+  proved, and sign-off's own analysis did not decide it. It stays a
+  survivor.
