@@ -109,3 +109,7 @@ figure = "die_aspect"
 value  = "die_width_um / die_height_um"    # 2:1, long side east-west
 min    = 1.99
 max    = 2.01
+
+[[goal]]
+figure = "die_area_um2"                    # outline frozen with the RTL: 365.58 x 182.79 um
+max    = 66824.4
