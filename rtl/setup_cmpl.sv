@@ -37,9 +37,8 @@ module setup_cmpl
 
   localparam int SETUP_CREDIT_W = $clog2(SQ_DEPTH + 1);
   localparam int POOL_W         = $clog2(CMPL_POOL + 1);
-  localparam int STORE_DEPTH    = CMPL_QUEUE - 1;
+  localparam int STORE_DEPTH    = CMPL_QUEUE;
   localparam int STORE_PTR_W    = $clog2(STORE_DEPTH);
-  localparam int STORE_COUNT_W  = $clog2(STORE_DEPTH + 1);
 
   // ---------------------------------------------------------------- setup skid buffer
   setup_word_t setup_word;
@@ -217,11 +216,13 @@ module setup_cmpl
 
   // ---------------------------------------------------------------- completion queue
   // The output register is the queue head. cmpl_ready only loads it and
-  // advances the read pointer; the store behind it holds the rest.
+  // advances the read pointer. Every completion goes through the store, whose
+  // write side and fill state take no ready, so the pin reaches no more than
+  // one register stage.
   completion_t              store [STORE_DEPTH];
-  logic [STORE_PTR_W-1:0]   store_write_pointer;
-  logic [STORE_PTR_W-1:0]   store_read_pointer;
-  logic [STORE_COUNT_W-1:0] store_count;
+  logic [STORE_PTR_W:0]     store_write_pointer;
+  logic [STORE_PTR_W:0]     store_read_pointer;
+  logic                     store_empty;
   logic                     store_push;
   logic                     store_pop;
   logic                     head_load;
@@ -231,17 +232,11 @@ module setup_cmpl
   logic                     store_enable;
   logic                     store_clk;
 
-  function automatic logic [STORE_PTR_W-1:0] store_advance (input logic [STORE_PTR_W-1:0] pointer);
-    if (pointer == STORE_PTR_W'(STORE_DEPTH - 1)) begin
-      return '0;
-    end
-    return pointer + STORE_PTR_W'(1);
-  endfunction
-
   always_comb begin
+    store_empty   = store_write_pointer == store_read_pointer;
     head_load     = !head_valid || cmpl_ready;
-    store_pop     = head_load && store_count != '0;
-    store_push    = merge_valid && !(head_load && store_count == '0);
+    store_pop     = head_load && !store_empty;
+    store_push    = merge_valid;
     cmpl_transfer = head_valid && cmpl_ready;
     store_enable  = store_push || rst;
   end
@@ -255,7 +250,7 @@ module setup_cmpl
 
   always_ff @(posedge store_clk) begin
     for (int slot = 0; slot < STORE_DEPTH; slot++) begin
-      if (store_push && store_write_pointer == STORE_PTR_W'(slot)) begin
+      if (store_push && store_write_pointer[STORE_PTR_W-1:0] == STORE_PTR_W'(slot)) begin
         store[slot] <= merge_cmpl;
       end
     end
@@ -265,38 +260,15 @@ module setup_cmpl
     if (rst) begin
       store_write_pointer <= '0;
       store_read_pointer  <= '0;
-      store_count         <= '0;
     end else begin
-      if (store_push) begin
-        store_write_pointer <= store_advance(store_write_pointer);
-      end
-      if (store_pop) begin
-        store_read_pointer <= store_advance(store_read_pointer);
-      end
-      store_count <= store_count + STORE_COUNT_W'(store_push) - STORE_COUNT_W'(store_pop);
-    end
-  end
-
-  // The read covers only the store's own slots, so no pointer value reads
-  // past its end.
-  completion_t store_head;
-
-  always_comb begin
-    store_head = store[0];
-    for (int slot = 1; slot < STORE_DEPTH; slot++) begin
-      if (store_read_pointer == STORE_PTR_W'(slot)) begin
-        store_head = store[slot];
-      end
+      store_write_pointer <= store_write_pointer + (STORE_PTR_W + 1)'(store_push);
+      store_read_pointer  <= store_read_pointer + (STORE_PTR_W + 1)'(store_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      if (store_count != '0) begin
-        head <= store_head;
-      end else begin
-        head <= merge_cmpl;
-      end
+    if (store_pop) begin
+      head <= store[store_read_pointer[STORE_PTR_W-1:0]];
     end
   end
 
@@ -304,7 +276,7 @@ module setup_cmpl
     if (port_rst || rst) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= store_count != '0 || merge_valid;
+      head_valid <= !store_empty;
     end
   end
 

@@ -5,7 +5,7 @@
 module tx_sched
   import tx_sched_pkg::*;
 #(
-  parameter int RANK_ENTRIES = 48
+  parameter int RANK_ENTRIES = 32
 ) (
   input  logic         core_clk,
   input  logic         axi_clk,

@@ -20,9 +20,9 @@ package tx_sched_pkg;
   localparam int MAX_CHUNK_MAX = 4096;
 
   // ---------------------------------------------------------------- queue depths
-  localparam int GQ_DEPTH      = 8;
+  localparam int GQ_DEPTH      = 16;
   localparam int SQ_DEPTH      = 2;
-  localparam int WBQ_DEPTH     = 4;
+  localparam int WBQ_DEPTH     = 8;
   localparam int CQ_DEPTH      = 2;
   localparam int DQ_DEPTH      = 8;
   localparam int DESC_QUEUE    = 8;
