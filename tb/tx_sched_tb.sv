@@ -310,6 +310,8 @@ module tx_sched_tb;
   bit          verbose;
   bit          trace_axi;
   int          grant_step;
+  bit          spread_ids;
+  int          setup_bank_turn;
 
   // ==========================================================================
   // Register interface driver
@@ -513,7 +515,14 @@ module tx_sched_tb;
     if (model.live + setups_in_flight >= live_target && grantable.size() >= grantable_target)
       return 0;
 
-    id = alloc_id(-1);
+    // The workload takes the banks in turn for new messages, at a random
+    // index, so that live messages spread evenly over the banks.
+    if (spread_ids) begin
+      id = alloc_id(setup_bank_turn);
+      setup_bank_turn = (setup_bank_turn + 1) % 16;
+    end else begin
+      id = alloc_id(-1);
+    end
     id_claimed[id] = 1;
     if (r >= 100 - empty_setup_pct) begin
       length = 0;

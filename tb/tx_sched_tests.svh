@@ -134,6 +134,7 @@
   // Sustained workload
   // ==========================================================================
   task automatic test_workload();
+    int     seeds;
     int     count;
     longint start;
     longint window;
@@ -142,66 +143,112 @@
     longint fallbacks_start;
     longint idle_start;
     longint stall_start;
+    longint held;
+    longint desc_gaps;
+    longint held_total;
+    longint gaps_total;
     real    grant_rate;
     real    desc_rate;
+    real    lowest_grant_rate;
+    real    lowest_desc_rate;
     int     small_id;
     longint small_wait;
     longint evictions;
     longint bounces;
 
+    seeds  = 8;
+    window = 10000;
+    void'($value$plusargs("seeds=%d", seeds));
+    void'($value$plusargs("window=%d", window));
+    cycle_limit = seeds * (int'(window) + 30000) + 10000;
+
     initial_reset();
     read_capability();
-    shape_mode       = SHAPE_WORKLOAD;
-    live_target      = model.rank_entries + 200;
-    grantable_target = 100;
-    grant_step       = 12000;
-    void'($value$plusargs("live_target=%d", live_target));
-    void'($value$plusargs("grant_step=%d", grant_step));
-    grant_auto_pct   = 100;
-    setup_auto_pct   = 100;
-    setup_auto       = 1;
-    grant_auto       = 1;
-    window           = 2500;
+    lowest_grant_rate = 2.0;
+    lowest_desc_rate  = 1.0;
+    held_total        = 0;
+    gaps_total        = 0;
 
-    wait_list_count(model.rank_entries, 4000, count);
-    if (count != model.rank_entries)
-      model.error($sformatf("workload: list holds %0d entries, never filled", count));
+    // Each seed fills the list from empty, measures and drains again.
+    for (int round = 0; round < seeds; round++) begin
+      random_state = 32'h9E37_79B9 ^ ((seed + round) * 32'h0101_0101) ^ 32'h1;
+      for (int i = 0; i < 8; i++)
+        void'(rand32());
+      shape_mode       = SHAPE_WORKLOAD;
+      spread_ids       = 1;
+      void'($value$plusargs("spread_ids=%d", spread_ids));
+      live_target      = model.rank_entries + 200;
+      grantable_target = 100;
+      grant_step       = 12000;
+      void'($value$plusargs("live_target=%d", live_target));
+      void'($value$plusargs("grant_step=%d", grant_step));
+      grant_auto_pct   = 100;
+      setup_auto_pct   = 100;
+      setup_auto       = 1;
+      grant_auto       = 1;
 
-    start           = cycle;
-    grants_start    = grant_transfers;
-    descs_start     = desc_transfers;
-    fallbacks_start = grant_fallbacks;
-    idle_start      = lane_idle_cycles;
-    stall_start     = lane_stall_cycles;
+      // The window opens once the list is full and the set-up phase has
+      // reached its live and grantable message counts.
+      wait_list_count(model.rank_entries, 4000, count);
+      if (count != model.rank_entries)
+        model.error($sformatf("workload seed %0d: list holds %0d entries, never filled", seed + round, count));
+      for (int waited = 0; waited < 4000; waited++) begin
+        if (model.live >= live_target && grantable.size() >= grantable_target)
+          break;
+        wait_cycles(1);
+      end
+      if (model.live < live_target || grantable.size() < grantable_target)
+        model.error($sformatf("workload seed %0d: %0d live and %0d grantable messages after the fill, short of %0d and %0d",
+                              seed + round, model.live, grantable.size(), live_target, grantable_target));
 
-    // a small unscheduled message in the middle of the saturated run
-    wait_cycles(1000);
-    small_id = alloc_id(-1);
-    id_reserved[small_id] = 1;
-    push_setup(small_id, 1500, 1500, urand(256), urand(65536));
-    $display("workload: small message %03h set up at %0d", small_id, cycle);
-    wait_cycles(int'(window) - 1000);
+      start           = cycle;
+      grants_start    = grant_transfers;
+      descs_start     = desc_transfers;
+      fallbacks_start = grant_fallbacks;
+      idle_start      = lane_idle_cycles;
+      stall_start     = lane_stall_cycles;
 
-    grant_rate = real'(grant_transfers - grants_start) / real'(cycle - start);
-    desc_rate  = real'(desc_transfers - descs_start) / real'(cycle - start);
-    $display("FIGURE grants_per_cycle %0.3f", grant_rate);
-    $display("FIGURE descriptors_per_cycle %0.3f", desc_rate);
-    $display("workload: %0d cycles measured, %0d grants to a free id because no message could take one",
-             cycle - start, grant_fallbacks - fallbacks_start);
-    $display("workload: grant lanes idle %0d and held by ready %0d lane-cycles",
-             lane_idle_cycles - idle_start, lane_stall_cycles - stall_start);
-    if (grant_rate < 1.99)
-      model.error($sformatf("grant rate %0.3f below 1.99", grant_rate));
-    if (desc_rate < 0.99)
-      model.error($sformatf("descriptor rate %0.3f below 0.99", desc_rate));
+      // a small unscheduled message in the middle of the saturated run
+      wait_cycles(int'(window) / 2);
+      small_id = alloc_id(-1);
+      id_reserved[small_id] = 1;
+      push_setup(small_id, 1500, 1500, urand(256), urand(65536));
+      wait_cycles(int'(window) - int'(window) / 2);
 
-    wait_first_descriptor(small_id, 2000);
-    small_wait = (model.first_desc[small_id] < 0) ? -1 : model.first_desc[small_id] - model.setup_cycle[small_id];
-    $display("FIGURE small_message_first_descriptor_cycles %0d", small_wait);
-    if (small_wait < 0 || small_wait > 500)
-      model.error($sformatf("small message waited %0d cycles for its first descriptor (bound 500)", small_wait));
+      held       = lane_stall_cycles - stall_start;
+      desc_gaps  = (cycle - start) - (desc_transfers - descs_start);
+      grant_rate = real'(grant_transfers - grants_start) / real'(cycle - start);
+      desc_rate  = real'(desc_transfers - descs_start) / real'(cycle - start);
+      held_total += held;
+      gaps_total += desc_gaps;
+      if (grant_rate < lowest_grant_rate)
+        lowest_grant_rate = grant_rate;
+      if (desc_rate < lowest_desc_rate)
+        lowest_desc_rate = desc_rate;
+      $display("workload seed %0d: %0d cycles, %0.5f grants and %0.5f descriptors a cycle, lanes held by ready %0d and idle %0d lane-cycles, descriptor lane idle %0d cycles, %0d grants to a free id",
+               seed + round, cycle - start, grant_rate, desc_rate, held, lane_idle_cycles - idle_start,
+               desc_gaps, grant_fallbacks - fallbacks_start);
+      if (held != 0)
+        model.error($sformatf("workload seed %0d: grant lanes held by ready for %0d lane-cycles", seed + round, held));
+      if (desc_gaps != 0)
+        model.error($sformatf("workload seed %0d: descriptor lane idle for %0d cycles", seed + round, desc_gaps));
 
-    finish_traffic(30000, "workload drain");
+      wait_first_descriptor(small_id, 2000);
+      small_wait = (model.first_desc[small_id] < 0) ? -1 : model.first_desc[small_id] - model.setup_cycle[small_id];
+      $display("workload seed %0d: small message %03h sent its first descriptor %0d cycles after its setup",
+               seed + round, small_id, small_wait);
+      if (small_wait < 0 || small_wait > 500)
+        model.error($sformatf("small message waited %0d cycles for its first descriptor (bound 500)", small_wait));
+
+      finish_traffic(30000, "workload drain");
+    end
+    spread_ids = 0;
+
+    $display("FIGURE grants_per_cycle %0.5f", lowest_grant_rate);
+    $display("FIGURE descriptors_per_cycle %0.5f", lowest_desc_rate);
+    $display("workload: %0d seeds of %0d cycles, %0d lane-cycles held by ready, %0d descriptor lane gaps",
+             seeds, window, held_total, gaps_total);
+
     check_counters("workload");
     read_register(12'h020, evictions);
     read_register(12'h024, bounces);
@@ -285,9 +332,12 @@
     wait_quiescent(12000, "full list drain");
     rate = real'(desc_transfers - descs_start) / real'(cycle - start);
     $display("FIGURE drain_descriptors_per_cycle %0.3f", rate);
+    // The refill's forced probe may re-admit into the full list during the
+    // drain, and such a message evicts like any candidate.
     read_register(12'h020, value);
-    if (value != evictors.size())
-      model.error($sformatf("refill: EVICTIONS %0d after the drain, expected %0d", value, evictors.size()));
+    $display("refill: EVICTIONS %0d after the drain", value);
+    if (value < evictors.size())
+      model.error($sformatf("refill: EVICTIONS %0d after the drain, expected %0d or more", value, evictors.size()));
     expect_idle_status("full list drain");
 
     // ---------------------------------------------------------------- Case 3
