@@ -178,9 +178,9 @@ serves as its write enable.
 =================  =======  ================  =============================================
 Queue              Entries  Writes a cycle    Holds
 =================  =======  ================  =============================================
-Grant queue        8        2, lane 0 first   index, offset, priority, flow
+Grant queue        16       2, lane 0 first   index, offset, priority, flow
 Setup queue        2        1                 index, length, first window, flow, handle
-Write-back queue   4        3                 index, sent offset, kind (slot 0, 1, 2 in
+Write-back queue   8        3                 index, sent offset, kind (slot 0, 1, 2 in
                                               that order)
 Candidate queue    2        1                 candidate for the row merge
 Deferred queue     8        1                 index of a message to send again
@@ -301,9 +301,11 @@ checks each of them at the ports.
    soon as its candidate queue has room, and they may evict like any candidate. Only
    when the deferred queue is also full is the message flagged backlog. Otherwise
    backlog is kept for messages that were evicted or bounced.
-4. The list waits for a bank only for write-back credits (4 a bank), which banks
-   return without condition because rule 3 keeps write-backs from blocking. The head
-   does not send a last chunk without a write-back credit of its bank, and an insert
+4. The list waits for a bank only for write-back credits (8 a bank), which banks
+   return without condition because rule 3 keeps write-backs from blocking. The
+   credits in flight between the list and a bank take about three of them, so 4 a
+   bank left the head waiting when one bank's messages popped three times in four
+   cycles. The head does not send a last chunk without a write-back credit of its bank, and an insert
    that would evict or bounce into a bank without a credit waits. When the list
    holds RANK_ENTRIES - 1 entries or more in the cycle in which a candidate is taken
    into S7, the candidate may go on only if the registered write-back credits of the
@@ -327,8 +329,11 @@ checks each of them at the ports.
    for a credit of its oldest grant's bank. Grants of the two lanes may therefore
    reach a bank in any interleaving, which rule 2 makes harmless. Both lanes can
    write one bank's grant queue in the same cycle, lane 0 ahead, when the bank has
-   two credits left. The grant queue depth of 8 is set so that the workload with
-   random message IDs does not stall a lane.
+   two credits left. A bank completes at most one operation every two cycles, and
+   write-backs go ahead of grants, so grants to one bank queue up whenever its
+   share of the traffic runs above that rate for a while. The grant queue holds
+   16, twice the expected longest run of the workload of section 9.8 (9 grants
+   held by the intake for one bank).
 7. The refill unit probes banks with backlog round robin, while the list has free
    places and with no more probes outstanding than free places. It also probes at
    least once every 16 cycles while backlog exists, even when the list is full, so
@@ -345,18 +350,22 @@ The credit pools that carry these rules are below.
 =============================  ==========  ==================  ====================================
 Pool                           Size        Held by             Returned
 =============================  ==========  ==================  ====================================
-Grant queue, per bank          8           grant intake        by the bank, one per dequeue
+Grant queue, per bank          16          grant intake        by the bank, one per dequeue
 Setup queue, per bank          2           setup intake        by the bank, one per dequeue
 Completion, setup pool         8           setup intake        by the bank when it stores the
                                                                setup, else when the completion
                                                                transfers at the pins
-Write-back queue, per bank     4           ranked list         by the bank, one per dequeue
+Write-back queue, per bank     8           ranked list         by the bank, one per dequeue
 Completion, list pool          8           ranked list         when the completion transfers
 Descriptor output queue        8           ranked list         on each descriptor transfer
 =============================  ==========  ==================  ====================================
 
-The completion queue at the pins holds 16 completions (the output register and a
-store of 15), one for each credit of the two pools. Each credit return is a
+The completion queue at the pins is an output register in front of a store of 16,
+one entry for each credit of the two pools. Every completion from the merge is
+written into the store, and the output register loads only from it. cmpl_ready
+therefore drives only the output register's load enable and the store's read
+pointer, and the store's write side and its fill state never see it. A completion
+leaves at the earliest two cycles after the merge has picked it. Each credit return is a
 registered pulse. The insert arbiter at S7 takes the two row stations round robin:
 when both hold a candidate, the row that was not taken last goes first, and the
 north row goes first after reset.
@@ -575,6 +584,40 @@ SLVT cells are at most 25% of all cells, and LVT is unrestricted.
 Static IR drop is at most 3% on each rail, with each SRAM taken at 3 mW at full
 access rate (96 mW for the 32 macros). The strap pitch is set from this limit in the
 Floorplan document.
+
+9.8 Workload
+------------
+
+The requirements set the sustained rate at two grants and one descriptor a cycle
+with messages spread across the banks. The workload below stands for that traffic,
+and the workload run of section 10.1 measures it.
+
+New messages take the 16 banks in turn, each at a random free index of its bank, so
+the live messages spread evenly over the banks. A setup is offered in every cycle
+that setup_ready allows, until RANK_ENTRIES + 200 messages are live and 100 of them
+can take a grant. Message lengths and first windows are drawn as below.
+
+=====  ===================  ==============================
+Share  Length (bytes)       First window (bytes)
+=====  ===================  ==============================
+15%    1 to 4,096           the length, or 0, each half
+25%    8,192 to 32,768      1 to 4,096
+40%    16,384 to 65,536     0 to 16,383
+20%    65,536 to 131,072    0 to 65,535
+=====  ===================  ==============================
+
+Both grant lanes offer a grant in every cycle, each for a message drawn at random
+from those that can take one. The offset is the message's highest granted offset
+so far plus 1 to 12,000 bytes, or with a chance of 35% up to 2,048 bytes below it,
+and never past the length. The last grant of a message carries its length. The
+priority and the flow of the setup are random. desc_ready and cmpl_ready stay high.
+
+A window of 10,000 cycles opens once the list is full and the live and grantable
+counts above have been reached, and a 1,500-byte unscheduled message is set up half
+way through it. The rate holds when no grant lane is held by ready in any cycle of
+the window and a descriptor transfers in every cycle. The workload run repeats this
+for 8 seeds, draining the block between them, and the figures are the lowest of the
+8 windows.
 
 10 Verification plan
 ====================
