@@ -311,6 +311,7 @@ module tx_sched_tb;
   bit          trace_axi;
   int          grant_step;
   bit          spread_ids;
+  bit          measuring;
   int          setup_bank_turn;
 
   // ==========================================================================

@@ -207,6 +207,7 @@
       fallbacks_start = grant_fallbacks;
       idle_start      = lane_idle_cycles;
       stall_start     = lane_stall_cycles;
+      measuring       = 1;
 
       // a small unscheduled message in the middle of the saturated run
       wait_cycles(int'(window) / 2);
@@ -215,6 +216,7 @@
       push_setup(small_id, 1500, 1500, urand(256), urand(65536));
       wait_cycles(int'(window) - int'(window) / 2);
 
+      measuring  = 0;
       held       = lane_stall_cycles - stall_start;
       desc_gaps  = (cycle - start) - (desc_transfers - descs_start);
       grant_rate = real'(grant_transfers - grants_start) / real'(cycle - start);
