@@ -60,6 +60,76 @@ bench: $(BENCH_BINARY)
 bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=0.851
 
+# ---------------------------------------------------------------- workload at each list size
+# The bench may not override parameters, so each size builds from a copy of
+# the top with its RANK_ENTRIES default changed. Each size runs the workload
+# with new messages spread over the banks (the specification's workload) and
+# with fully random IDs, from the same seeds.
+WORKLOAD_SIZES ?= 32 48 128 160
+WORKLOAD_SEEDS ?= 8
+WORKLOAD_SEED  ?= 1
+SIZE_DIR       := $(BENCH_DIR)/sizes
+
+$(SIZE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh
+	mkdir -p $(@D)
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $*/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
+	grep -q 'parameter int RANK_ENTRIES = $*$$' $(@D)/tx_sched.sv
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tx_sched_tb $(BENCH_INCLUDES) -Mdir $(@D)/obj -o ../tx_sched_tb \
+	  $(filter-out rtl/tx_sched.sv,$(RTL_FILES)) $(@D)/tx_sched.sv $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(@D)/verilator_build.log 2>&1 || (tail -40 $(@D)/verilator_build.log; exit 1)
+
+workload-sizes: $(foreach size,$(WORKLOAD_SIZES),$(SIZE_DIR)/$(size)/tx_sched_tb)
+	@failed=0; \
+	printf '%-8s %-7s %-6s %-9s %-12s %-11s %s\n' entries ids seeds grants descriptors held_lanes verdict; \
+	for size in $(WORKLOAD_SIZES); do \
+	  for spread in 1 0; do \
+	    ids=$$( [ $$spread = 1 ] && echo spread || echo random ); \
+	    log=$(SIZE_DIR)/$$size/workload_$$ids.log; \
+	    $(SIZE_DIR)/$$size/tx_sched_tb +test=workload +seed=$(WORKLOAD_SEED) +seeds=$(WORKLOAD_SEEDS) \
+	      +spread_ids=$$spread +period_ns=0.851 > $$log 2>&1; \
+	    last=$$(grep -v "^- " $$log | tail -1); \
+	    grants=$$(sed -n 's/^FIGURE grants_per_cycle //p' $$log); \
+	    descs=$$(sed -n 's/^FIGURE descriptors_per_cycle //p' $$log); \
+	    held=$$(sed -n 's/^workload: .* seeds of .* cycles, \([0-9]*\) lane-cycles held.*/\1/p' $$log); \
+	    printf '%-8s %-7s %-6s %-9s %-12s %-11s %s\n' $$size $$ids $(WORKLOAD_SEEDS) "$${grants:-none}" "$${descs:-none}" "$${held:-none}" "$$last"; \
+	    case "$$last" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	  done; \
+	done; \
+	exit $$failed
+
+.PHONY: workload-sizes
+
+# ---------------------------------------------------------------- queue probe
+# A copy of the testbench with tb/probes/queue_probe.svh included, which
+# reads the banks' queues and the intake's credits. It prints every grant
+# lane-cycle held by ready and every descriptor gap with the state behind it.
+PROBE_ENTRIES ?= 32
+PROBE_SEED    ?= 1
+PROBE_SEEDS   ?= 8
+PROBE_SPREAD  ?= 1
+PROBE_DIR     := $(BENCH_DIR)/probe_$(PROBE_ENTRIES)
+
+$(PROBE_DIR)/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh
+	mkdir -p $(@D)/tb
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/queue_probe.svh $(@D)/tb/
+	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
+	    if (i == last) print "  `include \"queue_probe.svh\""; print line[i] } }' tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $(PROBE_ENTRIES)/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tx_sched_tb +incdir+$(@D)/tb -Mdir $(@D)/obj -o ../tx_sched_tb \
+	  $(filter-out rtl/tx_sched.sv,$(RTL_FILES)) $(@D)/tx_sched.sv $(BENCH_MODELS) \
+	  $(@D)/tb/tx_sched_model.sv $(@D)/tb/tx_sched_port_checks.sv $(@D)/tb/tx_sched_tb.sv \
+	  > $(@D)/verilator_build.log 2>&1 || (tail -40 $(@D)/verilator_build.log; exit 1)
+
+workload-probe: $(PROBE_DIR)/tx_sched_tb
+	$(PROBE_DIR)/tx_sched_tb +test=workload +seed=$(PROBE_SEED) +seeds=$(PROBE_SEEDS) \
+	  +spread_ids=$(PROBE_SPREAD) +period_ns=0.851 > $(PROBE_DIR)/workload.log 2>&1 || true
+	grep -E '^(PROBE|workload seed|FIGURE|BENCH)' $(PROBE_DIR)/workload.log | grep -v 'small message'
+	grep -q '^PROBE bank 15' $(PROBE_DIR)/workload.log
+
+.PHONY: workload-probe
+
 # ---------------------------------------------------------------- Poppy, four-state
 $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
