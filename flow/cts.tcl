@@ -59,38 +59,44 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER {*}[dict get $tool_options clock
 
 # ----------------------------------------------------------------- SRAM clock pins onto the tree
 # Each SRAM gets a buffer of its own at its clock pin, fed from the clock net
-# of the nearest clock gate. The SRAM is so clocked about 60 ps ahead of its
-# bank registers, which its read paths need. On a register's leaf net
-# instead, its 25 fF pin delayed the branch, and its read paths missed by
-# up to 50 ps.
+# of a clock gate nearby. On a register's leaf net instead, its 25 fF pin
+# delayed the branch, and its read paths missed by up to 50 ps. The feed is
+# first the nearest gate's net and is chosen again below, once the tree can
+# be timed.
+proc nearest_sinks {iterm sinks count} {
+    lassign [$iterm getAvgXY] - x y
+    set ranked {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] - sink_x sink_y
+        lappend ranked [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink]
+    }
+    set nearest {}
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {
+        lappend nearest [lindex $entry 1]
+    }
+    return $nearest
+}
+
 set sram_buffer_master [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
+set sram_buffers {}
 set count 0
 foreach entry $sram_clocks {
     lassign $entry iterm net sinks
-    lassign [$iterm getAvgXY] - x y
-    set nearest ""
-    set best_distance Inf
-    foreach sink $sinks {
-        lassign [$sink getAvgXY] - sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set nearest $sink
-        }
-    }
-    if {$nearest eq ""} {
+    set candidates [nearest_sinks $iterm $sinks 1]
+    if {[llength $candidates] == 0} {
         $iterm connect $net
         continue
     }
-    set feed [$nearest getNet]
+    lassign [$iterm getAvgXY] - x y
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
     set buffer_net [odb::dbNet_create $block sram_clock_net_$count]
     $buffer_net setSigType CLOCK
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect [[lindex $candidates 0] getNet]
     [$buffer findITerm Y] connect $buffer_net
     $iterm connect $buffer_net
+    lappend sram_buffers $buffer
     incr count
 }
 global_connect
@@ -154,6 +160,63 @@ while {$added < $CLOCK_BALANCE_LIMIT && $gap > 0} {
     }
 }
 detailed_placement
+
+# ----------------------------------------------------------------- SRAM clock feeds by arrival
+# The nearest gate's net can sit on a late branch: one SRAM was clocked 68 ps
+# after the registers that capture its read data, which missed setup by 21 ps.
+# Each SRAM buffer is fed again from the clock net of the clock gate of its own
+# bank that the tree reaches first, which puts the SRAM ahead of its bank's
+# gated registers.
+proc pin_arrival {iterm} {
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return Inf
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+set gate_pins [dict create]
+foreach entry $sram_clocks {
+    foreach sink [lindex $entry 2] {
+        if {[regexp $MACRO_BANK_PATTERN [[$sink getInst] getName] - bank]} {
+            dict set gate_pins $sink $bank
+        }
+    }
+}
+
+set moved 0
+foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    set sram_pin ""
+    foreach other [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $MACRO_MASTER} {
+            set sram_pin $other
+        }
+    }
+    if {$sram_pin eq "" || ![regexp $MACRO_BANK_PATTERN [[$sram_pin getInst] getName] - sram_bank]} {
+        continue
+    }
+    set best ""
+    set best_arrival Inf
+    dict for {sink bank} $gate_pins {
+        if {$bank != $sram_bank} {
+            continue
+        }
+        set arrival [pin_arrival $sink]
+        if {$arrival < $best_arrival} {
+            set best_arrival $arrival
+            set best $sink
+        }
+    }
+    if {$best ne "" && [$best getNet] ne [$input getNet]} {
+        $input disconnect
+        $input connect [$best getNet]
+        incr moved
+    }
+}
+puts "cts: $moved of [llength $sram_buffers] SRAM clock feeds moved to the earliest gate of their bank"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------- port budgets on the tree
 # The SDC is read again with the tree built and balanced, so that port delays
