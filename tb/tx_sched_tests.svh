@@ -273,7 +273,10 @@
     int     starved;
     int     heavy;
     int     next_big;
+    int     shorts [$];
+    int     credit_evictors [$];
     longint value;
+    longint evictions_after;
     longint bounces_before;
     longint start;
     longint descs_start;
@@ -427,6 +430,48 @@
     wait_lanes_idle(500);
     push_grant(0, heavy, 100000, 0, flow);
     wait_quiescent(8000, "R19 drain");
+
+    // ---------------------------------------------------------------- Case 5
+    // One-chunk messages of bank 0 at the head of a full list pop one a cycle and
+    // use up bank 0's write-back credits, which come back only as fast as the bank
+    // turns out their completions. Meanwhile smaller keys from other banks arrive
+    // back to back and evict the bank 0 tails, so an insert is decided in the cycle
+    // in which a pop takes bank 0's next to last credit. A plug of eight chunks
+    // holds the descriptor queue until then.
+    desc_ready_mode = READY_OFF;
+    plug = alloc_id(15);
+    push_setup(plug, 8 * 4096 + 1000, 8 * 4096 + 1000, flow, 8000);
+    wait_lanes_idle(500);
+    wait_cycles(40);
+    for (int i = 0; i < rank / 2; i++) begin
+      id = alloc_id(0);
+      shorts.push_back(id);
+      push_setup(id, 100 + i, 100 + i, flow, 8100 + i);
+    end
+    for (int i = 0; i < rank - 1 - rank / 2; i++) begin
+      id = alloc_id(0);
+      push_setup(id, 60000 + 100 * i, 60000 + 100 * i, flow, 8200 + i);
+    end
+    for (int j = 0; j < 48; j++) begin
+      id = alloc_id(1 + j % 14);
+      credit_evictors.push_back(id);
+      push_setup(id, 30000 - 50 * j, 0, flow, 8300 + j);
+    end
+    wait_lanes_idle(2000);
+    wait_cycles(60);
+    wait_list_count(rank, 400, count);
+    if (count != rank)
+      model.error($sformatf("Case 5: list holds %0d entries before the pops, expected %0d", count, rank));
+
+    read_register(12'h020, value);
+    desc_ready_mode = READY_ON;
+    for (int j = 0; j < credit_evictors.size(); j++)
+      push_grant(j % 2, credit_evictors[j], model.length[credit_evictors[j]], 3, flow);
+    wait_quiescent(8000, "Case 5 drain");
+    read_register(12'h020, evictions_after);
+    $display("Case 5: %0d evictions with bank 0 short of write-back credits", evictions_after - value);
+    if (evictions_after - value < rank / 4)
+      model.error($sformatf("Case 5: only %0d evictions, the case did not evict bank 0 tails", evictions_after - value));
 
     read_register(12'h020, value);
     read_register(12'h024, bounces_before);
