@@ -237,6 +237,7 @@ module tx_sched_tb;
   localparam int READY_OFF     = 1;
   localparam int READY_RANDOM  = 2;
   localparam int READY_PATTERN = 3;
+  localparam int READY_TOGGLE  = 4;
 
   grant_item_t grant_queue [2][$];
   setup_item_t setup_queue [$];
@@ -377,6 +378,10 @@ module tx_sched_tb;
       READY_ON:      return 1'b1;
       READY_OFF:     return 1'b0;
       READY_RANDOM:  return urand(100) < pct;
+      READY_TOGGLE: begin
+        pattern_step[which] = (pattern_step[which] + 1) % 2;
+        return pattern_step[which] == 0;
+      end
       default: begin
         pattern_step[which] = (pattern_step[which] + 1) % 5;
         return pattern_step[which] != 2;

@@ -487,7 +487,9 @@
     int     id;
     int     long_id;
     int     smalls [$];
+    int     sent_ids [$];
     longint completions_before;
+    longint held_completions;
     longint descs_before;
 
     initial_reset();
@@ -562,6 +564,34 @@
     cmpl_ready_mode = READY_RANDOM;
     cmpl_ready_pct  = 30;
     wait_quiescent(2000, "completions held");
+
+    // ---------------------------------------------------------------- completion store full
+    // With cmpl_ready low, eight sent messages use up the list pool and eight
+    // zero-length setups the setup pool, so the output register and the store
+    // hold 16 completions. A ninth of each must wait, the sent one at the list
+    // head and the empty one at setup_ready. cmpl_ready then toggles every cycle.
+    cmpl_ready_mode = READY_OFF;
+    desc_ready_mode = READY_ON;
+    for (int i = 0; i < 9; i++) begin
+      id = alloc_id(i % 16);
+      sent_ids.push_back(id);
+      push_setup(id, 300 + i, 300 + i, 5, 16'h7000 + i);
+    end
+    wait_cycles(100);
+    for (int i = 0; i < 9; i++)
+      push_setup(alloc_id((3 + i) % 16), 0, 0, 5, 16'h7100 + i);
+    wait_cycles(300);
+    held_completions = cmpl_transfers;
+    if (model.last_seen[sent_ids[8]])
+      model.error("completion store: a ninth sent message finished with the list pool used up");
+    if (setup_queue.size() != 1 && !setup_loaded)
+      model.error("completion store: the ninth zero-length setup was taken with the setup pool used up");
+    cmpl_ready_mode = READY_TOGGLE;
+    wait_quiescent(2000, "completion store full");
+    if (cmpl_transfers - held_completions != 18)
+      model.error($sformatf("completion store: %0d completions after cmpl_ready rose, expected 18",
+                            cmpl_transfers - held_completions));
+    cmpl_ready_mode = READY_ON;
 
     check_counters("backpressure");
     expect_idle_status("backpressure");
