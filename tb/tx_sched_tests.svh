@@ -277,6 +277,8 @@
     int     credit_evictors [$];
     longint value;
     longint evictions_after;
+    longint bounces_after;
+    int     length;
     longint bounces_before;
     longint start;
     longint descs_start;
@@ -435,43 +437,68 @@
     // One-chunk messages of bank 0 at the head of a full list pop one a cycle and
     // use up bank 0's write-back credits, which come back only as fast as the bank
     // turns out their completions. Meanwhile smaller keys from other banks arrive
-    // back to back and evict the bank 0 tails, so an insert is decided in the cycle
-    // in which a pop takes bank 0's next to last credit. A plug of eight chunks
-    // holds the descriptor queue until then.
-    desc_ready_mode = READY_OFF;
-    plug = alloc_id(15);
-    push_setup(plug, 8 * 4096 + 1000, 8 * 4096 + 1000, flow, 8000);
-    wait_lanes_idle(500);
-    wait_cycles(40);
-    for (int i = 0; i < rank / 2; i++) begin
-      id = alloc_id(0);
-      shorts.push_back(id);
-      push_setup(id, 100 + i, 100 + i, flow, 8100 + i);
-    end
-    for (int i = 0; i < rank - 1 - rank / 2; i++) begin
-      id = alloc_id(0);
-      push_setup(id, 60000 + 100 * i, 60000 + 100 * i, flow, 8200 + i);
-    end
-    for (int j = 0; j < 48; j++) begin
-      id = alloc_id(1 + j % 14);
-      credit_evictors.push_back(id);
-      push_setup(id, 30000 - 50 * j, 0, flow, 8300 + j);
-    end
-    wait_lanes_idle(2000);
-    wait_cycles(60);
-    wait_list_count(rank, 400, count);
-    if (count != rank)
-      model.error($sformatf("Case 5: list holds %0d entries before the pops, expected %0d", count, rank));
+    // back to back and evict the tails, so an insert is decided in the cycle in
+    // which a pop takes bank 0's next to last credit. A plug of eight chunks holds
+    // the descriptor queue until then. In layout 0 every tail is in bank 0. In
+    // layout 1 the tails alternate between banks 15 and 0, with bank 15 last, so
+    // the next eviction after a bank 15 tail falls on a bank 0 entry. In layouts 2
+    // and 3 the tails are in bank 15 and every other newcomer is in bank 0, with
+    // keys above every tail. Rising keys bounce (layout 2), and falling keys evict
+    // the newcomer that took the place freed by a pop just before (layout 3).
+    for (int layout = 0; layout < 4; layout++) begin
+      shorts = {};
+      credit_evictors = {};
+      desc_ready_mode = READY_OFF;
+      plug = alloc_id(15);
+      push_setup(plug, 8 * 4096 + 1000, 8 * 4096 + 1000, flow, 8000);
+      wait_lanes_idle(500);
+      wait_cycles(40);
+      for (int i = 0; i < rank / 2; i++) begin
+        id = alloc_id(0);
+        shorts.push_back(id);
+        push_setup(id, 100 + i, 100 + i, flow, 8100 + i);
+      end
+      for (int i = 0; i < rank - 1 - rank / 2; i++) begin
+        if (layout >= 2)
+          id = alloc_id(15);
+        else
+          id = alloc_id((layout == 1 && (rank - 2 - rank / 2 - i) % 2 == 0) ? 15 : 0);
+        push_setup(id, 60000 + 100 * i, 60000 + 100 * i, flow, 8200 + i);
+      end
+      for (int j = 0; j < 48; j++) begin
+        if (layout < 2) begin
+          id = alloc_id(1 + j % 14);
+          length = 30000 - 50 * j;
+        end else begin
+          id = alloc_id((j % 2 == 0) ? 0 : 1 + (j / 2) % 14);
+          length = (layout == 2) ? 70000 + 50 * j : 75000 - 50 * j;
+        end
+        credit_evictors.push_back(id);
+        push_setup(id, length, 0, flow, 8300 + j);
+      end
+      wait_lanes_idle(2000);
+      wait_cycles(60);
+      wait_list_count(rank, 400, count);
+      if (count != rank)
+        model.error($sformatf("Case 5, layout %0d: list holds %0d entries before the pops, expected %0d",
+                              layout, count, rank));
 
-    read_register(12'h020, value);
-    desc_ready_mode = READY_ON;
-    for (int j = 0; j < credit_evictors.size(); j++)
-      push_grant(j % 2, credit_evictors[j], model.length[credit_evictors[j]], 3, flow);
-    wait_quiescent(8000, "Case 5 drain");
-    read_register(12'h020, evictions_after);
-    $display("Case 5: %0d evictions with bank 0 short of write-back credits", evictions_after - value);
-    if (evictions_after - value < rank / 4)
-      model.error($sformatf("Case 5: only %0d evictions, the case did not evict bank 0 tails", evictions_after - value));
+      read_register(12'h020, value);
+      read_register(12'h024, bounces_before);
+      desc_ready_mode = READY_ON;
+      for (int j = 0; j < credit_evictors.size(); j++)
+        push_grant(j % 2, credit_evictors[j], model.length[credit_evictors[j]], 3, flow);
+      wait_quiescent(8000, $sformatf("Case 5, layout %0d drain", layout));
+      read_register(12'h020, evictions_after);
+      read_register(12'h024, bounces_after);
+      $display("Case 5, layout %0d: %0d evictions and %0d bounces with bank 0 short of write-back credits",
+               layout, evictions_after - value, bounces_after - bounces_before);
+      if (layout != 2 && evictions_after - value < rank / 4)
+        model.error($sformatf("Case 5, layout %0d: only %0d evictions, the case did not evict the tails",
+                              layout, evictions_after - value));
+      if (layout == 2 && bounces_after - bounces_before < rank / 4)
+        model.error($sformatf("Case 5, layout 2: only %0d bounces", bounces_after - bounces_before));
+    end
 
     read_register(12'h020, value);
     read_register(12'h024, bounces_before);
