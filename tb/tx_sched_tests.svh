@@ -275,7 +275,12 @@
     int     starved;
     int     heavy;
     int     next_big;
+    int     shorts [$];
+    int     credit_evictors [$];
     longint value;
+    longint evictions_after;
+    longint bounces_after;
+    int     length;
     longint bounces_before;
     longint start;
     longint descs_start;
@@ -430,6 +435,73 @@
     push_grant(0, heavy, 100000, 0, flow);
     wait_quiescent(8000, "R19 drain");
 
+    // ---------------------------------------------------------------- Case 5
+    // One-chunk messages of bank 0 at the head of a full list pop one a cycle and
+    // use up bank 0's write-back credits, which come back only as fast as the bank
+    // turns out their completions. Meanwhile smaller keys from other banks arrive
+    // back to back and evict the tails, so an insert is decided in the cycle in
+    // which a pop takes bank 0's next to last credit. A plug of eight chunks holds
+    // the descriptor queue until then. In layout 0 every tail is in bank 0. In
+    // layout 1 the tails alternate between banks 15 and 0, with bank 15 last, so
+    // the next eviction after a bank 15 tail falls on a bank 0 entry. In layouts 2
+    // and 3 the tails are in bank 15 and every other newcomer is in bank 0, with
+    // keys above every tail. Rising keys bounce (layout 2), and falling keys evict
+    // the newcomer that took the place freed by a pop just before (layout 3).
+    for (int layout = 0; layout < 4; layout++) begin
+      shorts = {};
+      credit_evictors = {};
+      desc_ready_mode = READY_OFF;
+      plug = alloc_id(15);
+      push_setup(plug, 8 * 4096 + 1000, 8 * 4096 + 1000, flow, 8000);
+      wait_lanes_idle(500);
+      wait_cycles(40);
+      for (int i = 0; i < rank / 2; i++) begin
+        id = alloc_id(0);
+        shorts.push_back(id);
+        push_setup(id, 100 + i, 100 + i, flow, 8100 + i);
+      end
+      for (int i = 0; i < rank - 1 - rank / 2; i++) begin
+        if (layout >= 2)
+          id = alloc_id(15);
+        else
+          id = alloc_id((layout == 1 && (rank - 2 - rank / 2 - i) % 2 == 0) ? 15 : 0);
+        push_setup(id, 60000 + 100 * i, 60000 + 100 * i, flow, 8200 + i);
+      end
+      for (int j = 0; j < 48; j++) begin
+        if (layout < 2) begin
+          id = alloc_id(1 + j % 14);
+          length = 30000 - 50 * j;
+        end else begin
+          id = alloc_id((j % 2 == 0) ? 0 : 1 + (j / 2) % 14);
+          length = (layout == 2) ? 70000 + 50 * j : 75000 - 50 * j;
+        end
+        credit_evictors.push_back(id);
+        push_setup(id, length, 0, flow, 8300 + j);
+      end
+      wait_lanes_idle(2000);
+      wait_cycles(60);
+      wait_list_count(rank, 400, count);
+      if (count != rank)
+        model.error($sformatf("Case 5, layout %0d: list holds %0d entries before the pops, expected %0d",
+                              layout, count, rank));
+
+      read_register(12'h020, value);
+      read_register(12'h024, bounces_before);
+      desc_ready_mode = READY_ON;
+      for (int j = 0; j < credit_evictors.size(); j++)
+        push_grant(j % 2, credit_evictors[j], model.length[credit_evictors[j]], 3, flow);
+      wait_quiescent(8000, $sformatf("Case 5, layout %0d drain", layout));
+      read_register(12'h020, evictions_after);
+      read_register(12'h024, bounces_after);
+      $display("Case 5, layout %0d: %0d evictions and %0d bounces with bank 0 short of write-back credits",
+               layout, evictions_after - value, bounces_after - bounces_before);
+      if (layout != 2 && evictions_after - value < rank / 4)
+        model.error($sformatf("Case 5, layout %0d: only %0d evictions, the case did not evict the tails",
+                              layout, evictions_after - value));
+      if (layout == 2 && bounces_after - bounces_before < rank / 4)
+        model.error($sformatf("Case 5, layout 2: only %0d bounces", bounces_after - bounces_before));
+    end
+
     read_register(12'h020, value);
     read_register(12'h024, bounces_before);
     $display("full list: %0d evictions, %0d bounces", value, bounces_before);
@@ -444,7 +516,9 @@
     int     id;
     int     long_id;
     int     smalls [$];
+    int     sent_ids [$];
     longint completions_before;
+    longint held_completions;
     longint descs_before;
 
     initial_reset();
@@ -519,6 +593,34 @@
     cmpl_ready_mode = READY_RANDOM;
     cmpl_ready_pct  = 30;
     wait_quiescent(2000, "completions held");
+
+    // ---------------------------------------------------------------- completion store full
+    // With cmpl_ready low, eight sent messages use up the list pool and eight
+    // zero-length setups the setup pool, so the output register and the store
+    // hold 16 completions. A ninth of each must wait, the sent one at the list
+    // head and the empty one at setup_ready. cmpl_ready then toggles every cycle.
+    cmpl_ready_mode = READY_OFF;
+    desc_ready_mode = READY_ON;
+    for (int i = 0; i < 9; i++) begin
+      id = alloc_id(i % 16);
+      sent_ids.push_back(id);
+      push_setup(id, 300 + i, 300 + i, 5, 16'h7000 + i);
+    end
+    wait_cycles(100);
+    for (int i = 0; i < 9; i++)
+      push_setup(alloc_id((3 + i) % 16), 0, 0, 5, 16'h7100 + i);
+    wait_cycles(300);
+    held_completions = cmpl_transfers;
+    if (model.last_seen[sent_ids[8]])
+      model.error("completion store: a ninth sent message finished with the list pool used up");
+    if (setup_queue.size() != 1 && !setup_loaded)
+      model.error("completion store: the ninth zero-length setup was taken with the setup pool used up");
+    cmpl_ready_mode = READY_TOGGLE;
+    wait_quiescent(2000, "completion store full");
+    if (cmpl_transfers - held_completions != 18)
+      model.error($sformatf("completion store: %0d completions after cmpl_ready rose, expected 18",
+                            cmpl_transfers - held_completions));
+    cmpl_ready_mode = READY_ON;
 
     check_counters("backpressure");
     expect_idle_status("backpressure");
