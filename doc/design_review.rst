@@ -4,8 +4,9 @@ Design review
 
 The table below lists each case that was worked through the design of tx_sched and
 shown to break it, with its severity, the fix or the reason for none, and the test
-or run that covers it. Rows R1 to R19 were found before any RTL was written, and
-rows C1 to C6 on the design with those fixes in. Tests are runs of the testbench,
+or run that covers it. Rows R1 to R19 were found before any RTL was written,
+rows C1 to C6 on the design with those fixes in, and rows D1 to D18 on the
+later rework of the flow control. Tests are runs of the testbench,
 named as in the Specification, section 10.1. Layout items are covered by the layout
 run records in runs/. Where a case is not yet fully covered, the row says what is
 open and why.
@@ -57,8 +58,8 @@ R9     With one free place, refill admits a    medium       A re-admitted messag
        the place first, so the rule that re-                                                        contention
        admission never evicts cannot hold.
 R10    Lane 1 waiting on a same-bank           medium       Both lanes write one bank's grant       workload (fails below 1.99 grants a
-       collision with random IDs gives 1.937                queue in the same cycle, lane 0 ahead,  cycle). Seed 39 gives 1.986, a thin
-       grants a cycle.                                      and the queue holds 8.                  margin (Specification, section 9.6).
+       collision with random IDs gives 1.937                queue in the same cycle, lane 0 ahead,  cycle, 8 seeds of 10,000 cycles, no
+       grants a cycle.                                      and the queue holds 16 (D11).           lane held), make workload-sizes
 R11    A port accepts a transfer at the edge   medium       The port registers are cleared from a   core_reset, axi_reset, both_resets
        at which its logic enters reset and                  reset tap one stage ahead of the logic  (each reset in every phase of a
        loses it: a grant, a setup with no                   and released last, after the sweep for  transfer, with accesses waiting for
@@ -78,8 +79,8 @@ R14    About 630 wires cross the busiest cut,  medium       Long horizontal segm
                                                             bus plan allots the tracks.             (layout run records in runs/), from
                                                                                                     route-3, the layout of the first whole
                                                                                                     sign-off run.
-R15    The locked cell figure of 160,000,      medium       None. The ceiling is twice the planned  make synth: 114,740 cells at 48
-       with the size check's factor of 1.5,                 size because synthesis settings alone   entries, 1.4 times the plan, a miss
+R15    The locked cell figure of 160,000,      medium       None. The ceiling is twice the planned  make synth: 130,576 cells at 32
+       with the size check's factor of 1.5,                 size because synthesis settings alone   entries, 1.6 times the plan, a miss
        lets a 240,000-cell netlist pass.                    move the count by half. The planned     against the requirements
                                                             size stays 80,000, and RANK_ENTRIES is  (Specification, section 9.6)
                                                             set from the first synthesis to come
@@ -109,8 +110,8 @@ C1     Back-to-back inserts into a full list   high         Near a full list, an
                                                             otherwise. A pop and an eviction or
                                                             bounce never share a cycle, so at most
                                                             one credit is taken a cycle, and the
-                                                            write-back queue of 4 a bank does not
-                                                            overflow.
+                                                            write-back queue of 8 a bank does not
+                                                            overflow (D1 to D5).
 C2     With desc_ready low, a message's        high         The transmit unit sends the completion  backpressure (desc_ready low with
        completion can leave while its last                  write-back only after the last          cmpl_ready high)
        descriptor still waits at the east                   descriptor transfers, on credits
@@ -136,4 +137,95 @@ C6     Two grants with equal offsets and       low          A grant with an equa
        different priorities leave the                       larger priority, a higher offset        priorities in both lane orders)
        priority of whichever comes last, so                 writes its own, and a lower one leaves
        grants do not commute.                               it.
+=====  ======================================  ===========  ======================================  ======================================
+
+The rows below were found on the reworked grant and write-back queues, the
+completion store and the list size of 32, by cases worked through the
+requirements, the Specification and the RTL before the change landed. No case
+broke the design. Each "holds" was shown where a test could show it, on a
+scratch copy of the RTL with the mechanism removed by hand, and such copies
+are not kept.
+
+=====  ======================================  ===========  ======================================  ======================================
+Item   Failing case                            Severity     Fix, or reason for none                 Covered by
+=====  ======================================  ===========  ======================================  ======================================
+D1     Full list of 32 with one-chunk bank 0   high, holds  The insert waits unless the banks       full_list, Case 5, tails in bank 0
+       messages at the head. A pop takes bank               involved show 2 credits. With a
+       0's last registered write-back credit                threshold of 1 (scratch copy of the
+       in cycle A while the S7 candidate is                 RTL) the count went 1, 0, 15 and the
+       decided, and in A+1 an eviction of a                 drain hung.
+       bank 0 tail takes a credit from 0: the
+       count wraps to 15 and the write-back
+       queue overflows.
+D2     As D1, with the tails alternating       high, holds  The check of the next-to-last entry.    full_list, Case 5, tails alternating
+       between bank 15 (last) and bank 0. The               Removed in a scratch copy, the run
+       S7 candidate evicts the bank 15 tail                 sent a completion for an ID that was
+       and the next one evicts the bank 0                   not set up.
+       entry before it, which has no credit.
+D3     A bank 0 newcomer takes the place that  high, holds  The check of the entry in S7. Removed   full_list, Case 5, falling keys
+       a bank 0 pop freed and becomes the                   in a scratch copy, the run sent a
+       tail, and a smaller key evicts it in                 completion for an ID that was not set
+       the next cycle, after the pop took                   up.
+       bank 0's credit.
+D4     The candidate bounces into its own      high, holds  The check of the candidate's bank.      none (listed as a weakness)
+       bank one cycle after a head pop took    by reading   Open: with that check removed every
+       that bank's next-to-last credit.                     run still passes, since a bank rarely
+                                                            sends candidates while its credits are
+                                                            low.
+D5     Write-back queue of 8 against 8         medium,      The credits bound the queue. CREDIT_W   none for a full queue (listed as a
+       credits, with the list's credit         holds        is fixed at 4, not derived from the     weakness)
+       counters 4 bits wide (CREDIT_W) and                  depth. Open: no run fills the queue (7
+       the bank's count 4 bits.                             of 8 at most), and a scratch copy with
+                                                            9 credits passes.
+D6     The list waits on a bank's credit       high, holds  The merge writes into the store         full_list, Case 5 (the head waits on
+       while that bank's write-back head is a               without a condition and the store       bank 0 and drains), backpressure
+       completion waiting for its completion                holds both pools (16), so the register  (completion store full)
+       register.                                            always empties and credits return.
+D7     A pop and an eviction in one cycle.     high, holds  An insert meeting a pop takes the       full_list, Case 5, contention (write-
+                                                            freed place and evicts nothing.         back slots)
+D8     A probe selected just after a write     medium,      Probes wait until both find-first       contention (probe share), full_list
+       changed the backlog bitmap reads a      holds        steps have seen every change. A stale
+       stale find-first result.                             index would only waste a probe, since
+                                                            the probe acts on SRAM A's backlog
+                                                            flag. Not visible at the ports: a copy
+                                                            without the settle stage passes.
+D9     The rotating find-first restarts at     medium,      The start is strictly after the last    contention (refill under a grant
+       the last re-admitted index and starves  holds        re-admitted index. With the start at    flood), workload, full_list
+       the words after it.                                  that index (scratch copy) contention
+                                                            fails: 4 of 8 backlogged messages sent
+                                                            under a grant flood.
+D10    The refill unit probes a bank on a      low, holds   A probe that finds nothing returns      full_list drain, contention
+       stale backlog flag after its last                    probe_done, so nothing hangs.
+       backlogged word was re-admitted.
+D11    Grant queue of 16 with the intake's     high, holds  Lane 1 needs 2 credits behind lane 0    workload, contention, sort
+       credits (5 bits), pointers wrapping at               into the same bank. A copy needing 1
+       16, both lanes into one bank with 2                  fails seven runs, and one with 17
+       and with 1 credit left.                              credits fails the workload run on a
+                                                            drop counter.
+D12    Completion store full: 8 sent and 8     high, holds  The store holds both pools. With a      backpressure (completion store full)
+       empty completions with cmpl_ready low,               store of 8 (scratch copy) the run saw
+       then cmpl_ready toggling every cycle.                a completion that the model did not
+                                                            expect.
+D13    cmpl_ready reaches only the output      low, holds   The Specification, section 3, still     backpressure, errors
+       register's load, its valid and the                   said that cmpl_ready drives the
+       store's read pointer, and registered                 store's write enable and count. The
+       credit copies.                                       sentence was removed.
+D14    The completion store's pointers need a  low, latent  Holds at 16. Nothing checks the power   none (listed as a weakness)
+       power-of-two depth: 6 credits a pool                 of two, so a change of CMPL_POOL must
+       would give 12 slots indexed by 4 bits.               keep it.
+D15    A core reset in mid-traffic with        medium,      The port reset tap clears cmpl_valid    core_reset, both_resets
+       completions in the store.               holds        an edge before the store's pointers
+                                                            clear. Not checked that the store held
+                                                            entries at each reset edge.
+D16    RANK_ENTRIES of 32: near-full from a    medium,      Seeds 1 to 40 and new IDs at random     workload, make workload-sizes
+       count of 31, the 8-bit count, the       holds        over the banks gave 2.00000 grants and
+       refill's free places.                                1.00000 descriptors a cycle with no
+                                                            lane held.
+D17    The documents still gave RANK_ENTRIES   medium       Specification sections 1 and 9.6 and    registers (accepts any legal size, so
+       as 48 and CAPABILITY as 0x01001030,                  the Interface specification (section    it does not pin the value)
+       against 0x01001020 in the RTL.                       1, CAPABILITY) now give 32.
+D18    Other text kept the old depths: the     low          Updated to 16 and 8 and to the          none
+       grant ready row (8 grants), rows R10                 workload of section 9.8.
+       and C1, and the workload run's
+       description.
 =====  ======================================  ===========  ======================================  ======================================

@@ -16,7 +16,7 @@ the chunk size, status and event counters.
 The block holds up to 4,096 messages, each named by a 12-bit message ID. The data
 lanes run on core_clk at 1.175 GHz. The registers run on axi_clk at 587.5 MHz,
 which is core_clk divided by two, with every rising edge of axi_clk aligned with a
-rising edge of core_clk. The parameter RANK_ENTRIES (48 in this design, legal 32 to
+rising edge of core_clk. The parameter RANK_ENTRIES (32 in this design, legal 32 to
 160) sets how many eligible messages are ranked exactly. It changes no rule and no
 rate in this document.
 
@@ -101,7 +101,7 @@ Ready                           0 while
 ==============================  ==================================================
 grant0_ready, grant1_ready      the lane's skid buffer holds two grants. The oldest
                                 grant of a lane waits there while the grant queue
-                                of its bank (8 grants) is full.
+                                of its bank (16 grants) is full.
 setup_ready                     the skid buffer holds two setups, which happens
                                 while the setup queue of the oldest setup's bank
                                 (2 setups) is full, or the setup completion pool
@@ -347,9 +347,9 @@ word aligned, and address bits [1:0] are ignored. The register map is below.
 Address  Name           Access  Reset       Contents
 =======  =============  ======  ==========  ===================================
 0x000    VERSION        RO      0x54580100  constant
-0x004    CAPABILITY     RO      0x01001030  [7:0] RANK_ENTRIES, [15:8] 16 banks,
+0x004    CAPABILITY     RO      0x01001020  [7:0] RANK_ENTRIES, [15:8] 16 banks,
                                             [31:16] 256 messages a bank (value
-                                            shown for RANK_ENTRIES = 48)
+                                            shown for RANK_ENTRIES = 32)
 0x008    MAX_CHUNK      RW      0x00001000  [12:0] chunk size in bytes, 1 to
                                             4096
 0x00C    STATUS         RO      0x00000000  [0] init_done, [1] chunk_pending,

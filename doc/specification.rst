@@ -13,14 +13,18 @@ bytes. A message may send up to the larger of its granted offset and its first
 window, and never past its length. Its rank key is its remaining bytes.
 
 The block is one flat ASAP7 block. It runs at 1.175 GHz (0.851 ns) at the SS corner,
-0.63 V and 100 C, and holds 32 SRAM macros and 114,740 synthesized cells with a
-ranked list of 48 entries. The plan's figure was 80,000 cells (section 9.6).
+0.63 V and 100 C, and holds 32 SRAM macros and 130,576 synthesized cells with a
+ranked list of 32 entries. The plan's figure was 80,000 cells (section 9.6).
 Everything seen at its ports and registers is given in the Interface specification.
 This document describes how the block meets it.
 
-The RTL is frozen at commit 902b097. From there on an RTL change needs a reason from
+The RTL was frozen at commit 902b097. From there on an RTL change needs a reason from
 a report, a review or a failing test, stated in its commit and its run record, and
-the outline of the Floorplan document stays as it is.
+the outline of the Floorplan document stays as it is. It was changed once since, for
+workload runs that held a grant lane and for the completion store (the run record
+Workload rate at each list size, and the Design review, rows D1 onwards): the grant
+and write-back queues were deepened, cmpl_ready was taken off the store's write side
+and RANK_ENTRIES went from 48 to 32.
 
 The names below are fixed. The sign-off limits, constraints and scripts use them.
 
@@ -28,7 +32,7 @@ The names below are fixed. The sign-off limits, constraints and scripts use them
 Item              Name
 ================  ==============================================================
 Top module        tx_sched
-Sizing parameter  RANK_ENTRIES, 48 in tx_sched, legal 32 to 160
+Sizing parameter  RANK_ENTRIES, 32 in tx_sched, legal 32 to 160
 Clocks            core_clk (0.851 ns), axi_clk (1.702 ns, core_clk divided by 2)
 Resets            core_rst_n, axi_rst_n, active low, synchronous to their clocks
 Modes             func, shift (scan shift, both clock pins at 100 MHz)
@@ -125,10 +129,7 @@ Each output lane ends in a small queue at its pins. An incoming ready (desc_read
 cmpl_ready, s_axi_bready, s_axi_rready) drives the load enable of that queue's
 output register, its valid and its read pointer. A registered copy of each transfer
 returns a credit to the logic behind the queue, so no incoming ready reaches the
-list or a bank in the cycle it arrives. cmpl_ready reaches a little further: it
-also decides whether a completion from the merge enters the store behind the output
-register or goes to the output register directly, so it drives the store's write
-enable and count.
+list or a bank in the cycle it arrives.
 
 4 Memories
 ==========
@@ -546,35 +547,34 @@ within the eleven stages.
 9.6 Cells and area
 ------------------
 
-The plan set RANK_ENTRIES, within 32 to 160, to come nearest 80,000 cells. The frozen
-RTL (commit 902b097) was synthesized flat at the slow corner on LVT and SLVT cells
-at the three sizes below (make synth at 48 entries, the same script with
-RANK_ENTRIES set for 32 and 64). The area includes the 32 SRAMs at 688.0 um2 each.
+The plan set RANK_ENTRIES, within 32 to 160, to come nearest 80,000 cells. The RTL
+of commit 1034879 (grant queue of 16, write-back queue of 8) was synthesized flat at
+the slow corner on LVT and SLVT cells at the three sizes below (make synth at 32
+entries, make synth-size with SIZE_POINTS set to 48 and 64). The area includes the
+32 SRAMs at 688.0 um2 each.
 
 =============  ========  =========  ============  ==========
 RANK_ENTRIES   Cells     Registers  Area          SLVT share
 =============  ========  =========  ============  ==========
-32             108,572   28,462     38,941.8 um2  9.1%
-48             114,740   30,030     39,856.7 um2  9.2%
-64             120,301   31,598     40,751.7 um2  9.4%
+32             130,576   36,283     43,053.6 um2  9.0%
+48             136,536   37,851     43,965.5 um2  8.7%
+64             141,214   39,419     44,771.1 um2  8.3%
 =============  ========  =========  ============  ==========
 
-From the two ends, a list entry costs about 367 cells (98 registers), and the block
-outside the list about 96,800 cells. The block outside the list is already 1.2
-times the planned 80,000, so no legal size comes near the plan. The banks account
-for most of the excess, with about 5,280 cells each against the plan's 2,200.
+A list entry costs about 292 cells (98 registers), and the block outside the list
+about 122,500 cells, so no legal size comes near the plan and RANK_ENTRIES is 32,
+the smallest. The banks account for most of the excess. The deeper grant and
+write-back queues added about 7,700 registers and 22,000 cells against the RTL of
+commit 902b097, whose 32-entry netlist had 108,572 cells.
 
-RANK_ENTRIES is 48 because of the grant rate. With 32 entries the workload run
-(seed 1) reached only 1.985 grants a cycle against the 2.0 that the requirements
-set, and failed its bound of 1.99. At 48 and at 64 it held 2.000, so 48 is the
-smallest of the sizes run that holds the rate. The margin at 48 is thin and depends
-on the random traffic: of 30 further seeds (11 to 40), 29 passed at 1.994 to 2.000,
-and seed 39 reached 1.986 and failed. The same seed gives 2.000 at 32 and at 64
-entries. This is a known weakness of the design.
+The rate holds at every size. The workload of section 9.8 was run at 32, 48, 128 and
+160 entries (make workload-sizes) with no grant lane held and a descriptor in every
+cycle, and so was a harsher variant that draws new IDs at random over all banks. The
+figures are in the run record Workload rate at each list size.
 
-At 114,740 cells the block is 1.4 times the planned 80,000 cells. This is a miss
-against the requirements, and it stands. The standard-cell area is 17,841 um2
-before scan, 1.5 times the plan's 11,800 um2. The sign-off cell ceiling of 160,000
+At 130,576 cells the block is 1.6 times the planned 80,000 cells. This is a miss
+against the requirements, and it stands. The standard-cell area is 21,037.6 um2
+before scan, 1.8 times the plan's 11,800 um2. The sign-off cell ceiling of 160,000
 is twice the planned size, because synthesis settings alone move the count by half.
 SLVT cells are at most 25% of all cells, and LVT is unrestricted.
 
@@ -650,12 +650,11 @@ latency       +test=latency                  Ten grants, alternating lanes, to i
                                              first descriptor must transfer exactly 11 cycles
                                              after its grant, and every later chunk in the next
                                              cycle.
-workload      +test=workload +seed=1         Both grant lanes busy with random IDs over all
-                                             banks and the descriptor lane busy, 2,500 cycles
-                                             measured after the list has filled. It fails below
-                                             1.99 grants or 0.99 descriptors a cycle. A
-                                             1,500-byte unscheduled message is set up in the
-                                             middle and must send within 500 cycles. It gives
+workload      +test=workload +seed=1         The workload of section 9.8 for seeds 1 to 8,
+                                             10,000 cycles each. It fails on any grant lane
+                                             held by ready or any cycle without a descriptor in
+                                             a window. The 1,500-byte unscheduled message of
+                                             each window must send within 500 cycles. It gives
                                              the activity for power.
 full_list     +test=full_list +seed=2        Back-to-back evictions of the tails of one bank by
                                              60 smaller keys (Case 1), the drain of the full
@@ -664,13 +663,21 @@ full_list     +test=full_list +seed=2        Back-to-back evictions of the tails
                                              candidates (Case 3, bound 1,500 cycles), and a
                                              grant flood into one bank with 20 backlogged
                                              messages that must all send within 1,200 cycles.
+                                             Case 5: one-chunk messages of bank 0 pop one a
+                                             cycle at the head of the full list while 48
+                                             newcomers evict or bounce, with the tails in bank
+                                             0, alternating with bank 15, or in bank 15 with
+                                             every other newcomer in bank 0 (rule 4).
 backpressure  +test=backpressure +seed=3     Random and patterned readies on desc_ready,
                                              cmpl_ready, s_axi_bready and s_axi_rready under
                                              traffic with busy and empty setups and dropped
                                              grants, with no loss and no duplicate. desc_ready low with
                                              cmpl_ready high shows no completion before the last
                                              descriptor (Case 2), and no completion transfers
-                                             while cmpl_ready is low.
+                                             while cmpl_ready is low. Nine sent and nine empty
+                                             completions with cmpl_ready low fill the store,
+                                             the ninth setup of each waits, and all 18 leave
+                                             with cmpl_ready toggling every cycle.
 errors        +test=errors +seed=4           Grants to free IDs, flow mismatches, busy-ID and
                                              zero-length setups, grants beyond the length, the
                                              longest message, MAX_CHUNK writes of 0, 4097 and
