@@ -2,8 +2,9 @@
 # Makefile -- build stages of the tx_sched block
 # ============================================================================
 # Stages: sim bench synth floorplan place cts route finish signoff early
-# check-floorplan equiv clean. The make includes in tools/ hold the rules of
-# the tool steps, and this file adds sign-off and continuous integration.
+# check-floorplan equiv proof-sweep clean. The make includes in tools/ hold
+# the rules of the tool steps, formal/ holds the proofs, and this file adds
+# sign-off and continuous integration.
 
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -46,6 +47,7 @@ all: finish
 LAYOUT_SDC := constraints/tx_sched_layout.sdc
 
 include $(sort $(wildcard tools/*.mk))
+include formal/sweep.mk
 
 $(LAYOUT_DIR)/1_floorplan.odb: constraints/tx_sched_func.sdc
 
@@ -104,7 +106,8 @@ check-route: route
 # Each own check must reject its bad input: the target fails if one passes.
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
-             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck
+             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck \
+             selftest-proof-sweep
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
