@@ -214,6 +214,17 @@ which takes 256 cycles. The grant and setup readies stay low until every bank ha
 ended its sweep. The SRAMs start with random contents in simulation, so no logic may
 read a word that the sweep or a setup has not written.
 
+No output of the block depends on the data that the sweep writes into B. A field of a
+B word is used only by an operation that reads its A word with valid set, and valid is
+set only by a setup, which writes the B word at the same edge. Two paths inside a bank
+do not follow this rule. While cand_valid is low, the candidate output can show the
+length and flow of a swept word, but the row merge takes a candidate only with its
+valid. A COMPLETE write-back returns the handle from B whatever the valid flag, but
+the transmit unit sends one only for a listed message. Both paths were read in the
+RTL and are not proved. The sweep data proof (section 10.3) covers the first window,
+length and flow fields of all 16 banks (make proof-sweep with SWEEP_BANKS set to 0 to
+15, at commit d1b6e90).
+
 5 Ranked list
 =============
 
@@ -736,4 +747,13 @@ Clock report                  Insertion delay at the register and SRAM clock pin
 Bus plan figures              For each bus longer than 200 um, from the final routed
                               database: width, stations, layer pair, worst stage slack and
                               repeater count per segment (the bus plan).
+Sweep data proof              Two banks start from any common state, and one of them sweeps
+                              free data into SRAM B. With a free first window every output
+                              of the two is equal in every cycle, and with free length,
+                              first window and flow every output is equal, the candidate
+                              while cand_valid is high. Both are proved by k-induction, with
+                              the SRAMs as memories that return the old word, clock gates as
+                              enables and scan_en low (make proof-sweep, SWEEP_BANKS selects
+                              the banks). The proof must fail for a sweep that leaves A
+                              unwritten and for a free handle (make selftest-proof-sweep).
 ============================  ================================================================
