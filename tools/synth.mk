@@ -129,7 +129,7 @@ equiv: $(EQUIV_DIR)/pass
 CLEAN_DIRS += $(BUILD)/synth_size.txt
 
 # ---------------------------------------------------------------- installed tools
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys klayout
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys klayout sby yosys-smtbmc yices-smt2
 
 .PHONY: tools-check
 tools-check:
