@@ -121,7 +121,13 @@ bus-plan: $(LAYOUT_DIR)/5_final.odb
 	mkdir -p $(LAYOUT_LOGS)
 	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/bus_plan.log scripts/bus_plan.tcl
 
-.PHONY: report-cells report-clocks bus-plan
+# Hold delay cells by class, after the tree and after routing.
+report-hold-cells: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/4_route.odb
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	LAYOUT_ODB=$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/hold_cells_3_cts.log scripts/hold_cells.tcl
+	LAYOUT_ODB=$(LAYOUT_DIR)/4_route.odb $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/hold_cells_4_route.log scripts/hold_cells.tcl
+
+.PHONY: report-cells report-clocks bus-plan report-hold-cells
 
 # ----------------------------------------------------------------- self-tests of the layout checks
 # $(call expect_failure,LOG,MESSAGE,COMMAND): COMMAND must exit non-zero and
@@ -167,4 +173,12 @@ selftest-bus-plan-limit: $(LAYOUT_DIR)/5_final.odb
 	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/crowd LAYOUT_SPEF=$(LAYOUT_DIR)/5_final.spef $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
 	rm -f $(REPORT_TEST_DIR)/crowd/5_final.odb
 
-.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit
+# A missing database, and a text file in place of one.
+selftest-hold-cells:
+	mkdir -p $(REPORT_TEST_DIR)
+	$(call expect_failure,$(REPORT_TEST_DIR)/hold_missing.log,hold_cells: FAIL no database,\
+	    $(REPORT_TEST_ENV) LAYOUT_ODB=$(REPORT_TEST_DIR)/missing/4_route.odb $(REPORT_TEST_PNR) scripts/hold_cells.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/hold_unreadable.log,hold_cells: FAIL cannot read,\
+	    $(REPORT_TEST_ENV) LAYOUT_ODB=tests/cases/hold_cells_bad/not_a_database.odb $(REPORT_TEST_PNR) scripts/hold_cells.tcl)
+
+.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-cells
