@@ -127,7 +127,20 @@ report-hold-cells: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/4_route.odb
 	LAYOUT_ODB=$(LAYOUT_DIR)/3_cts.odb $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/hold_cells_3_cts.log scripts/hold_cells.tcl
 	LAYOUT_ODB=$(LAYOUT_DIR)/4_route.odb $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/hold_cells_4_route.log scripts/hold_cells.tcl
 
-.PHONY: report-cells report-clocks bus-plan report-hold-cells
+# Scan hop hold at the fast corner: before hold repair on the tree's
+# estimate, and on the final layout with its extraction.
+HOP_CORNER ?= FF
+
+report-scan-hops: $(LAYOUT_DIR)/3_1_tree.odb $(LAYOUT_DIR)/5_final.odb
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	HOP_CORNER=$(HOP_CORNER) LAYOUT_ODB=$(LAYOUT_DIR)/3_1_tree.odb \
+	    $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/scan_hops_3_1_tree.log scripts/scan_hops.tcl
+	HOP_CORNER=$(HOP_CORNER) LAYOUT_ODB=$(LAYOUT_DIR)/5_final.odb LAYOUT_SPEF=$(LAYOUT_DIR)/5_final.spef \
+	    $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/scan_hops_5_final.log scripts/scan_hops.tcl
+
+$(LAYOUT_DIR)/3_1_tree.odb: $(LAYOUT_DIR)/3_cts.odb
+
+.PHONY: report-cells report-clocks bus-plan report-hold-cells report-scan-hops
 
 # ----------------------------------------------------------------- self-tests of the layout checks
 # $(call expect_failure,LOG,MESSAGE,COMMAND): COMMAND must exit non-zero and
@@ -174,11 +187,15 @@ selftest-bus-plan-limit: $(LAYOUT_DIR)/5_final.odb
 	rm -f $(REPORT_TEST_DIR)/crowd/5_final.odb
 
 # A missing database, and a text file in place of one.
-selftest-hold-cells:
+selftest-hold-reports:
 	mkdir -p $(REPORT_TEST_DIR)
 	$(call expect_failure,$(REPORT_TEST_DIR)/hold_missing.log,hold_cells: FAIL no database,\
 	    $(REPORT_TEST_ENV) LAYOUT_ODB=$(REPORT_TEST_DIR)/missing/4_route.odb $(REPORT_TEST_PNR) scripts/hold_cells.tcl)
 	$(call expect_failure,$(REPORT_TEST_DIR)/hold_unreadable.log,hold_cells: FAIL cannot read,\
 	    $(REPORT_TEST_ENV) LAYOUT_ODB=tests/cases/hold_cells_bad/not_a_database.odb $(REPORT_TEST_PNR) scripts/hold_cells.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/hops_missing.log,scan_hops: FAIL no database,\
+	    $(REPORT_TEST_ENV) LAYOUT_ODB=$(REPORT_TEST_DIR)/missing/3_1_tree.odb $(REPORT_TEST_PNR) scripts/scan_hops.tcl)
+	$(call expect_failure,$(REPORT_TEST_DIR)/hops_unreadable.log,scan_hops: FAIL cannot read,\
+	    $(REPORT_TEST_ENV) LAYOUT_ODB=tests/cases/hold_cells_bad/not_a_database.odb $(REPORT_TEST_PNR) scripts/scan_hops.tcl)
 
-.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-cells
+.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-reports
