@@ -104,7 +104,7 @@ check-route: route
 # Each own check must reject its bad input: the target fails if one passes.
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
-             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck selftest-hold-cells
+             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck selftest-hold-reports
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
