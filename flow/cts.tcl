@@ -97,6 +97,14 @@ global_connect
 detailed_placement
 puts "cts: $count SRAM clock buffers added"
 
+# ----------------------------------------------------------------- scan chains by leaf clock net
+# The chains were stitched by location before the tree existed, so that
+# neighbours in a chain mostly hung on different leaves. The derates on the
+# clock paths they do not share took about 10 ps of their hold, and most hold
+# cells sat on these hops. Each chain is now reordered so that flops on one
+# leaf net follow each other.
+source $flow_dir/scan_order.tcl
+
 # ----------------------------------------------------------------- clock balance
 # axi_clk has 185 registers against about 30,000 on core_clk, so its tree is
 # shallower and reaches its leaves about 75 ps sooner. Buffers ahead of its
@@ -166,8 +174,9 @@ report_clock_latency -digits 1
 
 # ----------------------------------------------------------------- repair
 repair_timing -setup -setup_margin 0
-# The delay cells are kept for hold alone: the first fast-corner repair took
-# 16,000 buffers, mostly between neighbouring scan flops.
+write_db $results/3_1_tree.odb
+
+# The delay cells are kept for hold alone.
 unset_dont_use $HOLD_BUFFER_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
 set_dont_use $HOLD_BUFFER_CELLS
