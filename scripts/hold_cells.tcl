@@ -119,6 +119,7 @@ if {$scan_flops == 0} {
 
 # ----------------------------------------------------------------- classify
 set classes [dict create scan_hop 0 functional 0]
+set scan_in_cells 0
 set masters [dict create]
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -137,6 +138,9 @@ foreach inst [$block getInsts] {
         set class scan_hop
     } else {
         set class functional
+        if {$net ne "NULL" && [dict exists $si_nets [$net getName]]} {
+            incr scan_in_cells
+        }
     }
     dict incr classes $class
     dict incr masters "$class $name"
@@ -153,6 +157,7 @@ foreach class {scan_hop functional} {
     lappend lines [format "%-34s %10d %7.2f%%" $class $count \
         [expr {$hold_count ? 100.0 * $count / $hold_count : 0.0}]]
 }
+lappend lines [format "  %-32s %10d" "of which scan-in port to SI" $scan_in_cells]
 lappend lines [format "%-34s %10d" "Hold cells" $hold_count]
 lappend lines [format "%-34s %10d" "Cells, no fill, tap or macro" $cell_count]
 lappend lines [format "%-34s %10d" "Scan flops" $scan_flops]
@@ -168,5 +173,5 @@ set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-puts [format "hold_cells: %s scan_hop %d functional %d total %d cells %d" $stage \
-    [dict get $classes scan_hop] [dict get $classes functional] $hold_count $cell_count]
+puts [format "hold_cells: %s scan_hop %d functional %d (scan-in %d) total %d cells %d" $stage \
+    [dict get $classes scan_hop] [dict get $classes functional] $scan_in_cells $hold_count $cell_count]
