@@ -315,6 +315,16 @@ and down the east half, so that both ends lie toward the scan ports on the south
 edge. The tie cells that hold scan_out low in the RTL are removed, scan_in[i]
 drives the first SI, and the last QN drives scan_out[i] through a buffer.
 
+Once the clock tree is built, each domain's chains are ordered again so that
+flops on one leaf clock net follow each other. The flops are grouped by the net
+at their clock pin, and leaves fed from one parent net are kept together. The
+groups fill the same kind of strips, up the west half and down the east half,
+and inside a leaf the nearest flop comes next. The order is then cut at the old
+chain lengths, so each chain keeps its ports, its clock and its length. Two
+flops on different leaves lose several ps of hold to the derates on the clock
+paths that they do not share, and these hops had taken most of the hold delay
+cells (Scan chain order and hold cells of tx_sched, section 1).
+
 The chains are listed below.
 
 ==========  ========  =======  =====================
