@@ -107,7 +107,7 @@ check-route: route
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
              selftest-layout-reports selftest-scan-shift selftest-reset-xcheck \
-             selftest-proof-sweep
+             selftest-hold-reports selftest-proof-sweep
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
