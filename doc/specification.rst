@@ -438,8 +438,11 @@ section 8.
 
 All registers except the SRAMs are scanned. The flow swaps the DFFHQN flops for
 SDFH cells after the floorplan and stitches 16 chains by location after a first
-placement, each chain holding the registers of one clock only: 15 chains on
-core_clk of about 1,990 flops each and one chain of 185 flops on axi_clk. The SDFH
+placement, each chain holding the registers of one clock only: 15 chains of equal
+length on core_clk and one chain of 185 flops on axi_clk. Once the clock tree is
+built, each chain is ordered again so that flops on one leaf clock net follow each
+other, which keeps the hold of a scan hop off the clock paths that its two flops
+do not share. The chains keep their ports, clocks and lengths. The SDFH
 cell has only an inverted output, so every stage inverts the shifted data. In shift
 mode scan_en also opens each clock gate through its test enable. Register groups
 with a common enable (list entries, bank queues, configuration) sit behind the
