@@ -5,8 +5,8 @@ Design review
 The table below lists each case that was worked through the design of tx_sched and
 shown to break it, with its severity, the fix or the reason for none, and the test
 or run that covers it. Rows R1 to R19 were found before any RTL was written,
-rows C1 to C6 on the design with those fixes in, and rows D1 to D18 on the
-later rework of the flow control. Tests are runs of the testbench,
+rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
+later rework of the flow control and the surviving mutant. Tests are runs of the testbench,
 named as in the Specification, section 10.1. Layout items are covered by the layout
 run records in runs/. Where a case is not yet fully covered, the row says what is
 open and why.
@@ -228,4 +228,14 @@ D18    Other text kept the old depths: the     low          Updated to 16 and 8 
        grant ready row (8 grants), rows R10                 workload of section 9.8.
        and C1, and the workload run's
        description.
+D19    The init sweep's write data to SRAM B   low          None needed. A B word is used only      make proof-sweep, all 16 banks at
+       with bit 27 (first window bit 3)                     with its A word's valid set, which      commit ff67a9c, k-induction: every
+       inverted or stuck at 1 survives every                only a setup sets, and that setup       bank output equal in every cycle with
+       testbench run (mutant 29 of the sign-                writes B at the same edge. Two bank     a free first window. make selftest-
+       off draw), and no run shows whether                  paths bypass the rule and are closed    proof-sweep fails for a sweep that
+       any output depends on the sweep's B                  by reading only: the candidate while    skips A and for a free handle. Open:
+       data.                                                cand_valid is low, which the row merge  the two paths read only.
+                                                            ignores, and the handle of a COMPLETE
+                                                            write-back, sent only for listed
+                                                            messages.
 =====  ======================================  ===========  ======================================  ======================================

@@ -224,7 +224,8 @@ valid. A COMPLETE write-back returns the handle from B whatever the valid flag, 
 the transmit unit sends one only for a listed message. Both paths were read in the
 RTL and are not proved. The sweep data proof (section 10.3) covers the first window,
 length and flow fields of all 16 banks (make proof-sweep with SWEEP_BANKS set to 0 to
-15, at commit d1b6e90).
+15, at commit ff67a9c, whose bank RTL has the grant queue of 16 and write-back queue
+of 8; all 32 proofs passed by k-induction in 108 to 265 s each).
 
 5 Ranked list
 =============
