@@ -107,13 +107,16 @@ check-route: route
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
              selftest-layout-reports selftest-scan-shift selftest-reset-xcheck \
-             selftest-hold-reports selftest-proof-sweep
+             selftest-hold-reports selftest-proof-sweep selftest-worst-paths
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
 
 selftest-layout-timing:
 	! scripts/check_layout_timing.sh tests/cases/timing_bad/2_place_report.log
+
+selftest-worst-paths:
+	! python3 scripts/worst_paths.py tests/cases/worst_paths_bad/no_slack.rpt
 
 selftest-pin-ranges:
 	! python3 scripts/pin_ranges.py tests/cases/pin_ranges_bad/no_pins.def
