@@ -28,7 +28,17 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 LAYPNR_RUN = $(LAYOUT_ENV) $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # ----------------------------------------------------------------- stages
-$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SCRIPTS)
+# Each stage waits on a content stamp of its own inputs, so a new checkout
+# or a touched file with the same content redoes nothing.
+LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS))
+
+$(eval $(call inputs_stamp,layout_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_EXTRA_INPUTS) $(LAYOUT_SCRIPTS),$(LAYOUT_THREADS)))
+$(eval $(call inputs_stamp,layout_cts,flow/cts.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
+$(eval $(call inputs_stamp,layout_route,flow/route.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
+$(eval $(call inputs_stamp,layout_finish,flow/finish.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
+$(eval $(call inputs_stamp,layout_gds,scripts/merge_gds.py,))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/layout_floorplan.sum
 	mkdir -p $(LAYOUT_DIR) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/1_floorplan.log flow/floorplan.tcl
 
@@ -41,20 +51,20 @@ $(LAYOUT_REPORTS)/2_place_setup.rpt: $(LAYOUT_DIR)/2_place.odb
 $(LAYOUT_REPORTS)/2_place_ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/2_place_ir.log flow/report_ir.tcl
 
-$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb flow/cts.tcl $(wildcard $(LAYOUT_HOOKS))
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb $(STAMPS)/layout_cts.sum
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/3_cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(wildcard $(LAYOUT_HOOKS))
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/3_cts.odb $(STAMPS)/layout_route.sum
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/4_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb flow/finish.tcl $(wildcard $(LAYOUT_HOOKS))
+$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(STAMPS)/layout_finish.sum
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/5_finish.log flow/finish.tcl
 
 # The GDS is merged by KLayout from the final DEF and the cells' GDS. The
 # SRAM has no layout in the kit, so its cell stays empty (a black box).
 LAYOUT_GDS_FILES := $(foreach flavour,L SL SRAM,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/5_final.odb scripts/merge_gds.py
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/5_final.odb $(STAMPS)/layout_gds.sum
 	$(KLAYOUT) -zz -rd design_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
 	    -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
 	    -rd lefs="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef" \
