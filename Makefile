@@ -45,11 +45,11 @@ all: finish
 
 # The layout stages read the functional constraints with scan_en left free.
 LAYOUT_SDC := constraints/tx_sched_layout.sdc
+LAYOUT_EXTRA_INPUTS := constraints/tx_sched_func.sdc
 
 include $(sort $(wildcard tools/*.mk))
 include formal/sweep.mk
 
-$(LAYOUT_DIR)/1_floorplan.odb: constraints/tx_sched_func.sdc
 
 # ---------------------------------------------------------------- sign-off
 PLACED_DEF ?= $(BUILD)/layout/2_place.def
