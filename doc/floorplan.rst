@@ -17,7 +17,11 @@ The figures in this document come from the synthesized netlist of the frozen RTL
 (commit 902b097, RANK_ENTRIES 48, 114,740 cells, 30,030 registers), which the first
 routed layout was made from, unless a table names another. The outline was sized
 from this netlist and is frozen with the RTL. From then on the core area is a fixed
-setting of the layout (CORE_AREA), and the outline never grows.
+setting of the layout (CORE_AREA), and the outline never grows. The present RTL
+(RANK_ENTRIES 32, grant queue of 16 and write-back queue of 8, 130,576 cells and
+36,283 registers) fills the same outline: cells and SRAMs cover 73.7% of the core
+after placement and 74.7% after routing, against the check's 75% after placement
+(layout route-4, Third routed layout of tx_sched).
 
 2 Outline
 =========
@@ -325,12 +329,12 @@ flops on different leaves lose several ps of hold to the derates on the clock
 paths that they do not share, and these hops had taken most of the hold delay
 cells (Scan chain order and hold cells of tx_sched, section 1).
 
-The chains are listed below.
+The chains of route-4 are listed below.
 
 ==========  ========  =======  =====================
 Chains      Clock     Flops    Flops a chain
 ==========  ========  =======  =====================
-15          core_clk  29,845   1,989 to 1,990
+15          core_clk  36,098   2,406 to 2,407
 1           axi_clk   185      185
 ==========  ========  =======  =====================
 

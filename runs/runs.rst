@@ -22,6 +22,14 @@ a figure that the stage does not have yet.
    route-1    2026-12-24  finish       +19.2 ps    0           +11.6 ps    0         0      44,692 um2      135,281
    route-2    2026-12-24  finish       +10.5 ps    0           +6.1 ps     0         0      45,623 um2      147,284
    route-3    2026-12-24  finish       +18.5 ps    0           +6.7 ps     0         0      45,310 um2      146,757
+   hold-1     2026-12-25  finish       +7.4 ps     0           +8.3 ps     0         0      --              132,601
+   hold-2     2026-12-25  finish       +4.4 ps     0           +3.8 ps     0         0      --              132,481
+   hold-3     2026-12-25  finish       +6.6 ps     0           +3.9 ps     0         0      --              132,529
+   rate-1     2026-12-25  finish       -21.2 ps    --          +6.4 ps     0         0      --              --
+   rate-2     2026-12-25  finish       -25.4 ps    -0.1 ns     +7.3 ps     0         0      --              --
+   rate-3     2026-12-25  finish       -45.2 ps    -1.8 ns     +6.5 ps     0         0      --              --
+   rate-4     2026-12-25  finish       +10.6 ps    0           +7.0 ps     0         0      --              --
+   route-4    2026-12-25  finish       +6.2 ps     0           +6.5 ps     0         0      48,423 um2      152,609
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -37,6 +45,12 @@ leaves out fill, taps and SRAMs. Route-3 was built again from the files of
 commit 5ecee5d on a second machine with the same figures (Whole sign-off runs
 with the SRAM cell empty, section 1); from commit 537e90c its GDS leaves the
 SRAM cell empty.
+
+Hold-1 to hold-3 reorder the scan chains after the clock tree on the netlist
+of route-3 (Scan chain order and hold cells of tx_sched). Rate-1 to rate-4 and
+route-4 are built from the RTL with the deeper grant and write-back queues and
+32 list entries (Third routed layout of tx_sched), and route-4 is the layout of
+the present sign-off.
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks) and
