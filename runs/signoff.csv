@@ -1,22 +1,21 @@
 name,figure,value
-tx_sched,bench_backlog_first_descriptor_cycles,93
-tx_sched,bench_cycles,6819
+tx_sched,bench_backlog_first_descriptor_cycles,94
+tx_sched,bench_cycles,122045
 tx_sched,bench_descriptors_per_cycle,1
-tx_sched,bench_drain_descriptors_per_cycle,0.99
+tx_sched,bench_drain_descriptors_per_cycle,0.986
 tx_sched,bench_flood_backlog_drain_cycles,283
 tx_sched,bench_grant_to_desc_cycles,11
 tx_sched,bench_grants_per_cycle,2
-tx_sched,bench_small_message_first_descriptor_cycles,14
-tx_sched,cell_area_um2,22599.6
+tx_sched,cell_area_um2,25712.2
 tx_sched,core_area_um2,64474.1
 tx_sched,die_area_um2,66824.4
 tx_sched,die_aspect,2
 tx_sched,excepted_endpoints,0
 tx_sched,exceptions,2
-tx_sched,hold_slack_ns,0.006743
+tx_sched,hold_slack_ns,0.00669
 tx_sched,period_ns,0.851
-tx_sched,power_mw,228.069
-tx_sched,setup_slack_ns,0.016722
-tx_sched,synth_cells,114708
-tx_sched,timed_endpoints,125938
-tx_sched,wire_length_um,1.29266e+06
+tx_sched,power_mw,237.619
+tx_sched,setup_slack_ns,0.011825
+tx_sched,synth_cells,130544
+tx_sched,timed_endpoints,151302
+tx_sched,wire_length_um,1.43e+06
