@@ -63,6 +63,25 @@ early-synth: synth
 signoff: finish
 	signoff run $(CONFIG) -j $(THREADS)
 
+# The ten worst setup and hold paths at each corner, from the netlist and the
+# parasitics that the last sign-off run exported.
+SIGNOFF_OUT      ?= $(BUILD)/signoff/tx_sched
+WORST_PATHS_DIR  := $(BUILD)/worst_paths
+
+worst-paths:
+	mkdir -p $(WORST_PATHS_DIR)
+	for corner in SS TT FF; do \
+	    CORNER=$$corner NETLIST=$(SIGNOFF_OUT)/layout/final.v SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    SDC=constraints/tx_sched_func.sdc OUT=$(WORST_PATHS_DIR) \
+	    sta -no_splash -exit scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/sta_$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in SS TT FF; do for side in setup hold; do \
+	    echo "$$corner $$side: slack (ps), cells, startpoint -> endpoint"; \
+	    python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/$${side}_$$corner.rpt --unit 1 || exit 1; \
+	done; done | tee $(WORST_PATHS_DIR)/worst_paths.txt
+
+.PHONY: worst-paths
+
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
 # and the early check reads what it placed. Every step runs even after a
