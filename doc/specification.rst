@@ -810,4 +810,16 @@ Sweep data proof              Two banks start from any common state, and one of 
                               enables and scan_en low (make proof-sweep, SWEEP_BANKS selects
                               the banks). The proof must fail for a sweep that leaves A
                               unwritten and for a free handle (make selftest-proof-sweep).
+Workload at each size         The workload run at 32, 48, 128 and 160 entries, with new IDs
+                              spread over the banks and drawn at random, for a given number
+                              of seeds (make workload-sizes). A size fails on any held grant
+                              lane-cycle or descriptor gap. Run by hand, not in CI.
+Queue probe                   A copy of the testbench that reads the banks' queues and the
+                              intake's credits, and prints the state behind every held lane
+                              and descriptor gap (make workload-probe). Run by hand.
+Hold cell report              Hold delay cells of the tree and routed databases by class,
+                              scan hop or functional (make report-hold-cells).
+Worst paths                   The ten worst setup and hold endpoints at each corner, timed
+                              in OpenSTA on the netlist and parasitics that sign-off
+                              exported (make worst-paths).
 ============================  ================================================================
