@@ -53,5 +53,9 @@ route-4 are built from the RTL with the deeper grant and write-back queues and
 the present sign-off.
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
-commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks) and
-Whole sign-off runs with the SRAM cell empty (runs A, B and C).
+commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
+Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
+Sign-off of the layout with 32 entries (runs E and F, route-4). The workload
+rate at each list size and the scan chain order have records of their own as
+well (Workload rate at each list size; Scan chain order and hold cells of
+tx_sched).
