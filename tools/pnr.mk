@@ -77,13 +77,19 @@ $(LAYOUT_REPORTS)/2_place.png: $(LAYOUT_DIR)/2_place.odb
 	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 
-# The committed picture of the routed layout, with its signal and clock wires.
-doc/layout.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl
+# The routed picture, with its signal and clock wires, goes to runs/.
+runs/layout_routed.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(LAYOUT_DIR)/final.def \
 	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 
-layout-picture: doc/layout.png
+# The README's picture: the floorplan with SRAMs, pins and registers by unit.
+doc/layout.png: $(LAYOUT_DIR)/5_final.odb scripts/floorplan_picture.py
+	$(KLAYOUT) -zz -rd def=$(LAYOUT_DIR)/final.def -rd out=$(abspath $@) \
+	    -rd lefs="$(foreach flavour,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef" \
+	    -r scripts/floorplan_picture.py
+
+layout-picture: doc/layout.png runs/layout_routed.png
 
 .PHONY: layout-picture
 
