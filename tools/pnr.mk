@@ -215,3 +215,37 @@ selftest-hold-reports:
 	    $(REPORT_TEST_ENV) LAYOUT_ODB=tests/cases/hold_cells_bad/not_a_database.odb $(REPORT_TEST_PNR) scripts/scan_hops.tcl)
 
 .PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-reports
+
+# ----------------------------------------------------------------- hand-off views
+# Every view comes from the routed database. The timing models are written
+# one corner a session, from the functional constraints without their driving
+# cell, which the chip's own drivers replace.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl scripts/handoff_check.py scripts/handoff_wrapper.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sdc $(LAYOUT_LOGS)
+	grep -v set_driving_cell constraints/tx_sched_func.sdc > $(HANDOFF_DIR)/model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
+	    $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(LAYOUT_LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	rm -f $(HANDOFF_DIR)/model.sdc
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/tx_sched.gds
+	cp $(LAYOUT_DIR)/5_final.spef $(HANDOFF_DIR)/tx_sched.spef
+	cp constraints/tx_sched_func.sdc constraints/tx_sched_shift.sdc $(HANDOFF_DIR)/sdc/
+	python3 scripts/handoff_check.py --lef $(HANDOFF_DIR)/tx_sched.lef --netlist $(HANDOFF_DIR)/tx_sched.v \
+	    --liberty $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tx_sched_%.lib) --wrapper $(HANDOFF_DIR)/check/wrapper.v
+	for corner in $(HANDOFF_CORNERS); do \
+	    LIBERTY=$(HANDOFF_DIR)/tx_sched_$$corner.lib WRAPPER=$(HANDOFF_DIR)/check/wrapper.v \
+	    sta -no_splash -exit scripts/handoff_wrapper.tcl > $(HANDOFF_DIR)/check/wrapper_$$corner.log 2>&1 || exit 1; \
+	    grep '^handoff_wrapper:' $(HANDOFF_DIR)/check/wrapper_$$corner.log; \
+	done
+	sed 's/PIN scan_en$$/PIN scan_enable/; s/END scan_en$$/END scan_enable/' $(HANDOFF_DIR)/tx_sched.lef > $(HANDOFF_DIR)/check/renamed_pin.lef
+	! python3 scripts/handoff_check.py --lef $(HANDOFF_DIR)/check/renamed_pin.lef --netlist $(HANDOFF_DIR)/tx_sched.v \
+	    --liberty $(HANDOFF_DIR)/tx_sched_SS.lib > $(HANDOFF_DIR)/check/renamed_pin.log
+	grep -q 'scan_enable' $(HANDOFF_DIR)/check/renamed_pin.log
+	@echo "handoff: views in $(HANDOFF_DIR), checked; a LEF with a renamed pin was rejected"
+
+.PHONY: handoff
+
