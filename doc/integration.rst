@@ -164,3 +164,33 @@ its LEF abstract. The real memory layout must be merged into that cell at chip
 level, and the chip's DRC then checks the spacing of the block's wires to the
 memory's pins and supply stripes, which the block's DRC could not see (the
 router held them to the abstract, with no violation).
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views below into build/handoff/ from the routed
+database, one timing corner a session. It then checks that the LEF, the three
+Liberty models and the netlist name the same 39 ports with the same
+directions and bus widths, and that a one-instance wrapper of the block is
+timed through each model from its inputs and to its outputs. A copy of the
+LEF with one pin renamed must fail that check, and does.
+
+=====================  ==================================================================
+View                   Made by, and what it leaves out
+=====================  ==================================================================
+tx_sched.gds           The merged GDS that sign-off reads. The SRAM cell is empty and must
+                       be replaced by the memory's layout at chip level (section 9).
+tx_sched.lef           The router's abstract: pins on their layers and edges, obstructions
+                       over M1 to M7, and the M7 supply straps as the VDD and VSS pins.
+tx_sched_SS.lib,       Timing models of the functional mode at SS, TT and FF, written from
+tx_sched_TT.lib,       the functional constraints without their driving cell. Paths
+tx_sched_FF.lib        through an SRAM rest on its typical view (section 9).
+tx_sched.v             The final netlist, with scan ports and cells as routed.
+tx_sched.spef          The extracted parasitics. The platform has one set of RC rules, so
+                       the same file serves every corner.
+sdc/                   The functional and shift constraints as sign-off read them.
+=====================  ==================================================================
+
+The block's static drop is 1.36% of the supply at the workload (run E of the
+sign-off record), against the 3% limit that the chip shares with it. The
+chip's grid above M7 and its bumps add their own drop to that.
