@@ -60,8 +60,18 @@ early: place
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
 
+# The release: the whole sign-off run with the release bars on the built
+# block, then the project's own checks of the same layout and its views.
+SIGNOFF_THREADS ?= 8
+
 signoff: finish
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory report-clocks
+	$(MAKE) --no-print-directory bus-plan
+	$(MAKE) --no-print-directory handoff
+	@echo "signoff: sign-off run and own checks passed"
 
 # The ten worst setup and hold paths at each corner, from the netlist and the
 # parasitics that the last sign-off run exported.
