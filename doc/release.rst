@@ -9,7 +9,7 @@ Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
 empty build folder ran ``make signoff``, which synthesized the RTL, built the
 layout route-4 again to GDS, ran the sign-off command with the release bars and
 then the project's own checks on the same layout and its views. The run took
-56.4 (run G, 47 of them in the sign-off command) minutes and ended as below.
+56.4 (run G, about 50 of them in the sign-off command) minutes and ended as below.
 
 ::
 
