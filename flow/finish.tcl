@@ -10,7 +10,7 @@ set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-read_db $results/4_route.odb
+read_db $results/4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

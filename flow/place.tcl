@@ -23,6 +23,11 @@ write_db $results/2_1_global.odb
 source $flow_dir/scan_stitch.tcl
 write_db $results/2_2_stitch.odb
 
+# ----------------------------------------------------------------- spare cells
+# Added after the chains, so no spare flop joins one, and before repair, so
+# that legalization makes room for them.
+source $flow_dir/spares.tcl
+
 # ----------------------------------------------------------------- port buffers
 # Every port meets one buffer, placed by the pin, before the logic behind it.
 # The scan ports exist only once the chains are stitched.
@@ -42,6 +47,7 @@ detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
+check_spare_reach $centres $SPARE_REACH
 
 report_design_area
 estimate_parasitics -placement

@@ -87,6 +87,30 @@ set PLACE_UTILIZATION_MAX    0.75
 set SLEW_MARGIN              15
 set CAP_MARGIN               10
 
+# ----------------------------------------------------------------- spare cells
+# Groups on a grid over the band, and one in each channel. The pitch keeps
+# every register within SPARE_REACH of a group. Each group holds the cells
+# below, all LVT.
+set SPARE_PITCH              {30.0 23.0}
+set SPARE_REACH              25.0
+set SPARE_TIE_LOW            TIELOx1_ASAP7_75t_L
+#   kind      master                   count
+set SPARE_MIX {
+    inv       INVx2_ASAP7_75t_L        2
+    buf       BUFx2_ASAP7_75t_L        2
+    nand2_    NAND2x1_ASAP7_75t_L      2
+    nor2_     NOR2x1_ASAP7_75t_L       2
+    and2_     AND2x2_ASAP7_75t_L       1
+    or2_      OR2x2_ASAP7_75t_L        1
+    aoi21_    AOI21x1_ASAP7_75t_L      1
+    oai21_    OAI21x1_ASAP7_75t_L      1
+    aoi22_    AOI22x1_ASAP7_75t_L      1
+    oai22_    OAI22x1_ASAP7_75t_L      1
+    mux       AO22x1_ASAP7_75t_L       1
+    tiehi     TIEHIx1_ASAP7_75t_L      1
+    flop      SDFHx1_ASAP7_75t_L       1
+}
+
 # ----------------------------------------------------------------- clock tree
 # Times in ps. The skew bound is the port register window of the sign-off
 # limits, and the sink slew the clock pin limit at the typical corner.
