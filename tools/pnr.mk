@@ -13,8 +13,8 @@ KLAYOUT         ?= klayout
 
 LAYOUT_REPORTS  := $(LAYOUT_DIR)/reports
 LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
-LAYOUT_STAGES   := flow/cts.tcl flow/route.tcl flow/finish.tcl
-LAYOUT_SCRIPTS  := $(filter-out $(LAYOUT_STAGES),$(wildcard flow/*.tcl))
+LAYOUT_STAGES   := flow/cts.tcl flow/route.tcl flow/eco_timing.tcl flow/finish.tcl
+LAYOUT_SCRIPTS  := $(filter-out $(LAYOUT_STAGES) flow/eco_%.tcl,$(wildcard flow/*.tcl))
 
 # The stage scripts keep to OpenROAD's commands and read these variables.
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) \
@@ -35,6 +35,7 @@ LAYOUT_HOOK_FILES := $(wildcard $(LAYOUT_HOOKS))
 $(eval $(call inputs_stamp,layout_floorplan,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_EXTRA_INPUTS) $(LAYOUT_SCRIPTS),$(LAYOUT_THREADS)))
 $(eval $(call inputs_stamp,layout_cts,flow/cts.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
 $(eval $(call inputs_stamp,layout_route,flow/route.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
+$(eval $(call inputs_stamp,layout_eco_timing,flow/eco_timing.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
 $(eval $(call inputs_stamp,layout_finish,flow/finish.tcl $(LAYOUT_HOOK_FILES),$(LAYOUT_THREADS)))
 $(eval $(call inputs_stamp,layout_gds,scripts/merge_gds.py,))
 
@@ -57,7 +58,12 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb $(STAMPS)/layout_cts.sum
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/3_cts.odb $(STAMPS)/layout_route.sum
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/4_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(STAMPS)/layout_finish.sum
+# The timing ECO mends what the routed layout misses, or reports that nothing
+# needed mending.
+$(LAYOUT_DIR)/4_eco.odb: $(LAYOUT_DIR)/4_route.odb $(STAMPS)/layout_eco_timing.sum
+	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/4_eco_timing.log flow/eco_timing.tcl
+
+$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_eco.odb $(STAMPS)/layout_finish.sum
 	$(LAYPNR_RUN) -log $(LAYOUT_LOGS)/5_finish.log flow/finish.tcl
 
 # The GDS is merged by KLayout from the final DEF and the cells' GDS. The
