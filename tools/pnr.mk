@@ -128,20 +128,26 @@ LAYOUT_REPORT_SDC ?= constraints/tx_sched_func.sdc
 LAYOUT_REPORT_RUN = $(LAYOUT_ENV) TIMING_SDC=$(LAYOUT_REPORT_SDC) \
                     $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 
+# The clock reports, the bus plan and the hand-off views read the layout in
+# REPORT_LAYOUT_DIR: the base's own, or an ECO's.
+REPORT_LAYOUT_DIR ?= $(LAYOUT_DIR)
+REPORT_LAYOUT_RUN = $(LAYOUT_ENV) RESULTS_DIR=$(REPORT_LAYOUT_DIR) REPORTS_DIR=$(REPORT_LAYOUT_DIR)/reports \
+                    TIMING_SDC=$(LAYOUT_REPORT_SDC) $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
+
 report-cells: $(LAYOUT_DIR)/5_final.odb
 	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_cells.log scripts/report_cells.tcl
 
 # One corner a run, since several corners in one session mix clock latencies.
-report-clocks: $(LAYOUT_DIR)/5_final.odb
-	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
-	CLOCK_CORNER=slow $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_clocks_slow.log scripts/report_clocks.tcl
-	CLOCK_CORNER=fast $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_clocks_fast.log scripts/report_clocks.tcl
+report-clocks: $(REPORT_LAYOUT_DIR)/5_final.odb
+	mkdir -p $(REPORT_LAYOUT_DIR)/reports $(REPORT_LAYOUT_DIR)/logs
+	CLOCK_CORNER=slow $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_slow.log scripts/report_clocks.tcl
+	CLOCK_CORNER=fast $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_fast.log scripts/report_clocks.tcl
 
 # Rewrites doc/bus_plan.rst, which is committed.
-bus-plan: $(LAYOUT_DIR)/5_final.odb
-	mkdir -p $(LAYOUT_LOGS)
-	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/bus_plan.log scripts/bus_plan.tcl
+bus-plan: $(REPORT_LAYOUT_DIR)/5_final.odb
+	mkdir -p $(REPORT_LAYOUT_DIR)/logs
+	$(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/bus_plan.log scripts/bus_plan.tcl
 
 # Hold delay cells by class, after the tree and after routing.
 report-hold-cells: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/4_route.odb
@@ -229,16 +235,16 @@ selftest-hold-reports:
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 
-handoff: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.gds flow/handoff.tcl scripts/handoff_check.py scripts/handoff_wrapper.tcl
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sdc $(LAYOUT_LOGS)
+handoff: $(REPORT_LAYOUT_DIR)/5_final.odb $(REPORT_LAYOUT_DIR)/final.gds flow/handoff.tcl scripts/handoff_check.py scripts/handoff_wrapper.tcl
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/sdc $(REPORT_LAYOUT_DIR)/logs
 	grep -v set_driving_cell constraints/tx_sched_func.sdc > $(HANDOFF_DIR)/model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(LAYOUT_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
-	    $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(LAYOUT_LOGS)/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	    $(LAYOUT_ENV) RESULTS_DIR=$(REPORT_LAYOUT_DIR) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
+	    $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(REPORT_LAYOUT_DIR)/logs/handoff_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	rm -f $(HANDOFF_DIR)/model.sdc
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/tx_sched.gds
-	cp $(LAYOUT_DIR)/5_final.spef $(HANDOFF_DIR)/tx_sched.spef
+	cp $(REPORT_LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/tx_sched.gds
+	cp $(REPORT_LAYOUT_DIR)/5_final.spef $(HANDOFF_DIR)/tx_sched.spef
 	cp constraints/tx_sched_func.sdc constraints/tx_sched_shift.sdc $(HANDOFF_DIR)/sdc/
 	python3 scripts/handoff_check.py --lef $(HANDOFF_DIR)/tx_sched.lef --netlist $(HANDOFF_DIR)/tx_sched.v \
 	    --liberty $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tx_sched_%.lib) --wrapper $(HANDOFF_DIR)/check/wrapper.v
