@@ -353,8 +353,14 @@ class Tracer:
                 raise NetlistError(f"chain {chain}: clocked from {', '.join(roots) or 'no port'}")
             results.append({"chain": chain, "length": len(members), "clock": roots[0], "parity": parity, "members": members})
 
+        # A spare flop whose clock pin is still on its group's tie net is not
+        # in use, so it belongs on no chain.
         flops = [index for index in range(len(self.netlist.instances)) if self.kind(index) == "scan_flop"]
-        missing = [self.netlist.instances[index][1] for index in flops if index not in on_chain]
+        self.unused_spares = [index for index in flops if index not in on_chain
+                              and self.netlist.instances[index][1].startswith("spare_")
+                              and str(self.netlist.instances[index][2]["CLK"][0]).startswith("spare_")]
+        missing = [self.netlist.instances[index][1] for index in flops
+                   if index not in on_chain and index not in self.unused_spares]
         return results, flops, missing
 
     def describe(self, item):
@@ -407,7 +413,7 @@ def main():
         print(f"{item['chain']:5d}  {item['length']:6d}  {item['clock']:<10}  {item['parity']:6d}  {first}")
     print()
     reached = sum(item["length"] for item in results)
-    print(f"scan flops in netlist {len(flops)}, on chains {reached}")
+    print(f"scan flops in netlist {len(flops)}, on chains {reached}, unused spares {len(tracer.unused_spares)}")
 
     if missing:
         print(f"scan chains: FAIL: {len(missing)} scan flops on no chain, first {', '.join(missing[:5])}")
