@@ -167,16 +167,21 @@ D3     A bank 0 newcomer takes the place that  high, holds  The check of the ent
        tail, and a smaller key evicts it in                 completion for an ID that was not set
        the next cycle, after the pop took                   up.
        bank 0's credit.
-D4     The candidate bounces into its own      high, holds  The check of the candidate's bank.      none (listed as a weakness)
-       bank one cycle after a head pop took    by reading   Open: with that check removed every
-       that bank's next-to-last credit.                     run still passes, since a bank rarely
-                                                            sends candidates while its credits are
-                                                            low.
-D5     Write-back queue of 8 against 8         medium,      The credits bound the queue. CREDIT_W   none for a full queue (listed as a
-       credits, with the list's credit         holds        is fixed at 4, not derived from the     weakness)
-       counters 4 bits wide (CREDIT_W) and                  depth. Open: no run fills the queue (7
-       the bank's count 4 bits.                             of 8 at most), and a scratch copy with
-                                                            9 credits passes.
+D4     The candidate bounces into its own      high, holds  The check of the candidate's bank.      full_list, D4 (bank 0 left with one
+       bank one cycle after a head pop took                 With it removed in a scratch copy,      credit or none by the pop, candidate
+       that bank's next-to-last credit.                     full_list failed in D4 with 8 bank 0    taken from two cycles before to two
+                                                            messages never completed, and the case  after it)
+                                                            run alone at the cycle of the pop also
+                                                            sent a completion for an ID that was
+                                                            not set up.
+D5     Write-back queue of 8 against 8         medium,      The credits bound the queue. CREDIT_W   contention, write-back queue full
+       credits, with the list's credit         holds        is fixed at 4, not derived from the     (each bank)
+       counters 4 bits wide (CREDIT_W) and                  depth. The case fills the queue of
+       the bank's count 4 bits.                             every bank to 8 (seen with a probe in
+                                                            a copy of the testbench). With 9
+                                                            credits in a scratch copy, contention
+                                                            failed with 4 bank 0 messages never
+                                                            completed.
 D6     The list waits on a bank's credit       high, holds  The merge writes into the store         full_list, Case 5 (the head waits on
        while that bank's write-back head is a               without a condition and the store       bank 0 and drains), backpressure
        completion waiting for its completion                holds both pools (16), so the register  (completion store full)
@@ -210,9 +215,13 @@ D13    cmpl_ready reaches only the output      low, holds   The Specification, s
        register's load, its valid and the                   said that cmpl_ready drives the
        store's read pointer, and registered                 store's write enable and count. The
        credit copies.                                       sentence was removed.
-D14    The completion store's pointers need a  low, latent  Holds at 16. Nothing checks the power   none (listed as a weakness)
-       power-of-two depth: 6 credits a pool                 of two, so a change of CMPL_POOL must
-       would give 12 slots indexed by 4 bits.               keep it.
+D14    The completion store's pointers need a  low, holds   Holds at 16. Every run checks at time   every run (store depth at time 0)
+       power-of-two depth: 6 credits a pool                 0 that CMPL_QUEUE is a power of two.
+       would give 12 slots indexed by 4 bits.               With CMPL_POOL at 6 in a scratch copy,
+                                                            every run printed BENCH FAIL on that
+                                                            check, and without the check ten of
+                                                            the eleven runs failed on completions
+                                                            for IDs that were not set up.
 D15    A core reset in mid-traffic with        medium,      The port reset tap clears cmpl_valid    core_reset, both_resets
        completions in the store.               holds        an edge before the store's pointers
                                                             clear. Not checked that the store held

@@ -156,6 +156,22 @@ module tx_sched_tb;
   );
 
   // ==========================================================================
+  // Design parameters
+  // ==========================================================================
+  // The completion store takes its slot from the low bits of its pointers, so a
+  // depth that is not a power of two loses completions. The check runs at time 0
+  // rather than at elaboration, because Verilator with -Wno-fatal only warns on an
+  // elaboration $fatal and the run would go on.
+  initial begin
+    if ((tx_sched_pkg::CMPL_QUEUE & (tx_sched_pkg::CMPL_QUEUE - 1)) != 0) begin
+      $display("BENCH ERROR: completion store depth CMPL_QUEUE = %0d is not a power of two",
+               tx_sched_pkg::CMPL_QUEUE);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  end
+
+  // ==========================================================================
   // Bench state
   // ==========================================================================
   tx_sched_model model;

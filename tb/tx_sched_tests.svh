@@ -261,6 +261,93 @@
   // ==========================================================================
   // Full list: eviction, bounce, backlog and refill
   // ==========================================================================
+  // D4: a bank 0 candidate bounces into its own bank one cycle after a head pop
+  // took one of the bank's last write-back credits. Plug chunks fill the output
+  // queue, so each descriptor released at the pins lets the list send one chunk.
+  // The last chunks of the shorts take all but `credits` of bank 0's credits and
+  // stay in the output queue, so none comes back. One more released descriptor
+  // pops the next short, a bank 5 newcomer takes the place that the pop frees, and
+  // a bank 0 message above every tail follows it into S7 and bounces. Offsets 3 to
+  // 7 take the bank 0 candidate from two cycles after the pop to two cycles before
+  // it. The bank 0 poppers behind the shorts send one chunk each and return a pop
+  // write-back without a completion, so a miscounted credit lets them overrun the
+  // bank's write-back queue.
+  task automatic bounce_after_pop(int credits, int offset, int flow);
+    int     rank;
+    int     plug;
+    int     id;
+    int     shorts [$];
+    int     poppers [$];
+    int     newcomer;
+    int     bouncer;
+    longint descs_before;
+    int     count;
+
+    rank = model.rank_entries;
+    desc_ready_mode = READY_OFF;
+    plug = alloc_id(15);
+    push_setup(plug, 8 * 4096 + 5000, 8 * 4096 + 5000, flow, 16'h9000);
+    wait_lanes_idle(500);
+    wait_cycles(40);
+
+    for (int i = 0; i < 9 - credits; i++) begin
+      id = alloc_id(0);
+      shorts.push_back(id);
+      push_setup(id, 100 + i, 100 + i, flow, 16'h9100 + i);
+    end
+    for (int i = 0; i < 12; i++) begin
+      id = alloc_id(0);
+      poppers.push_back(id);
+      push_setup(id, 2000 + 10 * i, 100, flow, 16'h9200 + i);
+    end
+    for (int i = 0; i < rank - 1 - shorts.size() - poppers.size(); i++)
+      push_setup(alloc_id(15), 60000 + 100 * i, 60000 + 100 * i, flow, 16'h9300 + i);
+    newcomer = alloc_id(5);
+    push_setup(newcomer, 50000, 0, flow, 16'h9400);
+    bouncer = alloc_id(0);
+    push_setup(bouncer, 90000, 0, flow, 16'h9401);
+    wait_lanes_idle(2000);
+    wait_cycles(60);
+    wait_list_count(rank, 400, count);
+    if (count != rank)
+      model.error($sformatf("D4, %0d credits, offset %0d: list holds %0d entries, expected %0d",
+                            credits, offset, count, rank));
+
+    // All but `credits` of bank 0's credits go to the shorts' last chunks, and
+    // messages of bank 14 take the places that the shorts freed.
+    descs_before = desc_transfers;
+    desc_ready_mode = READY_ON;
+    wait_cycles(8 - credits);
+    desc_ready_mode = READY_OFF;
+    wait_cycles(20);
+    if (desc_transfers - descs_before != 8 - credits)
+      model.error($sformatf("D4, %0d credits, offset %0d: %0d descriptors released, expected %0d",
+                            credits, offset, desc_transfers - descs_before, 8 - credits));
+    for (int i = 0; i < 8 - credits; i++)
+      push_setup(alloc_id(14), 59000 + 100 * i, 59000 + 100 * i, flow, 16'h9500 + i);
+    wait_lanes_idle(500);
+    wait_cycles(40);
+    wait_list_count(rank, 200, count);
+    if (count != rank)
+      model.error($sformatf("D4, %0d credits, offset %0d: list holds %0d entries before the pop, expected %0d",
+                            credits, offset, count, rank));
+
+    // One descriptor for the pop, then none in the cycle of the bounce, which a
+    // pop would turn into an insert. From then on desc_ready stays high.
+    push_grant(0, newcomer, 50000, 2, flow);
+    push_grant(1, bouncer, 90000, 2, flow, 1);
+    wait_cycles(offset);
+    desc_ready_mode = READY_ON;
+    wait_cycles(1);
+    desc_ready_mode = READY_OFF;
+    wait_cycles(1);
+    desc_ready_mode = READY_ON;
+    wait_cycles(100);
+    foreach (poppers[i])
+      push_grant(i % 2, poppers[i], model.length[poppers[i]], 1, flow);
+    wait_quiescent(3000, $sformatf("D4, %0d credits, offset %0d drain", credits, offset));
+  endtask
+
   task automatic test_full_list();
     int     rank;
     int     count;
@@ -501,6 +588,11 @@
       if (layout == 2 && bounces_after - bounces_before < rank / 4)
         model.error($sformatf("Case 5, layout 2: only %0d bounces", bounces_after - bounces_before));
     end
+
+    // ---------------------------------------------------------------- D4
+    for (int credits = 2; credits >= 1; credits--)
+      for (int offset = 3; offset <= 7; offset++)
+        bounce_after_pop(credits, offset, flow);
 
     read_register(12'h020, value);
     read_register(12'h024, bounces_before);
@@ -1480,6 +1572,39 @@
         push_grant(i % 2, poppers[i], model.length[poppers[i]], urand(8), flow);
       wait_quiescent(2000, $sformatf("write-back slots, bank %0d", bank));
       desc_ready_mode = READY_ON;
+    end
+
+    // ---------------------------------------------------------------- write-back queue full
+    // D5: eight one-chunk messages of one bank at the head of the list take its
+    // eight write-back credits for their completions, and 16 messages behind them
+    // with a credit of 100 bytes pop as soon as a credit comes back. Zero-length
+    // setups for the other banks keep the completion merge busy, so a completion
+    // write-back at the head of the bank's queue waits for the bank's completion
+    // register while the pops fill the queue to all eight places.
+    for (int bank = 0; bank < 16; bank++) begin
+      desc_ready_mode = READY_OFF;
+      poppers = {};
+      for (int i = 0; i < 8; i++)
+        push_setup(alloc_id(bank), 100 + i, 100 + i, flow, 16'h2800 + i);
+      for (int i = 0; i < 16; i++) begin
+        id = alloc_id(bank);
+        poppers.push_back(id);
+        push_setup(id, 2000 + 10 * i, 100, flow, 16'h2840 + i);
+      end
+      for (int i = 0; i < rank - 24; i++) begin
+        id     = alloc_id((bank + 1 + i % 15) % 16);
+        length = 5000 + 10 * i;
+        push_setup(id, length, length, flow, 16'h2880 + i);
+      end
+      wait_lanes_idle(1000);
+      wait_cycles(30);
+      desc_ready_mode = READY_ON;
+      for (int i = 0; i < 30; i++)
+        push_setup(alloc_id((bank + 1 + i % 15) % 16), 0, 0, flow, 16'h2900 + i);
+      wait_cycles(200);
+      foreach (poppers[i])
+        push_grant(i % 2, poppers[i], model.length[poppers[i]], urand(8), flow);
+      wait_quiescent(2000, $sformatf("write-back queue full, bank %0d", bank));
     end
 
     // ---------------------------------------------------------------- refill under a grant flood
