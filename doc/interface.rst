@@ -346,14 +346,15 @@ word aligned, and address bits [1:0] are ignored. The register map is below.
 =======  =============  ======  ==========  ===================================
 Address  Name           Access  Reset       Contents
 =======  =============  ======  ==========  ===================================
-0x000    VERSION        RO      0x54580100  constant
+0x000    VERSION        RO      0x54580101  constant
 0x004    CAPABILITY     RO      0x01001020  [7:0] RANK_ENTRIES, [15:8] 16 banks,
                                             [31:16] 256 messages a bank (value
                                             shown for RANK_ENTRIES = 32)
 0x008    MAX_CHUNK      RW      0x00001000  [12:0] chunk size in bytes, 1 to
                                             4096
 0x00C    STATUS         RO      0x00000000  [0] init_done, [1] chunk_pending,
-                                            [2] backlog, [15:8] list count
+                                            [2] backlog, [3] grant_held,
+                                            [15:8] list count
 0x010    GRANT_DROPS    RO      0x00000000  grants dropped
 0x014    SETUP_REJECTS  RO      0x00000000  setups refused as busy
 0x018    DESCRIPTORS    RO      0x00000000  descriptors transferred
@@ -366,9 +367,13 @@ Address  Name           Access  Reset       Contents
 
 Bits not listed read as 0. STATUS[0] rises when the SRAM sweep after a core reset
 ends (section 8). STATUS[1] is 1 while a written MAX_CHUNK value is not yet in
-use. STATUS[2] is 1 while any message is in the backlog. STATUS[15:8] is the number
-of valid list entries. The counters count transfers at the ports and events in the
-list, and wrap at 2^32.
+use. STATUS[2] is 1 while any message is in the backlog. STATUS[3] is set at any
+core_clk edge at which STATUS[0] is 1 and a grant lane is valid with its ready at 0
+(grant0_valid with grant0_ready low, or grant1_valid with grant1_ready low), and it
+then stays 1 until core_rst_n clears it. The readies rise one edge after STATUS[0],
+so a grant that waits at its lane through the sweep also sets STATUS[3].
+STATUS[15:8] is the number of valid list entries. The counters count transfers at
+the ports and events in the list, and wrap at 2^32.
 
 STATUS and the counters belong to the core_clk domain and are cleared by core_rst_n
 only. A read samples them at the axi_clk edge at which the read is performed, so
@@ -376,6 +381,9 @@ the value returned lies between the values at the AR transfer and at the R
 transfer. Events still in the pipeline when the read is performed are not yet
 counted. MAX_CHUNK (the written value) and SCRATCH belong to the axi_clk domain and
 are cleared by axi_rst_n only.
+
+STATUS[3] and the VERSION value above are those of version 0x54580101. Release 1.0
+reads VERSION as 0x54580100 and STATUS[3] as 0.
 
 5.2 Responses
 -------------

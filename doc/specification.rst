@@ -654,7 +654,8 @@ last flag against remaining, and known values on every valid. scan_out is not
 checked in these runs: the RTL ties it to 0, but in a netlist with stitched chains
 it carries the last flop of each chain. The chains are checked by the scan shift
 run of section 10.3.
-Each run has a watchdog and stops at its twentieth error.
+Each run has a watchdog and stops at its twentieth error. Every run also fails at
+time 0 when the completion store depth (CMPL_QUEUE) is not a power of two.
 
 The runs are selected by plusarg. The 11 runs below are the ones that the sign-off
 configuration and make bench run.
@@ -684,7 +685,11 @@ full_list     +test=full_list +seed=2        Back-to-back evictions of the tails
                                              cycle at the head of the full list while 48
                                              newcomers evict or bounce, with the tails in bank
                                              0, alternating with bank 15, or in bank 15 with
-                                             every other newcomer in bank 0 (rule 4).
+                                             every other newcomer in bank 0 (rule 4). D4: a
+                                             head pop leaves bank 0 with one write-back credit
+                                             or none, while a bank 0 candidate above every
+                                             tail is taken into S7 from two cycles before to
+                                             two cycles after the pop and bounces into bank 0.
 backpressure  +test=backpressure +seed=3     Random and patterned readies on desc_ready,
                                              cmpl_ready, s_axi_bready and s_axi_rready under
                                              traffic with busy and empty setups and dropped
@@ -741,8 +746,22 @@ contention    +test=contention +seed=10      Zero-length setups for each bank wh
                                              both lanes flooding it while four or more of its
                                              14 messages wait in its backlog: the last three
                                              come back at least 16 cycles apart, one probe in
-                                             eight operations (section 4).
+                                             eight operations (section 4). For each bank,
+                                             completion and pop write-backs fill its
+                                             write-back queue to all eight places while
+                                             zero-length setups for the other banks keep the
+                                             completion merge busy (D5).
 ============  =============================  =====================================================
+
+In version 0x54580101 the model also checks STATUS[3] on every read of STATUS
+(Interface specification, section 5.1). The testbench reports each edge at which a
+grant lane is valid with ready low after STATUS[0] has risen, and the edge before
+the first ready after a core reset counts as well. A read must return 1 once such
+an edge lies before its AR transfer, and 0 while none lies before its R transfer.
+The registers run expects 0 after grants that never wait and 1 after a grant flood
+into one bank and a write to STATUS. The axi_reset run expects 1 after every axi
+reset, and the core_reset and both_resets runs expect 0 in the sweep after every
+core reset and after a core reset with idle lanes.
 
 The testbench prints the figures below, which the sign-off goals take.
 
