@@ -47,7 +47,8 @@ all: finish
 LAYOUT_SDC := constraints/tx_sched_layout.sdc
 LAYOUT_EXTRA_INPUTS := constraints/tx_sched_func.sdc
 
-include $(sort $(wildcard tools/*.mk))
+include $(filter-out tools/eco.mk,$(sort $(wildcard tools/*.mk)))
+include eco/eco.mk tools/eco.mk
 include formal/sweep.mk
 
 
@@ -60,18 +61,36 @@ early: place
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
 
-# The release: the whole sign-off run with the release bars on the built
-# block, then the project's own checks of the same layout and its views.
+# The release (1.1) is the metal-only ECO on the base: the whole sign-off run
+# of the ECO with the release bars, its frozen check against the base, then the
+# project's own checks of the same layout and its views.
 SIGNOFF_THREADS ?= 8
+ECO_CONFIG      := signoff/tx_sched_eco.toml
 
-signoff: finish
+signoff: finish eco-metal eco-synth eco-src
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_METAL_DIR)/5_final.v SCAN_RUN=$(SIMCHECK_DIR)/scan_eco_metal
+	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(ECO_RTL_FILES)" RESET_XCHECK_DIR=$(SIMCHECK_DIR)/reset_xcheck_eco
+	$(MAKE) --no-print-directory report-clocks REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
+	$(MAKE) --no-print-directory bus-plan REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
+	$(MAKE) --no-print-directory handoff REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
+	@echo "signoff: sign-off run and own checks of release 1.1 passed"
+
+# The base alone, as release 1.0 was signed off: its own run and checks.
+signoff-base: finish
 	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory report-clocks
-	$(MAKE) --no-print-directory bus-plan
-	$(MAKE) --no-print-directory handoff
-	@echo "signoff: sign-off run and own checks passed"
+
+# The functional ECO on release 1.0's database, judged by its own
+# configuration. It is not part of the release.
+signoff-eco-function: eco-function eco-src
+	signoff run signoff/tx_sched_eco_function.toml --only logic,timing,layout,project -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/signoff/tx_sched_eco_function
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FUNCTION_DIR)/5_final.v SCAN_RUN=$(SIMCHECK_DIR)/scan_eco_function
+
+.PHONY: signoff-base signoff-eco-function
 
 # The ten worst setup and hold paths at each corner, from the netlist and the
 # parasitics that the last sign-off run exported.
