@@ -131,12 +131,33 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # ----------------------------------------------------------------- spare assignment
+# A spare is free only while every input is on its group's tie net and its
+# output is open, so a later ECO never takes one that an earlier ECO used.
+proc spare_is_free {inst group} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_lo")} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set free [dict create]
+set taken 0
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_g\d+)_([a-z0-9]+?_?)\d+$} [$inst getName] -> group kind]} {
-        dict lappend free $kind $inst
+        if {[spare_is_free $inst $group]} {
+            dict lappend free $kind $inst
+        } else {
+            incr taken
+        }
     }
 }
+puts "eco_metal: $taken spares already in use are left alone"
 set used [dict create]
 set assigned [dict create]
 foreach gate $gates {
@@ -208,6 +229,54 @@ foreach entry $rewires {
 
 # The flop joins the reference register's clock and a scan chain.
 eco_join_clock_and_chain [dict get $assigned $flop_name] [eco_find_inst $flop_reference]
+
+# ----------------------------------------------------------------- reach of each spare
+# The farthest pin that each used spare now shares a net with, driver or load.
+dict for {name inst} $assigned {
+    lassign [eco_centre $inst] x y
+    set farthest 0.0
+    set across ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_g*_lo [$net getName]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lassign [eco_centre [$other getInst]] ox oy
+                if {hypot($ox - $x, $oy - $y) > $farthest} {
+                    set farthest [expr {hypot($ox - $x, $oy - $y)}]
+                    set across [[$other getInst] getName]
+                }
+            }
+        }
+    }
+    lappend eco_log [format "reach    %-12s %-22s %6.1f um to %s" $name [$inst getName] $farthest $across]
+}
+
+# ----------------------------------------------------------------- driven nets
+# Every net that the patch touched and that has loads must keep one driver.
+dict for {name net} $eco_touched_nets {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 && $drivers != 1} {
+        error "eco_metal: net $name has $loads loads and $drivers drivers"
+    }
+}
 
 # ----------------------------------------------------------------- reroute and write
 eco_reroute $reports/eco_metal_drc.rpt

@@ -978,6 +978,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--vectors", type=int, default=65536)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--extra-seeds", type=int, nargs="*", default=[2, 3, 4],
+                        help="further draws that only look for changed endpoints; a change of a "
+                             "few vectors in 65,536 can miss one draw")
     parser.add_argument("--baseline", help="START's own synthesized netlist, compared to list false positives")
     parser.add_argument("--scan-enable", default="scan_en", help="input held at 0 (functional mode)")
     parser.add_argument("--dft-output", action="append", default=None,
@@ -992,12 +995,24 @@ def main():
 
     library = Library(options.liberty, options.lef)
     leaves = {"seed": options.seed}
-    start = Design(Netlist(options.start, library), leaves, options.vectors, options.scan_enable)
-    new = Design(Netlist(options.new, library), leaves, options.vectors, options.scan_enable)
+    start_netlist = Netlist(options.start, library)
+    new_netlist = Netlist(options.new, library)
+    start = Design(start_netlist, leaves, options.vectors, options.scan_enable)
+    new = Design(new_netlist, leaves, options.vectors, options.scan_enable)
 
     # comparison
     changed, removed, foreign, tainted, new_points, start_points = compare(new, start, dft_outputs)
     log(f"{len(new_points)} NEW endpoints, {len(start_points)} START endpoints, {len(changed)} changed")
+
+    # Each further draw may add endpoints that the first draw missed.
+    for seed in options.extra_seeds:
+        draw = {"seed": seed}
+        extra = compare(Design(new_netlist, draw, options.vectors, options.scan_enable),
+                        Design(start_netlist, draw, options.vectors, options.scan_enable), dft_outputs)[0]
+        known = {key for key, _, _ in changed}
+        added = [(key, new_points[key], f"{reason} (seed {seed} only)") for key, _, reason in extra if key not in known]
+        changed += added
+        log(f"seed {seed}: {len(extra)} changed, {len(added)} not found by seed {options.seed}")
     baseline = None
     if options.baseline:
         old = Design(Netlist(options.baseline, library), leaves, options.vectors, options.scan_enable)
@@ -1041,6 +1056,7 @@ def main():
         f"NEW      {options.new}",
         f"START    {options.start}",
         f"vectors  {options.vectors} random vectors, seed {options.seed}, {options.scan_enable} held at 0",
+        f"further draws for changed endpoints  seeds {' '.join(str(seed) for seed in options.extra_seeds) or 'none'}",
         f"excluded outputs  {', '.join(dft_outputs)} (scan path, spliced by the apply stage)",
         f"endpoints  NEW {len(new_points)}, START {len(start_points)}",
         f"registers  NEW {len(new.registers)}, START {len(start.registers)}",

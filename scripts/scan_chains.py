@@ -353,15 +353,28 @@ class Tracer:
                 raise NetlistError(f"chain {chain}: clocked from {', '.join(roots) or 'no port'}")
             results.append({"chain": chain, "length": len(members), "clock": roots[0], "parity": parity, "members": members})
 
-        # A spare flop whose clock pin is still on its group's tie net is not
-        # in use, so it belongs on no chain.
+        # A spare flop with every input on its group's tie net and its output
+        # open is not in use, so it belongs on no chain.
         flops = [index for index in range(len(self.netlist.instances)) if self.kind(index) == "scan_flop"]
-        self.unused_spares = [index for index in flops if index not in on_chain
-                              and self.netlist.instances[index][1].startswith("spare_")
-                              and str(self.netlist.instances[index][2]["CLK"][0]).startswith("spare_")]
+        self.unused_spares = [index for index in flops if index not in on_chain and self.unused_spare(index)]
         missing = [self.netlist.instances[index][1] for index in flops
                    if index not in on_chain and index not in self.unused_spares]
         return results, flops, missing
+
+    def unused_spare(self, index):
+        cell_name, name, pins = self.netlist.instances[index]
+        match = re.match(r"(spare_g\d+)_", name)
+        if not match:
+            return False
+        tie = f"{match.group(1)}_lo"
+        outputs = self.cells[cell_name].outputs
+        for pin, bits in pins.items():
+            if pin in outputs:
+                if any(bit is not None and self.netlist.loads.get(bit) for bit in bits):
+                    return False
+            elif any(str(bit) != tie for bit in bits):
+                return False
+        return True
 
     def describe(self, item):
         kind, target, _ = item
