@@ -4,6 +4,8 @@
 # Sources: q REGISTER (its QN net), port NAME (the net behind the port's
 # buffer), gate NAME (a gate of this patch), pin INSTANCE PIN (the net on
 # that pin before the patch), high (the TIEHI of the gate's own group).
+# An AO22 with both B inputs on the old data net is an OR of the old data and
+# the new term, so no tie cell is needed.
 
 set ready0 {u_grant_intake.port_ready[0]$_SDFF_PP0_}
 set ready1 {u_grant_intake.port_ready[1]$_SDFF_PP0_}
@@ -55,10 +57,10 @@ spare_gate take_n   nand2_ [list A {gate busy} B [list q $rspare]]
 spare_gate take     nor2_  {A {gate take_n} B {port s_axi_rready}}
 
 # ----------------------------------------------------------------- data registers
-spare_gate rdata3_d mux [list A1 {gate bit3} A2 {gate load} B1 [list pin $rdata3 D] B2 high]
-spare_gate rdata0_d mux [list A1 {gate bit0} A2 {gate load} B1 [list pin $rdata0 D] B2 high]
-spare_gate spare3_d mux [list A1 {gate bit3} A2 {gate take} B1 [list pin $spare3 D] B2 high]
-spare_gate spare0_d mux [list A1 {gate bit0} A2 {gate take} B1 [list pin $spare0 D] B2 high]
+spare_gate rdata3_d mux [list A1 {gate bit3} A2 {gate load} B1 [list pin $rdata3 D] B2 [list pin $rdata3 D]]
+spare_gate rdata0_d mux [list A1 {gate bit0} A2 {gate load} B1 [list pin $rdata0 D] B2 [list pin $rdata0 D]]
+spare_gate spare3_d mux [list A1 {gate bit3} A2 {gate take} B1 [list pin $spare3 D] B2 [list pin $spare3 D]]
+spare_gate spare0_d mux [list A1 {gate bit0} A2 {gate take} B1 [list pin $spare0 D] B2 [list pin $spare0 D]]
 
 rewire $rdata3 D {gate rdata3_d}
 rewire $rdata0 D {gate rdata0_d}

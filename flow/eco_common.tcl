@@ -134,7 +134,10 @@ proc eco_join_clock_and_chain {flop reference} {
 # ----------------------------------------------------------------- reroute
 # Every net whose pins changed loses its wires, global routing is redone for
 # them, and the detailed router repairs the rest.
-proc eco_reroute {drc_report} {
+proc eco_reroute {drc_report {top_layer ""}} {
+    if {$top_layer eq ""} {
+        set top_layer $::MAX_ROUTING_LAYER
+    }
     dict for {name net} $::eco_touched_nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -142,7 +145,7 @@ proc eco_reroute {drc_report} {
     }
     global_route -end_incremental
     detailed_route -output_drc $drc_report \
-        -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $::MAX_ROUTING_LAYER -verbose 1
+        -bottom_routing_layer $::MIN_ROUTING_LAYER -top_routing_layer $top_layer -verbose 1
 
     set unrouted {}
     dict for {name net} $::eco_touched_nets {
