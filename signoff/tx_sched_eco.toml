@@ -16,8 +16,8 @@ gds   = "build/eco_metal/final.gds"
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["M1"]
-reason = "metal-only change on the spare cells of the base: M1 holds the cells' pins and the rails, so it stays as drawn"
+layers = ["M8", "M9"]
+reason = "metal-only change on the spare cells of the base; M8 and M9 belong to the chip's grid. M1 to M7 carry the rerouted nets: every pin that the change joins takes a new VIA12 on its M1 shape"
 
 # ---------------------------------------------------------------- ECO targets
 [[goal]]
