@@ -6,7 +6,11 @@ The table below lists each case that was worked through the design of tx_sched a
 shown to break it, with its severity, the fix or the reason for none, and the test
 or run that covers it. Rows R1 to R19 were found before any RTL was written,
 rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
-later rework of the flow control and the surviving mutant. Tests are runs of the testbench,
+later rework of the flow control and the surviving mutant, and rows E1 to E5 on
+the STATUS[3] change of release 1.1 and its ECO flow. That review also worked
+through each reset alone, the STATUS read across axi_clk (timed at one core_clk
+period, +370 ps at the slow corner), the splice of the new flop into its scan
+chain and the timing of the new paths, and found them sound. Tests are runs of the testbench,
 named as in the Specification, section 10.1. Layout items are covered by the layout
 run records in runs/. Where a case is not yet fully covered, the row says what is
 open and why.
@@ -247,4 +251,31 @@ D19    The init sweep's write data to SRAM B   low          None needed. A B wor
                                                             ignores, and the handle of a COMPLETE
                                                             write-back, sent only for listed
                                                             messages.
+E1     The functional ECO's difference by      medium       Three further draws (seeds 2 to 4)      eco_diff.py with --seed 52 lists all
+       random simulation misses a change that               look for changed endpoints only. The    5 endpoints (r_spare_data[0] found by
+       few inputs reach: r_spare_data[0]                    ECO result is proved equal to the       seed 2); equiv of the functional ECO
+       (a VERSION read into the spare entry)                changed RTL's netlist by the sign-off   (Engineering change runs, section 2)
+       showed no difference in 14 of 400                    equivalence check, which the patch
+       seeds, and the patch check still                     check does not replace.
+       passed.
+E2     A second metal-only ECO on the 1.1      medium       A spare is free only while every        A second patch on the 1.1 database
+       database took spare_g27_aoi22_0, which               input is on its group's tie net and     left all 30 used spares alone and took
+       already drives the grant_held term,                  its output is open; a touched net with  spare_g14_aoi22_0 and spare_g27_flop0
+       and left that net with no driver.                    loads must have one driver, else the    (Engineering change runs, section 3)
+                                                            stage stops.
+E3     The scan trace counted a spare flop as  low          A spare flop is unused only with every  The faulty netlist now fails the trace
+       unused when its name and clock net                   input on its tie net and its output     ("1 scan flops on no chain"); run by
+       began with spare\_, so a used flop                   open.                                   hand, not part of make selftest
+       taken off its chain still passed.
+E4     Nothing bounds how far an ECO gate      low          The metal-only ECO reports each used    eco_metal.rpt (farthest pin 93.8 um,
+       lands from the logic it joins: six                   spare's farthest pin; timing is judged  the OR2 of the grant_held term); the
+       gates of the 1.1 patch are 25.7 to                   by sign-off. Open: no limit is          sign-off slack of release 1.1
+       34.1 um from their anchors, and a group              checked, and spares are taken one at a
+       holds one AO22, one AND2 and two NAND2.              time in list order.
+E5     A grant that waits at its lane through  low          None: the bit follows its definition,   core_reset, both_resets (the model
+       the SRAM sweep sets STATUS[3] one edge               since the readies rise one edge after   expects the bit after a waiting
+       after init_done rises, because the                   init_done. The Interface                grant); registers (0 after traffic
+       readies rise an edge later. After a                  specification states it.                with no hold)
+       reset with traffic waiting, the bit
+       reads 1.
 =====  ======================================  ===========  ======================================  ======================================

@@ -466,3 +466,56 @@ far-side register moved into its own half would leave its multiplexer and its
 candidate slots behind and lengthen the path that it lies on. The long wires
 come from the candidate slots that stand in the other row, so a constraint would
 have to act on the banks' candidate queues to shorten them. Neither was tried.
+
+13 Spare cells
+==============
+
+From release 1.1 the base layout carries spare cells, so that a late change can
+be made in metal alone. They are added after the scan chains are stitched and
+before the repairs of the placement stage (flow/spares.tcl), so no spare flop
+joins a chain and legalization makes room for them. Each spare has every input
+tied to its group's TIELO cell and its output open, and its name begins with
+spare\_. The gates and ties are dont_touch, so no repair sizes, buffers or
+removes them, while the flop stays free because a dont_touch flop stops the
+tree builder. The spares count in the utilization.
+
+The groups stand on a grid over the band and one in the middle of each channel.
+The grid takes whole columns and rows of at most 30.0 x 23.0 um (SPARE_PITCH),
+which gives 13 columns and 5 rows of 27.8 x 18.9 um in the band. The rule is that
+every register lies within 25.0 um (SPARE_REACH) of a group's centre, and the
+place stage stops if one does not. In the base layout the farthest register lies
+21.3 um from a group.
+
+Each group holds the cells below. ASAP7 has no two-input multiplexer cell, so
+an AO22 stands in for the multiplexer, with one of the group's inverters on the
+select.
+
+=================  ======================  =====  ==========
+Kind               Cell                    Count  Area (um2)
+=================  ======================  =====  ==========
+Inverter           INVx2_ASAP7_75t_L       2      0.117
+Buffer             BUFx2_ASAP7_75t_L       2      0.146
+NAND2              NAND2x1_ASAP7_75t_L     2      0.175
+NOR2               NOR2x1_ASAP7_75t_L      2      0.175
+AND2               AND2x2_ASAP7_75t_L      1      0.087
+OR2                OR2x2_ASAP7_75t_L       1      0.087
+AOI21              AOI21x1_ASAP7_75t_L     1      0.117
+OAI21              OAI21x1_ASAP7_75t_L     1      0.117
+AOI22              AOI22x1_ASAP7_75t_L     1      0.146
+OAI22              OAI22x1_ASAP7_75t_L     1      0.146
+Multiplexer        AO22x1_ASAP7_75t_L      1      0.131
+Tie high           TIEHIx1_ASAP7_75t_L     1      0.044
+Tie low            TIELOx1_ASAP7_75t_L     1      0.044
+Scan flop          SDFHx1_ASAP7_75t_L      1      0.365
+Group                                      18     1.895
+All 81 groups                              1,458  153.5
+=================  ======================  =====  ==========
+
+The 153.5 um2 are 0.24% of the core area. A metal-only change takes a spare of
+the kind that its gate list names, the nearest free one to the cells that the
+gate joins, and counts a spare as free only while every input is on its group's
+tie net and its output is open (flow/eco_metal.tcl). A group holds two NAND2 and
+NOR2 gates but one of each other logic kind, so a change that needs several
+gates of one kind in one place draws on neighbouring groups; the run record of
+the change gives the distance of each spare used to the farthest pin that it
+joins.
