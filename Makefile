@@ -130,6 +130,8 @@ ci:
 	        echo "==== $$key: OPEN, listed: $$(grep "^$$key[[:space:]]" $(PENDING) | head -1)"; \
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
+	step eco_bench $(MAKE) --no-print-directory eco-src; \
+	step eco_signoff signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS); \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
@@ -155,7 +157,7 @@ check-route: route
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
              selftest-layout-reports selftest-scan-shift selftest-reset-xcheck \
-             selftest-hold-reports selftest-proof-sweep selftest-worst-paths
+             selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
@@ -169,10 +171,18 @@ selftest-worst-paths:
 selftest-pin-ranges:
 	! python3 scripts/pin_ranges.py tests/cases/pin_ranges_bad/no_pins.def
 
+# A DEF without nets, a missing netlist and a layout without row merges.
+selftest-eco:
+	! python3 scripts/layers_changed.py tests/cases/eco_bad/no_nets.def tests/cases/eco_bad/no_nets.def
+	! python3 scripts/eco_diff.py --new tests/cases/eco_bad/missing.v --start tests/cases/eco_bad/missing.v \
+	    --liberty tests/cases/eco_bad/missing.lib --lef tests/cases/eco_bad/missing.lef \
+	    --out $(BUILD)/selftest_eco_patch.tcl --report $(BUILD)/selftest_eco_report.txt
+	! python3 scripts/row_merge_spread.py tests/cases/eco_bad/no_nets.def tests/cases/reset_unreset/unreset_top.sv
+
 selftest: $(SELFTESTS)
 	@echo "selftest: every own check rejected its bad input"
 
-.PHONY: check-route selftest selftest-route selftest-layout-timing selftest-pin-ranges
+.PHONY: check-route selftest selftest-route selftest-layout-timing selftest-pin-ranges selftest-eco
 
 # ---------------------------------------------------------------- helpers
 print-%:
