@@ -194,3 +194,37 @@ sdc/                   The functional and shift constraints as sign-off read the
 The block's static drop is 1.36% of the supply at the workload (run E of the
 sign-off record), against the 3% limit that the chip shares with it. The
 chip's grid above M7 and its bumps add their own drop to that.
+
+11 Engineering changes
+======================
+
+The layout carries 1,458 spare cells in 81 groups, one group within 25 um of every
+register (Floorplan document, section 13). Their inputs are tied low and their
+outputs are open, and they are named spare\_\*. Release 1.1 used 26 of them for
+STATUS[3] and the new VERSION value, and changed only metal and vias: the cells,
+their places and the fill are those of the base layout, as are the pins and the
+outline.
+
+A change is made as an ECO on a routed database, with the frozen RTL and scripts
+left as they are. The changed RTL and testbench are a patch in eco/ that make
+applies to a copy, and each ECO has its own sign-off configuration with the same
+limits and a frozen check against its start. The stages are below.
+
+=====================  ============================  =============================================
+Stage                  Start                         What may change
+=====================  ============================  =============================================
+Timing ECO             The routed database of the    Sizes, and new buffers and delay cells in
+                       same flow                     free sites; no existing cell moves. It runs
+                                                     in every flow and reports when nothing
+                                                     needed mending.
+Functional ECO         A routed database and the     New cells placed in free sites near their
+                       changed RTL's synthesized     loads, with every start cell locked; then
+                       netlist                       the timing ECO.
+Metal-only ECO         A base with spare cells and   Connections of spare cells and the routing
+                       a gate list in eco/           of the nets that they join. No cell is
+                                                     added, removed, moved or resized.
+=====================  ============================  =============================================
+
+A metal-only change moves vias on M1, since every pin that it joins takes a new
+VIA12 on the pin's M1 shape, and reroutes nets on M2 to M7. M8 and M9 carry
+nothing of the block and are frozen with the base layers.
