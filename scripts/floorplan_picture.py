@@ -23,6 +23,8 @@ UNITS = [
 OTHER_COLOUR = 0x9a9a9a
 SRAM_COLOUR = 0x303030
 PIN_COLOUR = 0xff2020
+SPARE_COLOUR = 0x000000
+SPARE_MARK = 3.0
 SKIP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 lef_sizes = {}
@@ -83,7 +85,12 @@ with open(def_file if "def_file" in globals() else globals()["def"]) as stream:
                 if orient in ("E", "W", "FE", "FW"):
                     width, height = height, width
                 box = pya.Box(x, y, x + int(width * units), y + int(height * units))
-                if master.startswith("fakeram"):
+                if name.startswith("spare_") and master.startswith("SDF"):
+                    # each spare group is marked at its flop, too small to see as drawn
+                    key = "spares"
+                    half = int(SPARE_MARK * units / 2)
+                    box = pya.Box(box.center().x - half, box.center().y - half, box.center().x + half, box.center().y + half)
+                elif master.startswith("fakeram"):
                     key = "SRAM"
                 elif re.match(r"^(S?DFF|SDF|ICG)", master):
                     key = "other"
@@ -112,7 +119,7 @@ scratch = out + ".oas"
 layout.write(scratch)
 view.load_layout(scratch, True)
 colours = {label: colour for _, label, colour in UNITS}
-colours.update({"other": OTHER_COLOUR, "SRAM": SRAM_COLOUR, "pins": PIN_COLOUR, "die": 0x000000})
+colours.update({"other": OTHER_COLOUR, "SRAM": SRAM_COLOUR, "pins": PIN_COLOUR, "die": 0x000000, "spares": SPARE_COLOUR})
 by_number = {layout.get_info(number).layer: key for key, number in layers.items()}
 view.add_missing_layers()
 node = view.begin_layers()
