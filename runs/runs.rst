@@ -30,6 +30,9 @@ a figure that the stage does not have yet.
    rate-3     2026-12-25  finish       -45.2 ps    -1.8 ns     +6.5 ps     0         0      --              --
    rate-4     2026-12-25  finish       +10.6 ps    0           +7.0 ps     0         0      --              --
    route-4    2026-12-25  finish       +6.2 ps     0           +6.5 ps     0         0      48,423 um2      152,609
+   base-1     2026-12-25  finish       +9.9 ps     0           +8.5 ps     0         0      48,562 um2      153,451
+   eco-f1     2026-12-25  finish       +6.2 ps     0           +6.5 ps     0         0      48,430 um2      152,672
+   eco-m1     2026-12-25  finish       +9.9 ps     0           +8.5 ps     0         0      48,562 um2      153,451
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -50,7 +53,11 @@ Hold-1 to hold-3 reorder the scan chains after the clock tree on the netlist
 of route-3 (Scan chain order and hold cells of tx_sched). Rate-1 to rate-4 and
 route-4 are built from the RTL with the deeper grant and write-back queues and
 32 list entries (Third routed layout of tx_sched), and route-4 is the layout of
-the present sign-off.
+release 1.0. Base-1 is that netlist laid out again with spare cells, eco-f1 the
+functional ECO of the STATUS[3] change on route-4 with its placement kept, and
+eco-m1 the same change made in metal on the spares of base-1, which is release
+1.1 (Engineering change runs). The cells of base-1 and eco-m1 include the 1,458
+spares.
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
