@@ -366,14 +366,37 @@ for {set index 0} {$index < $SCAN_CHAINS} {incr index} {
     puts [format "check_floorplan: chain %2d  %-9s %5d flops" $index [join $domains /] $length]
 }
 
+# A spare flop with every input on its group's tie net and its output open
+# is not in use and belongs on no chain.
+proc unused_spare {inst} {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_lo")} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set loose 0
+set spares 0
 dict for {name chain} $scan_cells {
     if {$chain == 0} {
-        incr loose
+        if {[unused_spare [$block findInst $name]]} {
+            incr spares
+        } else {
+            incr loose
+        }
     }
 }
 report scan_chains [expr {$chain_errors eq {} && $loose == 0}] \
-    [expr {$chain_errors eq {} && $loose == 0 ? "$SCAN_CHAINS chains hold every scan flop, one clock each" : \
+    [expr {$chain_errors eq {} && $loose == 0 ? "$SCAN_CHAINS chains hold every scan flop, one clock each, and $spares unused spare flops none" : \
         [concat [lrange $chain_errors 0 9] "$loose scan flops in no chain"]}]
 
 set balance_errors {}
