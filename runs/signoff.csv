@@ -19,3 +19,23 @@ tx_sched,setup_slack_ns,0.011825
 tx_sched,synth_cells,130544
 tx_sched,timed_endpoints,151302
 tx_sched,wire_length_um,1.43e+06
+tx_sched_eco,bench_backlog_first_descriptor_cycles,94
+tx_sched_eco,bench_cycles,122045
+tx_sched_eco,bench_descriptors_per_cycle,1
+tx_sched_eco,bench_drain_descriptors_per_cycle,0.986
+tx_sched_eco,bench_flood_backlog_drain_cycles,283
+tx_sched_eco,bench_grant_to_desc_cycles,11
+tx_sched_eco,bench_grants_per_cycle,2
+tx_sched_eco,cell_area_um2,25851.5
+tx_sched_eco,core_area_um2,64474.1
+tx_sched_eco,die_area_um2,66824.4
+tx_sched_eco,die_aspect,2
+tx_sched_eco,excepted_endpoints,0
+tx_sched_eco,exceptions,2
+tx_sched_eco,hold_slack_ns,0.006737
+tx_sched_eco,period_ns,0.851
+tx_sched_eco,power_mw,236.422
+tx_sched_eco,setup_slack_ns,0.010728
+tx_sched_eco,synth_cells,130663
+tx_sched_eco,timed_endpoints,151306
+tx_sched_eco,wire_length_um,1.43182e+06
