@@ -710,7 +710,10 @@ errors        +test=errors +seed=4           Grants to free IDs, flow mismatches
                                              with equal and different offsets in both lane
                                              orders (Case 6), and MAX_CHUNK written at each
                                              offset from 6 cycles before to 8 after an insert
-                                             into the empty list (Case 4).
+                                             into the empty list (Case 4). For each bank in
+                                             turn, one busy setup and one grant with a wrong
+                                             flow must raise SETUP_REJECTS and GRANT_DROPS by
+                                             exactly one each.
 registers     +test=registers +seed=5        Reset values, every word address read once and
                                              every unmapped one written, read-only and unmapped
                                              responses, WSTRB on

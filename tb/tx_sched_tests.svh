@@ -756,6 +756,10 @@
     logic [31:0] data;
     logic [1:0]  response;
     descriptor_t d;
+    longint      drops_before;
+    longint      drops_after;
+    longint      rejects_before;
+    longint      rejects_after;
 
     initial_reset();
     read_capability();
@@ -928,6 +932,37 @@
     end
     set_max_chunk(4096);
     settle_max_chunk();
+
+    // ---------------------------------------------------------------- counts of every bank
+    // One busy setup and one grant with a wrong flow for a message of each bank
+    // in turn, with the lanes otherwise quiet. The counters add the pulses of the
+    // 16 banks, so each bank's reject and drop must read as exactly one count.
+    for (int bank = 0; bank < 16; bank++) begin
+      id = alloc_id(bank);
+      push_setup(id, 300 + bank, 0, 8'h81, 16'hA000 + bank);
+      wait_lanes_idle(200);
+      wait_cycles(64);
+      read_register(12'h010, drops_before);
+      read_register(12'h014, rejects_before);
+
+      push_setup(id, 500, 500, 8'h82, 16'hA100 + bank);
+      push_grant(bank % 2, id, 300 + bank, 3, 8'h83);
+      wait_lanes_idle(200);
+      for (int waited = 0; waited < 300 && model.pending_completions() > 0; waited++)
+        @(cycle_done);
+      wait_cycles(40);
+      read_register(12'h010, drops_after);
+      read_register(12'h014, rejects_after);
+      if (rejects_after != rejects_before + 1)
+        model.error($sformatf("bank %0d: SETUP_REJECTS went from %0d to %0d on one busy setup of id %03h",
+                              bank, rejects_before, rejects_after, id));
+      if (drops_after != drops_before + 1)
+        model.error($sformatf("bank %0d: GRANT_DROPS went from %0d to %0d on one grant with a wrong flow to id %03h",
+                              bank, drops_before, drops_after, id));
+
+      push_grant(bank % 2, id, 300 + bank, 1, 8'h81);
+      wait_quiescent(1000, $sformatf("counts of bank %0d", bank));
+    end
 
     check_counters("errors");
     expect_idle_status("errors");
