@@ -144,7 +144,9 @@ access rate.
 ======
 
 The block has full scan in 16 chains, each holding the registers of one clock only:
-15 chains on core_clk of 2,406 or 2,407 flops each and one of 185 flops on axi_clk.
+15 chains on core_clk of 2,406 or 2,407 flops each and one of 185 flops on axi_clk. In
+release 1.1 chain 8 also holds the grant_held flop, a used spare, and has 2,407 flops.
+The 80 unused spare flops are on no chain.
 scan_in[k] feeds the chain that ends at scan_out[k]. ASAP7's scan flop has only an
 inverted output, so the data leaves a chain inverted once for each of its flops. In
 shift mode scan_en is 1, both clock pins run at 100 MHz, and scan_en also opens

@@ -841,6 +841,21 @@ Workload at each size         The workload run at 32, 48, 128 and 160 entries, w
 Queue probe                   A copy of the testbench that reads the banks' queues and the
                               intake's credits, and prints the state behind every held lane
                               and descriptor gap (make workload-probe). Run by hand.
+ECO difference                The changed RTL's netlist and a routed netlist are simulated on
+                              65,536 random vectors in four draws; every endpoint whose
+                              values differ, or that reads a register the start lacks, is
+                              changed, and the patch copies its cone, reusing start nets of
+                              equal values (scripts/eco_diff.py). Its run on the start's own
+                              netlist must find no change. The sign-off equivalence check
+                              proves the result.
+Spare reach and use           Every register within 25 um of a spare group (place stage); a
+                              spare is free only with its inputs on its tie net and its
+                              output open, and every net that a metal-only ECO touched must
+                              keep one driver (flow/eco_metal.tcl).
+Layers changed                The routing layers and cut layers whose wires or vias differ
+                              between two DEFs (scripts/layers_changed.py).
+Row merge spread              Placement of the row merge registers against their sources
+                              and loads (scripts/row_merge_spread.py).
 Hold cell report              Hold delay cells of the tree and routed databases by class,
                               scan hop or functional (make report-hold-cells).
 Worst paths                   The ten worst setup and hold endpoints at each corner, timed
