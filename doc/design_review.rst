@@ -270,8 +270,9 @@ E3     The scan trace counted a spare flop as  low          A spare flop is unus
 E4     Nothing bounds how far an ECO gate      low          The metal-only ECO reports each used    eco_metal.rpt (farthest pin 93.8 um,
        lands from the logic it joins: six                   spare's farthest pin; timing is judged  the OR2 of the grant_held term); the
        gates of the 1.1 patch are 25.7 to                   by sign-off. Open: no limit is          sign-off slack of release 1.1
-       34.1 um from their anchors, and a group              checked, and spares are taken one at a
-       holds one AO22, one AND2 and two NAND2.              time in list order.
+       34.1 um from their anchors, and a                    checked, and spares are taken one at
+       group holds one AO22, one AND2 and                   a time in list order.
+       two NAND2.
 E5     A grant that waits at its lane through  low          None: the bit follows its definition,   core_reset, both_resets (the model
        the SRAM sweep sets STATUS[3] one edge               since the readies rise one edge after   expects the bit after a waiting
        after init_done rises, because the                   init_done. The Interface                grant); registers (0 after traffic
