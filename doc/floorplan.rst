@@ -21,7 +21,9 @@ setting of the layout (CORE_AREA), and the outline never grows. The present RTL
 (RANK_ENTRIES 32, grant queue of 16 and write-back queue of 8, 130,576 cells and
 36,283 registers) fills the same outline: cells and SRAMs cover 73.7% of the core
 after placement and 74.7% after routing, against the check's 75% after placement
-(layout route-4, Third routed layout of tx_sched).
+(layout route-4, Third routed layout of tx_sched). The base layout of release 1.1, with
+1,458 spare cells, covers 73.4% after placement (make check-floorplan) and 74.95%
+after routing (make report-cells).
 
 2 Outline
 =========
