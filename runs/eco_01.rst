@@ -70,13 +70,30 @@ changed endpoints::
    u_axi_regs.r_spare_data[3]$_DFFE_PP_ D     reads a new leaf
    u_core_status.grant_held$_SDFFE_PP0P_ D    new; reads a new leaf
 
-Its run on release 1.0's own synthesized netlist found no changed endpoint. The
+From the difference script to the GDS the ECO took about 3.5 minutes: the
+script 1 minute, the apply stage 11 s, the timing ECO 13 s, the fill 17 s and
+the GDS merge 1.5 minutes. Its run on release 1.0's own synthesized netlist found no changed endpoint. The
 patch has 62 logic cells and the new scan flop, creates 63 nets and reuses 84
 nets of the start database. Synthesis rebuilt the read multiplexer, so about 50
 of the cells serve s_axi_rdata[0]. The new cells were placed at the centre of the
 cells that they join and legalized with every start cell locked. The new flop
 joined the chain ahead of bank 5's ops_since_probe[2], 5.4 um away, on that flop's
 leaf clock net. The stage took 17 s, and 154 nets were rerouted.
+
+scripts/layers_changed.py compared release 1.0's final DEF with the ECO's. M1
+wires are unchanged, and the cells' new pins took VIA12s:
+
+.. code-block:: text
+
+   layer        nets  changed
+   M1             49        0
+   M2         155622      164
+   M3         148043      163
+   M4          59606      127
+   M5          27097       62
+   M6          14797       32
+   M7           6431       14
+   V1         155513      157
 
 The table below gives the distance from each kind of new cell to its farthest
 load (eco_function_cells.rpt). The cells of the grant_held term lie between the
