@@ -78,7 +78,8 @@ nets of the start database. Synthesis rebuilt the read multiplexer, so about 50
 of the cells serve s_axi_rdata[0]. The new cells were placed at the centre of the
 cells that they join and legalized with every start cell locked. The new flop
 joined the chain ahead of bank 5's ops_since_probe[2], 5.4 um away, on that flop's
-leaf clock net. The stage took 17 s, and 154 nets were rerouted.
+leaf clock net. The stage took 10 s to its report (17 s in the first build), and 154 nets
+were rerouted.
 
 scripts/layers_changed.py compared release 1.0's final DEF with the ECO's. M1
 wires are unchanged, and the cells' new pins took VIA12s:
