@@ -21,7 +21,21 @@ mend::
    eco_timing: nothing needed mending
 
 The same stage on release 1.0's routed database gave setup +6.2 ps and hold
-+6.5 ps and nothing to mend either. The router left no violation and no unrouted
++6.5 ps and nothing to mend either. Since neither layout needed mending, the
+stage's repair was tried once by hand on the base's routed database with the
+core_clk uncertainty raised from 25 to 40 ps for setup and from 8 to 18 ps for
+hold (a scratch copy of the constraints, build/eco_timing_trial)::
+
+   eco_timing: before   setup     -5.1 ps  hold     -1.5 ps  slew 0  cap 0  fanout 0
+   eco_timing: 869 cells added, 0 resized (0 sizes taken back for want of room), 1709 nets rerouted
+   eco_timing: after    setup     -3.8 ps  hold      2.7 ps  slew 0  cap 0  fanout 0
+
+The 869 cells were 817 hold delay cells and 52 buffers. A comparison of the
+two DEFs found no start cell moved, resized or removed, and the router left no
+violation. Hold was mended, but setup only in part: with every start cell
+locked, the setup repair could add buffers but found no size that fitted, and
+the stage ends with the misses that remain in its report without stopping the
+flow; sign-off then judges them. The router left no violation and no unrouted
 net.
 
 Run H, the whole sign-off run of the base with the release bars (``signoff run
