@@ -86,7 +86,7 @@ signoff-base: finish
 # The functional ECO on release 1.0's database, judged by its own
 # configuration. It is not part of the release.
 signoff-eco-function: eco-function eco-src
-	signoff run signoff/tx_sched_eco_function.toml --only logic,timing,layout,project -j $(SIGNOFF_THREADS) \
+	signoff run signoff/tx_sched_eco_function.toml --only logic,timing,layout -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/signoff/tx_sched_eco_function
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FUNCTION_DIR)/5_final.v SCAN_RUN=$(SIMCHECK_DIR)/scan_eco_function
 

@@ -157,8 +157,16 @@ Hold TT         +15.0           +15.0
 Hold FF         +6.7            +7.1
 ==============  ==============  ==============
 
-The whole run of this configuration (bench, gate-level runs, mutants, power,
-DRC and LVS) was not made, since the functional ECO is not released.
+Later, ``make signoff-eco-function`` ran the logic, timing, layout and project
+groups on the layout built from the present files (35.4 minutes, -j 8). All 21
+checks of the first three groups passed, with the same slacks, 237.6 mW and
+1.36% of IR drop, and rtl left 7 of 111,426 points to random cycles. The
+project group failed as it must under ``--only``: its goals need the bench's
+figures, and runs/signoff.csv has no row for this configuration. The target now
+leaves that group out. The scan shift then passed through all 16 chains of the
+ECO's netlist, with the new flop on one of them. The bench, gate-level runs,
+mutants, DRC and LVS of this configuration were not run, since the functional
+ECO is not released.
 
 The ten worst setup and hold paths of each corner (``make worst-paths`` on
 that run's netlist and parasitics) are below. They are the paths of release
