@@ -22,6 +22,10 @@ module core_status
   input  logic                 backlog_present,
   input  logic [7:0]           list_count,
 
+  // grant lanes at the ports
+  input  logic [1:0]           grant_valid,
+  input  logic [1:0]           grant_ready,
+
   output logic                 init_done,
   output logic [31:0]          status_word,
   output logic [31:0]          grant_drops,
@@ -87,6 +91,17 @@ module core_status
     end
   end
 
-  assign status_word = {16'h0000, list_count, 5'b00000, backlog_present, chunk_pending, init_done};
+  // ---------------------------------------------------------------- grant back-pressure
+  logic grant_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_held <= 1'b0;
+    end else if (init_done && |(grant_valid & ~grant_ready)) begin
+      grant_held <= 1'b1;
+    end
+  end
+
+  assign status_word = {16'h0000, list_count, 4'b0000, grant_held, backlog_present, chunk_pending, init_done};
 
 endmodule

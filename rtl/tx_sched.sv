@@ -401,6 +401,8 @@ module tx_sched
     .chunk_pending     (chunk_pending),
     .backlog_present   (backlog_present),
     .list_count        (list_count),
+    .grant_valid       ({grant1_valid, grant0_valid}),
+    .grant_ready       ({grant1_ready, grant0_ready}),
     .init_done         (init_done),
     .status_word       (status_word),
     .grant_drops       (grant_drops),

@@ -42,7 +42,7 @@ package tx_sched_pkg;
   localparam logic [11:0] ADDR_EVICTIONS     = 12'h020;
   localparam logic [11:0] ADDR_BOUNCES       = 12'h024;
   localparam logic [11:0] ADDR_SCRATCH       = 12'h028;
-  localparam logic [31:0] VERSION_VALUE      = 32'h5458_0100;
+  localparam logic [31:0] VERSION_VALUE      = 32'h5458_0101;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -97,7 +97,9 @@ package tx_sched_pkg;
 
   // ---------------------------------------------------------------- SRAM words
   typedef struct packed {
-    logic [9:0]          unused;
+    logic                unused;
+    logic                link_valid;
+    logic [INDEX_W-1:0]  link;
     logic                backlog;
     logic                listed;
     logic                valid;

@@ -22,7 +22,7 @@ package tx_sched_model_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
   localparam logic [1:0] RESP_DECERR = 2'd3;
 
-  localparam logic [31:0] VERSION_VALUE = 32'h5458_0100;
+  localparam logic [31:0] VERSION_VALUE = 32'h5458_0101;
 
   function automatic logic [63:0] grant_word(int id, int offset, int prio, int flow);
     logic [63:0] word;
@@ -122,6 +122,7 @@ package tx_sched_model_pkg;
     longint      last_core_reset;
     bit          core_in_reset;
     longint      core_reset_start;
+    longint      grant_held_cycle;
 
     // chunk sizes that the scheduler may be using
     int          chunk_allowed [$];
@@ -171,6 +172,7 @@ package tx_sched_model_pkg;
       for (int c = 0; c < 4; c++)
         for (int h = 0; h < HISTORY; h++)
           history[c][h] = 0;
+      grant_held_cycle = -1;
       add_chunk(MAX_BYTES);
     endfunction
 
@@ -429,6 +431,20 @@ package tx_sched_model_pkg;
     endfunction
 
     // ----------------------------------------------------------------------
+    // Grant lane held by ready
+    // ----------------------------------------------------------------------
+    // The testbench reports each edge at which a lane was valid and not ready
+    // while init_done was 1. STATUS[3] is 1 from the next edge on.
+    function void on_grant_held(longint cycle);
+      if (grant_held_cycle < 0)
+        grant_held_cycle = cycle;
+    endfunction
+
+    function bit grant_held();
+      return grant_held_cycle >= 0;
+    endfunction
+
+    // ----------------------------------------------------------------------
     // Counter history, for reads that race the traffic
     // ----------------------------------------------------------------------
     function void record_cycle(longint cycle);
@@ -517,8 +533,14 @@ package tx_sched_model_pkg;
         10'h00A: if (data != 32'(scratch))
                    error($sformatf("SCRATCH read %h, expected %h", data, scratch));
         10'h003: begin
-          if (data[31:16] != 0 || data[7:3] != 0 || data[15:8] > rank_entries)
+          if (data[31:16] != 0 || data[7:4] != 0 || data[15:8] > rank_entries)
             error($sformatf("STATUS read %h", data));
+          // A read requested within two edges of a core reset may still see the old bit.
+          if (data[3] && request_cycle >= last_core_reset + 2 &&
+              (grant_held_cycle < 0 || grant_held_cycle >= answer_cycle))
+            error($sformatf("STATUS read %h with grant_held set and no lane held since core reset", data));
+          if (!data[3] && grant_held_cycle >= 0 && grant_held_cycle < request_cycle)
+            error($sformatf("STATUS read %h with grant_held clear, lane held at %0d", data, grant_held_cycle));
           if (core_in_reset && request_cycle >= core_reset_start + 4 && data != 0)
             error($sformatf("STATUS read %h during core reset", data));
         end

@@ -232,6 +232,8 @@ module tx_sched_tb;
   bit      ar_seen;
   int      core_resets;
   int      axi_resets;
+  bit      init_seen;
+  logic    grant_valid_before [2];
   event    core_reset_hit;
   event    axi_reset_hit;
 
@@ -770,6 +772,27 @@ module tx_sched_tb;
     end
   endtask
 
+  // The readies rise one edge after init_done, so a lane valid at the edge
+  // before the first ready of a core reset counts as held. From e2 of the
+  // next core reset init_done is 0 again.
+  task automatic monitor_grant_held();
+    bit ready [2];
+    ready[0] = grant0_ready === 1'b1;
+    ready[1] = grant1_ready === 1'b1;
+    if (core_low >= 3)
+      init_seen = 0;
+    if (!init_seen && core_low == 0 && (ready[0] || ready[1])) begin
+      init_seen = 1;
+      if (grant_valid_before[0] || grant_valid_before[1])
+        model.on_grant_held(cycle - 1);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (init_seen && grant_valid_q[lane] && !ready[lane])
+        model.on_grant_held(cycle);
+      grant_valid_before[lane] = grant_valid_q[lane];
+    end
+  endtask
+
   task automatic drive_core();
     bit          grant_xfer [2];
     bit          setup_xfer;
@@ -1031,6 +1054,7 @@ module tx_sched_tb;
     end
 
     monitor_core();
+    monitor_grant_held();
     if (axi_edge)
       monitor_axi();
 
@@ -1310,6 +1334,15 @@ module tx_sched_tb;
                             where, count, backlog, pending, init_done));
   endtask
 
+  // The read is left out of the model's check, so a wrong bit is reported once.
+  task automatic expect_grant_held(bit value, string where);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axi_read(12'h00C, data, response, 0);
+    if (response !== RESP_OKAY || data[3] !== value)
+      model.error($sformatf("%s: STATUS read %h, expected grant_held %0b", where, data, value));
+  endtask
+
   task automatic read_register(logic [11:0] address, output longint value);
     logic [31:0] data;
     logic [1:0]  response;
@@ -1336,6 +1369,19 @@ module tx_sched_tb;
     if (pending)
       model.error("STATUS chunk_pending stays set with an idle list");
     model.settle_chunk();
+  endtask
+
+  // Both lanes send grants to the drop ID back to back. Its bank takes one
+  // operation in two cycles, so the bank's grant credits run out and the
+  // readies fall while the lanes are valid.
+  task automatic hold_grant_lanes(string where);
+    for (int i = 0; i < 40; i++)
+      for (int lane = 0; lane < 2; lane++)
+        push_grant(lane, drop_id, urand(1 << 24), urand(8), urand(256));
+    wait_lanes_idle(1000);
+    if (!model.grant_held())
+      model.error($sformatf("%s: no grant lane held by ready under a grant flood", where));
+    expect_grant_held(1'b1, where);
   endtask
 
   // ==========================================================================

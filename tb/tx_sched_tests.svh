@@ -1116,6 +1116,15 @@
                               data, response, expected[i]));
     end
 
+    // ---------------------------------------------------------------- grant_held
+    // One grant a cycle on each lane, to free IDs of every bank in turn, is
+    // well within the banks' rate, so no lane waits and STATUS[3] stays 0.
+    for (int i = 0; i < 64; i++)
+      push_grant(i % 2, alloc_id(i % 16), urand(1 << 24), urand(8), urand(256));
+    wait_lanes_idle(200);
+    wait_cycles(40);
+    expect_grant_held(1'b0, "registers, grants with no lane held");
+
     // ---------------------------------------------------------------- counters under traffic
     light_traffic(40, 60);
     grant_delay     = 600;
@@ -1141,6 +1150,12 @@
     for (int a = 8; a <= 9; a++)
       expect_read(12'(a * 4), 32'd0, "EVICTIONS or BOUNCES without a full list");
     expect_idle_status("registers");
+
+    // ---------------------------------------------------------------- grant_held
+    hold_grant_lanes("registers");
+    expect_write(12'h00C, 32'h0000_0000, 4'hF, RESP_SLVERR, "STATUS with grant_held");
+    wait_cycles(100);
+    expect_grant_held(1'b1, "registers, after a write to STATUS");
   endtask
 
   // ==========================================================================
@@ -1204,6 +1219,7 @@
     grant_auto = 0;
     axi_auto   = 0;
     wait_cycles(20);
+    hold_grant_lanes("before the idle core reset");
     core_reset(8);
     descs       = desc_transfers;
     completions = cmpl_transfers;
@@ -1213,6 +1229,7 @@
     wait_cycles(100);
     if (desc_transfers != descs || cmpl_transfers != completions)
       model.error("R4: descriptor or completion after a core reset with nothing set up");
+    expect_grant_held(1'b0, "after the idle core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1220,6 +1237,7 @@
     read_capability();
     set_max_chunk(2048);
     settle_max_chunk();
+    hold_grant_lanes("core reset");
     reset_traffic_start();
     axi_auto_max_chunk = 0;
 
@@ -1229,6 +1247,7 @@
       if (round % 2 == 1)
         wait_cycles(1);
       core_reset_with_accesses((round < 4) ? 8 : urange(8, 20), round);
+      expect_grant_held(1'b0, $sformatf("core reset %0d, in the sweep", round));
       wait_ready(400);
     end
 
@@ -1250,6 +1269,7 @@
 
     initial_reset();
     read_capability();
+    hold_grant_lanes("axi reset");
     reset_traffic_start();
     axi_auto_max_chunk = 1;
 
@@ -1264,6 +1284,7 @@
       axi_reset_with_accesses((round < 5) ? 4 : urange(4, 8));
       wait_cycles(40);
       axi_write(12'h028, 32'h6000_0000 + round, 4'hF, response);
+      expect_grant_held(1'b1, $sformatf("axi reset %0d", round));
     end
 
     axi_auto = 0;
@@ -1277,6 +1298,7 @@
   task automatic test_both_resets();
     initial_reset();
     read_capability();
+    hold_grant_lanes("both resets");
     reset_traffic_start();
     axi_auto_max_chunk = 1;
 
@@ -1305,6 +1327,7 @@
           begin wait_cycles(1); core_reset_with_accesses(9, round); end
         join
       endcase
+      expect_grant_held(1'b0, $sformatf("both resets %0d, in the sweep", round));
       wait_ready(400);
     end
 

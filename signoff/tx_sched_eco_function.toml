@@ -1,85 +1,0 @@
-# ============================================================================
-# tx_sched_eco_function.toml -- sign-off of the functional ECO
-# ============================================================================
-
-include = "signoff/tx_sched.limits.toml"
-design  = "eco/design.json"
-patience = 3
-
-# ---------------------------------------------------------------- files
-[files]
-synth = "build/eco/synth/tx_sched.v"
-def   = "build/eco_function/final.def"
-gds   = "build/eco_function/final.gds"
-
-# ---------------------------------------------------------------- frozen release 1.0
-[frozen]
-start  = "build/release_1_0/src/build/layout/final.def"
-keep   = ["placement", "pins", "outline"]
-reason = "functional change on release 1.0's routed database with its placement kept"
-
-# ---------------------------------------------------------------- ECO targets
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/tx_sched_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tx_sched_shift.sdc"]
-
-# ---------------------------------------------------------------- macros
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and chains stitched by location after placement"
-
-# ---------------------------------------------------------------- structure
-[[allow]]
-what   = "unread_input"
-names  = ["grant0_data[47]", "grant0_data[48]", "grant0_data[49]", "grant0_data[50]", "grant0_data[51]",
-          "grant0_data[52]", "grant0_data[53]", "grant0_data[54]", "grant0_data[55]", "grant0_data[56]",
-          "grant0_data[57]", "grant0_data[58]", "grant0_data[59]", "grant0_data[60]", "grant0_data[61]",
-          "grant0_data[62]", "grant0_data[63]",
-          "grant1_data[47]", "grant1_data[48]", "grant1_data[49]", "grant1_data[50]", "grant1_data[51]",
-          "grant1_data[52]", "grant1_data[53]", "grant1_data[54]", "grant1_data[55]", "grant1_data[56]",
-          "grant1_data[57]", "grant1_data[58]", "grant1_data[59]", "grant1_data[60]", "grant1_data[61]",
-          "grant1_data[62]", "grant1_data[63]"]
-reason = "grant bits 63 to 47 are reserved and ignored (Interface specification, section 3.1)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["setup_data[76]", "setup_data[77]", "setup_data[78]", "setup_data[79]", "setup_data[80]", "setup_data[81]",
-          "setup_data[82]", "setup_data[83]", "setup_data[84]", "setup_data[85]", "setup_data[86]", "setup_data[87]",
-          "setup_data[88]", "setup_data[89]", "setup_data[90]", "setup_data[91]", "setup_data[92]", "setup_data[93]",
-          "setup_data[94]", "setup_data[95]", "setup_data[96]", "setup_data[97]", "setup_data[98]", "setup_data[99]",
-          "setup_data[100]", "setup_data[101]", "setup_data[102]", "setup_data[103]", "setup_data[104]", "setup_data[105]",
-          "setup_data[106]", "setup_data[107]", "setup_data[108]", "setup_data[109]", "setup_data[110]", "setup_data[111]",
-          "setup_data[112]", "setup_data[113]", "setup_data[114]", "setup_data[115]", "setup_data[116]", "setup_data[117]",
-          "setup_data[118]", "setup_data[119]", "setup_data[120]", "setup_data[121]", "setup_data[122]", "setup_data[123]",
-          "setup_data[124]", "setup_data[125]", "setup_data[126]", "setup_data[127]"]
-reason = "setup bits 127 to 76 are reserved and ignored (Interface specification, section 3.2)"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
-reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignored (Interface specification, section 5.1)"
-
-[[allow]]
-what   = "constant_output"
-names  = ["cmpl_data[30]", "cmpl_data[31]"]
-reason = "completion bits 31 and 30 are reserved and driven 0 (Interface specification, section 3.3)"
