@@ -3,8 +3,7 @@
 # =============================================================================
 # The frozen design's RTL and scripts stay as they are. The changed RTL is the
 # patched copy that eco/eco.mk makes, and each ECO is a stage on a routed
-# database: the functional ECO on release 1.0's, the metal-only ECO on the
-# base's (this checkout's own layout).
+# database, by default this checkout's own layout and netlist.
 
 # ----------------------------------------------------------------- changed RTL
 ECO_SYNTH_DIR     := $(BUILD)/eco/synth
@@ -50,22 +49,26 @@ $(RELEASE_1_0_LAYOUT)/5_final.odb:
 .PHONY: release-1.0-layout
 release-1.0-layout: $(RELEASE_1_0_LAYOUT)/5_final.odb
 
-# ----------------------------------------------------------------- functional ECO on release 1.0
+# ----------------------------------------------------------------- functional ECO
+# On this checkout's layout unless ECO_START_LAYOUT and ECO_START_SYNTH name
+# another, e.g. $(RELEASE_1_0_LAYOUT) and $(RELEASE_1_0_DIR)/src/build/synth/tx_sched.v.
+ECO_START_LAYOUT ?= $(LAYOUT_DIR)
+ECO_START_SYNTH  ?= $(SYNTH_NETLIST)
 ECO_FUNCTION_DIR := $(BUILD)/eco_function
 ECO_LEFS := $(foreach flavour,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
             $(LAYOUT_PLATFORM)/lef/fakeram_256x64.lef
 
 $(eval $(call inputs_stamp,eco_function,scripts/eco_diff.py flow/eco_function.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/finish.tcl,$(LAYOUT_THREADS)))
 
-$(ECO_FUNCTION_DIR)/eco_patch.tcl: $(ECO_SYNTH_NETLIST) $(RELEASE_1_0_LAYOUT)/5_final.odb $(STAMPS)/eco_function.sum
+$(ECO_FUNCTION_DIR)/eco_patch.tcl: $(ECO_SYNTH_NETLIST) $(ECO_START_LAYOUT)/5_final.odb $(STAMPS)/eco_function.sum
 	mkdir -p $(ECO_FUNCTION_DIR)/reports $(ECO_FUNCTION_DIR)/logs
-	python3 scripts/eco_diff.py --new $(ECO_SYNTH_NETLIST) --start $(RELEASE_1_0_LAYOUT)/5_final.v \
-	    --baseline $(RELEASE_1_0_DIR)/src/build/synth/tx_sched.v \
+	python3 scripts/eco_diff.py --new $(ECO_SYNTH_NETLIST) --start $(ECO_START_LAYOUT)/5_final.v \
+	    --baseline $(ECO_START_SYNTH) \
 	    --liberty $(filter-out %fakeram_256x64.lib,$(SYNTH_LIBS)) --lef $(ECO_LEFS) \
 	    --out $@ --report $(ECO_FUNCTION_DIR)/reports/eco_diff.txt
 
 $(ECO_FUNCTION_DIR)/4_function.odb: $(ECO_FUNCTION_DIR)/eco_patch.tcl
-	ECO_START=$(RELEASE_1_0_LAYOUT)/5_final.odb ECO_PATCH=$< \
+	ECO_START=$(ECO_START_LAYOUT)/5_final.odb ECO_PATCH=$< \
 	    $(call ECO_RUN,$(ECO_FUNCTION_DIR)) -log $(ECO_FUNCTION_DIR)/logs/eco_function.log flow/eco_function.tcl
 
 $(ECO_FUNCTION_DIR)/4_eco.odb: $(ECO_FUNCTION_DIR)/4_function.odb
@@ -82,12 +85,15 @@ $(ECO_FUNCTION_DIR)/final.gds: $(ECO_FUNCTION_DIR)/5_final.odb
 eco-function: $(ECO_FUNCTION_DIR)/final.gds
 
 # ----------------------------------------------------------------- metal-only ECO on the base
+# The gate list on spare cells is given by name:
+#   make eco-metal ECO_PATCH=eco/NAME.patch ECO_METAL_PATCH=eco/NAME_spares.tcl
 ECO_METAL_DIR   := $(BUILD)/eco_metal
-ECO_METAL_PATCH := eco/status_grant_held_spares.tcl
+ECO_METAL_PATCH ?=
 
 $(eval $(call inputs_stamp,eco_metal,$(ECO_METAL_PATCH) flow/eco_metal.tcl flow/eco_common.tcl,$(LAYOUT_THREADS)))
 
 $(ECO_METAL_DIR)/5_final.odb: $(LAYOUT_DIR)/5_final.odb $(STAMPS)/eco_metal.sum
+	@test -n "$(ECO_METAL_PATCH)" || { echo "eco-metal: no gate list given, set ECO_METAL_PATCH"; exit 1; }
 	mkdir -p $(ECO_METAL_DIR)/reports $(ECO_METAL_DIR)/logs
 	ECO_START=$(LAYOUT_DIR)/5_final.odb ECO_PATCH=$(ECO_METAL_PATCH) \
 	    $(call ECO_RUN,$(ECO_METAL_DIR)) -log $(ECO_METAL_DIR)/logs/eco_metal.log flow/eco_metal.tcl
