@@ -61,36 +61,25 @@ early: place
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
 
-# The release (1.1) is the metal-only ECO on the base: the whole sign-off run
-# of the ECO with the release bars, its frozen check against the base, then the
-# project's own checks of the same layout and its views.
+# The release: the whole sign-off run with the release bars, a second whole
+# run that records its figures in runs/signoff.csv, the project's own checks
+# of the same layout and its views, and two more DRC draws.
 SIGNOFF_THREADS ?= 8
-ECO_CONFIG      := signoff/tx_sched_eco.toml
+DRC_SEEDS       := 2 3
 
-signoff: finish eco-metal eco-synth eco-src
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_METAL_DIR)/5_final.v SCAN_RUN=$(SIMCHECK_DIR)/scan_eco_metal
-	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(ECO_RTL_FILES)" RESET_XCHECK_DIR=$(SIMCHECK_DIR)/reset_xcheck_eco
-	$(MAKE) --no-print-directory report-clocks REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
-	$(MAKE) --no-print-directory bus-plan REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
-	$(MAKE) --no-print-directory handoff REPORT_LAYOUT_DIR=$(ECO_METAL_DIR)
-	@echo "signoff: sign-off run and own checks of release 1.1 passed"
-
-# The base alone, as release 1.0 was signed off: its own run and checks.
-signoff-base: finish
+signoff: finish
 	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS)
+	signoff run $(CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_record
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory report-clocks
-
-# The functional ECO on release 1.0's database, judged by its own
-# configuration. It is not part of the release.
-signoff-eco-function: eco-function eco-src
-	signoff run signoff/tx_sched_eco_function.toml --only logic,timing,layout -j $(SIGNOFF_THREADS) \
-	    --out $(BUILD)/signoff/tx_sched_eco_function
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FUNCTION_DIR)/5_final.v SCAN_RUN=$(SIMCHECK_DIR)/scan_eco_function
-
-.PHONY: signoff-base signoff-eco-function
+	$(MAKE) --no-print-directory bus-plan
+	$(MAKE) --no-print-directory handoff
+	for seed in $(DRC_SEEDS); do \
+	    signoff run $(CONFIG) --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/drc_seed_$$seed || exit 1; \
+	done
+	$(MAKE) --no-print-directory worst-paths
+	@echo "signoff: sign-off runs and own checks passed"
 
 # The ten worst setup and hold paths at each corner, from the netlist and the
 # parasitics that the last sign-off run exported.
@@ -130,8 +119,6 @@ ci:
 	        echo "==== $$key: OPEN, listed: $$(grep "^$$key[[:space:]]" $(PENDING) | head -1)"; \
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
-	step eco_bench $(MAKE) --no-print-directory eco-src; \
-	step eco_signoff signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_eco -j $(THREADS); \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
@@ -156,8 +143,9 @@ check-route: route
 # Each own check must reject its bad input: the target fails if one passes.
 # The rules of the checks that run a tool stand in the tools' make includes.
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
-             selftest-layout-reports selftest-scan-shift selftest-reset-xcheck \
-             selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco
+             selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
+             selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
+             selftest-eco-reach
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

@@ -1,8 +1,10 @@
 # ============================================================================
-# eco.mk -- patched copy of the sources for the STATUS[3] change
+# eco.mk -- patched copy of the sources for an engineering change
 # ============================================================================
 
-ECO_PATCH := eco/status_grant_held.patch
+# The change is a patch on rtl/ and tb/, given by name:
+#   make eco-src ECO_PATCH=eco/NAME.patch
+ECO_PATCH ?=
 ECO_DIR   := $(BUILD)/eco
 ECO_SRC   := $(ECO_DIR)/src
 
@@ -23,6 +25,7 @@ ECO_INPUTS := $(sort $(wildcard rtl/*.sv models/*.sv tb/*.sv tb/*.svh tb/models/
 $(eval $(call inputs_stamp,eco_src,$(ECO_INPUTS),patch -p1 --fuzz=0))
 
 $(ECO_SRC)/patched: $(STAMPS)/eco_src.sum
+	@test -n "$(ECO_PATCH)" || { echo "eco-src: no change given, set ECO_PATCH"; exit 1; }
 	rm -rf $(ECO_SRC) $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new
 	cp -r rtl tb models design.json $(ECO_SRC).new/
