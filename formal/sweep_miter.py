@@ -20,7 +20,7 @@ VARIANTS = {
     "first_window":  {"fields": ["first_window"], "cand": "always", "skip_a": False, "apart": []},
     "static_fields": {"fields": ["length", "first_window", "flow"], "cand": "valid", "skip_a": False,
                       "apart": ["cand_slot"]},
-    "handle":        {"fields": ["handle"], "cand": "valid", "skip_a": False, "apart": ["cand_slot", "cmpl"]},
+    "handle":        {"fields": ["handle"], "cand": "valid", "skip_a": False, "apart": ["cand_slot", "cmpl_entry"]},
     "skip_a":        {"fields": ["first_window"], "cand": "always", "skip_a": True, "apart": []},
 }
 

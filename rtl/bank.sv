@@ -76,6 +76,24 @@ module bank
     logic [1:0]          kind;
   } wb_entry_t;
 
+  // Registers hold the index alone, and the bank number is added at the
+  // outputs, because synthesis keeps constant registers.
+  typedef struct packed {
+    logic [INDEX_W-1:0]  index;
+    logic [BYTES_W-1:0]  key;
+    logic [BYTES_W-1:0]  credit;
+    logic [BYTES_W-1:0]  sent;
+    logic [PRIO_W-1:0]   priority_level;
+    logic [FLOW_W-1:0]   flow;
+  } cand_entry_t;
+
+  typedef struct packed {
+    logic [INDEX_W-1:0]  index;
+    logic [1:0]          status;
+    logic [HANDLE_W-1:0] handle;
+    logic                setup_pool;
+  } cmpl_entry_t;
+
   // ---------------------------------------------------------------- engine control signals
   logic                engine_idle;
   logic                start_op;
@@ -332,14 +350,15 @@ module bank
   );
 
   // ---------------------------------------------------------------- candidate and deferred queue state
-  candidate_t          cand_queue [CQ_DEPTH];
+  cand_entry_t         cand_queue [CQ_DEPTH];
+  cand_entry_t         cand_head;
   logic [CQ_PTR_W-1:0] cand_write_pointer;
   logic [CQ_PTR_W-1:0] cand_read_pointer;
   logic [CQ_COUNT_W-1:0] cand_count;
   logic                cand_room;
   logic                cand_push;
   logic                cand_take;
-  candidate_t          cand_new;
+  cand_entry_t         cand_new;
 
   logic [INDEX_W-1:0]  defer_queue [DQ_DEPTH];
   logic [DQ_PTR_W-1:0] defer_write_pointer;
@@ -353,13 +372,16 @@ module bank
   assign defer_room = defer_count < (DQ_PTR_W + 1)'(DQ_DEPTH);
   assign defer_head = defer_queue[defer_read_pointer];
 
-  // ---------------------------------------------------------------- backlog bitmap state
-  logic [BANK_WORDS-1:0] backlog_bitmap;
-  logic                  backlog_stale;
-  logic                  first_valid;
-  logic [INDEX_W-1:0]    first_index;
-  logic [7:0]            probe_pending;
-  logic [2:0]            ops_since_probe;
+  // ---------------------------------------------------------------- backlog list state
+  logic                list_valid [2];
+  logic [INDEX_W-1:0]  list_head [2];
+  logic                fill_list;
+  logic                serve_list;
+  logic                op_list;
+  logic                backlog_head_valid;
+  logic [INDEX_W-1:0]  backlog_head;
+  logic [7:0]          probe_pending;
+  logic [2:0]          ops_since_probe;
 
   // ---------------------------------------------------------------- operation select
   logic wb_ready;
@@ -372,12 +394,15 @@ module bank
   logic setup_turn;
 
   always_comb begin
-    engine_idle  = !op_active && !sweep_active;
+    engine_idle        = !op_active && !sweep_active;
+    serve_list         = list_valid[!fill_list] ? !fill_list : fill_list;
+    backlog_head_valid = list_valid[0] || list_valid[1];
+    backlog_head       = list_head[serve_list];
     wb_ready     = wb_count != '0 && (wb_head.kind != WB_COMPLETE || !cmpl_valid);
     resend_ready = defer_count != '0 && cand_room;
     grant_ready  = grant_count != '0;
     setup_ready  = setup_count != '0 && !cmpl_valid;
-    probe_ready  = probe_pending != '0 && first_valid && !backlog_stale;
+    probe_ready  = probe_pending != '0 && backlog_head_valid;
     probe_forced = probe_ready && ops_since_probe == 3'(PROBE_SHARE);
 
     select_probe  = 1'b0;
@@ -402,9 +427,9 @@ module bank
     end
     start_op = select_probe || select_wb || select_resend || select_grant || select_setup;
 
-    // A probe finds nothing to re-admit once the bitmap settles empty.
-    probe_drop = probe_pending != '0 && !first_valid && !backlog_stale && !select_probe
-                 && !(op_active && op_probe);
+    // A probe is dropped only while both lists are empty and no operation is in
+    // flight, because any operation can push its message at its write edge.
+    probe_drop = probe_pending != '0 && !backlog_head_valid && !op_active;
 
     if (select_wb) begin
       select_index = wb_head.index;
@@ -415,7 +440,7 @@ module bank
     end else if (select_setup) begin
       select_index = setup_head.index;
     end else begin
-      select_index = first_index;
+      select_index = backlog_head;
     end
   end
 
@@ -442,6 +467,7 @@ module bank
     op_complete <= select_wb && wb_head.kind == WB_COMPLETE;
     op_resend   <= select_resend;
     op_probe    <= select_probe;
+    op_list     <= serve_list;
     op_wb_sent  <= select_wb;
     op_index    <= select_index;
     op_offset   <= select_grant ? grant_head.offset : '0;
@@ -512,6 +538,8 @@ module bank
   logic keep_backlog;
   logic placed;
   logic overflow;
+  logic               link_valid_new;
+  logic [INDEX_W-1:0] link_new;
   state_word_t state_new;
 
   always_comb begin
@@ -584,7 +612,15 @@ module bank
     placed       = want_cand && (cand_room || defer_room);
     overflow     = want_cand && !cand_room && !defer_room;
 
+    // A word that is not backlogged takes the fill list's head as its link, which
+    // counts only if this write sets its flag. Selecting on the read flag
+    // keeps the link off the update logic.
+    link_valid_new = state_read.backlog ? state_read.link_valid : list_valid[fill_list];
+    link_new       = state_read.backlog ? state_read.link : list_head[fill_list];
+
     state_new.unused         = '0;
+    state_new.link_valid     = link_valid_new;
+    state_new.link           = link_new;
     state_new.backlog        = overflow || (!want_cand && keep_backlog);
     state_new.listed         = placed || (!want_cand && keep_listed);
     state_new.valid          = state_read.valid && !op_complete;
@@ -592,7 +628,7 @@ module bank
     state_new.granted        = op_complete ? '0 : granted_new;
     state_new.sent           = op_complete ? '0 : sent_now;
 
-    cand_new.id             = {op_index, BANK_NUMBER};
+    cand_new.index          = op_index;
     cand_new.key            = key_now;
     cand_new.credit         = credit_new;
     cand_new.sent           = sent_now;
@@ -610,7 +646,7 @@ module bank
   logic [BYTES_W-1:0]  setup_credit;
   state_word_t         setup_state;
   static_word_t        setup_static;
-  candidate_t          setup_cand;
+  cand_entry_t         setup_cand;
 
   always_comb begin
     setup_busy   = state_read.valid;
@@ -620,6 +656,8 @@ module bank
     setup_credit = setup_window < setup_head.length ? setup_window : setup_head.length;
 
     setup_state.unused         = '0;
+    setup_state.link_valid     = link_valid_new;
+    setup_state.link           = link_new;
     setup_state.backlog        = setup_want && !cand_room && !defer_room;
     setup_state.listed         = setup_want && (cand_room || defer_room);
     setup_state.valid          = 1'b1;
@@ -632,7 +670,7 @@ module bank
     setup_static.first_window = setup_head.first_window;
     setup_static.length       = setup_head.length;
 
-    setup_cand.id             = {setup_head.index, BANK_NUMBER};
+    setup_cand.index          = setup_head.index;
     setup_cand.key            = setup_head.length;
     setup_cand.credit         = setup_credit;
     setup_cand.sent           = '0;
@@ -643,8 +681,10 @@ module bank
   // ---------------------------------------------------------------- write phase
   logic        write_want;
   state_word_t write_state;
-  candidate_t  write_cand;
+  cand_entry_t write_cand;
   logic        backlog_new;
+  logic        backlog_push;
+  logic        backlog_pop;
 
   always_comb begin
     if (op_setup) begin
@@ -656,9 +696,11 @@ module bank
       write_state = state_new;
       write_cand  = cand_new;
     end
-    backlog_new = write_state.backlog;
-    cand_push   = op_active && write_want && cand_room;
-    defer_push  = op_active && write_want && !cand_room && defer_room;
+    backlog_new  = write_state.backlog;
+    backlog_push = op_active && backlog_new && !state_read.backlog;
+    backlog_pop  = op_active && op_probe && !backlog_new;
+    cand_push    = op_active && write_want && cand_room;
+    defer_push   = op_active && write_want && !cand_room && defer_room;
   end
 
   // ---------------------------------------------------------------- SRAM ports
@@ -715,12 +757,21 @@ module bank
   // selected after the registers, off the read-to-write path.
   assign cand_take  = cand_pop && cand_count != '0;
   assign cand_valid = cand_count != '0;
-  assign cand       = cand_queue[cand_read_pointer];
+  assign cand_head  = cand_queue[cand_read_pointer];
+
+  always_comb begin
+    cand.id             = {cand_head.index, BANK_NUMBER};
+    cand.key            = cand_head.key;
+    cand.credit         = cand_head.credit;
+    cand.sent           = cand_head.sent;
+    cand.priority_level = cand_head.priority_level;
+    cand.flow           = cand_head.flow;
+  end
 
   for (genvar slot = 0; slot < CQ_DEPTH; slot++) begin : cand_slot
     logic slot_enable;
     logic slot_clk;
-    candidate_t stored;
+    cand_entry_t stored;
 
     assign slot_enable = (cand_push && cand_write_pointer == CQ_PTR_W'(slot)) || rst;
 
@@ -784,127 +835,36 @@ module bank
     end
   end
 
-  // ---------------------------------------------------------------- backlog bitmap
-  // The bitmap mirrors the backlog flag of SRAM A. A change is applied one
-  // edge after the SRAM write to keep the bitmap off the read-to-write path,
-  // and probes wait while a change has not reached the find-first result.
-  logic                  bitmap_update;
-  logic [INDEX_W-1:0]    bitmap_update_index;
-  logic                  bitmap_update_value;
-  logic                  bitmap_changed;
-  logic [INDEX_W-1:0]    rotate_start;
-  logic                  bitmap_enable;
-  logic                  bitmap_clk;
-  logic [15:0]           group_any;
-  logic [3:0]            start_group;
-  logic [15:0]           start_bits;
-  logic [15:0]           start_later;
-  logic [15:0]           groups_later;
-  logic [3:0]            next_group;
-  logic [15:0]           next_bits;
-
-  function automatic logic [3:0] lowest_of_16 (input logic [15:0] bits);
-    logic [3:0] position;
-    position = '0;
-    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-      if (bits[bit_index]) begin
-        position = 4'(bit_index);
-      end
-    end
-    return position;
-  endfunction
-
-  assign bitmap_enable = bitmap_update || rst;
-
-  clock_gate u_bitmap_gate (
-    .clk         (clk),
-    .enable      (bitmap_enable),
-    .test_enable (scan_en),
-    .gated_clk   (bitmap_clk)
-  );
-
-  always_ff @(posedge bitmap_clk) begin
-    if (rst) begin
-      backlog_bitmap <= '0;
-    end else begin
-      backlog_bitmap[bitmap_update_index] <= bitmap_update_value;
-    end
-  end
-
-  // Rotating find-first in groups of 16, in two registered steps: the group
-  // is chosen first (a later word in the start word's group, else the next
-  // non-empty group), then the word inside it. A probe waits until both
-  // steps have seen every bitmap change and every move of the start.
-  logic                  group_from_start;
-  logic [3:0]            group_pick;
-  logic [15:0]           pick_bits;
-  logic [15:0]           pick_later;
-  logic                  readmitted;
-  logic                  rotate_moved;
-  logic                  bitmap_settling;
-  logic                  group_pick_valid;
-
-  always_comb begin
-    start_group = rotate_start[INDEX_W-1:4];
-    for (int group_index = 0; group_index < 16; group_index++) begin
-      group_any[group_index]    = |backlog_bitmap[group_index * 16 +: 16];
-      groups_later[group_index] = group_any[group_index] && 4'(group_index) > start_group;
-    end
-    start_bits = backlog_bitmap[start_group * 16 +: 16];
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      start_later[bit_index] = start_bits[bit_index] && 4'(bit_index) > rotate_start[3:0];
-    end
-    if (groups_later != '0) begin
-      next_group = lowest_of_16(groups_later);
-    end else begin
-      next_group = lowest_of_16(group_any);
-    end
-  end
-
-  always_comb begin
-    next_bits = backlog_bitmap[group_pick * 16 +: 16];
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      pick_later[bit_index] = next_bits[bit_index] && 4'(bit_index) > rotate_start[3:0];
-    end
-    pick_bits = group_from_start ? pick_later : next_bits;
-  end
-
+  // ---------------------------------------------------------------- backlog list
+  // Backlogged messages form two lists through the link field of SRAM A,
+  // newest first. A write that sets a backlog flag pushes its word onto the
+  // fill list, and probes serve the other list. A probe that clears the
+  // head's flag moves that head to its link, and one whose candidate
+  // overflows again leaves the head in place. The lists swap when the served
+  // list runs empty, so every message waits at most one round of probes
+  // instead of behind every later push.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bitmap_update       <= 1'b0;
-      bitmap_update_index <= '0;
-      bitmap_update_value <= 1'b0;
-      bitmap_changed      <= 1'b0;
-      bitmap_settling     <= 1'b0;
-      readmitted          <= 1'b0;
-      rotate_start        <= '0;
-      rotate_moved        <= 1'b0;
-      group_from_start    <= 1'b0;
-      group_pick          <= '0;
-      group_pick_valid    <= 1'b0;
-      first_valid         <= 1'b0;
-      first_index         <= '0;
+      list_valid[0] <= 1'b0;
+      list_valid[1] <= 1'b0;
+      list_head[0]  <= '0;
+      list_head[1]  <= '0;
+      fill_list     <= 1'b0;
     end else begin
-      bitmap_update       <= op_active && backlog_new != state_read.backlog;
-      bitmap_update_index <= op_index;
-      bitmap_update_value <= backlog_new;
-      bitmap_changed      <= bitmap_update;
-      bitmap_settling     <= bitmap_changed;
-      readmitted          <= op_active && op_probe && write_state.listed;
-      rotate_moved        <= readmitted;
-      if (readmitted) begin
-        rotate_start <= bitmap_update_index;
+      if (backlog_push) begin
+        list_valid[fill_list] <= 1'b1;
+        list_head[fill_list]  <= op_index;
+      end else if (backlog_pop) begin
+        list_valid[op_list] <= state_read.link_valid;
+        list_head[op_list]  <= state_read.link;
       end
-      group_from_start <= start_later != '0;
-      group_pick       <= start_later != '0 ? start_group : next_group;
-      group_pick_valid <= group_any != '0;
-      first_valid      <= group_pick_valid;
-      first_index      <= {group_pick, lowest_of_16(pick_bits)};
+      if (op_active && op_probe && op_list == fill_list) begin
+        fill_list <= !fill_list;
+      end
     end
   end
 
-  assign backlog_stale = bitmap_update || bitmap_changed || bitmap_settling || readmitted || rotate_moved;
-  assign backlog_any   = first_valid;
+  assign backlog_any = backlog_head_valid;
 
   // ---------------------------------------------------------------- probes
   always_ff @(posedge clk) begin
@@ -917,11 +877,12 @@ module bank
 
   // ---------------------------------------------------------------- completion register
   logic        cmpl_make;
-  completion_t cmpl_next;
+  cmpl_entry_t cmpl_next;
+  cmpl_entry_t cmpl_entry;
 
   always_comb begin
     cmpl_make             = op_active && ((op_setup && !setup_fresh) || op_complete);
-    cmpl_next.id          = {op_index, BANK_NUMBER};
+    cmpl_next.index       = op_index;
     cmpl_next.handle      = op_setup ? setup_head.handle : static_read.handle;
     cmpl_next.setup_pool  = op_setup;
     if (op_complete) begin
@@ -945,8 +906,15 @@ module bank
 
   always_ff @(posedge clk) begin
     if (cmpl_make) begin
-      cmpl <= cmpl_next;
+      cmpl_entry <= cmpl_next;
     end
+  end
+
+  always_comb begin
+    cmpl.id         = {cmpl_entry.index, BANK_NUMBER};
+    cmpl.status     = cmpl_entry.status;
+    cmpl.handle     = cmpl_entry.handle;
+    cmpl.setup_pool = cmpl_entry.setup_pool;
   end
 
   // ---------------------------------------------------------------- pulses
