@@ -125,6 +125,44 @@ register, and every input goes to a register at its pin or, for the incoming
 readies, to the load enable of the output queue at the pins. The budgets therefore
 cover the wires and logic outside the block alone.
 
+Hold is closest at the fast corner (FF). Inside the block the worst hold slack of
+release 1.1 at sign-off is +6.7 ps, between two registers of bank 13, with the 8 ps
+hold uncertainty of section 3 already counted. A chip that times the block flat can
+read hold inside it 4 to 6 ps worse than the block's own run, which leaves 0.7 to
+2.7 ps. The chip must therefore time the block's own paths with no more than 8 ps
+of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
+and nets). A margin that the chip adds for its own sake comes out of those few ps,
+and a chip that needs more must have the block's hold mended by a timing ECO.
+
+The ports have more room. The constraints let an input change from the mean clock
+arrival at the port registers on, since its minimum delay is 0, and hold an output
+for 8 ps after that arrival, the hold uncertainty. The table below gives the margin
+that each group keeps beyond these at FF on the layout of release 1.1, from the
+flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps.
+The spread of the port registers about their mean (19.3 ps for core_clk) is timed
+inside the block and is part of these figures.
+
+================================  =========  =================
+Ports                             Direction  Hold margin at FF
+================================  =========  =================
+grant0\_\*, grant1\_\*            in         +15.7 ps
+setup\_\*                         in         +15.7 ps
+s_axi\_\*                         in         +10.8 ps
+core_rst_n, axi_rst_n             in         +33.2 ps
+scan_in[15:0]                     in         +36.1 ps
+grant0_ready, grant1_ready        out        +80.2 ps
+desc\_\*                          out        +38.3 ps
+setup_ready, cmpl\_\*             out        +64.5 ps
+s_axi\_\*                         out        +55.1 ps
+scan_out[15:0]                    out        +44.1 ps
+================================  =========  =================
+
+At the pins the chip must therefore hold to the following. An input may change no
+earlier than its margin before the mean clock arrival at the port registers. A chip
+register that takes an output may need its data held for at most 8 ps plus the
+output's margin after that arrival. The skew of the chip's own clock against that
+arrival counts in both.
+
 7 Power
 =======
 

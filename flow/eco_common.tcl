@@ -131,6 +131,52 @@ proc eco_join_clock_and_chain {flop reference} {
     return $best
 }
 
+# ----------------------------------------------------------------- reach of a spare
+# The farthest pin or port that a used spare joins goes to the log: the
+# driver of each input net and every load of its output net. The other loads
+# of a net that it taps lie on no path through it. A spare beyond the limit
+# returns a message that names it, the pin and the distance.
+proc eco_spare_reach {name inst limit} {
+    lassign [eco_centre $inst] x y
+    set farthest 0.0
+    set across ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_g*_lo [$net getName]]} {
+            continue
+        }
+        set input [$iterm isInputSignal]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst || [$other isOutputSignal] != $input} {
+                continue
+            }
+            lassign [eco_centre [$other getInst]] ox oy
+            if {hypot($ox - $x, $oy - $y) > $farthest} {
+                set farthest [expr {hypot($ox - $x, $oy - $y)}]
+                set across [[$other getInst] getName]/[[$other getMTerm] getName]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {([$bterm getIoType] eq "INPUT") != $input} {
+                continue
+            }
+            set box [$bterm getBBox]
+            set ox [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            set oy [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            if {hypot($ox - $x, $oy - $y) > $farthest} {
+                set farthest [expr {hypot($ox - $x, $oy - $y)}]
+                set across "port [$bterm getName]"
+            }
+        }
+    }
+    lappend ::eco_log [format "reach    %-12s %-22s %6.1f um to %s" $name [$inst getName] $farthest $across]
+    if {$farthest > $limit} {
+        return [format "spare %s (gate %s) joins %s %.1f um away, beyond SPARE_JOIN_MAX of %.1f um" \
+            [$inst getName] $name $across $farthest $limit]
+    }
+    return ""
+}
+
 # ----------------------------------------------------------------- reroute
 # Every net whose pins changed loses its wires, global routing is redone for
 # them, and the detailed router repairs the rest.

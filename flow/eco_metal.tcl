@@ -147,38 +147,60 @@ proc spare_is_free {inst group} {
 }
 
 set free [dict create]
+set spare_centres [dict create]
 set taken 0
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_g\d+)_([a-z0-9]+?_?)\d+$} [$inst getName] -> group kind]} {
         if {[spare_is_free $inst $group]} {
             dict lappend free $kind $inst
+            dict set spare_centres [$inst getName] [eco_centre $inst]
         } else {
             incr taken
         }
     }
 }
 puts "eco_metal: $taken spares already in use are left alone"
-set used [dict create]
-set assigned [dict create]
+
+# The closest pair of gate and free spare is taken first, then the closest
+# pair of what is left. Taken in list order, an early gate could take the
+# spare that a later one stands next to and send that one to the next group.
+set pending [dict create]
 foreach gate $gates {
-    lassign $gate name kind pins
-    lassign [dict get $anchors $name] ax ay
-    set best ""
-    set best_distance 1e9
-    foreach inst [dict get $free $kind] {
-        lassign [eco_centre $inst] x y
-        set distance [expr {hypot($x - $ax, $y - $ay)}]
-        if {![dict exists $used [$inst getName]] && $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
+    lassign $gate name kind
+    if {![dict exists $free $kind]} {
         error "eco_metal: no spare $kind left for $name"
     }
-    dict set used [$best getName] 1
-    dict set assigned $name $best
-    lappend eco_log [format "spare    %-12s %-8s %-22s %6.1f um from its anchor" $name $kind [$best getName] $best_distance]
+    dict set pending $name $kind
+}
+set used [dict create]
+set assigned [dict create]
+while {[dict size $pending]} {
+    set best ""
+    set best_distance 1e9
+    dict for {name kind} $pending {
+        lassign [dict get $anchors $name] ax ay
+        set candidates 0
+        foreach inst [dict get $free $kind] {
+            if {[dict exists $used [$inst getName]]} {
+                continue
+            }
+            incr candidates
+            lassign [dict get $spare_centres [$inst getName]] x y
+            set distance [expr {hypot($x - $ax, $y - $ay)}]
+            if {$distance < $best_distance} {
+                set best [list $name $kind $inst]
+                set best_distance $distance
+            }
+        }
+        if {$candidates == 0} {
+            error "eco_metal: no spare $kind left for $name"
+        }
+    }
+    lassign $best name kind inst
+    dict unset pending $name
+    dict set used [$inst getName] 1
+    dict set assigned $name $inst
+    lappend eco_log [format "spare    %-12s %-8s %-22s %6.1f um from its anchor" $name $kind [$inst getName] $best_distance]
 }
 
 # ----------------------------------------------------------------- connections
@@ -231,27 +253,18 @@ foreach entry $rewires {
 eco_join_clock_and_chain [dict get $assigned $flop_name] [eco_find_inst $flop_reference]
 
 # ----------------------------------------------------------------- reach of each spare
-# The farthest pin that each used spare now shares a net with, driver or load.
+# The stage stops before the reroute when a used spare joins a pin beyond
+# SPARE_JOIN_MAX, and the report lists the reach of every spare.
+set beyond {}
 dict for {name inst} $assigned {
-    lassign [eco_centre $inst] x y
-    set farthest 0.0
-    set across ""
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_g*_lo [$net getName]]} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst} {
-                lassign [eco_centre [$other getInst]] ox oy
-                if {hypot($ox - $x, $oy - $y) > $farthest} {
-                    set farthest [expr {hypot($ox - $x, $oy - $y)}]
-                    set across [[$other getInst] getName]
-                }
-            }
-        }
+    set problem [eco_spare_reach $name $inst $SPARE_JOIN_MAX]
+    if {$problem ne ""} {
+        lappend beyond $problem
     }
-    lappend eco_log [format "reach    %-12s %-22s %6.1f um to %s" $name [$inst getName] $farthest $across]
+}
+if {[llength $beyond]} {
+    eco_write_log $reports/eco_metal.rpt
+    error "eco_metal: [join $beyond {; }]"
 }
 
 # ----------------------------------------------------------------- driven nets
