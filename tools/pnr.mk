@@ -144,10 +144,21 @@ report-clocks: $(REPORT_LAYOUT_DIR)/5_final.odb
 	CLOCK_CORNER=slow $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_slow.log scripts/report_clocks.tcl
 	CLOCK_CORNER=fast $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_fast.log scripts/report_clocks.tcl
 
-# Rewrites doc/bus_plan.rst, which is committed.
+# The plan is written beside the layout's reports and kept only when it
+# passes. bus-plan-doc copies it over the committed doc/bus_plan.rst, so a
+# release run leaves the checkout as it was.
+BUS_PLAN_FILE = $(REPORT_LAYOUT_DIR)/reports/bus_plan.rst
+
 bus-plan: $(REPORT_LAYOUT_DIR)/5_final.odb
-	mkdir -p $(REPORT_LAYOUT_DIR)/logs
-	$(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/bus_plan.log scripts/bus_plan.tcl
+	mkdir -p $(REPORT_LAYOUT_DIR)/logs $(REPORT_LAYOUT_DIR)/reports
+	rm -f $(BUS_PLAN_FILE)
+	BUS_PLAN_DOC=$(abspath $(BUS_PLAN_FILE)).new \
+	    $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/bus_plan.log scripts/bus_plan.tcl
+	mv $(BUS_PLAN_FILE).new $(BUS_PLAN_FILE)
+
+bus-plan-doc:
+	@test -f $(BUS_PLAN_FILE) || { echo "bus-plan-doc: no passing plan at $(BUS_PLAN_FILE), run make bus-plan first"; exit 1; }
+	cp $(BUS_PLAN_FILE) doc/bus_plan.rst
 
 # Hold delay cells by class, after the tree and after routing.
 report-hold-cells: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/4_route.odb
@@ -168,7 +179,7 @@ report-scan-hops: $(LAYOUT_DIR)/3_1_tree.odb $(LAYOUT_DIR)/5_final.odb
 
 $(LAYOUT_DIR)/3_1_tree.odb: $(LAYOUT_DIR)/3_cts.odb
 
-.PHONY: report-cells report-clocks bus-plan report-hold-cells report-scan-hops
+.PHONY: report-cells report-clocks bus-plan bus-plan-doc report-hold-cells report-scan-hops
 
 # ----------------------------------------------------------------- self-tests of the layout checks
 # $(call expect_failure,LOG,MESSAGE,COMMAND): COMMAND must exit non-zero and
@@ -205,14 +216,17 @@ selftest-layout-reports:
 	$(call expect_failure,$(REPORT_TEST_DIR)/bus_small.log,bus_plan: FAIL,\
 	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/small $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
 
-# The final database with 300 extra M6 wires over the north row.
+# The final database with 300 extra M6 wires over the north row. The plan
+# reads the checksum of the final DEF beside its database, so the base's DEF
+# is linked there, although only the database holds the extra wires.
 selftest-bus-plan-limit: $(LAYOUT_DIR)/5_final.odb
 	rm -rf $(REPORT_TEST_DIR)/crowd
 	$(LAYOUT_ENV) LAYOUT_ODB=$(LAYOUT_DIR)/5_final.odb RESULTS_DIR=$(REPORT_TEST_DIR)/crowd \
 	    $(LAYPNR) -exit -no_splash $(REPORT_CASE)/crowd_m6.tcl
+	ln -s $(abspath $(LAYOUT_DIR)/final.def) $(REPORT_TEST_DIR)/crowd/final.def
 	$(call expect_failure,$(REPORT_TEST_DIR)/bus_crowd.log,bus_plan: FAIL M6 over an SRAM row exceeds,\
 	    $(REPORT_TEST_ENV) RESULTS_DIR=$(REPORT_TEST_DIR)/crowd LAYOUT_SPEF=$(LAYOUT_DIR)/5_final.spef $(REPORT_TEST_PNR) scripts/bus_plan.tcl)
-	rm -f $(REPORT_TEST_DIR)/crowd/5_final.odb
+	rm -f $(REPORT_TEST_DIR)/crowd/5_final.odb $(REPORT_TEST_DIR)/crowd/final.def
 
 # A missing database, and a text file in place of one.
 selftest-hold-reports:
@@ -226,7 +240,19 @@ selftest-hold-reports:
 	$(call expect_failure,$(REPORT_TEST_DIR)/hops_unreadable.log,scan_hops: FAIL cannot read,\
 	    $(REPORT_TEST_ENV) LAYOUT_ODB=tests/cases/hold_cells_bad/not_a_database.odb $(REPORT_TEST_PNR) scripts/scan_hops.tcl)
 
-.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-reports
+# A spare that joins a pin 118.9 um away must stop the metal-only ECO, and
+# one whose farthest pin is 10 um away must pass.
+ECO_REACH_CASE := tests/cases/eco_reach
+
+selftest-eco-reach:
+	mkdir -p $(REPORT_TEST_DIR)
+	REACH_SPARE=spare_g00_nand2_0 $(LAYOUT_ENV) $(REPORT_TEST_PNR) $(ECO_REACH_CASE)/check_reach.tcl \
+	    > $(REPORT_TEST_DIR)/reach_near.log 2>&1
+	grep -F 'eco_reach: PASS' $(REPORT_TEST_DIR)/reach_near.log
+	$(call expect_failure,$(REPORT_TEST_DIR)/reach_far.log,eco_reach: FAIL spare spare_g00_nand2_1 (gate far) joins u_regs.far/D 118.9 um away,\
+	    REACH_SPARE=spare_g00_nand2_1 $(LAYOUT_ENV) $(REPORT_TEST_PNR) $(ECO_REACH_CASE)/check_reach.tcl)
+
+.PHONY: selftest-floorplan selftest-layout-reports selftest-bus-plan-limit selftest-hold-reports selftest-eco-reach
 
 # ----------------------------------------------------------------- hand-off views
 # Every view comes from the routed database. The timing models are written

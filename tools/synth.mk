@@ -128,6 +128,32 @@ equiv: $(EQUIV_DIR)/pass
 
 CLEAN_DIRS += $(BUILD)/synth_size.txt
 
+# ---------------------------------------------------------------- cell area
+# Cells by structure and by unit in the synthesized and the final netlist.
+# Both are read as they stand, so a missing one fails the report instead of
+# starting synthesis or layout. The LEF sizes give the area of the fill,
+# decap and tap cells, which stay out of the total.
+AREA_DIR  := $(BUILD)/area
+AREA_LEFS := $(foreach flavour,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+AREA_CASE := tests/cases/area_bad
+
+area-report:
+	mkdir -p $(AREA_DIR)
+	rm -f $(AREA_DIR)/area_synth.txt $(AREA_DIR)/area_final.txt
+	python3 scripts/area_report.py $(SYNTH_NETLIST) --liberty $(SYNTH_LIBS) --out $(AREA_DIR)/area_synth.txt
+	python3 scripts/area_report.py $(LAYOUT_DIR)/5_final.v --liberty $(SYNTH_LIBS) --lef $(AREA_LEFS) \
+	    --out $(AREA_DIR)/area_final.txt
+
+# A netlist with a cell that has no Liberty area, and a missing netlist.
+selftest-area-report:
+	mkdir -p $(AREA_DIR)
+	! python3 scripts/area_report.py $(AREA_CASE)/unknown_cell.v --liberty $(SYNTH_LIBS) > $(AREA_DIR)/selftest_unknown.log
+	grep -F 'area_report: FAIL cell types with no area in the Liberty files: MUX2x1_ASAP7_75t_L' $(AREA_DIR)/selftest_unknown.log
+	! python3 scripts/area_report.py $(AREA_CASE)/missing.v --liberty $(SYNTH_LIBS) > $(AREA_DIR)/selftest_missing.log
+	grep -F 'area_report: FAIL cannot read $(AREA_CASE)/missing.v' $(AREA_DIR)/selftest_missing.log
+
+.PHONY: area-report selftest-area-report
+
 # ---------------------------------------------------------------- installed tools
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad sta verilator yosys klayout sby yosys-smtbmc yices-smt2
 
