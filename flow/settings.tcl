@@ -14,9 +14,10 @@ set DIE_ASPECT_RANGE         {1.99 2.01}
 set CORE_MARGIN              2.16
 set PLACE_SITE               asap7sc7p5t
 
-# Core area in um2, fixed at RTL freeze from 66% utilization of the netlist
-# with its scan flops. The outline never grows.
-set CORE_AREA                64397.8
+# Core area in um2. Release 1.2 takes the largest 2:1 die of whole rows
+# within 60,142 um2 (626 rows), derived in the floorplan document from the
+# recovered netlist. The outline never grows.
+set CORE_AREA                57800.0
 
 # ----------------------------------------------------------------- macros
 # Bank number and side (a: dynamic SRAM A, b: static SRAM B) are taken from
@@ -93,6 +94,8 @@ set CAP_MARGIN               10
 # below, all LVT.
 set SPARE_PITCH              {30.0 23.0}
 set SPARE_REACH              25.0
+# Farthest pin that a used spare may join, in um (Floorplan document, section 13)
+set SPARE_JOIN_MAX           95.0
 set SPARE_TIE_LOW            TIELOx1_ASAP7_75t_L
 #   kind      master                   count
 set SPARE_MIX {
