@@ -18,6 +18,10 @@ yosys formalff -declockgate
 yosys opt_clean
 yosys select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 
+# The bank merge shares plain registers only, so a register array left as a
+# memory would start the two banks apart.
+yosys select -assert-none t:\$mem* t:\$memrd* t:\$memwr*
+
 # SRAM pins and every register output
 yosys expose -evert bank/t:sram_256x64
 yosys expose -dff bank/w:*

@@ -2,9 +2,10 @@
 # ============================================================================
 # run_sweep.sh -- one sweep-data proof of one bank
 # ============================================================================
-# Usage: formal/run_sweep.sh BANK VARIANT pass|fail [FOLDER]
+# Usage: formal/run_sweep.sh BANK VARIANT pass|fail [FOLDER] [ASSERTION]
 # Exits 0 only when the proof ended as expected: a pass by k-induction, or a
-# failed assertion with a counterexample. An error or a time-out exits 1.
+# failed assertion with a counterexample, whose name must match ASSERTION
+# where one is given. An error or a time-out exits 1.
 
 set -eo pipefail
 
@@ -12,6 +13,7 @@ bank=$1
 variant=$2
 expect=$3
 root=${4:-build/formal/sweep}
+assertion=${5:-}
 folder=$root/bank${bank}_$variant
 repo=$(pwd)
 
@@ -36,7 +38,8 @@ if [ "$expect" = pass ] && [ "$status" -eq 0 ] && grep -q "successful proof by k
   echo "sweep proof bank $bank $variant: PASS by k-induction, $seconds s"
   exit 0
 fi
-if [ "$expect" = fail ] && [ "$status" -eq 2 ] && [ -n "$failed" ]; then
+if [ "$expect" = fail ] && [ "$status" -eq 2 ] && [ -n "$failed" ] \
+   && { [ -z "$assertion" ] || grep -Eq "failed assertion [^ ]*($assertion)" <<< "$failed"; }; then
   echo "sweep proof bank $bank $variant: FAIL as expected, $seconds s, $failed"
   exit 0
 fi

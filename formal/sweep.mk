@@ -17,7 +17,8 @@ proof-sweep:
 	  formal/run_sweep.sh $$bank static_fields pass $(SWEEP_ROOT) || exit 1; \
 	done
 
-# A sweep that leaves SRAM A alone, and a free handle, must both fail.
+# A sweep that leaves SRAM A alone, and a free handle, must both fail, each
+# on the assertion that it breaks.
 selftest-proof-sweep:
-	formal/run_sweep.sh 0 skip_a fail $(SWEEP_ROOT)
-	formal/run_sweep.sh 0 handle fail $(SWEEP_ROOT)
+	formal/run_sweep.sh 0 skip_a fail $(SWEEP_ROOT) 'swept_'
+	formal/run_sweep.sh 0 handle fail $(SWEEP_ROOT) 'same_cmpl

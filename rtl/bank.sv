@@ -373,15 +373,15 @@ module bank
   assign defer_head = defer_queue[defer_read_pointer];
 
   // ---------------------------------------------------------------- backlog list state
-  logic                list_valid [2];
-  logic [INDEX_W-1:0]  list_head [2];
-  logic                fill_list;
-  logic                serve_list;
-  logic                op_list;
-  logic                backlog_head_valid;
-  logic [INDEX_W-1:0]  backlog_head;
-  logic [7:0]          probe_pending;
-  logic [2:0]          ops_since_probe;
+  logic [1:0]              list_valid;
+  logic [1:0][INDEX_W-1:0] list_head;
+  logic                    fill_list;
+  logic                    serve_list;
+  logic                    op_list;
+  logic                    backlog_head_valid;
+  logic [INDEX_W-1:0]      backlog_head;
+  logic [7:0]              probe_pending;
+  logic [2:0]              ops_since_probe;
 
   // ---------------------------------------------------------------- operation select
   logic wb_ready;
