@@ -263,15 +263,15 @@ E2     A second metal-only ECO on the 1.1      medium       A spare is free only
        already drives the grant_held term,                  its output is open; a touched net with  spare_g14_aoi22_0 and spare_g27_flop0
        and left that net with no driver.                    loads must have one driver, else the    (Engineering change runs, section 3)
                                                             stage stops.
-E3     The scan trace counted a spare flop as  low          A spare flop is unused only with every  The faulty netlist now fails the trace
-       unused when its name and clock net                   input on its tie net and its output     ("1 scan flops on no chain"); run by
-       began with spare\_, so a used flop                   open.                                   hand, not part of make selftest
-       taken off its chain still passed.
-E4     Nothing bounds how far an ECO gate      low          The metal-only ECO reports each used    eco_metal.rpt (farthest pin 93.8 um,
-       lands from the logic it joins: six                   spare's farthest pin; timing is judged  the OR2 of the grant_held term); the
-       gates of the 1.1 patch are 25.7 to                   by sign-off. Open: no limit is          sign-off slack of release 1.1
-       34.1 um from their anchors, and a                    checked, and spares are taken one at
-       group holds one AO22, one AND2 and                   a time in list order.
+E3     The scan trace counted a spare flop as  low          A spare flop is unused only with every  make selftest-scan-trace: a netlist
+       unused when its name and clock net                   input on its tie net and its output     with a used spare flop off its chain
+       began with spare\_, so a used flop                   open.                                   must fail ("1 scan flops on no
+       taken off its chain still passed.                                                            chain"), its unused twin must pass
+E4     Nothing bounds how far an ECO gate      low          The metal-only ECO pairs gates and      make selftest-eco-reach (a spare
+       lands from the logic it joins: six                   spares nearest first and stops when a   118.9 um away must stop the stage);
+       gates of the 1.1 patch are 25.7 to                   used spare joins a pin beyond 95 um,    the 1.1 gate list on the 1.1 base
+       34.1 um from their anchors, and a                    the wire that a new path can afford     passed at 90.9 um, and stopped with
+       group holds one AO22, one AND2 and                   (Floorplan, section 13).                the limit set to 60 um
        two NAND2.
 E5     A grant that waits at its lane through  low          None: the bit follows its definition,   core_reset, both_resets (the model
        the SRAM sweep sets STATUS[3] one edge               since the readies rise one edge after   expects the bit after a waiting

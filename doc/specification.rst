@@ -73,7 +73,7 @@ Setup, completion   setup_cmpl      setup skid buffer, setup credits per      2,
 Bank (16)           bank,           grant, setup and write-back queues,       16 x 2,200   16 x 6,672
                     sram_256x64     read-modify-write engine over SRAM A
                                     and B, candidate and deferred queues,
-                                    backlog bitmap, init sweep
+                                    backlog lists, init sweep
 Row merge (2)       row_merge       8 to 1 candidate merge, S6 station        no figure    2 x 931
 Ranked list         rank_list       RANK_ENTRIES sorted entries, insert       340 an       13,099
                                     register and arbiter, head update,        entry
@@ -89,9 +89,10 @@ Top level           tx_sched,       row-bus stations for grants, setups and   in
                     reset_pipe
 ==================  ==============  ========================================  ===========  ===========
 
-The 16 banks range from 6,615 to 6,750 cells and hold 81% of the cells. A bank has
-about 1,820 flops: the grant, setup and write-back queues, the candidate and deferred queues, the 256-bit backlog bitmap and
-the operation registers. Every flop is a DFFHQN with only an inverted output, so a
+The 16 banks range from 6,615 to 6,750 cells and hold 81% of the cells. A bank had
+about 1,820 flops in release 1.1 (the grant, setup and write-back queues, the
+candidate and deferred queues, the 256-bit backlog bitmap and the operation
+registers) and has 1,544 since release 1.2 replaced the bitmap (section 11). Every flop is a DFFHQN with only an inverted output, so a
 flop read in true form needs an inverter as well. Section 9.6 gives how
 RANK_ENTRIES was set.
 
@@ -153,7 +154,9 @@ Bits     Field
 [51]     valid
 [52]     listed
 [53]     backlog
-[63:54]  zero
+[61:54]  link, the next word of the backlog list
+[62]     link valid
+[63]     zero
 =======  ===============================================
 
 SRAM B holds the static part, written only by a setup. Its word is laid out as
@@ -204,13 +207,21 @@ chooses among them in the order below.
 A setup and a COMPLETE write-back both make a completion only from an empty
 completion register, so each waits while the register is full.
 
-Each bank mirrors the backlog flags of SRAM A in a 256-bit bitmap of flops and finds
-the next backlogged word with a rotating find-first in two registered steps. The
-first step picks the group of 16 words (a later word in the group of the start, or
-else the next group that holds one), and the second the word inside it. A change of
-the bitmap is applied one edge after the SRAM write, and a probe waits until both
-steps have seen every change and every move of the start, which keeps the bitmap
-off the read-to-write path.
+Each bank keeps its backlogged words in two lists, linked through the link field
+of SRAM A, and holds only the head index and a valid flag of each list and the
+choice of the list to fill. A write that sets a word's backlog flag pushes the word
+onto the fill list: the word takes that list's head as its link and becomes the
+head. The push writes only the word that the operation writes anyway, so it costs
+no SRAM access. A probe serves the other list, or the fill list while the other is
+empty, and reads the head word. When its write clears the flag (re-admitted, or no
+longer eligible) the head moves to the word's link, and when the candidate
+overflows again the flag and the head stay. A probe that serves the fill list turns
+it into the served list, and new backlog then fills the other. Every other write of
+a backlogged word keeps its link, and only a probe clears a backlog flag. A message
+therefore waits at most one round of probes, newest first within a round. A pending
+probe is dropped only while both lists are empty and no operation is in flight.
+Release 1.1 mirrored the flags in a 256-bit bitmap of flops with a rotating
+find-first (section 11).
 
 After core_rst_n is released, each bank writes all 256 words of A and B to zero,
 which takes 256 cycles. The grant and setup readies stay low until every bank has
@@ -352,8 +363,8 @@ checks each of them at the ports.
 7. The refill unit probes banks with backlog round robin, while the list has free
    places and with no more probes outstanding than free places. It also probes at
    least once every 16 cycles while backlog exists, even when the list is full, so
-   short messages in the backlog are not starved. A bank's find-first starts after
-   the last index it re-admitted (section 4). A re-admitted message is an ordinary
+   short messages in the backlog are not starved. A bank serves its backlog in
+   rounds, newest first within a round (section 4). A re-admitted message is an ordinary
    candidate and may evict or bounce. Probes keep at least one bank operation in
    eight, so a grant flood into one bank cannot stop refill.
 8. A new MAX_CHUNK value is taken into use only at an edge at which the list is
@@ -501,7 +512,11 @@ The bank's read-to-write path starts at the SRAM clock and ends at its setup. Th
 SRAM has only a typical view, which takes a 10% derate, so its 240 ps clock to
 output and 55 ps setup count as 325 ps. That leaves 826 - 325 = 501 ps, or 477 ps
 after the 5% derate, for the update logic and wires in the bank. These figures rest
-on the typical-only SRAM model and are estimates.
+on the typical-only SRAM model and are estimates. Since release 1.2 the path also
+ends at the heads of the two backlog lists, which load at the write edge when the
+update logic sets or clears a backlog flag (section 4). Synthesis estimated these
+endpoints at -8.2 ps, and the worst paths of the sign-off run list them when they
+are among the ten worst.
 
 9.3 Insert path
 ---------------
@@ -862,3 +877,124 @@ Worst paths                   The ten worst setup and hold endpoints at each cor
                               in OpenSTA on the netlist and parasitics that sign-off
                               exported (make worst-paths).
 ============================  ================================================================
+
+11 Area recovery
+================
+
+Release 1.2 keeps the function, the rate and the latency of release 1.1 in a die
+of at most 60,142 um2, 0.90 of the outline frozen with the RTL. The die is priced
+by area, and the cells and SRAMs of release 1.1 filled 74.95% of its core after
+routing. The area report (make area-report, run record Cell area by structure and
+unit) was read on release 1.0's synthesized netlist and on release 1.1's base
+layout before any change. It gives the causes that are weighed below.
+
+11.1 Where the area was
+-----------------------
+
+The table below gives the synthesized standard-cell area of release 1.1 by the
+structures that the recovery could touch. A bank's structure holds its entries
+with their pointers, counts and select logic.
+
+===============================  ===========  ============  =================
+Structure                        Flops        Area (um2)    Share of cells
+===============================  ===========  ============  =================
+Backlog bitmap, 16 banks         4,688        3,631.6       17.3%
+Grant queue, 16 banks            11,248       5,000.2       23.8%
+Write-back queue, 16 banks       4,528        2,324.5       11.0%
+Candidate queue, 16 banks        3,104        1,942.7       9.2%
+Setup queue, 16 banks            2,432        954.0         4.5%
+Deferred queue, 16 banks         1,184        520.8         2.5%
+Inverters behind a QN output     --           442.8         2.1%
+Clock gates                      --           172.4         0.8%
+All cells                        36,283       21,038.5      100%
+===============================  ===========  ============  =================
+
+After layout the scan flops add 2,645 um2, buffers 1,326 um2 (626 um2 of them in
+the clock tree), hold cells 152 um2 and the spare cells 154 um2.
+
+11.2 Recoveries weighed
+-----------------------
+
+Each recovery below was measured by synthesis of the changed RTL or read from
+the netlist and the queue probe. Savings are synthesized figures for the whole
+block, before scan.
+
+**Backlog lists in SRAM A (taken).** The requirements keep the backlog flag in
+SRAM A, and the bitmap only mirrored it so that a probe could find the next
+backlogged word. Each bank now keeps two lists of its backlogged words, linked
+through the spare bits of SRAM A (section 4), and holds only the two heads, their
+valid flags and the choice of the list to fill. The change saves 4,368 flops and
+3,439 um2 (215 um2 a bank). A push writes only the word that the operation writes
+anyway, and a probe is one read-modify-write of the head word as before, so the
+bank's SRAM bandwidth, the rate and the latency are unchanged. The find-first,
+which was the bank's worst path in the first synthesis, is gone. The link adds a
+2-to-1 select on SRAM A's write data, chosen by the flag as read, and the list
+heads load from the update logic at the write edge, which puts them on the
+read-to-write path that the bitmap was kept off (section 9.2). Scan loses the
+bitmap's flops. The order of re-admission changes from rotating index order to
+rounds: probes serve one list, newest first, while new backlog fills the other,
+and the lists swap when the served one is empty, so no message waits behind
+backlog that came after it for more than one round. The locked bench passes, and
+a bank bench (make bench-bank) checks the lists against SRAM A's flags.
+
+**Bank number out of registers (taken).** The candidate and completion
+registers carried the bank's constant number in the message ID, and synthesis
+keeps constant registers by policy. The index alone is stored now. The change
+saves 192 flops and about 75 um2 and has no other effect.
+
+**Queue slots stored in complement (not taken).** ASAP7 flops have only a QN
+output, and 9,643 inverters sat behind one. Storing each queue slot inverted, so
+that the QN output gives the true value, made every queue larger by 0.6 to
+7.3 um2 a bank, because synthesis had already folded these inverters into the
+read select. The inverters behind a QN output fell to 5,606 with the bitmap.
+
+**Grant queue bits (not taken).** An entry holds the index, offset, priority and
+flow of a grant, 43 bits. The bank number is not stored, since the intake
+decodes it. SRAM A and B hold the message's own priority and flow, but the
+grant's flow must be compared with the stored one (a grant of another flow is
+dropped and counted), and the grant's priority may replace the stored one, so
+no field can be left out.
+
+**Grant merge (not taken).** Two grants for one message that wait in the same
+queue could merge into one entry. This saves no flop unless the queue can be
+halved to 8 entries, since the pointers need a power-of-two depth, and the
+random-ID workload holds 16 grant credits for one bank. The measured merge
+opportunity is given in the run record Queue peaks of release 1.2.
+
+**Write-back, candidate, setup and deferred queues (not taken).** The probe
+(make workload-peaks) found the candidate queue (2), the setup queue (2) and the
+deferred queue (8) full in the workload runs, so none can shrink without more
+bank operations or held lanes. The write-back queue held at most 3 of 8 entries,
+but up to 5 of its 8 credits were out at once, and 4 credits left the list head
+waiting in the workload (run record Workload rate at each list size). The
+candidate's key, credit and sent offset are each needed by the list.
+
+**Hold cells and repair buffers (no change).** Hold cells take 0.6% of the cell
+area after layout and repair buffers 5%. The smaller outline shortens the row
+buses, which is where the stations' buffers are. Their figures after layout are
+in the release record.
+
+**Clock gating granularity (no change).** Every queue slot has its own clock
+gate, which is also its write enable, so no slot bit needs a select that holds
+its value. One gate for a whole queue would save 15 gates (3.9 um2) in a grant
+queue but add a hold select to each of its 688 bits (about 60 um2).
+
+11.3 Result
+-----------
+
+The table below compares the synthesized netlists of release 1.1 and release 1.2
+(make synth, make area-report). Cells are standard cells, without the 32 SRAMs
+that the cell counts of sections 1 and 9.6 include.
+
+===============================  =============  =============
+Figure                           Release 1.1    Release 1.2
+===============================  =============  =============
+Cells                            130,544        104,020
+Flops                            36,283         31,724
+Standard-cell area               21,038.5 um2   17,507.8 um2
+Inverters behind a QN output     9,643          5,606
+One bank                         1,066.0 um2    846.5 um2
+===============================  =============  =============
+
+The standard-cell area falls by 16.8% before scan. The outline that this netlist
+needs is derived in the floorplan document, section 2.

@@ -68,3 +68,10 @@ reason = "registers are 32-bit words, so the byte address bits 1 and 0 are ignor
 what   = "constant_output"
 names  = ["cmpl_data[30]", "cmpl_data[31]"]
 reason = "completion bits 31 and 30 are reserved and driven 0 (Interface specification, section 3.3)"
+
+# ---------------------------------------------------------------- goals
+# Release 1.2: the die at 0.90 of the outline frozen with the RTL. The locked
+# 66,824.4 um2 stays the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max    = 60142
