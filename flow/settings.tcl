@@ -125,8 +125,10 @@ set MACRO_CLOCK_PIN          clk
 set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
 set SRAM_CLOCK_TAP_PATTERN   {^ICG}
 # Routing took up to 3.6 ps of fast-corner hold between the global-route
-# estimate and the extracted layout, so 6 ps keeps about 2.4 ps after it.
-set HOLD_MARGIN              6
+# estimate and the extracted layout. A repair margin of 10 ps gave the fast
+# corner +8.3 ps in sign-off on the release 1.2 outline, against +7.1 ps at
+# 6 ps, for 77 more cells.
+set HOLD_MARGIN              10
 set HOLD_BUFFER_CELLS        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set REPAIR_CORNERS           {SS FF}
 set CLOCK_BALANCE_CLOCKS     {core_clk axi_clk}
