@@ -119,6 +119,7 @@ ci:
 	        echo "==== $$key: OPEN, listed: $$(grep "^$$key[[:space:]]" $(PENDING) | head -1)"; \
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
+	step bank_bench $(MAKE) --no-print-directory bench-bank; \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
@@ -145,7 +146,7 @@ check-route: route
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
              selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
-             selftest-eco-reach
+             selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
