@@ -60,6 +60,55 @@ bench: $(BENCH_BINARY)
 bench-one: $(BENCH_BINARY)
 	$(BENCH_BINARY) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=0.851
 
+# ---------------------------------------------------------------- bank backlog lists
+# One bank on its own, checked at its ports and its SRAM A words
+# (bank_backlog_tb), and the round bound of its backlog under bounces
+# (bank_round_tb). The self-tests build them on copies of the bank whose
+# grants drop the link of a backlogged word, and whose lists never swap,
+# and each run must fail.
+BANK_BENCH_DIR   := $(BENCH_DIR)/bank
+BANK_BENCH_SEED  ?= 1
+BANK_BENCH_RTL   := rtl/tx_sched_pkg.sv rtl/bank.sv rtl/clock_gate.sv rtl/sram_256x64.sv
+BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb
+BANK_BENCH_OTHER := $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(BENCH_MODELS) $(BANK_BENCH_TOPS:%=tb/%.sv)
+BANK_BENCH_BAD   := $(BANK_BENCH_DIR)/selftest
+
+# $(call bank_bench_build,FOLDER,BANK_FILE,TOP)
+bank_bench_build = mkdir -p $(1) && verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module $(3) -Mdir $(1)/obj_$(3) -o ../$(3) \
+                   $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(2) $(BENCH_MODELS) tb/$(3).sv \
+                   > $(1)/verilator_build_$(3).log 2>&1 || (tail -40 $(1)/verilator_build_$(3).log; exit 1)
+
+$(BANK_BENCH_DIR)/%_tb: $(BANK_BENCH_RTL) $(BANK_BENCH_OTHER)
+	$(call bank_bench_build,$(BANK_BENCH_DIR),rtl/bank.sv,$*_tb)
+
+bench-bank: $(BANK_BENCH_TOPS:%=$(BANK_BENCH_DIR)/%)
+	$(BANK_BENCH_DIR)/bank_backlog_tb +verilator+seed+$(BANK_BENCH_SEED) > $(BANK_BENCH_DIR)/run.log 2>&1 \
+	  || { grep -v '^- ' $(BANK_BENCH_DIR)/run.log | tail -25; exit 1; }
+	grep -v '^- ' $(BANK_BENCH_DIR)/run.log
+	grep -q '^BANK BACKLOG PASS' $(BANK_BENCH_DIR)/run.log
+	$(BANK_BENCH_DIR)/bank_round_tb > $(BANK_BENCH_DIR)/round.log 2>&1 || { tail -5 $(BANK_BENCH_DIR)/round.log; exit 1; }
+	cat $(BANK_BENCH_DIR)/round.log
+	grep -q '^BANK ROUND PASS' $(BANK_BENCH_DIR)/round.log
+
+selftest-bench-bank:
+	mkdir -p $(BANK_BENCH_BAD)/link $(BANK_BENCH_BAD)/swap
+	sed 's/^\( *state_new\.link_valid *= *\)link_valid_new;/\1link_valid_new \&\& !op_grant;/' rtl/bank.sv \
+	  > $(BANK_BENCH_BAD)/link/bank.sv
+	grep -q 'link_valid_new && !op_grant;' $(BANK_BENCH_BAD)/link/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/link,$(BANK_BENCH_BAD)/link/bank.sv,bank_backlog_tb)
+	! $(BANK_BENCH_BAD)/link/bank_backlog_tb +verilator+seed+$(BANK_BENCH_SEED) > $(BANK_BENCH_BAD)/link/run.log 2>&1
+	grep -m 3 'BANK BACKLOG ERROR' $(BANK_BENCH_BAD)/link/run.log
+	grep -q 'BANK BACKLOG ERROR.* changed its link' $(BANK_BENCH_BAD)/link/run.log
+	sed 's/^\( *fill_list *<= *\)!fill_list;/\1fill_list;/' rtl/bank.sv > $(BANK_BENCH_BAD)/swap/bank.sv
+	grep -q 'fill_list <= fill_list;' $(BANK_BENCH_BAD)/swap/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/swap,$(BANK_BENCH_BAD)/swap/bank.sv,bank_round_tb)
+	! $(BANK_BENCH_BAD)/swap/bank_round_tb > $(BANK_BENCH_BAD)/swap/round.log 2>&1
+	grep 'BANK ROUND ERROR' $(BANK_BENCH_BAD)/swap/round.log
+	@echo "selftest-bench-bank: the banks that drop the link on a grant and never swap their lists were rejected"
+
+.PHONY: bench-bank selftest-bench-bank
+
 # ---------------------------------------------------------------- workload at each list size
 # The bench may not override parameters, so each size builds from a copy of
 # the top with its RANK_ENTRIES default changed. Each size runs the workload
@@ -110,12 +159,13 @@ PROBE_SEEDS   ?= 8
 PROBE_SPREAD  ?= 1
 PROBE_DIR     := $(BENCH_DIR)/probe_$(PROBE_ENTRIES)
 
-$(PROBE_DIR)/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh
+$(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh
 	mkdir -p $(@D)/tb
 	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/queue_probe.svh $(@D)/tb/
 	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
 	    if (i == last) print "  `include \"queue_probe.svh\""; print line[i] } }' tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
-	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $(PROBE_ENTRIES)/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $*/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
+	grep -q 'parameter int RANK_ENTRIES = $*$$' $(@D)/tx_sched.sv
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tx_sched_tb +incdir+$(@D)/tb -Mdir $(@D)/obj -o ../tx_sched_tb \
 	  $(filter-out rtl/tx_sched.sv,$(RTL_FILES)) $(@D)/tx_sched.sv $(BENCH_MODELS) \
@@ -129,6 +179,129 @@ workload-probe: $(PROBE_DIR)/tx_sched_tb
 	grep -q '^PROBE bank 15' $(PROBE_DIR)/workload.log
 
 .PHONY: workload-probe
+
+# ---------------------------------------------------------------- queue peaks
+# The probe copy at each list size runs both workloads over PEAK_SEEDS
+# windows, PEAK_JOBS runs at a time, and the table lists every queue's peak.
+# The binaries are built one after the other first, because each build
+# already takes BENCH_THREADS. A run fails the target when a queue of
+# PEAK_QUEUES has no peak line, when the grant merge or backlog wait line is
+# missing, when the bench does not pass, or when a grant lane was held or
+# the descriptor lane had a gap.
+PEAK_SIZES  ?= 32 48 128 160
+PEAK_SEED   ?= 1
+PEAK_SEEDS  ?= 40
+PEAK_JOBS   ?= 4
+PEAK_DIR    := $(BENCH_DIR)/peaks
+PEAK_RUNS   := $(foreach size,$(PEAK_SIZES),$(size)/spread $(size)/random)
+PEAK_QUEUES := bank.grant_count bank.grant_distinct grant_intake.credit bank.setup_count setup_cmpl.setup_credit \
+               bank.wb_count rank_list.wb_credits bank.cand_count bank.defer_count bank.backlog \
+               bank.cmpl_valid grant_intake.skid_count setup_cmpl.skid_count setup_cmpl.pool_credit \
+               setup_cmpl.store rank_list.cmpl_credits u_row_merge_north.station \
+               u_row_merge_south.station rank_list.insert_valid rank_list.entry_valid \
+               rank_list.desc_credits transmit.queue_count backlog_refill.outstanding
+
+define peak_run
+@mkdir -p $(@D)
+@start=$$(date +%s); \
+$< +test=workload +seed=$(PEAK_SEED) +seeds=$(PEAK_SEEDS) +spread_ids=$(1) +period_ns=0.851 > $@ 2>&1 || true; \
+echo $$(( $$(date +%s) - start )) > $(@:.log=.seconds); \
+echo "$(@:$(PEAK_DIR)/%.log=%): $$(grep -c '^PROBE peak ' $@) peak lines, $$(cat $(@:.log=.seconds)) s"
+endef
+
+$(PEAK_DIR)/%/spread.log: $(BENCH_DIR)/probe_%/tx_sched_tb
+	$(call peak_run,1)
+
+$(PEAK_DIR)/%/random.log: $(BENCH_DIR)/probe_%/tx_sched_tb
+	$(call peak_run,0)
+
+workload-peaks: $(foreach size,$(PEAK_SIZES),$(BENCH_DIR)/probe_$(size)/tx_sched_tb)
+	@start=$$(date +%s); \
+	rm -f $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log $(PEAK_DIR)/$(run).seconds); \
+	$(MAKE) --no-print-directory -j $(PEAK_JOBS) $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log); \
+	echo "workload-peaks: $(words $(PEAK_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+	@$(MAKE) --no-print-directory peaks-table
+
+# Where a queue's depth differs between runs, as the list's does, each cell
+# gives peak/depth.
+PEAK_TABLE := $(PEAK_DIR)/peaks.txt
+
+peaks-table:
+	@mkdir -p $(dir $(PEAK_TABLE))
+	@failed=0; table=$(PEAK_TABLE); \
+	{ printf '%-28s %-7s' queue depth; printf ' %-11s' $(subst /,-,$(PEAK_RUNS)); printf '\n'; } > $$table; \
+	for queue in $(PEAK_QUEUES); do \
+	  peaks=(); depths=(); \
+	  for run in $(PEAK_RUNS); do \
+	    found=$$(awk -v queue=$$queue '$$1 == "PROBE" && $$2 == "peak" && $$3 == queue && $$5 == "of" { print $$4, $$6 }' \
+	             $(PEAK_DIR)/$$run.log 2>/dev/null | tail -1 || true); \
+	    if [ -z "$$found" ]; then peaks+=(missing); depths+=(-); failed=1; \
+	    else peaks+=($${found% *}); depths+=($${found#* }); fi; \
+	  done; \
+	  depth=$$(printf '%s\n' "$${depths[@]}" | grep -v '^-$$' | sort -u | tr '\n' ' ' || true); \
+	  case "$$depth" in *' '?*) depth=varies ;; '') depth=- ;; *) depth=$${depth% } ;; esac; \
+	  printf '%-28s %-7s' $$queue $$depth >> $$table; \
+	  for index in "$${!peaks[@]}"; do \
+	    cell=$${peaks[$$index]}; \
+	    if [ $$depth = varies ] && [ $$cell != missing ]; then cell=$$cell/$${depths[$$index]}; fi; \
+	    printf ' %-11s' $$cell >> $$table; \
+	  done; \
+	  printf '\n' >> $$table; \
+	done; \
+	for row in windows cycles held gaps verdict grants index flow wait longest seconds; do \
+	  case $$row in \
+	    windows) label="measured windows" ;; cycles) label="measured cycles" ;; \
+	    held) label="held lane-cycles" ;; gaps) label="descriptor gaps" ;; \
+	    verdict) label="bench verdict" ;; seconds) label="run seconds" ;; \
+	    grants) label="grants to a bank" ;; index) label="same index waiting" ;; \
+	    flow) label="same index and flow" ;; wait) label="backlog wait mean" ;; longest) label="backlog wait max" ;; \
+	  esac; \
+	  printf '%-28s %-7s' "$$label" - >> $$table; \
+	  for run in $(PEAK_RUNS); do \
+	    log=$(PEAK_DIR)/$$run.log; \
+	    summary=$$(sed -n 's/^workload: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) lane-cycles held by ready, \([0-9]*\) descriptor lane gaps$$/\1 \2 \3/p' \
+	               $$log 2>/dev/null | tail -1 || true); \
+	    case $$row in \
+	      windows) cell=$$(echo $$summary | cut -d' ' -f1); [ "$$cell" = $(PEAK_SEEDS) ] || failed=1 ;; \
+	      cycles) cell=$$(sed -n 's/^PROBE measured cycles \([0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -1 || true) ;; \
+	      held) cell=$$(echo $$summary | cut -d' ' -f2); [ "$$cell" = 0 ] || failed=1 ;; \
+	      gaps) cell=$$(echo $$summary | cut -d' ' -f3); [ "$$cell" = 0 ] || failed=1 ;; \
+	      verdict) cell=fail; \
+	        if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q '^BENCH FAIL' $$log; then cell=pass; else failed=1; fi ;; \
+	      seconds) cell=$$(cat $(PEAK_DIR)/$$run.seconds 2>/dev/null || true) ;; \
+	      grants) cell=$$(awk '/^PROBE merge grants / { cell = $$4 } END { print cell }' $$log 2>/dev/null || true) ;; \
+	      index) cell=$$(awk '/^PROBE merge grants / { cell = $$6 } END { print cell }' $$log 2>/dev/null || true) ;; \
+	      flow) cell=$$(awk '/^PROBE merge grants / { cell = $$8 } END { print cell }' $$log 2>/dev/null || true) ;; \
+	      wait) cell=$$(awk '/^PROBE backlog_wait mean / { cell = $$4 } END { print cell }' $$log 2>/dev/null || true) ;; \
+	      longest) cell=$$(awk '/^PROBE backlog_wait mean / { cell = $$6 } END { print cell }' $$log 2>/dev/null || true) ;; \
+	    esac; \
+	    case $$row in grants|index|flow|wait|longest) [ -n "$$cell" ] || failed=1 ;; esac; \
+	    printf ' %-11s' "$${cell:-missing}" >> $$table; \
+	  done; \
+	  printf '\n' >> $$table; \
+	done; \
+	sed -i 's/ *$$//' $$table; \
+	cat $$table; \
+	if [ $$failed = 1 ]; then echo "peaks-table: FAIL, see $$table"; exit 1; fi; \
+	echo "peaks-table: every run printed every queue's peak and passed"
+
+# Two bad logs: one run lacks the defer queue's peak line and the grant
+# merge line, the other held a grant lane. Each must fail the table for its
+# own reason.
+PEAK_CASE := tests/cases/peaks_bad
+
+selftest-workload-peaks:
+	@mkdir -p $(BENCH_DIR)
+	! $(MAKE) --no-print-directory peaks-table PEAK_DIR=$(PEAK_CASE) PEAK_RUNS=32/spread \
+	  PEAK_TABLE=$(BENCH_DIR)/selftest_peaks_missing.txt > $(BENCH_DIR)/selftest_peaks_missing.log 2>&1
+	grep -q '^bank.defer_count  *-  *missing *$$' $(BENCH_DIR)/selftest_peaks_missing.txt
+	grep -q '^same index waiting  *-  *missing *$$' $(BENCH_DIR)/selftest_peaks_missing.txt
+	! $(MAKE) --no-print-directory peaks-table PEAK_DIR=$(PEAK_CASE) PEAK_RUNS=32/random \
+	  PEAK_TABLE=$(BENCH_DIR)/selftest_peaks_held.txt > $(BENCH_DIR)/selftest_peaks_held.log 2>&1
+	grep -q '^held lane-cycles  *-  *3 *$$' $(BENCH_DIR)/selftest_peaks_held.txt
+	@echo "selftest-workload-peaks: both bad logs rejected"
+
+.PHONY: workload-peaks peaks-table selftest-workload-peaks
 
 # ---------------------------------------------------------------- Poppy, four-state
 $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
@@ -208,6 +381,21 @@ selftest-scan-shift: $(SCAN_RUN)/scan_chains.svh
 	grep -q 'SCAN SHIFT FAIL: 1 of' $(SCAN_SELFTEST)/se_low/sim.log
 	@echo "selftest-scan-shift: both faulty netlists rejected"
 
+# A used spare flop off its chain must fail the trace, and the same small
+# netlist with that spare unused must pass it.
+SCAN_SPARE_CASE := tests/cases/scan_spare
+
+selftest-scan-trace: $(SIMCHECK_CELLS)
+	@mkdir -p $(SCAN_SELFTEST)
+	python3 scripts/scan_chains.py --netlist $(SCAN_SPARE_CASE)/spare_unused.v --cells $(SIMCHECK_CELLS) \
+	  > $(SCAN_SELFTEST)/spare_unused.log
+	grep -q 'on chains 3, unused spares 1$$' $(SCAN_SELFTEST)/spare_unused.log
+	! python3 scripts/scan_chains.py --netlist $(SCAN_SPARE_CASE)/spare_used.v --cells $(SIMCHECK_CELLS) \
+	  > $(SCAN_SELFTEST)/spare_used.log
+	cat $(SCAN_SELFTEST)/spare_used.log
+	grep -q 'scan chains: FAIL: 1 scan flops on no chain, first spare_g00_flop0$$' $(SCAN_SELFTEST)/spare_used.log
+	@echo "selftest-scan-trace: the used spare off its chain was rejected, the unused one passed"
+
 # ---------------------------------------------------------------- reset X check
 # Four-state run of the RTL from unknown registers with idle inputs. The
 # self-test runs the same bench on a small module with one unreset register.
@@ -230,4 +418,4 @@ selftest-reset-xcheck:
 	grep -q 'RESET XCHECK FAIL: 1 of' $(RESET_XCHECK_DIR)/selftest.log
 	@echo "selftest-reset-xcheck: the unreset register was found"
 
-.PHONY: scan-shift selftest-scan-shift reset-xcheck selftest-reset-xcheck
+.PHONY: scan-shift selftest-scan-shift selftest-scan-trace reset-xcheck selftest-reset-xcheck
