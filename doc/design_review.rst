@@ -7,10 +7,15 @@ shown to break it, with its severity, the fix or the reason for none, and the te
 or run that covers it. Rows R1 to R19 were found before any RTL was written,
 rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
 later rework of the flow control and the surviving mutant, and rows E1 to E5 on
-the STATUS[3] change of release 1.1 and its ECO flow. That review also worked
+the STATUS[3] change of release 1.1 and its ECO flow, and rows F1 to F5 on the
+area recovery of release 1.2 (Specification, section 11). That review also worked
 through each reset alone, the STATUS read across axi_clk (timed at one core_clk
 period, +370 ps at the slow corner), the splice of the new flop into its scan
-chain and the timing of the new paths, and found them sound. Tests are runs of the testbench,
+chain and the timing of the new paths, and found them sound. The review of
+release 1.2 walked both backlog lists between operations in the bank bench over
+10 seeds (every backlogged word on exactly one list, no cycle), and found the
+probe accounting, the swap, core reset with backlog, stale link bits after a
+setup and the IDs that leave the bank sound. Tests are runs of the testbench,
 named as in the Specification, section 10.1. Layout items are covered by the layout
 run records in runs/. Where a case is not yet fully covered, the row says what is
 open and why.
@@ -279,4 +284,38 @@ E5     A grant that waits at its lane through  low          None: the bit follow
        readies rise an edge later. After a                  specification states it.                with no hold)
        reset with traffic waiting, the bit
        reads 1.
+F1     The sweep-data proof failed at step 0   medium       The heads are packed registers. The     make proof-sweep, make selftest-proof-
+       on the release 1.2 bank: the two list                preparation stops on any memory left    sweep
+       heads were register arrays, which the                in the bank, and the self-test must
+       proof's preparation kept as memories,                fail on the assertion that each bad
+       and the bank merge shares plain                      input breaks (swept\_ for a sweep that
+       registers only, so its two banks                     skips A, same_cmpl for a free handle).
+       started apart. Both bad inputs of its
+       self-test failed on the same check and
+       passed.
+F2     No test bounded the backlog round: a    medium       A bank bench of that case               make bench-bank; make selftest-bench-
+       bank whose lists never swap (one                     (bank_round_tb): the first message      bank builds the bank with the swap
+       stack, newest first) passed the bank                 must be re-admitted within 31 probes.   removed and must fail
+       bench and the 11 runs, but never re-                 It was re-admitted after 21.
+       admitted a message pushed before 20
+       others while every re-admitted message
+       bounced (1,250 probes).
+F3     The outline of release 1.2 was set      medium       The floorplan document derives the      make check-floorplan (core area,
+       without a derivation in the floorplan                outline from the recovered netlist      utilization); runs/outline_01.rst
+       document, which still gave release                   (section 2) and states the departure
+       1.1's figures. It starts at 73.1%                    from 66%: the die target of 60,142 um2
+       utilization, not the specification's                 fixes the outline, and the netlist
+       66%, and placed at 74.8% against the                 fills it at 73.1%.
+       floorplan check's 75%.
+F4     Section 11 gave 4,384 flops saved by    low          Figures corrected, and the counting     make area-report
+       the lists, against 4,368 (273 a bank,                stated.
+       since the list choice adds one flop),
+       and its cell counts left out the SRAMs
+       that sections 1 and 9.6 count.
+F5     Section 11 named only the link select   low          Sections 9.2 and 11.2 state the path.   make worst-paths in the release run
+       as a new path, but the list heads load               The layout meets it.
+       from the update logic at the write
+       edge, which puts them on the bank's
+       read-to-write path (-8.2 ps in the
+       synthesis estimate).
 =====  ======================================  ===========  ======================================  ======================================
