@@ -924,7 +924,7 @@ SRAM A, and the bitmap only mirrored it so that a probe could find the next
 backlogged word. Each bank now keeps two lists of its backlogged words, linked
 through the spare bits of SRAM A (section 4), and holds only the two heads, their
 valid flags and the choice of the list to fill. The change saves 4,368 flops and
-3,439 um2 (215 um2 a bank). A push writes only the word that the operation writes
+3,456 um2 (216 um2 a bank). A push writes only the word that the operation writes
 anyway, and a probe is one read-modify-write of the head word as before, so the
 bank's SRAM bandwidth, the rate and the latency are unchanged. The find-first,
 which was the bank's worst path in the first synthesis, is gone. The link adds a
@@ -946,7 +946,7 @@ saves 192 flops and about 75 um2 and has no other effect.
 output, and 9,643 inverters sat behind one. Storing each queue slot inverted, so
 that the QN output gives the true value, made every queue larger by 0.6 to
 7.3 um2 a bank, because synthesis had already folded these inverters into the
-read select. The inverters behind a QN output fell to 5,606 with the bitmap.
+read select. The inverters behind a QN output fell to 5,745 with the bitmap.
 
 **Grant queue bits (not taken).** An entry holds the index, offset, priority and
 flow of a grant, 43 bits. The bank number is not stored, since the intake
@@ -989,12 +989,12 @@ that the cell counts of sections 1 and 9.6 include.
 ===============================  =============  =============
 Figure                           Release 1.1    Release 1.2
 ===============================  =============  =============
-Cells                            130,544        104,020
+Cells                            130,544        104,321
 Flops                            36,283         31,724
-Standard-cell area               21,038.5 um2   17,507.8 um2
-Inverters behind a QN output     9,643          5,606
-One bank                         1,066.0 um2    846.5 um2
+Standard-cell area               21,038.5 um2   17,526.6 um2
+Inverters behind a QN output     9,643          5,745
+One bank                         1,066.0 um2    846.9 um2
 ===============================  =============  =============
 
-The standard-cell area falls by 16.8% before scan. The outline that this netlist
+The standard-cell area falls by 16.7% before scan. The outline that this netlist
 needs is derived in the floorplan document, section 2.
