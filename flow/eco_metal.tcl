@@ -249,8 +249,11 @@ foreach entry $rewires {
         [[output_pin [dict get $assigned [lindex $source 1]]] getNet]
 }
 
-# The flop joins the reference register's clock and a scan chain.
-eco_join_clock_and_chain [dict get $assigned $flop_name] [eco_find_inst $flop_reference]
+# A new flop joins the reference register's clock and a scan chain. A change
+# of logic alone has none.
+if {$flop_name ne ""} {
+    eco_join_clock_and_chain [dict get $assigned $flop_name] [eco_find_inst $flop_reference]
+}
 
 # ----------------------------------------------------------------- reach of each spare
 # The stage stops before the reroute when a used spare joins a pin beyond
