@@ -13,64 +13,89 @@ the host lanes and the register bus use the north edge, and clocks, resets and s
 use the middle of the south edge. Routing uses M1 to M7, since M8 and M9 belong to
 the chip's grid, and the supply pins of the block are its M7 straps.
 
-The figures in this document come from the synthesized netlist of the frozen RTL
-(commit 902b097, RANK_ENTRIES 48, 114,740 cells, 30,030 registers), which the first
-routed layout was made from, unless a table names another. The outline was sized
-from this netlist and is frozen with the RTL. From then on the core area is a fixed
-setting of the layout (CORE_AREA), and the outline never grows. The present RTL
-(RANK_ENTRIES 32, grant queue of 16 and write-back queue of 8, 130,576 cells and
-36,283 registers) fills the same outline: cells and SRAMs cover 73.7% of the core
-after placement and 74.7% after routing, against the check's 75% after placement
-(layout route-4, Third routed layout of tx_sched). The base layout of release 1.1, with
-1,458 spare cells, covers 73.4% after placement (make check-floorplan) and 74.95%
-after routing (make report-cells).
+The figures in this document are those of release 1.2 unless a table names
+another. They come from the synthesized netlist of the release 1.2 RTL (commit
+4c024c8, RANK_ENTRIES 32, 104,353 cells with the 32 SRAMs, 31,724 registers) and
+from the layout built from it, whose final DEF has the SHA-256 checksum
+38054265cc649a5f51fb28b1971a31bac16a9eaf7300375422075f5d0daff7a3. In this
+release each bank's 256-flop backlog bitmap was replaced by lists in SRAM A
+(Transmit scheduler specification, section 11), and the outline was derived
+again from the recovered netlist (section 2). The core area is then a fixed
+setting of the layout (CORE_AREA), and the outline never grows. Cells and SRAMs
+cover 74.8% of the core after placement (make check-floorplan), against the
+check's 75%, and 76.35% after routing (make report-cells).
 
 2 Outline
 =========
 
-The core area is sized from the netlist at the starting utilization of 66%:
+The outline of release 1.2 is the largest 2:1 die of whole rows within the die
+target of the Transmit scheduler specification (section 11), 60,142 um2. The
+target is 0.90 of release 1.1's die of 365.58 x 182.79 um:
 
-   core area = (standard-cell area with scan + 32 x 702.24 um2) / 0.66
+   die target = 0.90 x 66,824.4 um2 = 60,142 um2
 
-Every DFFHQN flop is counted at the size of the SDFH scan flop of the same drive
-that replaces it after the floorplan (1.350 against 1.080 um wide at drive 1), so
-scan does not raise the utilization later. The SRAM area is that of its LEF,
-16.72 x 42.00 um.
+This departs from the starting utilization of 66% that the specification gives
+for the core (section 8). The die target, not 66%, fixes the outline of this
+release. At 66% the recovered netlist would need a core of 64,107.5 um2 and a
+die of 365.04 x 182.52 um (66,627.1 um2), which is 10.8% above the target.
+Release 1.1's outline was sized at 66% and stays the ceiling, so no release
+grows past 365.58 x 182.79 um.
 
-The die is 2:1 and the core lies a margin m inside it on all four sides, which
-leaves room for the pins. With die height H, the core is (2H - 2m) x (H - 2m), and
-H is the positive root of
+The die is 2:1 and the core lies a margin m = 2.16 um inside it on all four
+sides, which leaves room for the pins. For a core of n rows of 0.27 um::
 
-   (2H - 2m)(H - 2m) = core area
+   die height = 0.27 um x n + 2m
+   die width  = 2 x die height, rounded to the 0.054 um site
 
-The core height is then rounded up to whole rows of 0.27 um and the die width set
-to exactly twice the die height, so the die aspect is 2.000 and the core area
-exceeds its target by less than one row. The margin of 2.16 um is a multiple of
-the row height, of the M4 track pitch (0.048 um) and of the site width (0.054 um),
-so rows, tracks and SRAM pins share one grid.
+The largest n whose die stays within the target is 626::
 
-The outline is given in the table below.
+   626 rows:  346.68 x 173.34 um = 60,093.5 um2
+   627 rows:  347.22 x 173.61 um = 60,280.9 um2, above the target
 
-=====================================  ==================
-Figure                                 Value
-=====================================  ==================
-Standard-cell area with scan           20,030.9 um2
-SRAM area (32 macros)                  22,471.7 um2
-Core area target                       64,397.8 um2
-Core, width x height                   361.260 x 178.470 um (661 rows)
-Core area                              64,474.1 um2
-Die, width x height                    365.580 x 182.790 um
-Die aspect                             2.000
-Utilization at the floorplan           65.9%
-=====================================  ==================
+The margin is a multiple of the row height, of the M4 track pitch (0.048 um) and
+of the site width (0.054 um), so rows, tracks and SRAM pins share one grid.
 
-The first estimate of 11,800 um2 of cells gave a core of about 322 x 161 um. The
-netlist holds 1.7 times that logic, so its core is 12% wider and 11% taller.
+The layout settings hold the outline as a core area, CORE_AREA = 57,800.0 um2.
+The floorplan solves (2H - 2m)(H - 2m) = CORE_AREA for the die height H, rounds
+the core height up to whole rows and sets the die width to twice the die height.
+Every core area above 57,682.1 um2 (625 rows) and up to 57,865.7 um2 (626 rows)
+gives this outline. The core is 0.11% above the setting, inside the 0.5% that
+the floorplan check allows.
 
-This outline is the one handed over at RTL freeze: a die of 365.58 x 182.79 um
-(aspect 2.000) and a core of 361.26 x 178.47 um, sized from 66% utilization of this
-netlist with its scan flops. The core area of 64,474.1 um2 is the figure that the
-layout settings keep fixed from then on.
+For the utilization, every DFFHQN flop is counted at the size of the SDFH scan
+flop of the same drive that replaces it after the floorplan (1.350 against
+1.080 um wide at drive 1), so scan does not raise the utilization later. The
+floorplan counts 31,724 such flops and 19,839.3 um2 of standard cells with scan.
+The SRAM area is that of its LEF, 32 x 16.72 x 42.00 um = 22,471.7 um2. At the
+floorplan the utilization is therefore
+
+   (19,839.3 + 22,471.7) um2 / 57,865.7 um2 = 73.1%
+
+The outline is compared with release 1.1's in the table below. Release 1.1's
+outline was sized from the netlist of commit 902b097 (114,740 cells), and its
+placed and routed figures are those of its base layout with spare cells.
+
+=====================================  =====================  =====================
+Figure                                 Release 1.1            Release 1.2
+=====================================  =====================  =====================
+Sized by                               66% utilization        Die target 60,142 um2
+Standard-cell area with scan           20,030.9 um2           19,839.3 um2
+SRAM area (32 macros)                  22,471.7 um2           22,471.7 um2
+Core area target                       64,397.8 um2           57,800.0 um2
+Core, width x height                   361.260 x 178.470 um   342.360 x 169.020 um
+Rows                                   661                    626
+Core area                              64,474.1 um2           57,865.7 um2
+Die, width x height                    365.580 x 182.790 um   346.680 x 173.340 um
+Die area                               66,824.4 um2           60,093.5 um2
+Die aspect                             2.000                  2.000
+Utilization at the floorplan           65.9%                  73.1%
+Cells and SRAMs after placement        73.4%                  74.8%
+Cells and SRAMs after routing          74.95%                 76.35%
+=====================================  =====================  =====================
+
+The die is 48.5 um2 under its target and 10.1% smaller than release 1.1's. The
+layouts that were built on this outline, release 1.1's netlist among them, are
+compared in the run record Release 1.2 outline of tx_sched.
 
 3 SRAM rows
 ===========
@@ -84,30 +109,33 @@ from the west, and bank 8 + k is column k of the south row. Each row is flush wi
 its core edge, and the row is snapped to the M4 track pitch inside the edge, so the
 SRAM pins lie on tracks. No macro is rotated or flipped top to bottom.
 
-The channel takes whatever the core width leaves after eight banks:
+The channel takes whatever the core width leaves after eight banks, and the row
+is centred in the core::
 
    channel = floor((core width / 8 - 2 x 16.72 um) / 0.054 um) x 0.054 um
+           = floor((342.360 / 8 - 33.440) / 0.054) x 0.054 um
+           = 173 x 0.054 um = 9.342 um
 
-and the row is centred in the core. The flow stops if the channel falls below
-5.0 um, which is the least that holds the M3, M5 and M7 escapes of the 278 SRAM
-pins that face it. The row fit is shown below.
+The flow stops if the channel falls below 5.0 um, which is the least that holds
+the M3, M5 and M7 escapes of the 278 SRAM pins that face it. The row fit is shown
+below.
 
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Channel                                11.664 um
-Bank pitch (2 x 16.72 um + channel)    45.104 um
-Row length (8 banks)                   360.832 um
-Clearance at each row end              0.214 um
-North row, y                           138.624 to 180.624 um
+Channel                                9.342 um
+Bank pitch (2 x 16.72 um + channel)    42.782 um
+Row length (8 banks)                   342.256 um
+Clearance at each row end              0.052 um
+North row, y                           129.168 to 171.168 um
 South row, y                           2.160 to 44.160 um
-Band between the rows (inside halos)   45.160 to 137.624 um
+Band between the rows (inside halos)   45.160 to 128.168 um
 =====================================  ==================
 
-The north row lies 0.006 um below the core edge, which the M4 track pitch leaves.
-At the first estimate the channel would have been 6.6 um. A netlist under about
-8,300 um2 of cells with scan would bring the channel below 5.0 um, and the
-floorplan then stops before any placement.
+The north row lies 0.012 um below the core edge, which the M4 track pitch leaves.
+The channel would fall below 5.0 um in a core narrower than about 307.7 um, a die
+of about 312.0 x 156.0 um (48,700 um2), and the floorplan would then stop before
+any placement.
 
 4 Keep-outs and blockages
 =========================
@@ -117,9 +145,9 @@ against an SRAM pin. The channel between the two SRAMs of a bank is open to the
 placer, which fills it with the bank's SRAM-facing logic. Its mouth, 3.0 um deep on
 the band side and as wide as the channel with its halos, carries a soft blockage,
 so that global placement leaves it free while the pin escapes fan out into the
-band and legalization may still use it. With the channel density capped at 40% by
-a partial blockage the placer left the channels empty, and the negative slack
-doubled on the 189k netlist (section 11).
+band and legalization may still use it. In the placement trials of release 1.1 a
+partial blockage that capped the channel density at 40% left the channels empty
+and doubled the negative slack.
 
 5 Pins
 ======
@@ -129,33 +157,32 @@ West and east pins use the horizontal layers M4 and M6 and stay within the band,
 since the SRAMs block M4 over the rows. North and south pins use the vertical layers
 M5 and M7, which pass over the SRAM rows. The allowed range of each interface is a
 fixed share of an edge (PIN_RANGES in the layout settings): of the band between the
-SRAM rows (45.160 to 137.624 um) for the west and east edges, and of the die width
+SRAM rows (45.160 to 128.168 um) for the west and east edges, and of the die width
 for the north and south edges. It therefore scales with the outline.
 
-The pins of each interface, as placed in the final DEF of the first routed layout
-(run record: First routed layout of tx_sched, sha256 07aeb60d of the DEF), are
-given below, against their allowed ranges. Positions are pin centres measured from
-the die's lower left corner. The table was generated from that DEF by
+The pins of each interface, as placed in the final DEF of this release, are given
+below against their allowed ranges. Positions are pin centres measured from the
+die's lower left corner. The table was generated from that DEF by
 scripts/pin_ranges.py, which fails on a DEF without a PINS section, on a port that
 no range names and on a port off its range's edge.
 
 =================================================  =====  =====  ======  ==================  ==================
 Ports                                              Edge   Count  Layers  Placed (um)         Allowed (um)
 =================================================  =====  =====  ======  ==================  ==================
-grant0\_\*, grant1\_\*                             West   132    M4 M6   y 49.79 to 132.94   y 49.78 to 133.00
-desc\_\*                                           East   98     M4 M6   y 113.15 to 129.37  y 49.78 to 133.00
-setup\_\*                                          North  130    M5 M7   x 36.56 to 146.17   x 36.56 to 146.23
-cmpl\_\*                                           North  34     M5 M7   x 153.55 to 190.04  x 153.54 to 190.10
-s_axi\_\*                                          North  106    M5 M7   x 197.44 to 328.96  x 197.41 to 329.02
-scan_in\*                                          South  16     M5      x 138.97 to 140.41  x 138.92 to 171.82
-core_clk, axi_clk, core_rst_n, axi_rst_n, scan_en  South  5      M5 M7   x 176.60 to 193.74  x 171.82 to 193.76
-scan_out\*                                         South  16     M5      x 202.04 to 203.48  x 193.76 to 226.66
+grant0\_\*, grant1\_\*                             West   132    M4 M6   y 49.36 to 124.00   y 49.31 to 124.02
+desc\_\*                                           East   98     M4 M6   y 97.69 to 115.84   y 49.31 to 124.02
+setup\_\*                                          North  130    M5 M7   x 34.72 to 138.59   x 34.67 to 138.67
+cmpl\_\*                                           North  34     M5 M7   x 145.62 to 180.25  x 145.61 to 180.27
+s_axi\_\*                                          North  106    M5 M7   x 187.22 to 311.96  x 187.21 to 312.01
+scan_in\*                                          South  16     M5      x 131.77 to 133.21  x 131.74 to 162.94
+core_clk, axi_clk, core_rst_n, axi_rst_n, scan_en  South  5      M5 M7   x 162.97 to 183.71  x 162.94 to 183.74
+scan_out\*                                         South  16     M5      x 196.48 to 197.92  x 183.74 to 214.94
 =================================================  =====  =====  ======  ==================  ==================
 
 scan_in and scan_out are placed in index order. The pin placer puts each pin near
 the cells that it connects to, so a placed range can be much narrower than the
-allowed one, as for desc\_\* and the scan ports. The supply pins VDD and VSS are the 34 vertical M7 straps of each net
-(section 6), over the full core height.
+allowed one, as for desc\_\* and the scan ports. The supply pins VDD and VSS are
+the 32 vertical M7 straps of each net (section 6), over the full core height.
 
 6 Power grid
 ============
@@ -170,10 +197,15 @@ M6 and M7 use a cut pitch of 0.078 um, since the default cut spacing breaks the
 kit's via rule there.
 
 The core's M5 pitch is the one nearest 5.4 um that divides the bank pitch a whole
-number of times (45.104 / 8 = 5.638 um), and the straps are centred on the channel
-rows. Every channel then has the same straps, and no channel row reaches more than
-half a pitch past its last strap. With a fixed 5.4 um pitch some channel rows ran
-up to one pitch beyond their last strap, which gave the worst drop (section 6.2).
+number of times, and the straps are centred on the channel rows:
+
+   M5 pitch = 42.782 um / 8 = 5.348 um
+
+Every channel then has the same straps. A channel row of this layout is 7.342 um
+long between the halos and carries two strap pairs, and no rail reaches more than
+1.25 um past the last strap of its net. With a fixed 5.4 um pitch, some channel
+rows of release 1.1 ran up to one pitch beyond their last strap, and these rows
+gave the worst drop of its grid trials.
 
 The straps are given in the table below. A pitch is the step between two straps of
 one net, and each VDD strap has its VSS strap beside it at the given spacing.
@@ -183,7 +215,7 @@ Layer   Direction   Width     Spacing   Pitch      Extent
 ======  ==========  ========  ========  =========  ===============================
 M1      rails       0.018 um            0.54 um    every row
 M2      rails       0.018 um            0.54 um    every row
-M5      vertical    0.216 um  0.072 um  5.638 um   core, outside the SRAM halos
+M5      vertical    0.216 um  0.072 um  5.348 um   core, outside the SRAM halos
 M5      vertical    0.120 um  0.072 um  5.4 um     over each SRAM
 M6      horizontal  0.288 um  0.096 um  10.8 um    core
 M6      horizontal  0.288 um  0.096 um  10.8 um    band, halfway between the above
@@ -197,9 +229,9 @@ The specification allows a static drop of 3% per rail. The chip's M8 and M9 grid
 and its bumps add their own drop to the block's, so the block takes 1.5% of the
 supply (10.5 mV at the typical corner's 0.70 V) and leaves 1.5% to the chip. The
 SRAMs draw the specification's 3 mW each (96 mW in all). By a vectorless estimate
-at the typical corner the cells of the placed netlist draw 225 mW, which is
-9.6 uA/um2 on average over the band. The list's clock gates and entries draw about
-three times that, so the grid is sized for J = 30 uA/um2.
+at the typical corner the cells of the placed netlist draw 202 mW, which is
+10.2 uA/um2 on average over the band (342.36 x 83.01 um). The list's clock gates
+and entries draw about three times that, so the grid is sized for J = 30 uA/um2.
 
 Fed from the M7 straps, the worst drop of one rail between straps is the sum of six
 terms, with row height h = 0.27 um, pitches P5, P6 and P7 between straps of one net,
@@ -208,13 +240,13 @@ and resistance per um of strap r (the resistance per square over the width):
 ====================================  ===============================  ============  ============
 Term                                  Drop                             All 10.8 um   As built
 ====================================  ===============================  ============  ============
-M1 and M2 rails between M5 straps     J h r_rail P5^2 / 8              3.3 mV        0.9 mV
-V2 to V4 stack, rail to M5            J h P5 (17.2 + 17.2 + 11.8 ohm)  4.0 mV        2.1 mV
-M5 strap between M6 straps            J P5 r5 P6^2 / 8                 18.2 mV       1.3 mV
-V5 array at M5 and M6 crossings       J P5 P6 x 11.8 ohm / n5          20.6 mV       2.7 mV
-M6 strap between M7 straps            J P6 r6 P7^2 / 8                 6.2 mV        3.1 mV
-V6 array at M6 and M7 crossings       J P6 P7 x 8.2 ohm / n6           1.0 mV        0.5 mV
-Sum                                                                    53.4 mV       10.6 mV
+M1 and M2 rails between M5 straps     J h r_rail P5^2 / 8              3.30 mV       0.81 mV
+V2 to V4 stack, rail to M5            J h P5 (17.2 + 17.2 + 11.8 ohm)  4.04 mV       2.00 mV
+M5 strap between M6 straps            J P5 r5 P6^2 / 8                 18.23 mV      1.25 mV
+V5 array at M5 and M6 crossings       J P5 P6 x 11.8 ohm / n5          20.65 mV      2.56 mV
+M6 strap between M7 straps            J P6 r6 P7^2 / 8                 6.24 mV       3.12 mV
+V6 array at M6 and M7 crossings       J P6 P7 x 8.2 ohm / n6           1.02 mV       0.51 mV
+Sum                                                                    53.48 mV      10.25 mV
 ====================================  ===============================  ============  ============
 
 Here r_rail = 27.9 ohm/um for the two 18 nm rails in parallel, r5 = 3.86 ohm/um at
@@ -222,15 +254,23 @@ Here r_rail = 27.9 ohm/um for the two 18 nm rails in parallel, r5 = 3.86 ohm/um 
 bar cuts under a 0.120 um strap and four under a 0.216 um strap (n5), and a V6
 array holds 28 cuts (n6). The first column is a grid with all three pitches at
 10.8 um and M5 at 0.120 um, where the M5 strap and the V5 array dominate. The built
-grid (P5 = 5.638 um, P6 = 5.4 um in the band, P7 = 10.8 um) roughly halves P5,
-halves P6 in the band and widens M5 to 0.216 um, which brings the sum to 10.6 mV,
-or 1.52% of the supply, at the block's share.
+grid has P5 = 5.348 um, P6 = 5.4 um in the band and P7 = 10.8 um. The four terms
+that depend on P5 are, with J = 30e-6 A/um2 and lengths in um::
+
+   rails      30e-6 x 0.27 x 27.9 x 5.348^2 / 8    = 0.81 mV
+   V2 to V4   30e-6 x 0.27 x 5.348 x 46.2          = 2.00 mV
+   M5 strap   30e-6 x 5.348 x 2.14 x 5.4^2 / 8     = 1.25 mV
+   V5 array   30e-6 x 5.348 x 5.4 x 11.8 / 4       = 2.56 mV
+
+The sum of 10.25 mV is 1.46% of the supply, within the block's share of 10.5 mV.
+The shorter bank pitch of this release takes 0.40 mV off the 10.65 mV that the
+same grid gave at release 1.1's M5 pitch of 5.638 um.
 
 The sum holds where a rail runs between two M5 straps. At the ends of a channel
 row a rail reaches past its last M5 strap, since the straps stop at the SRAM
 halos. A rail that reaches a length L past its strap drops J h r_rail L^2 / 2 there,
 as much as the first term at L = P5 / 2, which is why the straps are centred on the
-channel rows.
+channel rows. At the 1.25 um of this layout the end of a rail adds 0.18 mV.
 
 An SRAM draws 4.3 mA from its 55 M4 VDD stripes. Three M5 straps cross it, so each
 collects 1.4 mA over 42 um and hands it to an M6 strap every 10.8 um: 1.9 mV along
@@ -240,48 +280,36 @@ macro's own pins.
 6.2 Measured drop
 -----------------
 
-The static drop was computed on placed netlists with the cells' vectorless power at
-the typical corner and 3 mW in each SRAM, fed from the M7 straps. The grids that
-were tried are compared below, each with its own placement. The netlists are named
-by their cell count: 189k has RANK_ENTRIES 128, 134k and 115k have 48, and 115k is
-the one of this document.
+The sign-off run computed the static drop of this layout on its final DEF
+(38054265), fed from the 32 M7 straps of each net, with the power of every cell
+from the testbench's workload at the typical corner. The block drew 234.4 mW in
+that run, 201.7 mW of it in the SRAMs. The worst drop of each net is given below.
 
-========  =====================================================  ===========  ===========
-Netlist   Grid and placement                                     VDD          VSS
-========  =====================================================  ===========  ===========
-189k      All pitches 10.8 um, M5 0.120 um, channels capped      4.93% (1)    4.60% (1)
-189k      P5 5.4 um, P6 5.4 um in the band, channels capped      1.84%        1.78%
-189k      The above with M5 0.216 um                             1.48%        1.36%
-189k      The above with open channels                           1.94%        2.26%
-189k      The above with P6 5.4 um over the rows too             1.85%        2.19%
-134k      M5 0.216 um at 5.4 um, P6 5.4 um in the band           2.64%        2.40%
-134k      M5 pitch from the bank pitch                           1.59%        2.09%
-115k      As built                                               1.61%        1.66%
-========  =====================================================  ===========  ===========
+=====  =========  ========  ==========================================
+Net    Drop       Share     Place
+=====  =========  ========  ==========================================
+VDD    7.39 mV    1.06%     Bank 9's SRAM A, at (53.354, 23.328) um
+VSS    9.59 mV    1.37%     Bank 9's SRAM A, at (53.354, 22.944) um
+=====  =========  ========  ==========================================
 
-(1) The scan flops had no supply connection in that run and drew no current, so
-the figure is low.
-
-Once the channels hold cells, the rails at the channel ends dominate unless the M5
-straps are centred on the channel rows. With the built grid the worst drop lies in
-the top row of a channel (x = 205 um, y = 180 um, in the channel of bank 4), and in
-the band it is 1.27% (VDD) and 1.19% (VSS). On the 134k netlist the worst VSS drop
-lay at the VSS pin of an SRAM in the north row. The analysis feeds each SRAM's 3 mW
-into one point of its supply pin, so that figure includes the M4 stripe around that
-point and is high. The built grid meets the specification's 3% with 1.3% to spare
-for the chip, but exceeds the block's share of 1.5% by 0.2% in the channels. These
-figures rest on a vectorless activity and on the SRAMs' stated power. The sign-off
-drop takes the activity of the testbench's workload.
+Both nets meet the specification's 3% and the block's share of 1.5%
+(10.5 mV). The worst drop lies in an SRAM, not in the band or the channel rows
+that section 6.1 budgets. The sign-off's power model gives each SRAM 6.3 mW on
+average, against the specification's 3 mW, so the drop near the SRAMs is on the
+high side. The choices of this grid (the M5 pitch from the bank pitch, M5 at
+0.216 um, M6 at 5.4 um in the band and open channels) come from the grid trials
+of release 1.1, in which the worst drop lay at the ends of the channel rows.
 
 7 Track budget over the SRAM rows
 =================================
 
 The long horizontal segments of the row buses (grant, setup, write-back and
 candidate) run on M6 over the macro rows, where the SRAMs leave every layer above M4
-free. About 630 wires cross the busiest cut, west of the north row's merge station.
-A 10 um bus street along the inner edge of each row holds the stations and
-repeaters. The budget below subtracts the tracks that the supply straps block, with
-the wide-metal spacing of 0.072 um, and fills the rest to at most 75%.
+free. The buses have the widths of release 1.1, so about 630 wires are planned at
+the busiest cut, west of the north row's merge station. A 10 um bus street along
+the inner edge of each row holds the stations and repeaters. The budget below
+subtracts the tracks that the supply straps block, with the wide-metal spacing of
+0.072 um, and fills the rest to at most 75%.
 
 ======================================  ========  ==========  ==========
 Area                                    Tracks    Free        At 75%
@@ -294,17 +322,42 @@ Sum                                                           706
 
 M6 alone, over the row and the street, holds 550 wires, so the busiest cut needs
 about 80 wires on M4 in the street as well, and the bus plan must keep to 452 wires
-on M6 over each row. With M6 at 5.4 um over the rows the row would keep 551 free
-tracks and the sum would fall to 667. It lowered the worst drop by less than 0.1%
-on the 189k netlist (section 6.2).
+on M6 over each row. With M6 at 5.4 um over the rows as well, a row would keep 551
+free tracks and the sum would fall to 667, which the grid trials of release 1.1
+found not worth its small gain in drop.
+
+The rows are 42.0 um high as before and carry four M6 strap pairs each, so the
+row figures are unchanged. The street figures depend on where the band's M6 straps
+fall. The budget takes two strap pairs in a street, as in the south street of this
+layout (y = 44.16 to 54.16 um), while the north street (y = 119.17 to 129.17 um)
+holds one pair. The bus plan (make bus-plan), run on this layout, counts the M6
+wires and free tracks at the busiest cut of each area as given below. Its count of
+free tracks differs from the budget's by a few tracks.
+
+======================================  ==========  ==========  ==========  ==========
+Area                                    Cut x       M6 wires    Free        At 75%
+======================================  ==========  ==========  ==========  ==========
+North row                               318.4 um    290         608         456
+North street                            159.5 um    113         144         108
+South street                            176.0 um    113         133         99
+South row                               232.9 um    289         607         455
+======================================  ==========  ==========  ==========  ==========
+
+The rows keep well within the budget, and the north row and its street hold at
+most 403 M6 wires at their busiest cuts, against 550. Both streets exceed 75% of
+their free tracks at their busiest cuts, by 5 wires in the north street and 14 in
+the south street. The bus plan checks the rows alone, and the routed layout has no
+router violation.
 
 8 Taps
 ======
 
 Well taps (TAPCELL_ASAP7_75t_L) stand at both ends of every row piece and every
-25 um along a row, against the kit's rule of 30 um from any cell. The flow then walks every row and adds taps wherever a point lies more than 25 um from
-one, which covers the short rows in the channels and at the row ends, where tap
-insertion may leave none. With an 11.66 um channel the rows there are 9.7 um long
+25 um along a row, against the kit's rule of 30 um from any cell. The flow then
+walks every row and adds taps wherever a point lies more than 25 um from one, which
+covers the short rows in the channels and at the row ends, where tap insertion may
+leave none. The 626 rows are cut by the SRAMs into 2,866 pieces, which carry 2,002
+taps and 5,732 end caps. With a 9.342 um channel the rows there are 7.342 um long
 and already carry their end taps, so no tap had to be added.
 
 9 Scan
@@ -329,14 +382,16 @@ and inside a leaf the nearest flop comes next. The order is then cut at the old
 chain lengths, so each chain keeps its ports, its clock and its length. Two
 flops on different leaves lose several ps of hold to the derates on the clock
 paths that they do not share, and these hops had taken most of the hold delay
-cells (Scan chain order and hold cells of tx_sched, section 1).
+cells (Scan chain order and hold cells of tx_sched, section 1). In this layout
+28,704 of the 31,708 hops join two flops on one leaf net.
 
-The chains of route-4 are listed below.
+The chains of this layout, as make check-floorplan reads them from the placed
+DEF, are listed below. The spare flops of section 13 join no chain.
 
 ==========  ========  =======  =====================
 Chains      Clock     Flops    Flops a chain
 ==========  ========  =======  =====================
-15          core_clk  36,098   2,406 to 2,407
+15          core_clk  31,539   2,102 to 2,103
 1           axi_clk   185      185
 ==========  ========  =======  =====================
 
@@ -370,123 +425,129 @@ scan_balance        Chains of one clock differ by one flop at most
 routing_layers      Routing, pin and supply layers at M7 or below
 ==================  =========================================================
 
+Every item passes on this layout. The placed cells (20,810.0 um2) and the SRAMs
+(22,471.7 um2) fill 74.8% of the core of 57,865.7 um2. The limit of 75% is
+43,399.3 um2, which leaves 117.6 um2 for more cells, about the area of the 64
+spare groups (121.3 um2). A netlist change that adds more than that fails the
+check unless the outline or the limit changes.
+
 11 Placement
 ============
 
 Global placement is timing driven at a target density of 0.60, which the placer
-raises to what the free area needs. The scan chains are stitched after it, then
-design repair, legalization, and setup repair with ideal clocks follow. The placed
-figures at the slow corner, with ideal clocks and wires estimated from the
-placement, are given below. The runs on the 189k and 134k netlists had no setup
-repair in the placement stage.
+raises to what the free area needs (0.61 in this layout, and 0.635 after its
+timing-driven repairs). The scan chains are stitched after it, the spare cells are
+added, and design repair, legalization, and setup repair with ideal clocks follow.
+The placed figures at the slow corner, with ideal clocks and wires estimated from
+the placement, are given below. The utilization is the floorplan check's, and the
+other figures are those of the placement report.
 
-====================================  ===========  ===========  ===========  ===========
-Figure                                189k,        189k,        134k,        115k,
-                                      capped       open         open         open
-====================================  ===========  ===========  ===========  ===========
-Cells and SRAMs over the core         68%          68%          68%          68%
-Worst setup slack                     -143.9 ps    -161.4 ps    -138.6 ps    +16.4 ps
-Total negative setup slack            -48.4 ns     -22.6 ns     -11.5 ns     0
-Worst hold slack                      13.7 ps      3.9 ps       5.3 ps       1.8 ps
-Global route wire length              2.43 m       2.28 m       1.76 m       1.58 m
-Die area above 100% of routing fill   7.2%         0.3%         1.8%         0.9%
-====================================  ===========  ===========  ===========  ===========
+====================================  ===========
+Figure                                Value
+====================================  ===========
+Cells and SRAMs over the core         74.8%
+Worst setup slack                     -30.3 ps
+Total negative setup slack            -1.87 ns
+Worst hold slack                      19.7 ps
+Global route wire length              1.81 m
+Die area above 100% of routing fill   1.8%
+====================================  ===========
 
-"Capped" and "open" refer to the channel density cap of section 4. Before setup
-repair the worst paths lay inside the banks, at the SRAM reads into the bank's
-queues and the backlog find-first, and at the list head into the transmit
-register. They are listed in the run record of the first placements.
+Before setup repair 20 endpoints failed, the worst at the D input of the north
+row merge's out_cand[45] (-14.4 ps, -94.0 ps in all). The placement stage ended at
++16.8 ps with no negative slack by its own estimate. The placement report, timed
+afterwards in a session of its own, finds -30.3 ps, the worst on a read of bank
+0's SRAM A into its candidate slots. The difference between the two was not
+traced.
+After routing every core_clk path meets setup at the slow corner, the worst with
+20.0 ps (section 12).
 
 12 Row merge placement
 ======================
 
 Each row merge (S6) holds 195 registers: the head and second candidates
 (out_cand, second_cand, 95 bits each), their valid bits and the round-robin
-pointer (last_bank). In the base layout with spare cells the registers of both
-merges spread over most of the height of the band, the candidates of the north
-merge over 132 um and those of the south merge over 140 um. The layout of
-release 1.0 gives the same boxes and centroids to within 1 um, so the spread did
-not come with the spare cells.
+pointer (last_bank). In this layout the candidates of the north merge spread over
+81 um of height (y = 83.2 to 165.0 um), 13 of each group in the channels of the
+north row, and those of the south merge over 29 um (y = 49.7 to 78.8 um) in the
+south half of the band.
 
-The register groups of the base layout with spare cells are given below. Fan-in
-is the set of registers, SRAM pins and ports that feed the D inputs through
-combinational cells, and loads are those that the outputs reach. Excess is the
-wire that one register could save by moving alone, with its D driver and its
-loads held in place (median and worst). Far side counts the registers beyond the
-middle of the band (y = 91.39 um), toward the other row. Positions are in um
-from the die's lower left corner. The table was generated by
-scripts/row_merge_spread.py, which traces through at most 64 combinational cells
-(no cone reached that depth) and fails on a DEF without a COMPONENTS section and
-on a netlist without a row merge.
+The register groups are given below. Fan-in is the set of registers, SRAM pins
+and ports that feed the D inputs through combinational cells, and loads are those
+that the outputs reach. Excess is the wire that one register could save by moving
+alone, with its D driver and its loads held in place (median and worst). Far side
+counts the registers beyond the middle of the band (y = 86.66 um), toward the other
+row. Positions are in um from the die's lower left corner. The table was generated
+from the final DEF and netlist by scripts/row_merge_spread.py, which traces through
+at most 64 combinational cells (no cone reached that depth) and fails on a DEF
+without a COMPONENTS section and on a netlist without a row merge.
 
 =========================  =====  =============  =============  ============  ============  ============  ===========  =====
 Registers                  Count  Box x          Box y          Centroid      Fan-in        Loads         Excess (um)  Far
                                                                               centroid      centroid                   side
 =========================  =====  =============  =============  ============  ============  ============  ===========  =====
-north out_cand             95     220.5-281.6    19.7-152.0     260.0, 119.1  183.9, 141.4  302.2, 90.4   0.1 / 0.9    11
-north second_cand          95     220.0-282.3    18.6-152.8     259.3, 119.9  179.2, 142.7  260.0, 119.1  0.3 / 1.3    11
-north last_bank            3      163.3-164.5    132.0-132.6    163.8, 132.3  171.6, 128.9  248.3, 121.1  2.6 / 3.2    0
-north out_valid            1      219.8          99.6           219.8, 99.6   193.0, 121.2  296.9, 90.5   0.0          0
-north second_valid         1      219.1          108.3          219.1, 108.3  193.0, 121.2  239.6, 121.3  0.2          0
-south out_cand             95     202.5-281.9    24.6-164.4     254.9, 75.0   185.5, 46.9   302.2, 90.4   0.4 / 1.8    21
-south second_cand          95     202.1-282.1    24.0-166.1     254.4, 74.6   181.3, 45.2   254.9, 75.0   0.3 / 1.4    21
-south last_bank            3      172.2-175.4    52.6-53.2      173.4, 52.9   166.6, 55.0   243.8, 72.0   0.9 / 1.3    0
-south out_valid            1      216.0          87.5           216.0, 87.5   187.2, 64.0   296.9, 90.5   0.0          0
-south second_valid         1      202.3          70.5           202.3, 70.5   187.2, 64.0   235.2, 70.2   0.0          0
+north out_cand             95     237.2-277.2    83.2-163.6     267.3, 115.6  176.6, 128.7  288.7, 85.3   0.0 / 1.2    3
+north second_cand          95     236.4-277.6    84.2-165.0     266.9, 117.0  170.8, 129.5  267.3, 115.6  0.2 / 1.6    1
+north last_bank            3      163.3-164.1    119.9-121.0    163.6, 120.3  168.0, 117.6  255.0, 117.2  1.3 / 1.3    0
+north out_valid            1      241.2          82.3           241.2, 82.3   188.1, 109.7  285.6, 85.3   0.0          1
+north second_valid         1      241.2          84.8           241.2, 84.8   188.1, 109.7  245.8, 116.3  0.3          1
+south out_cand             95     238.4-276.6    50.5-78.8      267.6, 66.3   179.2, 48.6   288.7, 85.3   0.3 / 6.2    0
+south second_cand          95     237.3-276.8    49.7-75.6      267.2, 65.4   173.5, 47.5   267.6, 66.3   0.3 / 1.3    0
+south last_bank            3      173.8-175.2    53.7-54.8      174.3, 54.4   163.2, 55.5   254.3, 64.2   1.3 / 1.6    0
+south out_valid            1      241.5          81.0           241.5, 81.0   182.3, 61.6   285.6, 85.3   0.6          0
+south second_valid         1      236.9          70.7           236.9, 70.7   182.3, 61.6   244.5, 63.6   0.1          0
 =========================  =====  =============  =============  ============  ============  ============  ===========  =====
 
 The spread follows the connections, since no register could save more than
-3.2 um of wire by moving alone. The candidate groups lie 0.6 of the way from
-their fan-in (the banks' candidate slots) to their loads (the list's insert
-register), in the street at the list where the Transmit scheduler specification
-(section 3) places S6. Their height is set at both ends. The bank registers that
-feed the north candidates reach from y = 8.1 to 180.4 um and those that feed the
-south candidates from 2.2 to 178.2 um, into the channels of the other row. The
-insert register spans x = 248.0 to 355.5 um and y = 55.1 to 114.2 um, and for 84
+6.2 um of wire by moving alone. The out_cand groups lie 0.74 (north) and 0.77
+(south) of the way from their fan-in (the banks' candidate slots) to their loads
+(the list's insert register), at the list where the Transmit scheduler
+specification (section 3) places S6. The fan-in of the north candidates lies
+between y = 84.2 and 170.9 um and that of the south candidates between 2.7 and
+87.8 um, so neither merge draws on the other row. The
+insert register spans x = 258.3 to 338.5 um and y = 61.8 to 98.8 um, and for 84
 of the 95 bits the north and the south register of a bit drive the same
 row-select cell in front of it, which draws the two toward each other. The
-round-robin pointer stands 80 to 100 um west of the candidates, on its fan-in
+round-robin pointer stands 93 to 104 um west of the candidates, on its fan-in
 (the banks' candidate counts), because the grant that it steers pops the
 candidate queues of all eight banks in the same cycle. It sets the width of the
 station box in the Bus plan (section 2).
 
-The registers on the far side are the weak part of this placement. They follow
-candidate slices that were placed in the other half of the band or in the other
-row's channels, and their longest wire from the fan-in is longer than that of
-the other registers. For out_cand the median is 263 um against 216 um in the
-north merge and 274 um against 219 um in the south merge, and the worst is
-385 um against 305 um in the south merge. The D input of out_cand was the worst
-setup endpoint of this layout before the setup repair of placement (-135.7 ps).
-After routing no row merge register is among the 20 worst core_clk paths of the
-layout's final slow-corner setup report, whose slack runs from 9.9 to 19.2 ps,
-so these figures do not call for a placement region.
+Three north out_cand registers, one second_cand register and the north valid bits
+lie on the far side, and no south register does. The far registers are not the
+long ones. Their longest wire from the fan-in has a median of 139 um, against
+202 um (worst 302 um) for the 92 out_cand registers in their own half or row. The
+D input of north out_cand[45] was the worst setup endpoint before the setup repair
+of placement (-14.4 ps). After routing no row merge register is among the 20 worst
+core_clk paths of the layout's final slow-corner setup report, whose slack runs
+from 20.0 to 26.1 ps, so these figures do not call for a placement region.
 
 A region for the row merges would not help. The netlist keeps the row merge
 names only on its registers and its two clock gates, and the 8 to 1 multiplexers
 are flattened into unnamed cells, so a region would hold the registers alone. A
 far-side register moved into its own half would leave its multiplexer and its
-candidate slots behind and lengthen the path that it lies on. The long wires
-come from the candidate slots that stand in the other row, so a constraint would
-have to act on the banks' candidate queues to shorten them. Neither was tried.
+candidate slots behind and lengthen the path that it lies on. No region was tried.
 
 13 Spare cells
 ==============
 
-From release 1.1 the base layout carries spare cells, so that a late change can
-be made in metal alone. They are added after the scan chains are stitched and
-before the repairs of the placement stage (flow/spares.tcl), so no spare flop
-joins a chain and legalization makes room for them. Each spare has every input
-tied to its group's TIELO cell and its output open, and its name begins with
-spare\_. The gates and ties are dont_touch, so no repair sizes, buffers or
-removes them, while the flop stays free because a dont_touch flop stops the
-tree builder. The spares count in the utilization.
+The base layout carries spare cells, so that a late change can be made in metal
+alone. They are added after the scan chains are stitched and before the repairs
+of the placement stage (flow/spares.tcl), so no spare flop joins a chain and
+legalization makes room for them. Each spare has every input tied to its group's
+TIELO cell and its output open, and its name begins with spare\_. The gates and
+ties are dont_touch, so no repair sizes, buffers or removes them, while the flop
+stays free because a dont_touch flop stops the tree builder. The spares count in
+the utilization.
 
 The groups stand on a grid over the band and one in the middle of each channel.
-The grid takes whole columns and rows of at most 30.0 x 23.0 um (SPARE_PITCH),
-which gives 13 columns and 5 rows of 27.8 x 18.9 um in the band. The rule is that
-every register lies within 25.0 um (SPARE_REACH) of a group's centre, and the
-place stage stops if one does not. In the base layout the farthest register lies
-21.3 um from a group.
+The grid takes whole columns and rows of at most 30.0 x 23.0 um (SPARE_PITCH) over
+the core width and the band between the SRAM edges (y = 44.16 to 129.17 um), which
+gives 12 columns and 4 rows of 28.5 x 21.3 um. With the 16 channels this makes 64
+groups (spare_g00 to spare_g63 in the final DEF). The rule is that every register
+lies within 25.0 um (SPARE_REACH) of a group's centre, and the place stage stops if
+one does not. In this layout the farthest register lies 21.1 um from a group
+(bank 15's setup_slot[1].stored[44]).
 
 Each group holds the cells below. ASAP7 has no two-input multiplexer cell, so
 an AO22 stands in for the multiplexer, with one of the group's inverters on the
@@ -510,14 +571,51 @@ Tie high           TIEHIx1_ASAP7_75t_L     1      0.044
 Tie low            TIELOx1_ASAP7_75t_L     1      0.044
 Scan flop          SDFHx1_ASAP7_75t_L      1      0.365
 Group                                      18     1.895
-All 81 groups                              1,458  153.5
+All 64 groups                              1,152  121.3
 =================  ======================  =====  ==========
 
-The 153.5 um2 are 0.24% of the core area. A metal-only change takes a spare of
-the kind that its gate list names, the nearest free one to the cells that the
-gate joins, and counts a spare as free only while every input is on its group's
-tie net and its output is open (flow/eco_metal.tcl). A group holds two NAND2 and
-NOR2 gates but one of each other logic kind, so a change that needs several
-gates of one kind in one place draws on neighbouring groups; the run record of
+The 121.3 um2 are 0.21% of the core area. A metal-only change takes a spare of
+the kind that its gate list names, and counts a spare as free only while every
+input is on its group's tie net and its output is open (flow/eco_metal.tcl). The
+change pairs the gate and the free spare of its kind that lie closest together
+first, then the closest pair of those left, so that a gate early in the list does
+not take the spare that a later gate stands next to. A group holds two NAND2 and
+two NOR2 gates but one of each other logic kind, so a change that needs several
+gates of one kind in one place draws on neighbouring groups. The run record of
 the change gives the distance of each spare used to the farthest pin that it
 joins.
+
+A used spare may join no pin more than 95 um away (SPARE_JOIN_MAX), measured
+between cell centres from the spare to the driver of each of its input nets and
+to every load of its output net. The metal-only change stops before the reroute
+on a spare beyond it. A metal-only change can add no buffer and resize no cell,
+so the wire of its nets must fit into the slack of the new paths. The tightest
+case is a new path on core_clk at the slow corner, budgeted below for a change as
+deep as the grant_held term of release 1.1, which puts four spare gates on a path
+while the logic that it taps adds about four cells more.
+
+=========================================================  ============
+Item                                                       Time
+=========================================================  ============
+core_clk period                                            851 ps
+Clock to output of the scan flop                           174 ps
+Setup time                                                 23 ps
+Setup uncertainty                                          25 ps
+Left for logic and wire                                    629 ps
+Eight cells at about 60 ps with short wires                480 ps
+Left for wire                                              about 150 ps
+Left for each of the two nets of a spare                   75 ps
+=========================================================  ============
+
+A path enters a spare on one net and leaves it on another, and either can reach
+the spare's farthest pin, so each net may take 75 ps. The wire delay was estimated
+with the static timer at the slow corner for a BUFx2_ASAP7_75t_L that drives a
+NAND2x1 input over an unbuffered line, with the mean resistance and capacitance of
+M2 to M4 in the platform's RC table (34.3 ohm/um and 0.176 fF/um). The extracted
+nets of release 1.1's metal-only change show the same capacitance, about
+0.17 fF/um. The line adds 0.71 ps/um up to 60 um. Beyond that its own RC delay,
+which grows with the square of the length, begins to tell, and the line adds
+75 ps at 99 um. The limit is that length rounded down to 95 um. The router puts
+most long nets on M5 to M7, whose resistance is lower, so the limit is on the safe
+side. With the pairing rule above, the farthest pin of release 1.1's gate list is
+90.9 um away, from the OR2 of the grant_held term to init_done.

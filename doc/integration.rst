@@ -15,13 +15,14 @@ records in runs/.
 2 Outline and pins
 ==================
 
-The outline is fixed at RTL freeze and never grows. Its figures are below.
+The outline of release 1.2 is below. It is the largest 2:1 die of whole rows
+within 60,142 um2 (Floorplan document, section 2), and it never grows.
 
 =====================  ==================================
 Figure                 Value
 =====================  ==================================
-Die                    365.58 x 182.79 um (aspect 2.000)
-Core                   361.26 x 178.47 um, 2.16 um inside
+Die                    346.68 x 173.34 um (aspect 2.000)
+Core                   342.36 x 169.02 um, 2.16 um inside
                        the die on each side
 Routing layers         M1 to M7
 Supply pins            VDD and VSS on M7
@@ -166,7 +167,7 @@ arrival counts in both.
 7 Power
 =======
 
-The block's VDD and VSS pins are its vertical M7 straps, 34 of each net, 0.544 um
+The block's VDD and VSS pins are its vertical M7 straps, 32 of each net, 0.544 um
 wide at a 10.8 um pitch over the full core height. The chip's grid on M8 and M9
 lies above and must land on these straps. Nothing of the block lies above M7, so M8
 and M9 are free for the chip over the whole outline. The block routes on M1 to M7
@@ -182,9 +183,9 @@ access rate.
 ======
 
 The block has full scan in 16 chains, each holding the registers of one clock only:
-15 chains on core_clk of 2,406 or 2,407 flops each and one of 185 flops on axi_clk. In
-release 1.1 chain 8 also holds the grant_held flop, a used spare, and has 2,407 flops.
-The 80 unused spare flops are on no chain.
+15 chains on core_clk of 2,102 or 2,103 flops each and one of 185 flops on axi_clk.
+The 64 spare flops are on no chain, and a spare flop that an ECO uses joins the
+chain of its clock.
 scan_in[k] feeds the chain that ends at scan_out[k]. ASAP7's scan flop has only an
 inverted output, so the data leaves a chain inverted once for each of its flops. In
 shift mode scan_en is 1, both clock pins run at 100 MHz, and scan_en also opens
@@ -238,12 +239,11 @@ chip's grid above M7 and its bumps add their own drop to that.
 11 Engineering changes
 ======================
 
-The layout carries 1,458 spare cells in 81 groups, one group within 25 um of every
+The layout carries 1,152 spare cells in 64 groups, one group within 25 um of every
 register (Floorplan document, section 13). Their inputs are tied low and their
-outputs are open, and they are named spare\_\*. Release 1.1 used 26 of them for
-STATUS[3] and the new VERSION value, and changed only metal and vias: the cells,
-their places and the fill are those of the base layout, as are the pins and the
-outline.
+outputs are open, and they are named spare\_\*. Release 1.1 used 26 of the spares
+of its own base for STATUS[3] and the new VERSION value, and changed only metal and
+vias. Release 1.2 holds that change in its RTL and uses no spare.
 
 A change is made as an ECO on a routed database, with the frozen RTL and scripts
 left as they are. The changed RTL and testbench are a patch in eco/ that make

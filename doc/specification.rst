@@ -465,10 +465,12 @@ clock_gate wrapper.
 8 Floorplan
 ===========
 
-The die is a 2:1 rectangle with its long side east-west, 365.58 x 182.79 um, and the
-core, 361.26 x 178.47 um, sits 2.16 um inside it on each side. The core was sized
-from this netlist with its scan flops at a starting utilization of 66%. The outline
-is frozen with the RTL and never grows after that. The sizes, the bank channel
+The die is a 2:1 rectangle with its long side east-west, 346.68 x 173.34 um, and the
+core, 342.36 x 169.02 um, sits 2.16 um inside it on each side. Releases 1.0 and 1.1
+had a die of 365.58 x 182.79 um, sized from the frozen netlist with its scan flops
+at a starting utilization of 66%. Release 1.2 takes the largest 2:1 die of whole
+rows within 60,142 um2, which the recovered netlist fills to 73.1% at the
+floorplan (section 11). The outline never grows. The sizes, the bank channel
 width, the bus streets, the track budget, the pin ranges and the power grid pitch
 are derived in the Floorplan document.
 
