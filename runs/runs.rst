@@ -33,6 +33,12 @@ a figure that the stage does not have yet.
    base-1     2026-12-25  finish       +9.9 ps     0           +8.5 ps     0         0      48,562 um2      153,451
    eco-f1     2026-12-25  finish       +6.2 ps     0           +6.5 ps     0         0      48,430 um2      152,672
    eco-m1     2026-12-25  finish       +9.9 ps     0           +8.5 ps     0         0      48,562 um2      153,451
+   shrink-0   2026-12-25  route        -17.6 ps    --          +8.3 ps     162       0      48,166 um2      --
+   area-1     2026-12-25  finish       +30.3 ps    0           +8.0 ps     150       0      44,399 um2      124,123
+   hold-4     2026-12-25  finish       +29.4 ps    0           +6.5 ps     166       0      44,439 um2      124,200
+   area-2     2026-12-25  finish       +20.0 ps    0           +9.6 ps     99        0      44,404 um2      124,394
+   trial-f1   2026-12-25  finish       +20.0 ps    0           +9.6 ps     --        0      --              124,395
+   trial-m1   2026-12-25  finish       --          --          --          --        0      --              124,394
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -58,6 +64,15 @@ functional ECO of the STATUS[3] change on route-4 with its placement kept, and
 eco-m1 the same change made in metal on the spares of base-1, which is release
 1.1 (Engineering change runs). The cells of base-1 and eco-m1 include the 1,458
 spares.
+
+Shrink-0 to area-2 are on the release 1.2 outline (346.68 x 173.34 um): shrink-0
+is release 1.1's netlist, area-1 the netlist with the backlog lists, hold-4
+area-1 with a hold repair margin of 10 ps, and area-2 the layout of release
+1.2 (Release 1.2 outline of tx_sched). Their overflow is the total of the
+global route's final congestion report, in gcell edges, and their area the
+placer's design area after routing. Trial-f1 and trial-m1 are a trial change
+made on area-2 by the functional and the metal-only ECO (Engineering change
+trial on release 1.2).
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
