@@ -835,6 +835,18 @@ Pin range table               The pins of each interface, read from a DEF, again
                               of the layout settings (scripts/pin_ranges.py).
 Utilization and SLVT share    Utilization of the routed core and the SLVT share of all cells,
                               at most 25% (make report-cells).
+Bank benches                  One bank at its ports and SRAM A words: every backlogged
+                              message re-admitted once, links kept on other writes, probes
+                              answered or dropped as section 4 says; and a message backlogged
+                              before 20 others under bounces re-admitted within 31 probes
+                              (make bench-bank, in CI).
+Cell area report              Cell area by structure and unit of the synthesized and final
+                              netlists; it fails on a cell without a Liberty area and when a
+                              table does not add up (make area-report).
+Queue peaks                   Peak of every queue against its depth over the workload run at
+                              32, 48, 128 and 160 entries, both workloads, 40 seeds, with the
+                              held lane-cycles and descriptor gaps (make workload-peaks). Run
+                              by hand.
 Clock report                  Insertion delay at the register and SRAM clock pins, skew, and
                               the paths between the two clocks, one corner a run (make
                               report-clocks). The constraints set no clock slew limit, so no
