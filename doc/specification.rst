@@ -13,8 +13,9 @@ bytes. A message may send up to the larger of its granted offset and its first
 window, and never past its length. Its rank key is its remaining bytes.
 
 The block is one flat ASAP7 block. It runs at 1.175 GHz (0.851 ns) at the SS corner,
-0.63 V and 100 C, and holds 32 SRAM macros and 130,576 synthesized cells with a
-ranked list of 32 entries. The plan's figure was 80,000 cells (section 9.6).
+0.63 V and 100 C, and holds 32 SRAM macros and 104,353 synthesized cells with a
+ranked list of 32 entries (release 1.2). The plan's figure was 80,000 cells
+(section 9.6), and release 1.1 had 130,576.
 Everything seen at its ports and registers is given in the Interface specification.
 This document describes how the block meets it.
 
@@ -24,7 +25,9 @@ the outline of the Floorplan document stays as it is. It was changed once since,
 workload runs that held a grant lane and for the completion store (the run record
 Workload rate at each list size, and the Design review, rows D1 onwards): the grant
 and write-back queues were deepened, cmpl_ready was taken off the store's write side
-and RANK_ENTRIES went from 48 to 32.
+and RANK_ENTRIES went from 48 to 32. Release 1.1 added STATUS[3] as an engineering
+change, which release 1.2 holds in its RTL, and release 1.2 replaced each bank's
+backlog bitmap by lists in SRAM A to fit a smaller outline (section 11).
 
 The names below are fixed. The sign-off limits, constraints and scripts use them.
 
