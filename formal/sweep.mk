@@ -21,4 +21,4 @@ proof-sweep:
 # on the assertion that it breaks.
 selftest-proof-sweep:
 	formal/run_sweep.sh 0 skip_a fail $(SWEEP_ROOT) 'swept_'
-	formal/run_sweep.sh 0 handle fail $(SWEEP_ROOT) 'same_cmpl
+	formal/run_sweep.sh 0 handle fail $(SWEEP_ROOT) 'same_cmpl'
