@@ -2,7 +2,118 @@
 Releases
 ========
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+1.1 Release
+-----------
+
+Release 1.2 of tx_sched is commit 231aefc. It keeps the function, rate,
+latency, register map and interface of release 1.1 in a die of 346.68 x
+173.34 um (60,093.5 um2), 0.90 of the outline frozen with the RTL, against a
+target of at most 60,142 um2. A clean checkout of the commit with an empty
+build folder ran ``make signoff``, which synthesized the RTL, built the layout
+to GDS, ran the sign-off command with the release bars (run M) and again with
+``--record`` (run N), then the project's own checks of the same layout and its
+views, two more DRC draws and the worst paths. It took @MINUTES@ minutes and
+ended as below.
+
+@RUN_M@
+
+1.2 Changes
+-----------
+
+* **STATUS[3] in the RTL.** The grant_held bit and VERSION 0x54580101 of
+  release 1.1 are now ordinary RTL (rtl/core_status.sv, rtl/tx_sched.sv), and
+  tb/ is release 1.1's testbench as locked, with the per-bank errors run. The
+  patch eco/status_grant_held.patch, the gate list
+  eco/status_grant_held_spares.tcl and the configurations
+  signoff/tx_sched_eco.toml and signoff/tx_sched_eco_function.toml left the
+  checkout: they describe a change to release 1.0's RTL, which no longer
+  applies, and they stay in release 1.1's commit af62572, whose own
+  ``make signoff`` rebuilds and signs release 1.1 (section 4).
+* **Backlog lists.** Each bank's 256-flop backlog bitmap is replaced by two
+  lists threaded through spare bits of SRAM A, served in rounds
+  (Specification, sections 4 and 11). The bank number is no longer stored in
+  the candidate and completion registers. Synthesized cells fell from
+  21,038.5 to 17,526.6 um2 (16.7%) and flops from 36,283 to 31,724
+  (runs/area_01.rst).
+* **Outline.** The largest 2:1 die of whole rows within the target, derived
+  from the recovered netlist (Floorplan, section 2). It starts at 73.1%
+  utilization, not the 66% that set release 1.1's outline, and the first
+  attempt met timing and routed with no violation (runs/outline_01.rst).
+* **Hold at the fast corner.** The hold repair margin went from 6 to 10 ps,
+  and the fast corner's hold slack from +6.7 to +9.1 ps (Integration
+  notes, section 6, gives what the chip must budget).
+* **Flow and checks.** The ECO stages take their change and start database
+  by name and work on the new base (runs/eco_02.rst); the metal-only ECO
+  stops beyond a derived reach of 95 um; make bus-plan writes into build/ and
+  make bus-plan-doc updates doc/bus_plan.rst; make area-report, make
+  workload-peaks and make bench-bank are new; the scan trace and the spare
+  reach have self-tests (Design review, rows E3, E4 and F1 to F5).
+
+1.3 Figures
+-----------
+
+The table below compares the three releases. Figures of release 1.2 come
+from runs M and N, those of release 1.1 from runs H and I and those of
+release 1.0 from runs E and G, unless a row names a make target. Power and IR
+drop rest on the SRAM's stated power, and paths through an SRAM on its
+typical view, so they are estimates.
+
+=================================  ===================  ===================  ===================
+Figure                             Release 1.0          Release 1.1          Release 1.2
+=================================  ===================  ===================  ===================
+Die (um)                           365.58 x 182.79      365.58 x 182.79      346.68 x 173.34
+Die area (um2)                     66,824.4             66,824.4             60,093.5
+Core area (um2)                    64,474.1             64,474.1             57,865.7
+Flops                              36,283               36,284 (1)           31,724
+Cells after layout                 152,609              153,451              124,394
+Cell area after layout (um2)       25,712.2             25,851.5             21,706.7
+Utilization, placed / routed       73.7% / 74.7%        73.4% / 74.95%       74.8% / 76.35%
+Setup slack SS / TT / FF (ps)      +11.8/+117.0/+170.7  +10.7/+120.6/+175.9  +23.0/+125.0/+178.3
+Hold slack SS / TT / FF (ps)       +26.0/+15.0/+6.7     +23.6/+13.8/+6.7     +27.9/+15.3/+9.1
+Power, workload at TT              237.6 mW             236.4 mW             234.4 mW
+Static IR drop, worst rail         1.36%                1.36%                1.37%
+Clock skew, core_clk               37.3 ps              42.8 ps              27.8 ps
+SLVT share of cells                1.28%                1.28%                2.67%
+Hold cells (on scan hops)          2,419 (818)          2,398 (642)          2,461 (644)
+Spare cells                        none                 1,458, 26 used       1,152 (64 groups)
+=================================  ===================  ===================  ===================
+
+(1) The 36,283 registers of release 1.0 and the spare flop that holds
+grant_held.
+
+Cells, cell area, utilization, SLVT share, hold cells and spares come from
+make area-report and make report-cells on each release's final layout.
+
+1.4 Open items
+--------------
+
+* The rate target is missed in two of the 320 windows of make
+  workload-peaks (48 entries with random IDs: a grant lane held for 4
+  cycles; 160 entries with random IDs: a descriptor gap of 2 cycles). Over
+  seeds 41 to 200 releases 1.1 and 1.2 each miss 9 of 1,600 windows, so the
+  margin of release 1.1 had held by chance. The causes are a bank engine
+  saturated by a burst of grants to one bank, and the list's completion pool
+  of 8, which the interface fixes. Merging grants for one message would have
+  kept the fullest grant queue at 12 of 16, but costs about 2,400 um2 that
+  this outline does not hold (runs/workload_02.rst). It is listed in
+  signoff/pending.
+* The grant queue did not win an entry back; its peak moved between list
+  sizes and is 16 of 16 in one run.
+* The longest backlog wait rose by 39% (3,271 to 4,542 cycles at the
+  highest), as the two lists allow up to about two rounds of probes; the
+  mean rose by 1 to 3%.
+* The open items of release 1.1 that remain: the GDS has no SRAM layout, the
+  SRAM has a typical timing view only, the DRC check samples some windows of
+  the die and LVS extracts no devices, mutant 29 survives (closed by the
+  sweep data proof except two paths read only), M1 cannot be frozen by a
+  metal-only change, the timing ECO mends setup only in part, and the
+  functional ECO finds its changes by random simulation.
+
+
+2 Release 1.1
 =============
 
 Release 1.1 of tx_sched is commit af62572. It adds STATUS[3] (grant_held) and
@@ -80,10 +191,10 @@ closed: D4 and D5 have tests that fail without their mechanism, D14's
 power-of-two depth is checked in every run, and the spread of the row merge
 stations is explained (Floorplan document, section 12).
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
@@ -115,7 +226,7 @@ which runs E and F signed off, and the bus plan was written again from it.
 The eleven-cycle bound passed on the RTL (bench) and on the synthesized and
 routed netlists (gatesim) in this run.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of the release run are below.
@@ -139,7 +250,7 @@ Coverage, lines / branches          90%             99.6% / 99.3%
 
 (1) The corrected plan of the Specification, section 2.
 
-2.3 Tools
+3.3 Tools
 ---------
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
@@ -158,7 +269,7 @@ Verilator            5.046
 KLayout              0.30.8
 ===================  ======================
 
-2.4 Views
+3.4 Views
 ---------
 
 ``make handoff`` writes the hand-off views into build/handoff/, and the
@@ -167,7 +278,7 @@ with the SRAM cell empty, the abstract LEF, the Liberty models at SS, TT and
 FF, the final netlist, the SPEF and the constraints of both modes. The views
 are built, not committed.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 * The GDS holds no SRAM layout, and the SRAM has a typical timing view only,
@@ -188,24 +299,28 @@ are built, not committed.
   over much of the band.
 
 
-3 Rebuilding each layout
-========================
+4 Rebuilding each release
+=========================
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
-is committed. In a clean checkout of release 1.1's commit:
+is committed. Each release is rebuilt and signed off from its own commit, in a
+clean checkout with an empty build folder, by ``make signoff``:
 
-=====================  ==========================================  ==========================================
-Layout                 Command                                     Result
-=====================  ==========================================  ==========================================
-Base with spares       ``make finish THREADS=4``                   build/layout, final DEF 5120f371...
-Release 1.1            ``make eco-metal``                          build/eco_metal, from the base
-Release 1.0            ``make release-1.0-layout``                 build/release_1_0, from commit e24edca's
-                                                                   own files; final DEF 08feea7b...
-Functional ECO         ``make eco-function``                       build/eco_function, from release 1.0
-=====================  ==========================================  ==========================================
+===========  ========  =======================================  =================================
+Release      Commit    Command in a checkout of the commit      Final DEF
+===========  ========  =======================================  =================================
+1.2          231aefc   ``make signoff``                         38054265... (area-2)
+1.1          af62572   ``make signoff`` (base, metal-only ECO)  base 5120f371..., ECO 6a98da7a...
+1.0          e24edca   ``make signoff``                         08feea7b... (route-4)
+===========  ========  =======================================  =================================
 
-Release 1.0 can also be rebuilt and signed off as it was, by ``make signoff``
-in a clean checkout of commit e24edca. The layouts repeat exactly at a fixed
-thread count: release 1.0's final DEF came out with the same checksum in
-three rebuilds, and run J's rebuild gave the base's (5120f371...) and release
-1.1's (6a98da7a...) final DEFs the checksums of the working build.
+A checkout of the release 1.2 commit also rebuilds release 1.0's layout with
+``make release-1.0-layout`` (build/release_1_0, from commit e24edca's own
+files), and runs either ECO stage on its own base or on release 1.0's with
+``ECO_PATCH``, ``ECO_METAL_PATCH``, ``ECO_START_LAYOUT`` and
+``ECO_START_SYNTH`` (tools/README.rst, section 5). The layouts repeat exactly
+at a fixed thread count: the release 1.2 base came out with the same final
+DEF in the working build and in two clean clones, release 1.0's in three
+rebuilds, and release 1.1's base and ECO in run J and again from commit
+af62572's own files in a session of release 1.2 (5120f371... and
+6a98da7a...).
