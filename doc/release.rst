@@ -15,10 +15,40 @@ target of at most 60,142 um2. A clean checkout of the commit with an empty
 build folder ran ``make signoff``, which synthesized the RTL, built the layout
 to GDS, ran the sign-off command with the release bars (run M) and again with
 ``--record`` (run N), then the project's own checks of the same layout and its
-views, two more DRC draws and the worst paths. It took @MINUTES@ minutes and
+views, two more DRC draws and the worst paths. It took 121.8 minutes and
 ended as below.
 
-@RUN_M@
+::
+
+   run M (make signoff --release, clean clone of 231aefc)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 250 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  equiv        6 of 6 items passed, 626 s
+   PASS  slack        36 of 36 items passed, 630 s
+   PASS  lvs          7 of 7 items passed, 640 s
+     note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+   PASS  rtl          7 of 7 items passed, 1690 s
+     note: not a full proof: 6 of 97746 compare points rest on 20000 random cycles
+   PASS  power        4 of 4 items passed, 2171 s
+   PASS  gatesim      22 of 22 items passed, 2337 s
+   PASS  ir           2 of 2 items passed, 2438 s
+   PASS  clocks       16 of 16 items passed, 2573 s
+   PASS  drc          3 of 3 items passed, 2658 s
+     note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2668 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: setup_slack_ns=0.022963 hold_slack_ns=0.009079 power_mw=234.43 die_area_um2=60094
+   SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   run N (signoff run --record, same build): SIGNOFF PASS tx_sched: 28 passed
+   SCAN SHIFT PASS
+   RESET XCHECK PASS: cycles -4 to 799
+   report_clocks: PASS slow corner / fast corner, every clock has sinks
+   bus_plan: PASS 42 buses over 200 um, M6 over each row within 75% of its free tracks
+   handoff: views in build/handoff, checked; a LEF with a renamed pin was rejected
+   drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
+   signoff: sign-off runs and own checks passed
 
 1.2 Changes
 -----------

@@ -77,7 +77,8 @@ trial on release 1.2).
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
 Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
-Sign-off of the layout with 32 entries (runs E and F, route-4). The workload
+Sign-off of the layout with 32 entries (runs E and F, route-4), and Sign-off of
+release 1.2 (runs M and N, area-2). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).
