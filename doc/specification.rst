@@ -240,8 +240,9 @@ valid. A COMPLETE write-back returns the handle from B whatever the valid flag, 
 the transmit unit sends one only for a listed message. Both paths were read in the
 RTL and are not proved. The sweep data proof (section 10.3) covers the first window,
 length and flow fields of all 16 banks (make proof-sweep with SWEEP_BANKS set to 0 to
-15, at commit ff67a9c, whose bank RTL has the grant queue of 16 and write-back queue
-of 8; all 32 proofs passed by k-induction in 108 to 265 s each).
+15). On the release 1.2 bank, with the backlog lists, all 32 proofs passed by
+k-induction in 79 to 166 s each (commit 4dced92); release 1.1's bank passed them at
+commit ff67a9c.
 
 5 Ranked list
 =============
