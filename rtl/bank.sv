@@ -54,6 +54,8 @@ module bank
   localparam int CQ_PTR_W    = $clog2(CQ_DEPTH);
   localparam int CQ_COUNT_W  = $clog2(CQ_DEPTH + 1);
   localparam int PROBE_SHARE = 7;
+  localparam int GQ_URGENT   = 12;
+  localparam int WBQ_URGENT  = 6;
 
   typedef struct packed {
     logic [INDEX_W-1:0]  index;
@@ -85,13 +87,13 @@ module bank
     logic [BYTES_W-1:0]  sent;
     logic [PRIO_W-1:0]   priority_level;
     logic [FLOW_W-1:0]   flow;
+    logic [HANDLE_W-1:0] handle;
   } cand_entry_t;
 
   typedef struct packed {
     logic [INDEX_W-1:0]  index;
     logic [1:0]          status;
     logic [HANDLE_W-1:0] handle;
-    logic                setup_pool;
   } cmpl_entry_t;
 
   // ---------------------------------------------------------------- engine control signals
@@ -102,6 +104,7 @@ module bank
   logic                select_resend;
   logic                select_grant;
   logic                select_setup;
+  logic                select_complete;
   logic [INDEX_W-1:0]  select_index;
 
   logic                op_active;
@@ -109,7 +112,6 @@ module bank
   logic                op_setup;
   logic                op_pop;
   logic                op_evict;
-  logic                op_complete;
   logic                op_resend;
   logic                op_probe;
   logic [INDEX_W-1:0]  op_index;
@@ -387,6 +389,7 @@ module bank
   logic wb_ready;
   logic resend_ready;
   logic grant_ready;
+  logic grant_urgent;
   logic setup_ready;
   logic probe_ready;
   logic probe_forced;
@@ -398,9 +401,15 @@ module bank
     serve_list         = list_valid[!fill_list] ? !fill_list : fill_list;
     backlog_head_valid = list_valid[0] || list_valid[1];
     backlog_head       = list_head[serve_list];
-    wb_ready     = wb_count != '0 && (wb_head.kind != WB_COMPLETE || !cmpl_valid);
+    wb_ready     = wb_count != '0;
     resend_ready = defer_count != '0 && cand_room;
     grant_ready  = grant_count != '0;
+    // A nearly full grant queue goes ahead of the write-backs, so a grant
+    // burst spills into the write-back queue instead of holding a lane, until
+    // the write-backs come close to using up the list's credits. A waiting
+    // setup ends it, so that no setup waits behind a run of grants.
+    grant_urgent = grant_count >= (GQ_PTR_W + 1)'(GQ_URGENT) && wb_count < (WBQ_PTR_W + 1)'(WBQ_URGENT)
+                   && setup_count == '0;
     setup_ready  = setup_count != '0 && !cmpl_valid;
     probe_ready  = probe_pending != '0 && backlog_head_valid;
     probe_forced = probe_ready && ops_since_probe == 3'(PROBE_SHARE);
@@ -413,6 +422,8 @@ module bank
     if (engine_idle) begin
       if (probe_forced) begin
         select_probe = 1'b1;
+      end else if (grant_urgent) begin
+        select_grant = 1'b1;
       end else if (wb_ready) begin
         select_wb = 1'b1;
       end else if (resend_ready) begin
@@ -425,7 +436,11 @@ module bank
         select_probe = 1'b1;
       end
     end
-    start_op = select_probe || select_wb || select_resend || select_grant || select_setup;
+    // A COMPLETE writes the cleared word at once and reads nothing, because
+    // the transmit unit has already formed its completion.
+    select_complete = select_wb && wb_head.kind == WB_COMPLETE;
+    start_op        = select_probe || (select_wb && !select_complete) || select_resend || select_grant
+                      || select_setup;
 
     // A probe is dropped only while both lists are empty and no operation is in
     // flight, because any operation can push its message at its write edge.
@@ -464,7 +479,6 @@ module bank
     op_setup    <= select_setup;
     op_pop      <= select_wb && wb_head.kind == WB_POP;
     op_evict    <= select_wb && (wb_head.kind == WB_EVICT || wb_head.kind == WB_BOUNCE);
-    op_complete <= select_wb && wb_head.kind == WB_COMPLETE;
     op_resend   <= select_resend;
     op_probe    <= select_probe;
     op_list     <= serve_list;
@@ -623,10 +637,10 @@ module bank
     state_new.link           = link_new;
     state_new.backlog        = overflow || (!want_cand && keep_backlog);
     state_new.listed         = placed || (!want_cand && keep_listed);
-    state_new.valid          = state_read.valid && !op_complete;
-    state_new.priority_level = op_complete ? '0 : priority_new;
-    state_new.granted        = op_complete ? '0 : granted_new;
-    state_new.sent           = op_complete ? '0 : sent_now;
+    state_new.valid          = state_read.valid;
+    state_new.priority_level = priority_new;
+    state_new.granted        = granted_new;
+    state_new.sent           = sent_now;
 
     cand_new.index          = op_index;
     cand_new.key            = key_now;
@@ -634,6 +648,7 @@ module bank
     cand_new.sent           = sent_now;
     cand_new.priority_level = priority_new;
     cand_new.flow           = static_read.flow;
+    cand_new.handle         = static_read.handle;
   end
 
   // ---------------------------------------------------------------- setup update
@@ -676,6 +691,7 @@ module bank
     setup_cand.sent           = '0;
     setup_cand.priority_level = '0;
     setup_cand.flow           = setup_head.flow;
+    setup_cand.handle         = setup_head.handle;
   end
 
   // ---------------------------------------------------------------- write phase
@@ -726,8 +742,8 @@ module bank
       sram_b_address = op_index;
       sram_b_wdata   = setup_static;
     end else begin
-      sram_a_ce      = start_op;
-      sram_a_we      = 1'b0;
+      sram_a_ce      = start_op || select_complete;
+      sram_a_we      = select_complete;
       sram_a_address = select_index;
       sram_a_wdata   = '0;
       sram_b_ce      = start_op;
@@ -766,6 +782,7 @@ module bank
     cand.sent           = cand_head.sent;
     cand.priority_level = cand_head.priority_level;
     cand.flow           = cand_head.flow;
+    cand.handle         = cand_head.handle;
   end
 
   for (genvar slot = 0; slot < CQ_DEPTH; slot++) begin : cand_slot
@@ -881,17 +898,10 @@ module bank
   cmpl_entry_t cmpl_entry;
 
   always_comb begin
-    cmpl_make             = op_active && ((op_setup && !setup_fresh) || op_complete);
+    cmpl_make             = op_active && op_setup && !setup_fresh;
     cmpl_next.index       = op_index;
-    cmpl_next.handle      = op_setup ? setup_head.handle : static_read.handle;
-    cmpl_next.setup_pool  = op_setup;
-    if (op_complete) begin
-      cmpl_next.status = CMPL_SENT;
-    end else if (setup_busy) begin
-      cmpl_next.status = CMPL_BUSY;
-    end else begin
-      cmpl_next.status = CMPL_EMPTY;
-    end
+    cmpl_next.handle      = setup_head.handle;
+    cmpl_next.status      = setup_busy ? CMPL_BUSY : CMPL_EMPTY;
   end
 
   always_ff @(posedge clk) begin
@@ -914,7 +924,7 @@ module bank
     cmpl.id         = {cmpl_entry.index, BANK_NUMBER};
     cmpl.status     = cmpl_entry.status;
     cmpl.handle     = cmpl_entry.handle;
-    cmpl.setup_pool = cmpl_entry.setup_pool;
+    cmpl.setup_pool = 1'b1;
   end
 
   // ---------------------------------------------------------------- pulses

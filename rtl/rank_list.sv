@@ -37,14 +37,15 @@ module rank_list
   // last_chunk: min(key, credit) <= MAX_CHUNK, so the entry pops with its next chunk.
   // message_end: that chunk also ends the message (key <= credit as well).
   typedef struct packed {
-    logic [ID_W-1:0]    id;
-    logic [BYTES_W-1:0] key;
-    logic [BYTES_W-1:0] credit;
-    logic [BYTES_W-1:0] sent;
-    logic [PRIO_W-1:0]  priority_level;
-    logic [FLOW_W-1:0]  flow;
-    logic               last_chunk;
-    logic               message_end;
+    logic [ID_W-1:0]     id;
+    logic [BYTES_W-1:0]  key;
+    logic [BYTES_W-1:0]  credit;
+    logic [BYTES_W-1:0]  sent;
+    logic [PRIO_W-1:0]   priority_level;
+    logic [FLOW_W-1:0]   flow;
+    logic [HANDLE_W-1:0] handle;
+    logic                last_chunk;
+    logic                message_end;
   } entry_t;
 
   // ---------------------------------------------------------------- state
@@ -122,6 +123,7 @@ module rank_list
     chunk.offset = head.sent;
     chunk.priority_level = head.priority_level;
     chunk.flow = head.flow;
+    chunk.handle = head.handle;
     chunk.last = head.message_end;
     if (!head.last_chunk) begin
       chunk.bytes = max_chunk;
@@ -148,6 +150,7 @@ module rank_list
     insert_entry.sent = insert_cand.sent;
     insert_entry.priority_level = insert_cand.priority_level;
     insert_entry.flow = insert_cand.flow;
+    insert_entry.handle = insert_cand.handle;
     insert_entry.last_chunk = (insert_cand.key <= chunk_single) | (insert_cand.credit <= chunk_single);
     insert_entry.message_end = (insert_cand.key <= insert_cand.credit) & (insert_cand.key <= chunk_single);
   end

@@ -30,6 +30,10 @@ module setup_cmpl
   input  completion_t  bank_cmpl [NUM_BANKS],
   output logic [NUM_BANKS-1:0] bank_cmpl_pop,
 
+  // sent completions from transmit
+  input  logic         sent_cmpl_valid,
+  input  completion_t  sent_cmpl,
+
   // list pool and counter
   output logic         cmpl_credit_return,
   output logic         cmpl_transfer_pulse
@@ -218,12 +222,15 @@ module setup_cmpl
   // The output register is the queue head. cmpl_ready only loads it and
   // advances the read pointer. Every completion goes through the store, whose
   // write side and fill state take no ready, so the pin reaches no more than
-  // one register stage.
+  // one register stage. The store takes the merge's completion and a sent
+  // completion from transmit at one edge, the merge's first.
   completion_t              store [STORE_DEPTH];
   logic [STORE_PTR_W:0]     store_write_pointer;
   logic [STORE_PTR_W:0]     store_read_pointer;
+  logic [STORE_PTR_W:0]     sent_write_pointer;
   logic                     store_empty;
-  logic                     store_push;
+  logic                     merge_push;
+  logic                     sent_push;
   logic                     store_pop;
   logic                     head_load;
   completion_t              head;
@@ -233,12 +240,14 @@ module setup_cmpl
   logic                     store_clk;
 
   always_comb begin
-    store_empty   = store_write_pointer == store_read_pointer;
-    head_load     = !head_valid || cmpl_ready;
-    store_pop     = head_load && !store_empty;
-    store_push    = merge_valid;
-    cmpl_transfer = head_valid && cmpl_ready;
-    store_enable  = store_push || rst;
+    store_empty        = store_write_pointer == store_read_pointer;
+    head_load          = !head_valid || cmpl_ready;
+    store_pop          = head_load && !store_empty;
+    merge_push         = merge_valid;
+    sent_push          = sent_cmpl_valid;
+    sent_write_pointer = store_write_pointer + (STORE_PTR_W + 1)'(merge_push);
+    cmpl_transfer      = head_valid && cmpl_ready;
+    store_enable       = merge_push || sent_push || rst;
   end
 
   clock_gate u_store_gate (
@@ -250,8 +259,10 @@ module setup_cmpl
 
   always_ff @(posedge store_clk) begin
     for (int slot = 0; slot < STORE_DEPTH; slot++) begin
-      if (store_push && store_write_pointer[STORE_PTR_W-1:0] == STORE_PTR_W'(slot)) begin
+      if (merge_push && store_write_pointer[STORE_PTR_W-1:0] == STORE_PTR_W'(slot)) begin
         store[slot] <= merge_cmpl;
+      end else if (sent_push && sent_write_pointer[STORE_PTR_W-1:0] == STORE_PTR_W'(slot)) begin
+        store[slot] <= sent_cmpl;
       end
     end
   end
@@ -261,7 +272,7 @@ module setup_cmpl
       store_write_pointer <= '0;
       store_read_pointer  <= '0;
     end else begin
-      store_write_pointer <= store_write_pointer + (STORE_PTR_W + 1)'(store_push);
+      store_write_pointer <= sent_write_pointer + (STORE_PTR_W + 1)'(sent_push);
       store_read_pointer  <= store_read_pointer + (STORE_PTR_W + 1)'(store_pop);
     end
   end

@@ -21,11 +21,15 @@ module transmit
   output logic        desc_transfer_pulse,
 
   output logic        cwb_valid,
-  output writeback_t  cwb
+  output writeback_t  cwb,
+
+  output logic        cmpl_valid,
+  output completion_t cmpl
 );
 
-  localparam int DESC_W  = 96;
-  localparam int INDEX_B = $clog2(DESC_QUEUE);
+  localparam int DESC_W   = 96;
+  localparam int INDEX_B  = $clog2(DESC_QUEUE);
+  localparam int HANDLE_B = $clog2(CMPL_POOL);
 
   // ---------------------------------------------------------------- transmit register
   logic        transmit_valid;
@@ -185,5 +189,67 @@ module transmit
       cwb.kind <= WB_COMPLETE;
     end
   end
+
+  // ---------------------------------------------------------------- handle queue
+  // Only last chunks need their handle, so the handles wait here instead of in
+  // the descriptor queue. The list's completion credits bound the last chunks
+  // between the transmit register and the pins to CMPL_POOL, and the pointers
+  // need no fill count.
+  logic [HANDLE_W-1:0] handle_queue [CMPL_POOL];
+  logic [HANDLE_B-1:0] handle_write_pointer;
+  logic [HANDLE_B-1:0] handle_read_pointer;
+  logic                handle_push;
+  logic                handle_pop;
+
+  assign handle_push = transmit_valid & transmit_chunk.last;
+  assign handle_pop = transfer & head_word.last;
+
+  for (genvar k = 0; k < CMPL_POOL; k++) begin : g_handle
+    logic                slot_clk;
+    logic                slot_write;
+    logic [HANDLE_W-1:0] slot_handle;
+
+    assign slot_write = handle_push & (handle_write_pointer == HANDLE_B'(k));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_handle <= transmit_chunk.handle;
+    end
+
+    assign handle_queue[k] = slot_handle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      handle_write_pointer <= '0;
+      handle_read_pointer <= '0;
+    end else begin
+      handle_write_pointer <= handle_write_pointer + HANDLE_B'(handle_push);
+      handle_read_pointer <= handle_read_pointer + HANDLE_B'(handle_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------- sent completion
+  // Presented for one cycle after the last descriptor's transfer, with the
+  // write-back's valid and ID registers, which load at the same edge.
+  logic [HANDLE_W-1:0] cmpl_handle;
+
+  always_ff @(posedge clk) begin
+    if (handle_pop) begin
+      cmpl_handle <= handle_queue[handle_read_pointer];
+    end
+  end
+
+  assign cmpl_valid = cwb_valid;
+  assign cmpl.id = cwb.id;
+  assign cmpl.status = CMPL_SENT;
+  assign cmpl.handle = cmpl_handle;
+  assign cmpl.setup_pool = 1'b0;
 
 endmodule

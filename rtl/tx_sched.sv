@@ -170,6 +170,8 @@ module tx_sched
   // ---------------------------------------------------------------- setup and completion
   logic        setup_bus_valid;
   setup_req_t  setup_bus;
+  logic        sent_cmpl_valid;
+  completion_t sent_cmpl;
   logic        cmpl_credit_return;
   logic        cmpl_transfer_pulse;
 
@@ -192,6 +194,8 @@ module tx_sched
     .bank_cmpl_valid     (bank_cmpl_valid),
     .bank_cmpl           (bank_cmpl),
     .bank_cmpl_pop       (bank_cmpl_pop),
+    .sent_cmpl_valid     (sent_cmpl_valid),
+    .sent_cmpl           (sent_cmpl),
     .cmpl_credit_return  (cmpl_credit_return),
     .cmpl_transfer_pulse (cmpl_transfer_pulse)
   );
@@ -363,7 +367,9 @@ module tx_sched
     .desc_credit_return  (desc_credit_return),
     .desc_transfer_pulse (desc_transfer_pulse),
     .cwb_valid           (cwb_valid),
-    .cwb                 (cwb)
+    .cwb                 (cwb),
+    .cmpl_valid          (sent_cmpl_valid),
+    .cmpl                (sent_cmpl)
   );
 
   // ---------------------------------------------------------------- backlog refill

@@ -143,6 +143,7 @@ package tx_sched_pkg;
     logic [BYTES_W-1:0]  sent;
     logic [PRIO_W-1:0]   priority_level;
     logic [FLOW_W-1:0]   flow;
+    logic [HANDLE_W-1:0] handle;
   } candidate_t;
 
   // Write-back from the list or transmit to a bank.
@@ -169,6 +170,7 @@ package tx_sched_pkg;
     logic [FLOW_W-1:0]   flow;
     logic                last;
     logic [BYTES_W-1:0]  remaining;
+    logic [HANDLE_W-1:0] handle;
   } chunk_t;
 
 endpackage

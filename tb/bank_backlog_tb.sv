@@ -137,6 +137,7 @@ module bank_backlog_tb;
 
   // SRAM A write seen before the edge
   bit              write_pending;
+  bit              write_probe;
   logic [7:0]      write_address;
   state_word_t     write_old;
   state_word_t     write_new;
@@ -183,8 +184,8 @@ module bank_backlog_tb;
   // Monitor
   // ==========================================================================
   // One SRAM A write of an operation. probe_done rises at the write edge of a
-  // probe, and a drop has no write at that edge, so the pulse tells which
-  // write was a probe.
+  // probe, and also for a drop, which can share its edge with the write of a
+  // COMPLETE, so the write's own operation tells which write was a probe.
   function automatic void take_write(bit probe);
     state_word_t old_word;
     state_word_t new_word;
@@ -247,8 +248,11 @@ module bank_backlog_tb;
     // the write of the last edge
     probe_write = 1'b0;
     if (write_pending) begin
-      probe_write = probe_done;
-      take_write(probe_done);
+      probe_write = write_probe;
+      if (write_probe && !probe_done) begin
+        fail("probe write without probe_done");
+      end
+      take_write(write_probe);
       last_write = cycle;
     end
 
@@ -284,6 +288,7 @@ module bank_backlog_tb;
 
     // the write of the next edge; the sweep is left out
     write_pending = init_done && !rst && dut.u_sram_a.ce && dut.u_sram_a.we;
+    write_probe   = dut.op_active && dut.op_probe;
     if (write_pending) begin
       write_address = dut.u_sram_a.addr;
       write_old     = word_of(int'(dut.u_sram_a.addr));
