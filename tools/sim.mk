@@ -69,7 +69,7 @@ bench-one: $(BENCH_BINARY)
 BANK_BENCH_DIR   := $(BENCH_DIR)/bank
 BANK_BENCH_SEED  ?= 1
 BANK_BENCH_RTL   := rtl/tx_sched_pkg.sv rtl/bank.sv rtl/clock_gate.sv rtl/sram_256x64.sv
-BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb
+BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb bank_order_tb
 BANK_BENCH_OTHER := $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(BENCH_MODELS) $(BANK_BENCH_TOPS:%=tb/%.sv)
 BANK_BENCH_BAD   := $(BANK_BENCH_DIR)/selftest
 
@@ -90,6 +90,9 @@ bench-bank: $(BANK_BENCH_TOPS:%=$(BANK_BENCH_DIR)/%)
 	$(BANK_BENCH_DIR)/bank_round_tb > $(BANK_BENCH_DIR)/round.log 2>&1 || { tail -5 $(BANK_BENCH_DIR)/round.log; exit 1; }
 	cat $(BANK_BENCH_DIR)/round.log
 	grep -q '^BANK ROUND PASS' $(BANK_BENCH_DIR)/round.log
+	$(BANK_BENCH_DIR)/bank_order_tb > $(BANK_BENCH_DIR)/order.log 2>&1 || { tail -5 $(BANK_BENCH_DIR)/order.log; exit 1; }
+	grep -v '^- ' $(BANK_BENCH_DIR)/order.log
+	grep -q '^BANK ORDER PASS' $(BANK_BENCH_DIR)/order.log
 
 selftest-bench-bank:
 	mkdir -p $(BANK_BENCH_BAD)/link $(BANK_BENCH_BAD)/swap
@@ -105,7 +108,13 @@ selftest-bench-bank:
 	$(call bank_bench_build,$(BANK_BENCH_BAD)/swap,$(BANK_BENCH_BAD)/swap/bank.sv,bank_round_tb)
 	! $(BANK_BENCH_BAD)/swap/bank_round_tb > $(BANK_BENCH_BAD)/swap/round.log 2>&1
 	grep 'BANK ROUND ERROR' $(BANK_BENCH_BAD)/swap/round.log
-	@echo "selftest-bench-bank: the banks that drop the link on a grant and never swap their lists were rejected"
+	mkdir -p $(BANK_BENCH_BAD)/order
+	sed 's/^\( *end else if (\)wb_ready) begin/\1wb_ready \&\& !setup_ready) begin/' rtl/bank.sv > $(BANK_BENCH_BAD)/order/bank.sv
+	grep -q 'else if (wb_ready && !setup_ready) begin' $(BANK_BENCH_BAD)/order/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/order,$(BANK_BENCH_BAD)/order/bank.sv,bank_order_tb)
+	! $(BANK_BENCH_BAD)/order/bank_order_tb > $(BANK_BENCH_BAD)/order/order.log 2>&1
+	grep -m 3 'BANK ORDER ERROR.* behind its COMPLETE' $(BANK_BENCH_BAD)/order/order.log
+	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists and take setups ahead of write-backs were rejected"
 
 .PHONY: bench-bank selftest-bench-bank
 
