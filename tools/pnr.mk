@@ -83,11 +83,13 @@ $(LAYOUT_REPORTS)/2_place.png: $(LAYOUT_DIR)/2_place.odb
 	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl
 
-# The routed picture, with its signal and clock wires, goes to runs/.
-runs/layout_routed.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl
+# The routed picture, with its signal and clock wires and the SRAM outlines
+# over them, goes to runs/. The outlines and labels are drawn only in a GUI
+# session, which the offscreen platform runs without a display.
+runs/layout_routed.png: $(LAYOUT_DIR)/5_final.odb flow/picture.tcl flow/settings.tcl
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(LAYOUT_DIR)/final.def \
-	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl
+	    PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.45 PICTURE_WIRES=1 PICTURE_MACROS=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -exit flow/picture.tcl
 
 # The README's picture: the floorplan with SRAMs, pins and registers by unit.
 doc/layout.png: $(LAYOUT_DIR)/5_final.odb scripts/floorplan_picture.py
