@@ -181,14 +181,16 @@ module transmit
 
   assign desc_transfer_pulse = desc_credit_return;
 
-  // The completion write-back follows the last descriptor once it has left the pins.
+  // The completion write-back follows the last descriptor once it has left the
+  // pins. The bank reads no sent offset from a COMPLETE, so it carries none.
   always_ff @(posedge clk) begin
     if (desc_valid && head_word.last) begin
       cwb.id <= head_word.id;
-      cwb.sent <= head_word.offset + BYTES_W'(head_word.bytes);
-      cwb.kind <= WB_COMPLETE;
     end
   end
+
+  assign cwb.sent = '0;
+  assign cwb.kind = WB_COMPLETE;
 
   // ---------------------------------------------------------------- handle queue
   // Only last chunks need their handle, so the handles wait here instead of in

@@ -238,23 +238,40 @@ module tx_sched
     slot_wb[2]       = cwb;
   end
 
+  // Slot 2 carries only COMPLETE write-backs, so its stations hold the ID.
   for (genvar slot = 0; slot < 3; slot++) begin : wb_slot
-    pipe_station #(.WIDTH($bits(writeback_t))) u_wb_station_north (
+    localparam int STATION_W = (slot == 2) ? ID_W : $bits(writeback_t);
+
+    logic [STATION_W-1:0] station_in;
+    logic [STATION_W-1:0] north_out;
+    logic [STATION_W-1:0] south_out;
+
+    if (slot == 2) begin : complete_slot
+      assign station_in          = slot_wb[slot].id;
+      assign row_wb[NORTH][slot] = '{id: north_out, sent: '0, kind: WB_COMPLETE};
+      assign row_wb[SOUTH][slot] = '{id: south_out, sent: '0, kind: WB_COMPLETE};
+    end else begin : list_slot
+      assign station_in          = slot_wb[slot];
+      assign row_wb[NORTH][slot] = north_out;
+      assign row_wb[SOUTH][slot] = south_out;
+    end
+
+    pipe_station #(.WIDTH(STATION_W)) u_wb_station_north (
       .clk       (core_clk),
       .rst       (core_rst),
       .in_valid  (slot_wb_valid[slot] && !slot_wb[slot].id[BANK_W-1]),
-      .in_data   (slot_wb[slot]),
+      .in_data   (station_in),
       .out_valid (row_wb_valid[NORTH][slot]),
-      .out_data  (row_wb[NORTH][slot])
+      .out_data  (north_out)
     );
 
-    pipe_station #(.WIDTH($bits(writeback_t))) u_wb_station_south (
+    pipe_station #(.WIDTH(STATION_W)) u_wb_station_south (
       .clk       (core_clk),
       .rst       (core_rst),
       .in_valid  (slot_wb_valid[slot] && slot_wb[slot].id[BANK_W-1]),
-      .in_data   (slot_wb[slot]),
+      .in_data   (station_in),
       .out_valid (row_wb_valid[SOUTH][slot]),
-      .out_data  (row_wb[SOUTH][slot])
+      .out_data  (south_out)
     );
   end
 

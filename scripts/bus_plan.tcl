@@ -93,19 +93,21 @@ foreach row {north south} {
     foreach slot {0 1 2} {
         if {$slot < 2} {
             set source [list "list write-back register" {^u_rank_list\.wb(_valid)?\[}]
+            set width 39
         } else {
             set source [list "completion write-back register" {^u_transmit\.cwb}]
+            set width 13
         }
-        lappend buses [list "Write-back slot $slot, $row row" $row 39 [list \
+        lappend buses [list "Write-back slot $slot, $row row" $row $width [list \
             $source \
-            [list "$row write-back station $slot" "^wb_slot\\\[$slot\\\]\\.u_wb_station_${row}\\." 39] \
+            [list "$row write-back station $slot" "^wb_slot\\\[$slot\\\]\\.u_wb_station_${row}\\." $width] \
             [list "$row bank queues" $banks]]]
     }
 }
 
 for {set bank 0} {$bank < 2 * $MACRO_BANKS_PER_ROW} {incr bank} {
     set row [expr {$bank < $MACRO_BANKS_PER_ROW ? "north" : "south"}]
-    lappend buses [list "Candidate, bank $bank" $row 96 [list \
+    lappend buses [list "Candidate, bank $bank" $row 112 [list \
         [list "bank $bank candidate queue (S5)" "^bank_row\\\[$bank\\\]\\.u_bank\\.cand_"] \
         [list "$row row merge (S6)" "^u_row_merge_${row}\\."] \
         [list "list insert register (S7)" {^u_rank_list\.insert_}]]]
@@ -113,7 +115,7 @@ for {set bank 0} {$bank < 2 * $MACRO_BANKS_PER_ROW} {incr bank} {
 
 lappend buses [list "Descriptor lane" band 97 [list \
     [list "list entries (S8)" {^u_rank_list\.}] \
-    [list "transmit register (S9)" {^u_transmit\.u_transmit\.} 86] \
+    [list "transmit register (S9)" {^u_transmit\.u_transmit\.} 102] \
     [list "output station (S10)" {^u_transmit\.u_station\.} 97] \
     [list "output queue head (S11)" {^u_transmit\.desc_(data|valid)}] \
     [list "east pins" port:desc_*]]]
@@ -125,6 +127,11 @@ for {set bank 0} {$bank < 2 * $MACRO_BANKS_PER_ROW} {incr bank} {
         [list "completion queue" {^u_setup_cmpl\.(store|head)}] \
         [list "north pins" port:cmpl_*]]]
 }
+
+lappend buses [list "Sent completion" band 29 [list \
+    [list "completion write-back register" {^u_transmit\.(cwb|cmpl_handle)}] \
+    [list "completion queue" {^u_setup_cmpl\.(store|head)}] \
+    [list "north pins" port:cmpl_*]]]
 
 lappend buses [list "Register requests" north 65 [list \
     [list "north pins" port:s_axi_*] \
