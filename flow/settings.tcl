@@ -14,10 +14,10 @@ set DIE_ASPECT_RANGE         {1.99 2.01}
 set CORE_MARGIN              2.16
 set PLACE_SITE               asap7sc7p5t
 
-# Core area in um2. Release 1.2 takes the largest 2:1 die of whole rows
-# within 60,142 um2 (626 rows), derived in the floorplan document from the
-# recovered netlist. The outline never grows.
-set CORE_AREA                57800.0
+# Core area in um2. Release 1.3 takes the smallest 2:1 die of whole rows
+# that holds the rate fix at the placement limit (629 rows), derived in the
+# floorplan document. Release 1.2 had 626 rows.
+set CORE_AREA                58400.0
 
 # ----------------------------------------------------------------- macros
 # Bank number and side (a: dynamic SRAM A, b: static SRAM B) are taken from
