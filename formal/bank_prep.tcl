@@ -4,9 +4,10 @@
 
 set bank_id $::env(SWEEP_BANK)
 set folder  $::env(SWEEP_DIR)
+set source  $::env(SWEEP_SOURCE)
 
 # The SRAM wrapper stays a black box so that its pins become bank ports.
-yosys read_slang rtl/tx_sched_pkg.sv rtl/bank.sv rtl/clock_gate.sv rtl/sram_256x64.sv \
+yosys read_slang rtl/tx_sched_pkg.sv $source rtl/clock_gate.sv rtl/sram_256x64.sv \
   models/fakeram_256x64.sv tb/models/icg_cell.sv --top bank -G BANK_ID=$bank_id \
   --blackboxed-module sram_256x64
 yosys hierarchy -top bank

@@ -13,15 +13,26 @@ import sys
 # cand: "always" compares the candidate output in every cycle, "valid" only
 #       while cand_valid is high
 # skip_a: drop the sweep's writes into SRAM A (a bad input, must fail)
-# A COMPLETE write-back for a word without valid returns the handle read from
-# SRAM B, so the handle variant fails at the bank pins too.
 # apart: registers that each bank keeps for itself, all others are shared
+# mutation: pattern and replacement in the bank source (a bad input, must fail)
+# settled: start with candidate pointers that agree with the count, as after
+#          any reset, so that a candidate escape shows at a live slot and not
+#          first at cand_order
+STATIC_FIELDS = ["length", "first_window", "flow", "handle"]
+
 VARIANTS = {
-    "first_window":  {"fields": ["first_window"], "cand": "always", "skip_a": False, "apart": []},
-    "static_fields": {"fields": ["length", "first_window", "flow"], "cand": "valid", "skip_a": False,
-                      "apart": ["cand_slot"]},
-    "handle":        {"fields": ["handle"], "cand": "valid", "skip_a": False, "apart": ["cand_slot", "cmpl_entry"]},
-    "skip_a":        {"fields": ["first_window"], "cand": "always", "skip_a": True, "apart": []},
+    "first_window":  {"fields": ["first_window"], "cand": "always", "skip_a": False, "apart": [],
+                      "mutation": None, "settled": False},
+    "static_fields": {"fields": STATIC_FIELDS, "cand": "valid", "skip_a": False, "apart": ["cand_slot"],
+                      "mutation": None, "settled": False},
+    "skip_a":        {"fields": ["first_window"], "cand": "always", "skip_a": True, "apart": [],
+                      "mutation": None, "settled": False},
+    # A fresh setup whose candidate takes the handle from the SRAM B word that
+    # it replaces, which the sweep may have written.
+    "setup_handle":  {"fields": STATIC_FIELDS, "cand": "valid", "skip_a": False, "apart": ["cand_slot"],
+                      "mutation": (r"setup_cand\.handle(\s*)= setup_head\.handle;",
+                                   r"setup_cand.handle\1= static_read.handle;"),
+                      "settled": True},
 }
 
 SRAM_PINS = ("ce", "we", "addr", "wdata", "rdata")
@@ -191,6 +202,7 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
 
     # checks, assumed at the start and asserted in every cycle
     checks = []
+    starts = []
     checks.append(("same_a_pins", "alt_a_ce == ref_a_ce && (!ref_a_ce || (alt_a_addr == ref_a_addr "
                                   "&& alt_a_we == ref_a_we && (!ref_a_we || alt_a_wdata == ref_a_wdata)))"))
     checks.append(("same_b_pins", "alt_b_ce == ref_b_ce && (!ref_b_ce || (alt_b_addr == ref_b_addr "
@@ -214,12 +226,25 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
         # Slots outside the live range differ only once the pointers agree
         # with the count, which every reset sets up.
         all_same = " && ".join(f"{net('ref', slot)} == {net('alt', slot)}" for slot in slots)
-        checks.append(("cand_order", f"({all_same}) || (ref_cand_count <= {count_width}'({len(slots)}) "
-                                     f"&& ref_cand_write_pointer == {pointer_width}'(ref_cand_read_pointer "
-                                     "+ ref_cand_count))"))
-    checks.append(("b_read", f"ref_b_rdata == alt_b_rdata || (!a_read[{valid_bit}] && ref_b_rdata == '0 "
-                             "&& (alt_b_rdata & ~FREE) == '0)"))
-    checks.append(("op_word", f"!ref_op_active || {sweep} || a_read == a_memory[ref_op_index]"))
+        settled = (f"ref_cand_count <= {count_width}'({len(slots)}) && ref_cand_write_pointer == "
+                   f"{pointer_width}'(ref_cand_read_pointer + ref_cand_count)")
+        checks.append(("cand_order", f"({all_same}) || ({settled})"))
+        if setting["settled"]:
+            starts.append(settled)
+    # A COMPLETE reads SRAM A alone, so the valid flag that goes with the
+    # SRAM B data holds only while an operation runs.
+    checks.append(("b_read", "ref_b_rdata == alt_b_rdata || (ref_b_rdata == '0 && (alt_b_rdata & ~FREE) == '0)"))
+    checks.append(("b_valid_read", f"!ref_op_active || !a_read[{valid_bit}] || ref_b_rdata == alt_b_rdata"))
+    checks.append(("sweep_idle", f"!ref_op_active || !{sweep}"))
+    checks.append(("op_word", f"!ref_op_active || a_read == a_memory[ref_op_index]"))
+
+    if starts:
+        add("  // start")
+        for expression in starts:
+            add("  always_comb begin")
+            add(f"    if ($initstate) assume ({expression});")
+            add("  end")
+            add("")
 
     add("  // checks")
     for label, expression in checks:
@@ -239,13 +264,37 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
     return "\n".join(text) + "\n"
 
 
+# ---------------------------------------------------------------- bank source
+def bank_source(variant, rtl_path, out_path):
+    text = open(rtl_path).read()
+    mutation = VARIANTS[variant]["mutation"]
+    if mutation is not None:
+        text, count = re.subn(mutation[0], mutation[1], text)
+        if count != 1:
+            fail(f"mutation of {variant} matches {count} lines of {rtl_path}, not one")
+    with open(out_path, "w") as out:
+        out.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bank", required=True, help="prepared bank as JSON")
-    parser.add_argument("--package", required=True, help="tx_sched_pkg.sv")
-    parser.add_argument("--variant", required=True, choices=sorted(VARIANTS))
-    parser.add_argument("--out", required=True)
+    steps = parser.add_subparsers(dest="step", required=True)
+
+    source = steps.add_parser("source", help="bank source of the variant")
+    source.add_argument("--variant", required=True, choices=sorted(VARIANTS))
+    source.add_argument("--rtl", required=True, help="bank.sv")
+    source.add_argument("--out", required=True)
+
+    miter = steps.add_parser("miter", help="miter of two prepared banks")
+    miter.add_argument("--bank", required=True, help="prepared bank as JSON")
+    miter.add_argument("--package", required=True, help="tx_sched_pkg.sv")
+    miter.add_argument("--variant", required=True, choices=sorted(VARIANTS))
+    miter.add_argument("--out", required=True)
     options = parser.parse_args()
+
+    if options.step == "source":
+        bank_source(options.variant, options.rtl, options.out)
+        return
 
     package_text = open(options.package).read()
     static_layout, static_width = struct_fields(package_text, "static_word_t")
