@@ -92,6 +92,8 @@ module bank_order_tb;
   int          busy_seen;
   int          stored_seen;
   int          queue_peak;
+  bit          hold_completions;
+  int          empty_handles [$];
 
   function automatic state_word_t word_of(int index);
     return state_word_t'(dut.u_sram_a.u_macro.memory[index]);
@@ -132,10 +134,12 @@ module bank_order_tb;
       stored_seen++;
     end
     cmpl_pop = 1'b0;
-    if (cmpl_valid) begin
+    if (cmpl_valid && !hold_completions) begin
       cmpl_pop = 1'b1;
       if (cmpl.status == CMPL_BUSY) begin
         busy_seen++;
+      end else begin
+        empty_handles.push_back(int'(cmpl.handle));
       end
     end
     @(negedge clk);
@@ -210,6 +214,7 @@ module bank_order_tb;
     busy_seen      = 0;
     stored_seen    = 0;
     queue_peak     = 0;
+    hold_completions = 1'b0;
     cand_pop       = 1'b1;
     cmpl_pop       = 1'b0;
     idle_inputs();
@@ -331,11 +336,42 @@ module bank_order_tb;
       priority_level[trial] = '0;
     end
 
-    if (errors == 0) begin
-      $display("BANK ORDER PASS");
-    end else begin
-      $display("BANK ORDER FAIL: %0d errors", errors);
+    // ---------------------------------------------------------------- full completion register
+    // Three zero-length setups while the merge takes no completion: the first
+    // fills the register and the others wait in the setup queue, so none is lost.
+    hold_completions = 1'b1;
+    empty_handles.delete();
+    for (int i = 0; i < 3; i++) begin
+      setup_valid         = 1'b1;
+      setup.index         = INDEX_W'(FREE_INDEX + 1 + i);
+      setup.bank          = BANK_NUMBER;
+      setup.length        = '0;
+      setup.first_window  = '0;
+      setup.flow          = 8'd5;
+      setup.handle        = HANDLE_W'(16'h7700 + i);
+      step();
     end
+    settle(40);
+    if (!cmpl_valid || dut.setup_count != 2) begin
+      fail($sformatf("full completion register: valid %0b with %0d setups waiting, expected 1 and 2", cmpl_valid,
+                     dut.setup_count));
+    end
+    hold_completions = 1'b0;
+    settle(40);
+    if (empty_handles.size() != 3) begin
+      fail($sformatf("full completion register: %0d of 3 empty completions", empty_handles.size()));
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (empty_handles[i] != 16'h7700 + i) begin
+          fail($sformatf("full completion register: completion %0d has handle %h", i, empty_handles[i]));
+        end
+      end
+    end
+
+    if (errors != 0) begin
+      $fatal(1, "BANK ORDER FAIL: %0d errors", errors);
+    end
+    $display("BANK ORDER PASS");
     $finish;
   end
 
