@@ -114,7 +114,13 @@ selftest-bench-bank:
 	$(call bank_bench_build,$(BANK_BENCH_BAD)/order,$(BANK_BENCH_BAD)/order/bank.sv,bank_order_tb)
 	! $(BANK_BENCH_BAD)/order/bank_order_tb > $(BANK_BENCH_BAD)/order/order.log 2>&1
 	grep -m 3 'BANK ORDER ERROR.* behind its COMPLETE' $(BANK_BENCH_BAD)/order/order.log
-	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists and take setups ahead of write-backs were rejected"
+	mkdir -p $(BANK_BENCH_BAD)/full
+	sed 's/^\( *setup_ready *= setup_count != .0\) \&\& !cmpl_valid;/\1;/' rtl/bank.sv > $(BANK_BENCH_BAD)/full/bank.sv
+	grep -q "setup_ready *= setup_count != '0;" $(BANK_BENCH_BAD)/full/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/full,$(BANK_BENCH_BAD)/full/bank.sv,bank_order_tb)
+	! $(BANK_BENCH_BAD)/full/bank_order_tb > $(BANK_BENCH_BAD)/full/order.log 2>&1
+	grep -m 3 'BANK ORDER ERROR.* full completion register' $(BANK_BENCH_BAD)/full/order.log
+	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs or a setup into a full completion register were rejected"
 
 .PHONY: bench-bank selftest-bench-bank
 
@@ -192,11 +198,11 @@ workload-probe: $(PROBE_DIR)/tx_sched_tb
 # ---------------------------------------------------------------- queue peaks
 # The probe copy at each list size runs both workloads over PEAK_SEEDS
 # windows, PEAK_JOBS runs at a time, and the table lists every queue's peak.
-# The binaries are built one after the other first, because each build
-# already takes BENCH_THREADS. A run fails the target when a queue of
-# PEAK_QUEUES has no peak line, when the grant merge or backlog wait line is
-# missing, when the bench does not pass, or when a grant lane was held or
-# the descriptor lane had a gap.
+# The binaries are built first, PEAK_JOBS at a time on one thread each,
+# because most of a build's time goes into one large C++ file. A run fails
+# the target when a queue of PEAK_QUEUES has no peak line, when the grant
+# merge or backlog wait line is missing, when the bench does not pass, or
+# when a grant lane was held or the descriptor lane had a gap.
 PEAK_SIZES  ?= 32 48 128 160
 PEAK_SEED   ?= 1
 PEAK_SEEDS  ?= 40
@@ -224,8 +230,10 @@ $(PEAK_DIR)/%/spread.log: $(BENCH_DIR)/probe_%/tx_sched_tb
 $(PEAK_DIR)/%/random.log: $(BENCH_DIR)/probe_%/tx_sched_tb
 	$(call peak_run,0)
 
-workload-peaks: $(foreach size,$(PEAK_SIZES),$(BENCH_DIR)/probe_$(size)/tx_sched_tb)
+workload-peaks:
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(PEAK_JOBS) BENCH_THREADS=1 \
+	  $(foreach size,$(PEAK_SIZES),$(BENCH_DIR)/probe_$(size)/tx_sched_tb); \
 	rm -f $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log $(PEAK_DIR)/$(run).seconds); \
 	$(MAKE) --no-print-directory -j $(PEAK_JOBS) $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log); \
 	echo "workload-peaks: $(words $(PEAK_RUNS)) runs in $$(( $$(date +%s) - start )) s"
@@ -311,6 +319,254 @@ selftest-workload-peaks:
 	@echo "selftest-workload-peaks: both bad logs rejected"
 
 .PHONY: workload-peaks peaks-table selftest-workload-peaks
+
+# ---------------------------------------------------------------- rate runs
+# A copy of the testbench with tb/rate_tests.svh included before endmodule
+# and its runs added to the test case statement, built at each list size.
+# Every run writes its own log and rate-table reads them all. A run fails
+# on a missed window, burst or case, a missing summary line or a bench that
+# does not pass. The burst beyond the limit must hold a lane.
+RATE_DIR    := $(BENCH_DIR)/rate
+RATE_LOGS   ?= $(RATE_DIR)/logs
+RATE_TABLE  ?= $(RATE_DIR)/rate.txt
+RATE_TESTS  := one_chunk bank_burst setup_reuse
+RATE_JOBS   ?= 4
+
+# $(call rate_build,FOLDER,SIZE,BANK_FILE) builds the copy in FOLDER
+define rate_build
+	mkdir -p $(1)/tb
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/rate_tests.svh $(1)/tb/
+	awk -v tests="$(RATE_TESTS)" '/^endmodule/ { last = NR } { line[NR] = $$0 } END { \
+	    count = split(tests, name, " "); \
+	    for (i = 1; i <= NR; i++) { \
+	      if (i == last) print "  `include \"rate_tests.svh\""; \
+	      print line[i]; \
+	      if (line[i] ~ /^ *"contention": *test_contention\(\);$$/) \
+	        for (k = 1; k <= count; k++) printf "      %-15s test_%s();\n", "\"" name[k] "\":", name[k]; } }' \
+	  tb/tx_sched_tb.sv > $(1)/tb/tx_sched_tb.sv
+	grep -q '^  `include "rate_tests.svh"$$' $(1)/tb/tx_sched_tb.sv
+	for test in $(RATE_TESTS); do grep -q "^ *\"$$test\": *test_$$test();$$" $(1)/tb/tx_sched_tb.sv || exit 1; done
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $(2)/' rtl/tx_sched.sv > $(1)/tx_sched.sv
+	grep -q 'parameter int RANK_ENTRIES = $(2)$$' $(1)/tx_sched.sv
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tx_sched_tb +incdir+$(1)/tb -Mdir $(1)/obj -o ../tx_sched_tb \
+	  $(filter-out rtl/tx_sched.sv rtl/bank.sv,$(RTL_FILES)) $(3) $(1)/tx_sched.sv $(BENCH_MODELS) \
+	  $(1)/tb/tx_sched_model.sv $(1)/tb/tx_sched_port_checks.sv $(1)/tb/tx_sched_tb.sv \
+	  > $(1)/verilator_build.log 2>&1 || (tail -40 $(1)/verilator_build.log; exit 1)
+endef
+
+$(RATE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/rate_tests.svh
+	$(call rate_build,$(@D),$*,rtl/bank.sv)
+
+# $(call rate_rule,RUN,SIZE,COUNT,PLUSARGS) makes the log rule of one run
+# and records its size and the count its summary line must give.
+define rate_rule
+RATE_SIZE_$(strip $(1))  := $(2)
+RATE_COUNT_$(strip $(1)) := $(3)
+$(RATE_LOGS)/$(strip $(1)).log: $(RATE_DIR)/$(strip $(2))/tx_sched_tb
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s); \
+	$$< $(4) +period_ns=0.851 > $$@ 2>&1 || true; \
+	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
+	echo "$(strip $(1)): $$$$(grep -v '^- ' $$@ | tail -1), $$$$(cat $$(@:.log=.seconds)) s"
+endef
+
+rate_field  = $(word $(2),$(subst :, ,$(1)))
+rate_spread = $(if $(filter spread,$(1)),1,0)
+
+# ---------------------------------------------------------------- named windows
+# SIZE:IDS:FIRST:LAST. A window depends on the state that the windows before
+# it leave in the block and the bench, so each named run starts at the first
+# seed of the run that failed and ends with the failed window. On release
+# 1.2 these windows held a lane (26, 145 and 48) or left a descriptor gap
+# (13 and 70).
+RATE_NAMED_SHORT ?= 48:random:1:26 160:random:1:13
+RATE_NAMED       ?= $(RATE_NAMED_SHORT) 48:random:41:145 128:random:41:70 128:random:1:48
+RATE_NAMED_RUNS  := $(foreach window,$(RATE_NAMED),named_$(subst :,_,$(window)))
+
+$(foreach window,$(sort $(RATE_NAMED) $(RATE_NAMED_SHORT)),$(eval $(call rate_rule,named_$(subst :,_,$(window)),\
+  $(call rate_field,$(window),1),$(shell expr $(call rate_field,$(window),4) - $(call rate_field,$(window),3) + 1),\
+  +test=workload +seed=$(call rate_field,$(window),3) \
+  +seeds=$(shell expr $(call rate_field,$(window),4) - $(call rate_field,$(window),3) + 1) \
+  +spread_ids=$(call rate_spread,$(call rate_field,$(window),2)))))
+
+# ---------------------------------------------------------------- workload windows
+RATE_WINDOW_SIZES ?= 32 48 128 160
+RATE_WINDOW_SEEDS ?= 4
+RATE_WINDOW_RUNS  := $(foreach size,$(RATE_WINDOW_SIZES),window_$(size)_spread window_$(size)_random)
+
+$(foreach size,$(RATE_WINDOW_SIZES),$(foreach ids,spread random,$(eval $(call rate_rule,window_$(size)_$(ids),$(size),\
+  $(RATE_WINDOW_SEEDS),+test=workload +seed=1 +seeds=$(RATE_WINDOW_SEEDS) +spread_ids=$(call rate_spread,$(ids))))))
+
+# ---------------------------------------------------------------- one-chunk messages
+RATE_ONE_CHUNK_SIZES ?= 32 160
+RATE_ONE_CHUNK_SEEDS ?= 4
+RATE_ONE_CHUNK_RUNS  := $(foreach size,$(RATE_ONE_CHUNK_SIZES),one_chunk_$(size)_spread one_chunk_$(size)_random)
+
+$(foreach size,$(RATE_ONE_CHUNK_SIZES),$(foreach ids,spread random,$(eval $(call rate_rule,one_chunk_$(size)_$(ids),\
+  $(size),$(RATE_ONE_CHUNK_SEEDS),+test=one_chunk +seed=1 +seeds=$(RATE_ONE_CHUNK_SEEDS) +spread_ids=$(call rate_spread,$(ids))))))
+
+# ---------------------------------------------------------------- grant bursts
+# RATE_BURST_LIMIT is the absorbable burst. The limit runs send it to as many
+# messages as grants and to four messages, and the run beyond sends one grant
+# more, which must hold a lane.
+RATE_BURST_LIMIT   ?= 23
+RATE_BURST_ENTRIES ?= 32
+RATE_BURST_COUNT   ?= 16
+RATE_BURST_RUNS    := burst_limit burst_four burst_beyond
+
+$(eval $(call rate_rule,burst_limit,$(RATE_BURST_ENTRIES),$(RATE_BURST_COUNT),\
+  +test=bank_burst +seed=1 +bursts=$(RATE_BURST_COUNT) +burst=$(RATE_BURST_LIMIT)))
+$(eval $(call rate_rule,burst_four,$(RATE_BURST_ENTRIES),$(RATE_BURST_COUNT),\
+  +test=bank_burst +seed=2 +bursts=$(RATE_BURST_COUNT) +burst=$(RATE_BURST_LIMIT) +burst_messages=4))
+$(eval $(call rate_rule,burst_beyond,$(RATE_BURST_ENTRIES),$(RATE_BURST_COUNT),\
+  +test=bank_burst +seed=3 +bursts=$(RATE_BURST_COUNT) +burst=$(shell expr $(RATE_BURST_LIMIT) + 1) +expect_held=1))
+
+# ---------------------------------------------------------------- setup at the completion's edge
+RATE_REUSE_SIZES ?= 32
+RATE_REUSE_CASES ?= 8
+RATE_REUSE_RUNS  := $(foreach size,$(RATE_REUSE_SIZES),reuse_$(size))
+
+$(foreach size,$(RATE_REUSE_SIZES),$(eval $(call rate_rule,reuse_$(size),$(size),$(RATE_REUSE_CASES),\
+  +test=setup_reuse +seed=1 +reuse_cases=$(RATE_REUSE_CASES))))
+
+# ---------------------------------------------------------------- run sets
+# The binaries are built first, RATE_JOBS at a time on one thread each,
+# because most of a build's time goes into one large C++ file. The runs then
+# go RATE_JOBS at a time.
+RATE_RUNS ?= $(RATE_NAMED_RUNS)
+
+rate-runs:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(RATE_JOBS) BENCH_THREADS=1 \
+	  $(sort $(foreach run,$(RATE_RUNS),$(RATE_DIR)/$(RATE_SIZE_$(run))/tx_sched_tb)); \
+	rm -f $(foreach run,$(RATE_RUNS),$(RATE_LOGS)/$(run).log $(RATE_LOGS)/$(run).seconds); \
+	$(MAKE) --no-print-directory -j $(RATE_JOBS) $(foreach run,$(RATE_RUNS),$(RATE_LOGS)/$(run).log); \
+	echo "rate-runs: $(words $(RATE_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+	@$(MAKE) --no-print-directory rate-table RATE_RUNS="$(RATE_RUNS)"
+
+rate-named:
+	@$(MAKE) --no-print-directory rate-runs RATE_RUNS="$(RATE_NAMED_RUNS)"
+
+rate-one-chunk:
+	@$(MAKE) --no-print-directory rate-runs RATE_RUNS="$(RATE_ONE_CHUNK_RUNS)"
+
+rate-burst:
+	@$(MAKE) --no-print-directory rate-runs RATE_RUNS="$(RATE_BURST_RUNS)"
+
+rate-reuse:
+	@$(MAKE) --no-print-directory rate-runs RATE_RUNS="$(RATE_REUSE_RUNS)"
+
+# The queue peaks over seeds 1 to 200 at every size and workload are the
+# 1,600 windows of the full run. The probe copy runs the same windows as
+# the plain testbench, so workload-sizes is not run as well.
+RATE_FULL_JOBS ?= 8
+
+rate-full:
+	@failed=""; start=$$(date +%s); \
+	$(MAKE) --no-print-directory workload-peaks PEAK_SEED=1 PEAK_SEEDS=200 PEAK_JOBS=$(RATE_FULL_JOBS) \
+	  || failed="$$failed workload-peaks"; \
+	grep -H '^BENCH ERROR.*workload seed' $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log) || true; \
+	$(MAKE) --no-print-directory rate-runs RATE_JOBS=$(RATE_FULL_JOBS) \
+	  RATE_RUNS="$(RATE_NAMED_RUNS) $(RATE_ONE_CHUNK_RUNS) $(RATE_BURST_RUNS) $(RATE_REUSE_RUNS)" \
+	  || failed="$$failed rate-runs"; \
+	echo "rate-full: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "rate-full: FAIL:$$failed"; exit 1; fi; \
+	echo "rate-full: PASS"
+
+# For CI: four windows at each size and workload, the named windows of
+# seeds 1 to 40, two seeds of one-chunk messages at 32 entries, the bursts
+# and the reuse cases.
+rate-short:
+	@$(MAKE) --no-print-directory rate-runs RATE_ONE_CHUNK_SEEDS=2 RATE_ONE_CHUNK_SIZES=32 \
+	  RATE_RUNS="$(RATE_WINDOW_RUNS) $(foreach window,$(RATE_NAMED_SHORT),named_$(subst :,_,$(window))) \
+	             one_chunk_32_spread one_chunk_32_random $(RATE_BURST_RUNS) reuse_32"
+
+# ---------------------------------------------------------------- rate table
+# The kind of a run comes from its name. A cell lists the missed windows
+# with h for held lane-cycles and g for descriptor gaps, the bursts that
+# held a lane, or the reuse cases whose setup missed its edge.
+rate-table:
+	@mkdir -p $(dir $(RATE_TABLE))
+	@failed=0; table=$(RATE_TABLE); \
+	printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-6s %s\n' run entries count held gaps bench seconds result misses > $$table; \
+	for entry in $(foreach run,$(RATE_RUNS),$(run):$(RATE_SIZE_$(run)):$(RATE_COUNT_$(run))); do \
+	  run=$${entry%%:*}; expected=$${entry##*:}; entries=$${entry#*:}; entries=$${entries%:*}; \
+	  log=$(RATE_LOGS)/$$run.log; bad=0; \
+	  case $$run in \
+	    named_*|window_*) \
+	      summary=$$(sed -n 's/^workload: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) lane-cycles held by ready, \([0-9]*\) descriptor lane gaps$$/\1 \2 \3/p' \
+	                 $$log 2>/dev/null | tail -1 || true); \
+	      misses=$$(sed -n 's/^BENCH ERROR.*: workload seed \([0-9]*\): grant lanes held.*/\1h/p; s/^BENCH ERROR.*: workload seed \([0-9]*\): descriptor lane idle.*/\1g/p' \
+	                $$log 2>/dev/null | paste -sd, - || true) ;; \
+	    one_chunk_*) \
+	      summary=$$(sed -n 's/^one_chunk: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) descriptor lane gaps, lowest rate [0-9.]* descriptors a cycle, [a-z]* IDs$$/\1 0 \2/p' \
+	                 $$log 2>/dev/null | tail -1 || true); \
+	      misses=$$(sed -n 's/^BENCH ERROR.*: one_chunk seed \([0-9]*\): descriptor lane idle.*/\1g/p' $$log 2>/dev/null | paste -sd, - || true) ;; \
+	    burst_*) \
+	      summary=$$(sed -n 's/^bank_burst: \([0-9]*\) bursts of [0-9]* grants to [0-9]* messages, \([0-9]*\) lane-cycles held, [0-9]* bursts held, longest burst [0-9]* cycles$$/\1 \2 0/p' \
+	                 $$log 2>/dev/null | tail -1 || true); \
+	      misses=$$(sed -n 's/^bank_burst \([0-9]*\): bank .*, \([1-9][0-9]*\) lane-cycles held.*/\1/p' $$log 2>/dev/null | paste -sd, - || true) ;; \
+	    reuse_*) \
+	      summary=$$(sed -n "s/^setup_reuse: \([0-9]*\) cases, \([0-9]*\) setups at the completion's edge, \([0-9]*\) one or two edges after$$/\1 \2 \3/p" \
+	                 $$log 2>/dev/null | tail -1 || true); \
+	      misses=""; \
+	      if [ -n "$$summary" ]; then \
+	        set -- $$summary; summary="$$1 0 0"; \
+	        if [ $$2 != $$1 ] || [ $$3 != $$(( 2 * $$1 )) ]; then bad=1; misses="$$2 of $$1 at the edge, $$3 of $$(( 2 * $$1 )) after"; fi; \
+	      fi ;; \
+	    *) summary=""; misses="" ;; \
+	  esac; \
+	  bench=fail; \
+	  if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q '^BENCH FAIL' $$log; then bench=pass; else bad=1; fi; \
+	  if [ -z "$$summary" ]; then count=missing; held=-; gaps=-; bad=1; \
+	  else set -- $$summary; count=$$1; held=$$2; gaps=$$3; fi; \
+	  [ "$$count" = "$$expected" ] || bad=1; \
+	  case $$run in \
+	    burst_beyond*) [ "$$held" != - ] && [ "$$held" -gt 0 ] || bad=1 ;; \
+	    *) [ "$$held" = 0 ] && [ "$$gaps" = 0 ] || bad=1 ;; \
+	  esac; \
+	  result=pass; if [ $$bad = 1 ]; then result=fail; failed=1; fi; \
+	  seconds=$$(cat $(RATE_LOGS)/$$run.seconds 2>/dev/null || echo -); \
+	  printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-6s %s\n' $$run $$entries $$count $$held $$gaps $$bench $$seconds $$result "$${misses:--}" >> $$table; \
+	done; \
+	cat $$table; \
+	if [ $$failed = 1 ]; then echo "rate-table: FAIL, see $$table"; exit 1; fi; \
+	echo "rate-table: every run passed"
+
+# Four bad logs, cut from runs of release 1.2: a named window that held a
+# lane, a one-chunk run with its summary line removed, the limit run's log
+# standing in for the run beyond the limit, and reuse cases edited so that
+# one setup missed the completion's edge. Each must fail its row.
+RATE_CASE := tests/cases/rate_bad
+
+selftest-rate:
+	@mkdir -p $(BENCH_DIR)
+	@for run in named_48_random_1_26 one_chunk_32_spread burst_beyond reuse_32; do \
+	  ! $(MAKE) --no-print-directory rate-table RATE_LOGS=$(RATE_CASE) RATE_RUNS=$$run \
+	    RATE_TABLE=$(BENCH_DIR)/selftest_rate_$$run.txt > $(BENCH_DIR)/selftest_rate_$$run.log 2>&1 || exit 1; \
+	done
+	grep -q '^named_48_random_1_26  *48  *26  *4  *0  *fail  *- *fail  *26h$$' $(BENCH_DIR)/selftest_rate_named_48_random_1_26.txt
+	grep -q '^one_chunk_32_spread  *32  *missing  *-  *-  *fail  *- *fail  *1g,2g,3g,4g$$' $(BENCH_DIR)/selftest_rate_one_chunk_32_spread.txt
+	grep -q '^burst_beyond  *32  *16  *0  *0  *pass  *- *fail  *-$$' $(BENCH_DIR)/selftest_rate_burst_beyond.txt
+	grep -q '^reuse_32  *32  *8  *0  *0  *pass  *- *fail  *7 of 8 at the edge, 16 of 16 after$$' $(BENCH_DIR)/selftest_rate_reuse_32.txt
+	@echo "selftest-rate: the four bad logs were rejected"
+
+# The reuse run on a bank that takes a setup ahead of its write-backs, so a
+# setup at the completion's edge overtakes the COMPLETE and is refused busy.
+RATE_BAD_BANK := $(RATE_DIR)/selftest_order
+
+selftest-rate-reuse:
+	mkdir -p $(RATE_BAD_BANK)
+	sed 's/^\( *end else if (\)wb_ready) begin/\1wb_ready \&\& !setup_ready) begin/' rtl/bank.sv > $(RATE_BAD_BANK)/bank.sv
+	grep -q 'else if (wb_ready && !setup_ready) begin' $(RATE_BAD_BANK)/bank.sv
+	$(call rate_build,$(RATE_BAD_BANK),32,$(RATE_BAD_BANK)/bank.sv)
+	$(RATE_BAD_BANK)/tx_sched_tb +test=setup_reuse +seed=1 +reuse_cases=2 +period_ns=0.851 > $(RATE_BAD_BANK)/run.log 2>&1
+	grep -m 3 'unexpected completion id [0-9a-f]* status 2' $(RATE_BAD_BANK)/run.log
+	grep -q '^BENCH FAIL' $(RATE_BAD_BANK)/run.log
+	@echo "selftest-rate-reuse: the bank that takes setups ahead of write-backs was rejected"
+
+.PHONY: rate-runs rate-named rate-one-chunk rate-burst rate-reuse rate-full rate-short rate-table selftest-rate selftest-rate-reuse
 
 # ---------------------------------------------------------------- Poppy, four-state
 $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
