@@ -67,8 +67,12 @@ early-synth: synth
 SIGNOFF_THREADS ?= 8
 DRC_SEEDS       := 2 3
 
+# A release run that does not pass is reported at the end, after every other
+# step has run, so that one open item leaves the rest of the record complete.
 signoff: finish
-	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS)
+	@release=pass; \
+	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS) || release=fail; \
+	echo "signoff: release run $$release" > $(BUILD)/signoff_release_verdict.txt
 	signoff run $(CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_record
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
 	$(MAKE) --no-print-directory reset-xcheck
@@ -79,6 +83,10 @@ signoff: finish
 	    signoff run $(CONFIG) --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/drc_seed_$$seed || exit 1; \
 	done
 	$(MAKE) --no-print-directory worst-paths
+	@rate=pass; $(MAKE) --no-print-directory rate-full || rate=fail; \
+	echo "signoff: full rate run $$rate" >> $(BUILD)/signoff_release_verdict.txt
+	@cat $(BUILD)/signoff_release_verdict.txt
+	@! grep -q 'fail$$' $(BUILD)/signoff_release_verdict.txt
 	@echo "signoff: sign-off runs and own checks passed"
 
 # The ten worst setup and hold paths at each corner, from the netlist and the
@@ -120,6 +128,7 @@ ci:
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
 	step bank_bench $(MAKE) --no-print-directory bench-bank; \
+	step rate_short $(MAKE) --no-print-directory rate-short; \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
@@ -146,7 +155,8 @@ check-route: route
 SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-pin-ranges \
              selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
-             selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks
+             selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
+             selftest-rate selftest-rate-reuse
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

@@ -35,6 +35,7 @@
     PROBE_DESC_CREDITS,
     PROBE_DESC_QUEUE,
     PROBE_REFILL,
+    PROBE_HANDLE_QUEUE,
     PROBE_QUEUES
   } probe_queue_t;
 
@@ -89,6 +90,7 @@
     probe_define(PROBE_DESC_CREDITS,   "rank_list.desc_credits",    tx_sched_pkg::DESC_QUEUE, "cycles");
     probe_define(PROBE_DESC_QUEUE,     "transmit.queue_count",      tx_sched_pkg::DESC_QUEUE, "cycles");
     probe_define(PROBE_REFILL,         "backlog_refill.outstanding", tx_sched_pkg::NUM_BANKS,  "cycles");
+    probe_define(PROBE_HANDLE_QUEUE,   "transmit.handle_queue",     tx_sched_pkg::CMPL_POOL,  "cycles");
   end
 
   // ---------------------------------------------------------------- per-bank state
@@ -227,6 +229,10 @@
   end
 
   // ---------------------------------------------------------------- shared queues
+  // The handle queue's pointers wrap at its depth and it keeps no fill count,
+  // so the probe counts its pushes and pops.
+  int probe_handles;
+
   always @(posedge core_clk) begin
     if (measuring) begin
       probe_cycles++;
@@ -245,7 +251,9 @@
       probe_sample(PROBE_DESC_CREDITS, tx_sched_pkg::DESC_QUEUE - int'(dut.u_rank_list.desc_credits));
       probe_sample(PROBE_DESC_QUEUE,   int'(dut.u_transmit.queue_count));
       probe_sample(PROBE_REFILL,       $countones(dut.u_backlog_refill.outstanding));
+      probe_sample(PROBE_HANDLE_QUEUE, probe_handles);
     end
+    probe_handles += int'(dut.u_transmit.handle_push) - int'(dut.u_transmit.handle_pop);
   end
 
   // ---------------------------------------------------------------- stall events
