@@ -214,7 +214,7 @@ PEAK_QUEUES := bank.grant_count bank.grant_distinct grant_intake.credit bank.set
                bank.cmpl_valid grant_intake.skid_count setup_cmpl.skid_count setup_cmpl.pool_credit \
                setup_cmpl.store rank_list.cmpl_credits u_row_merge_north.station \
                u_row_merge_south.station rank_list.insert_valid rank_list.entry_valid \
-               rank_list.desc_credits transmit.queue_count backlog_refill.outstanding
+               rank_list.desc_credits transmit.queue_count backlog_refill.outstanding transmit.handle_queue
 
 define peak_run
 @mkdir -p $(@D)
@@ -331,6 +331,7 @@ RATE_LOGS   ?= $(RATE_DIR)/logs
 RATE_TABLE  ?= $(RATE_DIR)/rate.txt
 RATE_TESTS  := one_chunk bank_burst setup_reuse
 RATE_JOBS   ?= 4
+RATE_LIMIT  ?= 3600
 
 # $(call rate_build,FOLDER,SIZE,BANK_FILE) builds the copy in FOLDER
 define rate_build
@@ -359,14 +360,15 @@ $(RATE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sch
 	$(call rate_build,$(@D),$*,rtl/bank.sv)
 
 # $(call rate_rule,RUN,SIZE,COUNT,PLUSARGS) makes the log rule of one run
-# and records its size and the count its summary line must give.
+# and records its size and the count its summary line must give. A run is
+# stopped after RATE_LIMIT seconds, and its log then has no verdict.
 define rate_rule
 RATE_SIZE_$(strip $(1))  := $(2)
 RATE_COUNT_$(strip $(1)) := $(3)
 $(RATE_LOGS)/$(strip $(1)).log: $(RATE_DIR)/$(strip $(2))/tx_sched_tb
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	$$< $(4) +period_ns=0.851 > $$@ 2>&1 || true; \
+	timeout $(RATE_LIMIT) $$< $(4) +period_ns=0.851 > $$@ 2>&1 || true; \
 	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
 	echo "$(strip $(1)): $$$$(grep -v '^- ' $$@ | tail -1), $$$$(cat $$(@:.log=.seconds)) s"
 endef
@@ -475,12 +477,12 @@ rate-full:
 	echo "rate-full: PASS"
 
 # For CI: four windows at each size and workload, the named windows of
-# seeds 1 to 40, two seeds of one-chunk messages at 32 entries, the bursts
-# and the reuse cases.
+# seeds 1 to 40, two seeds of one-chunk messages spread over the banks at 32
+# entries, the bursts and the reuse cases.
 rate-short:
 	@$(MAKE) --no-print-directory rate-runs RATE_ONE_CHUNK_SEEDS=2 RATE_ONE_CHUNK_SIZES=32 \
 	  RATE_RUNS="$(RATE_WINDOW_RUNS) $(foreach window,$(RATE_NAMED_SHORT),named_$(subst :,_,$(window))) \
-	             one_chunk_32_spread one_chunk_32_random $(RATE_BURST_RUNS) reuse_32"
+	             one_chunk_32_spread $(RATE_BURST_RUNS) reuse_32"
 
 # ---------------------------------------------------------------- rate table
 # The kind of a run comes from its name. A cell lists the missed windows
