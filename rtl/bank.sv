@@ -390,6 +390,7 @@ module bank
   logic resend_ready;
   logic grant_ready;
   logic grant_urgent;
+  logic [1:0] urgent_run;
   logic setup_ready;
   logic probe_ready;
   logic probe_forced;
@@ -407,9 +408,11 @@ module bank
     // A nearly full grant queue goes ahead of the write-backs, so a grant
     // burst spills into the write-back queue instead of holding a lane, until
     // the write-backs come close to using up the list's credits. A waiting
-    // setup ends it, so that no setup waits behind a run of grants.
+    // setup ends it, so that no setup waits behind a run of grants, and a
+    // waiting write-back goes after three such grants, so that a long flood
+    // cannot hold it back.
     grant_urgent = grant_count >= (GQ_PTR_W + 1)'(GQ_URGENT) && wb_count < (WBQ_PTR_W + 1)'(WBQ_URGENT)
-                   && setup_count == '0;
+                   && setup_count == '0 && !(wb_ready && urgent_run == 2'd3);
     setup_ready  = setup_count != '0 && !cmpl_valid;
     probe_ready  = probe_pending != '0 && backlog_head_valid;
     probe_forced = probe_ready && ops_since_probe == 3'(PROBE_SHARE);
@@ -495,7 +498,13 @@ module bank
       op_active       <= 1'b0;
       setup_turn      <= 1'b0;
       ops_since_probe <= '0;
+      urgent_run      <= '0;
     end else begin
+      if (select_wb) begin
+        urgent_run <= '0;
+      end else if (grant_urgent && select_grant && wb_ready) begin
+        urgent_run <= urgent_run + 2'd1;
+      end
       op_active <= start_op;
       if (select_grant && setup_ready) begin
         setup_turn <= 1'b1;

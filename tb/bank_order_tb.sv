@@ -12,6 +12,7 @@ module bank_order_tb;
   localparam int                STORED      = 12;
   localparam int                FREE_INDEX  = 200;
   localparam int                ERROR_LIMIT = 20;
+  localparam int                WRITEBACK_WAIT = 64;
 
   // ---------------------------------------------------------------- clock and bank
   logic        clk = 1'b0;
@@ -143,12 +144,15 @@ module bank_order_tb;
       end
     end
     @(negedge clk);
-    // Twelve grants go ahead of write-backs unless a setup waits, and six
-    // write-backs go ahead of grants.
+    // Twelve grants go ahead of write-backs unless a setup waits, six
+    // write-backs go ahead of grants, and a write-back waits for at most
+    // three grants taken ahead of it.
     if (dut.engine_idle && !dut.probe_forced) begin
       if (dut.wb_count >= 6 && !dut.select_wb) begin
         fail($sformatf("write-back queue holds %0d, but the engine took another operation", dut.wb_count));
-      end else if (dut.wb_count < 6 && dut.grant_count >= 12 && dut.setup_count == 0) begin
+      end else if (dut.wb_count != 0 && dut.urgent_run == 3 && !dut.select_wb) begin
+        fail("a write-back waited behind a fourth grant in a row");
+      end else if (dut.wb_count < 6 && dut.grant_count >= 12 && dut.setup_count == 0 && dut.urgent_run != 3) begin
         urgent_seen++;
         if (!dut.select_grant) begin
           fail($sformatf("grant queue holds %0d, but the engine took another operation", dut.grant_count));
@@ -202,6 +206,8 @@ module bank_order_tb;
   int level;
   int flow_value;
   int sent_grants;
+  int flood_cycles;
+  int waited;
 
   initial begin
     cycle          = 0;
@@ -365,6 +371,47 @@ module bank_order_tb;
         if (empty_handles[i] != 16'h7700 + i) begin
           fail($sformatf("full completion register: completion %0d has handle %h", i, empty_handles[i]));
         end
+      end
+    end
+
+    // ---------------------------------------------------------------- write-back under a long flood
+    // One pop write-back waits while both lanes keep the grant queue at 12 or
+    // more. It must be taken within WRITEBACK_WAIT cycles, or the popped message
+    // sends nothing for as long as the flood lasts.
+    begin
+      flood_cycles = 2000;
+      void'($value$plusargs("flood=%d", flood_cycles));
+      waited = -1;
+      for (int round = 0; round < flood_cycles; round++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (credits > 0) begin
+            index = $urandom_range(STORED - 1);
+            level = $urandom_range(7);
+            offset = $urandom_range(1 << 20);
+            apply_grant(index, 24'(offset), 3'(level));
+            grant_valid[lane] = 1'b1;
+            grant[lane]       = grant_of(index, offset, level, flow[index]);
+            credits--;
+          end
+        end
+        if (round == 40) begin
+          wb_valid[0] = 1'b1;
+          wb[0]       = writeback_of(STORED - 1, 0, WB_POP);
+        end
+        step();
+        if (round > 40 && waited < 0 && wb_credit_return) begin
+          waited = round - 40;
+        end
+      end
+      settle(400);
+      $display("write-back under a flood of %0d cycles: taken after %0d cycles, bound %0d",
+               flood_cycles, waited, WRITEBACK_WAIT);
+      if (waited < 0 || waited > WRITEBACK_WAIT) begin
+        fail($sformatf("pop write-back waited %0d cycles behind a grant flood of %0d cycles, bound %0d",
+                       waited < 0 ? flood_cycles : waited, flood_cycles, WRITEBACK_WAIT));
+      end
+      if (credits != GQ_DEPTH) begin
+        fail($sformatf("%0d grant credits back of %0d after the flood", credits, GQ_DEPTH));
       end
     end
 
