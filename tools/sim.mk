@@ -120,7 +120,13 @@ selftest-bench-bank:
 	$(call bank_bench_build,$(BANK_BENCH_BAD)/full,$(BANK_BENCH_BAD)/full/bank.sv,bank_order_tb)
 	! $(BANK_BENCH_BAD)/full/bank_order_tb > $(BANK_BENCH_BAD)/full/order.log 2>&1
 	grep -m 3 'BANK ORDER ERROR.* full completion register' $(BANK_BENCH_BAD)/full/order.log
-	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs or a setup into a full completion register were rejected"
+	mkdir -p $(BANK_BENCH_BAD)/share
+	sed 's/ \&\& !(wb_ready \&\& urgent_run == 2.d3);/;/' rtl/bank.sv > $(BANK_BENCH_BAD)/share/bank.sv
+	! grep -q 'urgent_run == 2.d3);' $(BANK_BENCH_BAD)/share/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/share,$(BANK_BENCH_BAD)/share/bank.sv,bank_order_tb)
+	! $(BANK_BENCH_BAD)/share/bank_order_tb > $(BANK_BENCH_BAD)/share/order.log 2>&1
+	grep -m 3 -E 'BANK ORDER ERROR.* (fourth grant in a row|behind a grant flood)' $(BANK_BENCH_BAD)/share/order.log
+	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs, a setup into a full completion register, or hold a write-back behind a grant flood were rejected"
 
 .PHONY: bench-bank selftest-bench-bank
 
