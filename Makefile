@@ -156,7 +156,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
-             selftest-rate selftest-rate-reuse
+             selftest-rate selftest-rate-reuse selftest-rate-model
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
@@ -182,6 +182,40 @@ selftest: $(SELFTESTS)
 	@echo "selftest: every own check rejected its bad input"
 
 .PHONY: check-route selftest selftest-route selftest-layout-timing selftest-pin-ranges selftest-eco
+
+# ---------------------------------------------------------------- rate model
+# The model of section 12 of the specification, from the measured inputs.
+# It runs in about five minutes on one thread, most of it in the rows of the
+# alternatives.
+RATE_INPUTS ?= runs/rate_inputs.txt
+RATE_MODEL  := $(BUILD)/rate_model.txt
+
+rate-model:
+	@mkdir -p $(BUILD)
+	python3 scripts/rate_model.py --inputs $(RATE_INPUTS) > $(RATE_MODEL).new
+	grep -q '^release 1.3 as built \(meets\|does not meet\) the target' $(RATE_MODEL).new
+	grep -q '^release 1.3, completion at transmit: loop 8 edges' $(RATE_MODEL).new
+	mv -f $(RATE_MODEL).new $(RATE_MODEL)
+	@echo "rate-model: wrote $(RATE_MODEL)"
+
+# A grant count that is no number, an input without its ops line and a log
+# without RATE lines must each be refused with an error.
+RATE_MODEL_CASE := tests/cases/rate_model_bad
+
+selftest-rate-model:
+	@mkdir -p $(BUILD)
+	@for case in bad_number missing_ops; do \
+	  ! python3 scripts/rate_model.py --inputs $(RATE_MODEL_CASE)/$$case.txt \
+	    --skip load overflow variants loop burst validation > $(BUILD)/selftest_rate_model_$$case.log 2>&1 || exit 1; \
+	  grep -q '^rate_model: ERROR ' $(BUILD)/selftest_rate_model_$$case.log || exit 1; \
+	done
+	! python3 scripts/rate_model.py --extract $(BUILD)/selftest_rate_model_inputs.txt --source selftest \
+	  --random $(RATE_MODEL_CASE)/missing_ops.txt --spread $(RATE_MODEL_CASE)/missing_ops.txt \
+	  > $(BUILD)/selftest_rate_model_extract.log 2>&1
+	grep -q 'no RATE lines' $(BUILD)/selftest_rate_model_extract.log
+	@echo "selftest-rate-model: the three bad inputs were refused"
+
+.PHONY: rate-model selftest-rate-model
 
 # ---------------------------------------------------------------- helpers
 print-%:

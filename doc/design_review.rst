@@ -7,15 +7,27 @@ shown to break it, with its severity, the fix or the reason for none, and the te
 or run that covers it. Rows R1 to R19 were found before any RTL was written,
 rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
 later rework of the flow control and the surviving mutant, and rows E1 to E5 on
-the STATUS[3] change of release 1.1 and its ECO flow, and rows F1 to F5 on the
-area recovery of release 1.2 (Specification, section 11). That review also worked
+the STATUS[3] change of release 1.1 and its ECO flow, rows F1 to F5 on the
+area recovery of release 1.2 (Specification, section 11), and rows G1 to G3 on the
+rate fix of release 1.3 (Specification, sections 4 to 6 and 12). That review also worked
 through each reset alone, the STATUS read across axi_clk (timed at one core_clk
 period, +370 ps at the slow corner), the splice of the new flop into its scan
 chain and the timing of the new paths, and found them sound. The review of
 release 1.2 walked both backlog lists between operations in the bank bench over
 10 seeds (every backlogged word on exactly one list, no cycle), and found the
 probe accounting, the swap, core reset with backlog, stale link bits after a
-setup and the IDs that leave the bank sound. Tests are runs of the testbench,
+setup and the IDs that leave the bank sound. The review of release 1.3 worked a
+one-chunk message from its final pop to the return of its completion credit, edge
+by edge, and found the completion formed two edges after the last descriptor with
+that descriptor's handle, the handle queue and the store held within their depths
+by the two pools, and the pool of 8 carrying one final pop a cycle. It also found
+sound the setup for a reused ID at the edge of the completion's transfer (the
+COMPLETE is queued four edges before the setup, and no setup passes a write-back),
+the write-back credit reserved at the final pop, the one-cycle COMPLETE beside the
+backlog lists, since a listed word is never backlogged, the bank's completion
+register under zero-length setups, a core reset with completions in flight,
+MAX_CHUNK adoption and the eleven stages of the grant-to-descriptor path, which
+the handle passes without a stage of its own. Tests are runs of the testbench,
 named as in the Specification, section 10.1. Layout items are covered by the layout
 run records in runs/. Where a case is not yet fully covered, the row says what is
 open and why.
@@ -318,4 +330,43 @@ F5     Section 11 named only the link select   low          Sections 9.2 and 11.
        edge, which puts them on the bank's
        read-to-write path (-8.2 ps in the
        synthesis estimate).
+G1     A bank under a steady grant flood       medium       Write-backs get a share under rule 2:   bank_order_tb (make bench-bank): a
+       keeps 12 or more grants queued, so                   after three grants taken by rule 2      pop write-back under a 2,000-cycle
+       rule 2 of the operation order                        while a write-back waits, the write-    flood is taken after 7 cycles, bound
+       (Specification, section 4) holds while               back goes next (commit 2f719dc).        64, and the share is checked at every
+       fewer than 6 write-backs wait. A pop                                                         select; make selftest-bench-bank
+       write-back that arrives then, with no                                                        rejects a bank without the share.
+       setup and no further write-back for                                                          Before the fix the pop waited all
+       the bank, is taken only when the flood                                                       2,000 cycles.
+       ends. The popped message sends nothing
+       meanwhile, although grants raise its
+       limit, and deferred re-sends wait
+       likewise. Grants to free IDs or with a
+       wrong flow hold the bank as well.
+G2     Section 12 cannot take the figures of   medium       None in the RTL within the outline,     make rate-full (1,600 windows, none
+       its first draft, which rested on a                   since the merge costs about 7,056 um2.  held), with the named window of seed
+       grant merge that was not built. Its                  Section 12 solves the chain for the     60 as a listed miss; make rate-short
+       0.0048 held windows over 1,600 hold                  built engine. The grant row of the      in CI; make rate-model
+       only with the merge. The same chain                  Interface specification, section 6.2,
+       gives 3.9 held windows over 1,600 for                stays a listed miss with that figure.
+       release 1.2 with grants ahead at 12,
+       against a target of 0.05. The window
+       from seed 41 at 48 entries with random
+       IDs held a lane for 26 lane-cycles at
+       seed 60.
+G3     The completion credit loop of 8 edges   low          None. The completion lane carries one   Not covered. No run mixes zero-length
+       has no margin, and the store takes the               completion a cycle, and one-chunk       or busy setups with one-chunk messages
+       merge's completion ahead of a sent one               messages at one descriptor a cycle      at full rate. Open.
+       at the same edge. With one-chunk                     need all of it, so no design within
+       messages at the head and cmpl_ready at               the interface can also return an empty
+       1, a completion of status empty or                   or busy completion in that cycle
+       busy delays every later sent                         (Specification, section 12.3).
+       completion by one edge, so the pool of
+       8 carries 8/9 of a final pop a cycle
+       and the descriptor lane idles about
+       one cycle for each such completion.
+       The Interface specification, section
+       6.2, promises 1.0 descriptors a cycle
+       under a condition that allows these
+       setups.
 =====  ======================================  ===========  ======================================  ======================================

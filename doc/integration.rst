@@ -15,14 +15,15 @@ records in runs/.
 2 Outline and pins
 ==================
 
-The outline of release 1.2 is below. It is the largest 2:1 die of whole rows
-within 60,142 um2 (Floorplan document, section 2), and it never grows.
+The outline of release 1.3 is below. It is the smallest 2:1 die of whole rows
+that holds the release's rate fix at the 75% placement limit (Floorplan
+document, section 2), three rows taller than release 1.2's.
 
 =====================  ==================================
 Figure                 Value
 =====================  ==================================
-Die                    346.68 x 173.34 um (aspect 2.000)
-Core                   342.36 x 169.02 um, 2.16 um inside
+Die                    348.30 x 174.15 um (aspect 2.000)
+Core                   343.98 x 169.83 um, 2.16 um inside
                        the die on each side
 Routing layers         M1 to M7
 Supply pins            VDD and VSS on M7
