@@ -201,6 +201,58 @@ workload-probe: $(PROBE_DIR)/tx_sched_tb
 
 .PHONY: workload-probe
 
+# ---------------------------------------------------------------- rate probe
+# A copy of the testbench with tb/probes/rate_probe.svh included runs both
+# workloads at every list size over RATE_PROBE_SEEDS windows in one run, and
+# rate-inputs pools the logs into the model's input file. The file is
+# written to the build folder and replaces runs/rate_inputs.txt only by hand.
+RATE_PROBE_SIZES ?= 32 48 128 160
+RATE_PROBE_SEEDS ?= 200
+RATE_PROBE_JOBS  ?= 4
+RATE_PROBE_DIR   := $(BENCH_DIR)/rate_probe
+RATE_PROBE_RUNS  := $(foreach size,$(RATE_PROBE_SIZES),$(size)/spread $(size)/random)
+RATE_PROBE_NOTE  ?= RTL of commit $(shell git rev-parse --short HEAD), testbench workload run with the rate probe, \
+                    $(RATE_PROBE_SIZES) list entries, seeds 1 to $(RATE_PROBE_SEEDS) in one run for each size and workload
+
+$(RATE_PROBE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/rate_probe.svh
+	mkdir -p $(@D)/tb
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/rate_probe.svh $(@D)/tb/
+	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
+	    if (i == last) print "  `include \"rate_probe.svh\""; print line[i] } }' tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
+	grep -q '^  `include "rate_probe.svh"$$' $(@D)/tb/tx_sched_tb.sv
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $*/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
+	grep -q 'parameter int RANK_ENTRIES = $*$$' $(@D)/tx_sched.sv
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tx_sched_tb +incdir+$(@D)/tb -Mdir $(@D)/obj -o ../tx_sched_tb \
+	  $(filter-out rtl/tx_sched.sv,$(RTL_FILES)) $(@D)/tx_sched.sv $(BENCH_MODELS) \
+	  $(@D)/tb/tx_sched_model.sv $(@D)/tb/tx_sched_port_checks.sv $(@D)/tb/tx_sched_tb.sv \
+	  > $(@D)/verilator_build.log 2>&1 || (tail -40 $(@D)/verilator_build.log; exit 1)
+
+# A window that holds a lane makes the bench fail, so the verdict is not
+# read here. The extraction fails on a log without its RATE summary.
+define rate_probe_log
+$(RATE_PROBE_DIR)/logs/%/$(1).log: $(RATE_PROBE_DIR)/%/tx_sched_tb
+	@mkdir -p $$(@D)
+	$$< +test=workload +seed=1 +seeds=$(RATE_PROBE_SEEDS) +spread_ids=$(2) +period_ns=0.851 > $$@ 2>&1 || true
+endef
+$(eval $(call rate_probe_log,spread,1))
+$(eval $(call rate_probe_log,random,0))
+
+rate-probe:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(RATE_PROBE_JOBS) BENCH_THREADS=1 \
+	  $(foreach size,$(RATE_PROBE_SIZES),$(RATE_PROBE_DIR)/$(size)/tx_sched_tb); \
+	rm -f $(foreach run,$(RATE_PROBE_RUNS),$(RATE_PROBE_DIR)/logs/$(run).log); \
+	$(MAKE) --no-print-directory -j $(RATE_PROBE_JOBS) $(foreach run,$(RATE_PROBE_RUNS),$(RATE_PROBE_DIR)/logs/$(run).log); \
+	echo "rate-probe: $(words $(RATE_PROBE_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+
+rate-inputs: rate-probe
+	python3 scripts/rate_model.py --extract $(RATE_PROBE_DIR)/rate_inputs.txt --source "$(strip $(RATE_PROBE_NOTE))" \
+	  --random $(foreach size,$(RATE_PROBE_SIZES),$(RATE_PROBE_DIR)/logs/$(size)/random.log) \
+	  --spread $(foreach size,$(RATE_PROBE_SIZES),$(RATE_PROBE_DIR)/logs/$(size)/spread.log)
+
+.PHONY: rate-probe rate-inputs
+
 # ---------------------------------------------------------------- queue peaks
 # The probe copy at each list size runs both workloads over PEAK_SEEDS
 # windows, PEAK_JOBS runs at a time, and the table lists every queue's peak.
