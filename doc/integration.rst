@@ -127,11 +127,12 @@ register, and every input goes to a register at its pin or, for the incoming
 readies, to the load enable of the output queue at the pins. The budgets therefore
 cover the wires and logic outside the block alone.
 
-Hold is closest at the fast corner (FF). Inside the block the worst hold slack of
-release 1.1 at sign-off is +6.7 ps, between two registers of bank 13, with the 8 ps
-hold uncertainty of section 3 already counted. A chip that times the block flat can
-read hold inside it 4 to 6 ps worse than the block's own run, which leaves 0.7 to
-2.7 ps. The chip must therefore time the block's own paths with no more than 8 ps
+Hold is closest at the fast corner (FF). At sign-off of release 1.3 the worst hold
+slack is +4.1 ps, from the pin s_axi_wdata[29] to its register, and the worst
+between two registers inside the block is +9.4 ps, a scan hop in bank 6, with the
+8 ps hold uncertainty of section 3 already counted (release 1.1: +6.7 ps inside the
+block). A chip that times the block flat can read hold inside it 4 to 6 ps worse
+than the block's own run, which leaves 3.4 to 5.4 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
 of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
 and nets). A margin that the chip adds for its own sake comes out of those few ps,
 and a chip that needs more must have the block's hold mended by a timing ECO.
@@ -140,7 +141,9 @@ The ports have more room. The constraints let an input change from the mean cloc
 arrival at the port registers on, since its minimum delay is 0, and hold an output
 for 8 ps after that arrival, the hold uncertainty. The table below gives the margin
 that each group keeps beyond these at FF on the layout of release 1.1, from the
-flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps.
+flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps
+then, and s_axi_wdata[29] at +4.1 ps on release 1.3 (run O); the table was not
+measured again on release 1.3.
 The spread of the port registers about their mean (19.3 ps for core_clk) is timed
 inside the block and is part of these figures.
 
@@ -184,7 +187,7 @@ access rate.
 ======
 
 The block has full scan in 16 chains, each holding the registers of one clock only:
-15 chains on core_clk of 2,102 or 2,103 flops each and one of 185 flops on axi_clk.
+15 chains on core_clk of 2,182 or 2,183 flops each and one of 185 flops on axi_clk.
 The 64 spare flops are on no chain, and a spare flop that an ECO uses joins the
 chain of its clock.
 scan_in[k] feeds the chain that ends at scan_out[k]. ASAP7's scan flop has only an

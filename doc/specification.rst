@@ -1205,13 +1205,15 @@ them.
 
 Release 1.3 as built does not meet the target. The chain computes 1.9 held windows
 over 1,600, about half of release 1.2's figure, and a fortieth of that is needed.
-The measured count of 0 does not contradict the computed figure: with 1.9 expected,
-none is seen with a probability of 0.15. The chain also reads release 1.2 low,
-at 3.5 against the 7 measured, so its figure for release 1.3 is not pessimistic.
-Release 1.3 holds a lane in the named window of make rate-full that starts at
-seed 41 with 48 entries and random IDs. At seed 60 it held a lane for 26
-lane-cycles while bank 0 took 24 grants, 7 write-backs and 1 probe in 64 cycles.
-That run is a miss of release 1.3. A variant of rule 2 with grants ahead at 8 and
+The measured counts do not contradict the computed figure. Before the write-back
+share of rule 2 (commit 55614ee) the 1,600 windows held no lane, which has a
+probability of 0.15 with 1.9 expected, and the named window from seed 41 at 48
+entries with random IDs held a lane for 26 lane-cycles at seed 60, while bank 0
+took 24 grants, 7 write-backs and 1 probe in 64 cycles. The release run's full
+rate run (commit 11ef41a) held a lane in 1 of the 1,600 windows (128 entries,
+random IDs, seed 159, 11 lane-cycles) and passed the named windows. The chain
+also reads release 1.2 low, at 3.5 against the 7 measured, so its figure for
+release 1.3 is not pessimistic. A variant of rule 2 with grants ahead at 8 and
 write-backs ahead at 7 held 4 lane-cycles at seed 129 of the 32-entry run with
 random IDs, and was not kept.
 
@@ -1464,10 +1466,10 @@ make rate-model           The model of this section from runs/rate_inputs.txt. T
 make selftest-rate-model  Bad inputs that the model must refuse.
 ========================  ==================================================================
 
-On release 1.3 make rate-full fails. Its misses are the named window from seed 41
-at 48 entries with random IDs, which held 26 lane-cycles at seed 60 (section 12.2),
-and the one-chunk runs with random IDs at 32 and 160 entries (section 12.3). The
-1,600 windows, the other named windows, the one-chunk runs with spread IDs, the
+On release 1.3 make rate-full fails. In the release run its misses were one of
+the 1,600 windows (128 entries, random IDs, seed 159, 11 held lane-cycles,
+section 12.2) and the one-chunk runs with random IDs at 32 and 160 entries
+(section 12.3). The named windows, the one-chunk runs with spread IDs, the
 bursts and the reuse cases passed. make rate-probe and make rate-inputs
 have not been run on release 1.3, so the inputs of the model are still those of
 release 1.2.

@@ -42,7 +42,7 @@ Run                       Release 1.2                                 Release 1.
 ========================  ==========================================  ===========================
 48 random, seeds 1-26     seed 26: 4 held lane-cycles                 pass
 160 random, seeds 1-13    seed 13: 2-cycle descriptor gap             pass
-48 random, seeds 41-145   seed 145: 37 held lane-cycles               seed 60: 26 held lane-cycles
+48 random, seeds 41-145   seed 145: 37 held lane-cycles               pass (1)
 128 random, seeds 41-70   seed 70: 2-cycle descriptor gap             pass
 128 random, seeds 1-48    seed 48: 2 held lane-cycles                 pass
 One-chunk, spread IDs     0.655 descriptors a cycle                   1.000
@@ -51,6 +51,10 @@ Bank burst, 23 grants     no lane held                                no lane he
 Bank burst, 24 grants     208 held lane-cycles in 16 bursts           80
 Setup at completion edge  pass (the case cannot arise)                pass, 8 of 8
 ========================  ==========================================  ===========================
+
+(1) Before the write-back share of row G1 (commit 55614ee) this run held a
+lane for 26 lane-cycles at seed 60, with bank 0 at 24 grants, 7 write-backs
+and 1 probe in its last 64 cycles, its engine's limit.
 
 The one-chunk runs keep desc_ready and cmpl_ready at 1 after the list has
 filled. With IDs spread over the banks, release 1.3 sends a descriptor every
@@ -67,7 +71,9 @@ make rate-full runs the queue probe over seeds 1 to 200 at 32, 48, 128 and 160
 entries with spread and random IDs, 1,600 windows of 10,000 cycles. The peaks
 against the depths, the highest of the 16 banks and of the eight runs, are
 below for release 1.2 (commit 0026813 with the new bench files laid over it)
-and release 1.3 (the RTL of commit 55614ee).
+and release 1.3 (the RTL of commit 55614ee, before the write-back share of
+row G1). The full rate run of the release (commit 11ef41a) gave the figures
+in the second table's last column.
 
 ==========================  =====  ===========  ===========
 Queue                       Depth  Release 1.2  Release 1.3
@@ -84,14 +90,15 @@ bank.defer_count            8      8            8
 bank.backlog                256    23           23
 ==========================  =====  ===========  ===========
 
-==============================  ===========  ===========
-Figure over 1,600 windows       Release 1.2  Release 1.3
-==============================  ===========  ===========
-Windows with held lanes         7            0
-Held lane-cycles                62           0
-Windows with descriptor gaps    5            0
-Descriptor gap cycles           7            0
-==============================  ===========  ===========
+==============================  ===========  =============  =============
+Figure over 1,600 windows       Release 1.2  RTL 55614ee    Release 1.3
+==============================  ===========  =============  =============
+Windows with held lanes         7            0              1
+Held lane-cycles                62           0              11
+Windows with descriptor gaps    5            0              0
+Descriptor gap cycles           7            0              0
+Fullest grant queue             16           14             15
+==============================  ===========  =============  =============
 
 5. Derivation against the runs
 ==============================
@@ -131,10 +138,11 @@ the write-back share of row G1.
 7. Open
 =======
 
-* A held grant lane remains possible: the window of seed 60 in the 48-entry
-  random run from seed 41 held a lane for 26 lane-cycles, with bank 0 at 24
-  grants, 7 write-backs and 1 probe in its last 64 cycles, its engine's limit.
-  Section 12 of the specification gives the expected rate of such windows.
+* A held grant lane remains possible: in the release run's full rate run,
+  seed 159 of the 128-entry random run held a lane for 11 lane-cycles, and
+  before the write-back share seed 60 of the 48-entry random run from seed 41
+  held one for 26. Section 12 of the specification gives the expected rate of
+  such windows.
 * One-chunk messages with random IDs run at 0.90 descriptors a cycle, limited
   by the setup lane (section 3).
 * Seeds 201 to 400 were run once, at 32, 48, 128 and 160 entries with spread

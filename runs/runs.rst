@@ -39,6 +39,12 @@ a figure that the stage does not have yet.
    area-2     2026-12-25  finish       +20.0 ps    0           +9.6 ps     99        0      44,404 um2      124,394
    trial-f1   2026-12-25  finish       +20.0 ps    0           +9.6 ps     --        0      --              124,395
    trial-m1   2026-12-25  finish       --          --          --          --        0      --              124,394
+   rate13-1   2026-12-25  finish       +2.3 ps     0           +9.6 ps     --        --     45,282 um2      --
+   rate13-2   2026-12-25  finish       +12.1 ps    0           +8.8 ps     --        --     44,776 um2      --
+   rate13-3   2026-12-25  finish       +9.0 ps     0           +7.8 ps     --        0      44,655 um2      --
+   rate13-4   2026-12-25  finish       +7.8 ps     0           +5.6 ps     --        0      44,830 um2      126,449
+   trial-f2   2026-12-25  finish       +7.8 ps     0           +5.6 ps     --        0      --              126,450
+   trial-m2   2026-12-25  finish       --          --          --          --        0      --              126,449
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -74,11 +80,23 @@ placer's design area after routing. Trial-f1 and trial-m1 are a trial change
 made on area-2 by the functional and the metal-only ECO (Engineering change
 trial on release 1.2).
 
+Rate13-1 to rate13-4 carry the rate fix of release 1.3 (Sustained rate of
+release 1.3): rate13-1 as first built (commit ebb741d) and rate13-2 with the
+COMPLETE write-back reduced to its ID (commit 55614ee), both in release 1.2's
+626 rows, where they placed at 76.0% and 75.6% against the 75% limit;
+rate13-3 the same RTL in 629 rows (commit 0ed9826, 74.8% placed); and
+rate13-4 the layout of release 1.3 (commit 11ef41a, with the write-back share
+of Design review row G1), built by the release run and by the working build
+with the same final DEF (3e99f529...). Their slacks are the flow's final
+report, not sign-off's. Trial-f2 and trial-m2 are the trial change on
+rate13-4 (Engineering change trial on the release 1.3 base).
+
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
 Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
-Sign-off of the layout with 32 entries (runs E and F, route-4), and Sign-off of
-release 1.2 (runs M and N, area-2). The workload
+Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
+release 1.2 (runs M and N, area-2), and Sign-off of release 1.3 (runs O and P,
+rate13-4). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).
