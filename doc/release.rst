@@ -2,10 +2,159 @@
 Releases
 ========
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 of tx_sched is commit 11ef41a. It keeps the interface, register
+map, resets, VERSION 0x54580101 and the 11-cycle grant-to-descriptor latency
+of release 1.2 and fixes the sustained rate of the Interface specification,
+section 6.2, at its causes (Transmit scheduler specification, sections 4, 6
+and 12). A clean checkout of the commit with an empty build folder ran ``make
+signoff``, which synthesized the RTL, built the layout to GDS, ran the sign-off
+command with the release bars (run O) and again with ``--record`` (run P),
+then the project's own checks of the same layout and its views, two more DRC
+draws, the worst paths and the full rate run. It took 96 minutes and ended as below.
+
+::
+
+   run O (make signoff --release, clean clone of 11ef41a)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  slack        36 of 36 items passed, 412 s
+   PASS  rtl          7 of 7 items passed, 1054 s
+     note: not a full proof: 8 of 101322 compare points rest on 20000 random cycles
+   PASS  routing      6 of 6 items passed, 1255 s
+   PASS  gatesim      22 of 22 items passed, 1259 s
+   PASS  power        4 of 4 items passed, 1554 s
+   PASS  drc          3 of 3 items passed, 1638 s
+   PASS  clocks       16 of 16 items passed, 1650 s
+   PASS  ir           2 of 2 items passed, 1694 s
+   PASS  mutants      2 of 2 items passed, 1734 s
+   FAIL  goals        7 of 8 items passed, 0 s
+     fail die_area_um2: 60656 (at most 60142) [open: listed in signoff/pending]
+   FAIL  record       21 of 22 items passed, 0 s
+     fail wire_length_um: 1.1866e+06, recorded as 1.2441e+06 (within 2.49e+04)
+   SIGNOFF FAIL tx_sched (not signed off): 27 passed; failed: goals, record
+
+The rest of the release run::
+
+   run P (signoff run --record, same build): SIGNOFF OPEN tx_sched: 27 passed; open: goals
+   SCAN SHIFT PASS
+   RESET XCHECK PASS: cycles -4 to 799
+   report_clocks: PASS slow corner / fast corner, every clock has sinks
+   bus_plan: PASS 39 buses over 200 um, M6 over each row within 75% of its free tracks
+   handoff: views in build/handoff, checked; a LEF with a renamed pin was rejected
+   drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
+   rate-full: FAIL: 1 of 1,600 windows held a lane (128 entries, random IDs,
+     seed 159, 11 lane-cycles); one-chunk runs with random IDs at 0.90 (listed)
+   signoff: release run fail, full rate run fail
+
+The release is not signed off. The die goal stands in signoff/pending. The
+record failed because the figures had been recorded at commit 67db0e1, before
+commit 2f719dc gave a waiting write-back a share under a grant flood (Design
+review, row G1), and that change moved the wire length by 4.6%. Run P
+recorded the figures of release 1.3.
+
+1.2 Changes
+-----------
+
+* **Completions at the transmit unit.** The candidate carries the buffer
+  handle through the row merges and the list. The transmit unit keeps the
+  handles of last chunks in a queue of 8 and forms the completion of status
+  sent when the last descriptor transfers, and the store takes it beside the
+  bank merge's completion. The list's completion credit returns 8 edges after
+  the final pop, so the pool of 8 sustains one last chunk a cycle whatever
+  the bank does.
+* **One-cycle COMPLETE.** The bank still frees the message on the COMPLETE
+  write-back, now a single write of the cleared word that carries only the
+  ID. Setups never pass a write-back, so a setup for a reused ID finds the
+  COMPLETE done (bank_order_tb and the setup reuse run test it).
+* **Engine order.** A bank takes grants ahead of write-backs while 12 or more
+  wait, fewer than 6 write-backs and no setup wait, and at most three in a row
+  while a write-back waits.
+* **Outline.** The fix did not fit release 1.2's outline at the 75% placement
+  limit (76.0% as first built, 75.6% with the COMPLETE reduced to its ID), so
+  the die grew by three rows to 348.30 x 174.15 um (Floorplan, section 2).
+* **Checks.** New rate workloads (tb/rate_tests.svh: one-chunk messages, bank
+  bursts, a setup at the completion's edge), named windows, make rate-full in
+  make signoff and make rate-short in CI, a bank bench of the operation order
+  (tb/bank_order_tb.sv), the rate model (scripts/rate_model.py) and the sweep
+  data proof with the handle. The ECO stages ran a trial change on the release
+  1.3 base (runs/eco_03.rst).
+
+1.3 Figures
+-----------
+
+The table below compares the four releases. Figures of release 1.3 come from
+runs O and P, those of release 1.2 from runs M and N, those of release 1.1
+from runs H and I and those of release 1.0 from runs E and G, unless a row
+names a make target. Power and IR drop rest on the SRAM's stated power, and
+paths through an SRAM on its typical view, so they are estimates.
+
+=================================  ===================  ===================  ===================  ===================
+Figure                             Release 1.0          Release 1.1          Release 1.2          Release 1.3
+=================================  ===================  ===================  ===================  ===================
+Die (um)                           365.58 x 182.79      365.58 x 182.79      346.68 x 173.34      348.30 x 174.15
+Die area (um2)                     66,824.4             66,824.4             60,093.5             60,656.4
+Core area (um2)                    64,474.1             64,474.1             57,865.7             58,418.1
+Flops                              36,283               36,284 (1)           31,724               32,916
+Synthesized cells (with SRAMs)     130,576              130,576              104,353              106,972
+Cells after layout                 152,609              153,451              124,394              126,449
+Cell area after layout (um2)       25,712.2             25,851.5             21,706.7             22,132.2
+Utilization, placed / routed       73.7% / 74.7%        73.4% / 74.95%       74.8% / 76.35%       74.9% / 76.35%
+Setup slack SS / TT / FF (ps)      +11.8/+117.0/+170.7  +10.7/+120.6/+175.9  +23.0/+125.0/+178.3  +3.3/+110.1/+168.0
+Hold slack SS / TT / FF (ps)       +26.0/+15.0/+6.7     +23.6/+13.8/+6.7     +27.9/+15.3/+9.1     +24.8/+13.3/+4.1
+Power, workload at TT              237.6 mW             236.4 mW             234.4 mW             235.5 mW
+Static IR drop, worst rail         1.36%                1.36%                1.37%                1.37%
+Clock skew, core_clk               37.3 ps              42.8 ps              27.8 ps              60.3 ps
+SLVT share of cells                1.28%                1.28%                2.67%                2.32%
+Hold cells (on scan hops)          2,419 (818)          2,398 (642)          2,461 (644)          2,147 (671)
+Spare cells                        none                 1,458, 26 used       1,152 (64 groups)    1,152 (64 groups)
+Rate windows missed of 1,600       not run              9 (2)                12 (3)               1 (3)
+=================================  ===================  ===================  ===================  ===================
+
+(1) The 36,283 registers of release 1.0 and the spare flop that holds
+grant_held.
+
+(2) Seeds 1 to 40 and 41 to 200 run apart (runs/workload_02.rst).
+
+(3) Seeds 1 to 200 in one run for each size and workload, as for release 1.3
+(runs/rate_01.rst). Run apart as for release 1.1, release 1.2 also missed 9.
+
+Cells, cell area, utilization, SLVT share, hold cells and spares come from
+make area-report, make check-floorplan, make report-cells and make
+report-hold-cells on each release's final layout. The synthesized cells of
+release 1.1 are those of its base, which is release 1.0's RTL.
+
+1.4 Open items
+--------------
+
+* The grant rate of section 6.2 is not met in every window. Section 12 of
+  the specification computes 1.87 expected windows with a held lane over
+  1,600 against a target below 0.05, and finds no direction within the grant
+  queue of 16, the single-port SRAMs and the locked die ceiling that meets
+  it. The runs saw one window in seeds 201 to 400 and one in the named run
+  from seed 41 (runs/rate_01.rst).
+* One-chunk messages with random IDs run at 0.90 descriptors a cycle,
+  limited by the setup lane, outside section 6.2's condition.
+* The die goal of 60,142 um2 is missed by 0.86%.
+* Hold at FF is +4.1 ps, on an input path.
+* The open items of release 1.2 that remain: the GDS has no SRAM layout, the
+  SRAM has a typical timing view only, the DRC check samples some windows of
+  the die and LVS extracts no devices, M1 cannot be frozen by a metal-only
+  change, the timing ECO mends setup only in part, and the functional ECO
+  finds its changes by random simulation.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 of tx_sched is commit 231aefc. It keeps the function, rate,
@@ -50,7 +199,7 @@ ended as below.
    drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
    signoff: sign-off runs and own checks passed
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * **STATUS[3] in the RTL.** The grant_held bit and VERSION 0x54580101 of
@@ -61,7 +210,7 @@ ended as below.
   signoff/tx_sched_eco.toml and signoff/tx_sched_eco_function.toml left the
   checkout: they describe a change to release 1.0's RTL, which no longer
   applies, and they stay in release 1.1's commit af62572, whose own
-  ``make signoff`` rebuilds and signs release 1.1 (section 4).
+  ``make signoff`` rebuilds and signs release 1.1 (section 5).
 * **Backlog lists.** Each bank's 256-flop backlog bitmap is replaced by two
   lists threaded through spare bits of SRAM A, served in rounds
   (Specification, sections 4 and 11). The bank number is no longer stored in
@@ -82,7 +231,7 @@ ended as below.
   workload-peaks and make bench-bank are new; the scan trace and the spare
   reach have self-tests (Design review, rows E3, E4 and F1 to F5).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table below compares the three releases. Figures of release 1.2 come
@@ -117,7 +266,7 @@ grant_held.
 Cells, cell area, utilization, SLVT share, hold cells and spares come from
 make area-report and make report-cells on each release's final layout.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * The rate target is missed in two of the 320 windows of make
@@ -143,7 +292,7 @@ make area-report and make report-cells on each release's final layout.
   functional ECO finds its changes by random simulation.
 
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of tx_sched is commit af62572. It adds STATUS[3] (grant_held) and
@@ -221,10 +370,10 @@ closed: D4 and D5 have tests that fail without their mechanism, D14's
 power-of-two depth is checked in every run, and the spread of the row merge
 stations is explained (Floorplan document, section 12).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
@@ -256,7 +405,7 @@ which runs E and F signed off, and the bus plan was written again from it.
 The eleven-cycle bound passed on the RTL (bench) and on the synthesized and
 routed netlists (gatesim) in this run.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of the release run are below.
@@ -280,7 +429,7 @@ Coverage, lines / branches          90%             99.6% / 99.3%
 
 (1) The corrected plan of the Specification, section 2.
 
-3.3 Tools
+4.3 Tools
 ---------
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
@@ -299,7 +448,7 @@ Verilator            5.046
 KLayout              0.30.8
 ===================  ======================
 
-3.4 Views
+4.4 Views
 ---------
 
 ``make handoff`` writes the hand-off views into build/handoff/, and the
@@ -308,7 +457,7 @@ with the SRAM cell empty, the abstract LEF, the Liberty models at SS, TT and
 FF, the final netlist, the SPEF and the constraints of both modes. The views
 are built, not committed.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 * The GDS holds no SRAM layout, and the SRAM has a typical timing view only,
@@ -329,7 +478,7 @@ are built, not committed.
   over much of the band.
 
 
-4 Rebuilding each release
+5 Rebuilding each release
 =========================
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
@@ -339,6 +488,7 @@ clean checkout with an empty build folder, by ``make signoff``:
 ===========  ========  =======================================  =================================
 Release      Commit    Command in a checkout of the commit      Final DEF
 ===========  ========  =======================================  =================================
+1.3          11ef41a   ``make signoff``                         3e99f529... (run O)
 1.2          231aefc   ``make signoff``                         38054265... (area-2)
 1.1          af62572   ``make signoff`` (base, metal-only ECO)  base 5120f371..., ECO 6a98da7a...
 1.0          e24edca   ``make signoff``                         08feea7b... (route-4)
