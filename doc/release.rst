@@ -59,7 +59,11 @@ The release is not signed off. The die goal stands in signoff/pending. The
 record failed because the figures had been recorded at commit 67db0e1, before
 commit 2f719dc gave a waiting write-back a share under a grant flood (Design
 review, row G1), and that change moved the wire length by 4.6%. Run P
-recorded the figures of release 1.3.
+recorded the figures of release 1.3. A second release run (run Q) on a clean
+clone of commit eabe27e, with the same RTL and layout (final DEF 3e99f529...)
+and run P's figures, passed the record check and ended in ``SIGNOFF FAIL
+tx_sched (not signed off): 28 passed; failed: goals``, the listed die goal
+alone (runs/signoff_05.rst).
 
 1.2 Changes
 -----------
@@ -92,7 +96,7 @@ recorded the figures of release 1.3.
 -----------
 
 The table below compares the four releases. Figures of release 1.3 come from
-runs O and P, those of release 1.2 from runs M and N, those of release 1.1
+runs O, P and Q, those of release 1.2 from runs M and N, those of release 1.1
 from runs H and I and those of release 1.0 from runs E and G, unless a row
 names a make target. Power and IR drop rest on the SRAM's stated power, and
 paths through an SRAM on its typical view, so they are estimates.

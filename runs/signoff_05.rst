@@ -22,7 +22,13 @@ Run  Commit      Options     Minutes  Verdict
 ===  ==========  ==========  =======  =========================================================
 O    11ef41a     --release   28.9     SIGNOFF FAIL tx_sched, 27 passed, goals and record failed
 P    11ef41a     --record    30.8     SIGNOFF OPEN tx_sched, 27 passed, goals open
+Q    eabe27e     --release   30.9     SIGNOFF FAIL tx_sched, 28 passed, goals failed
 ===  ==========  ==========  =======  =========================================================
+
+Run Q ran in a clean clone of commit eabe27e, whose RTL and layout files are
+those of 11ef41a and whose runs/signoff.csv holds run P's figures. Its layout
+came out with the same final DEF (3e99f529...), and it passed the record check
+(22 of 22 items) and every other check except the listed die goal.
 
 2. Excerpts
 ===========
