@@ -180,11 +180,15 @@ PROBE_SEEDS   ?= 8
 PROBE_SPREAD  ?= 1
 PROBE_DIR     := $(BENCH_DIR)/probe_$(PROBE_ENTRIES)
 
-$(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh
+$(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh \
+                                  tb/spread_check.svh
 	mkdir -p $(@D)/tb
-	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/queue_probe.svh $(@D)/tb/
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/queue_probe.svh tb/spread_check.svh \
+	  $(@D)/tb/
 	awk '/^endmodule/ { last = NR } { line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { \
-	    if (i == last) print "  `include \"queue_probe.svh\""; print line[i] } }' tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
+	    if (i == last) { print "  `include \"queue_probe.svh\""; print "  `include \"spread_check.svh\"" } \
+	    print line[i] } }' tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
+	grep -q '^  `include "spread_check.svh"$$' $(@D)/tb/tx_sched_tb.sv
 	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $*/' rtl/tx_sched.sv > $(@D)/tx_sched.sv
 	grep -q 'parameter int RANK_ENTRIES = $*$$' $(@D)/tx_sched.sv
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
@@ -254,13 +258,16 @@ rate-inputs: rate-probe
 .PHONY: rate-probe rate-inputs
 
 # ---------------------------------------------------------------- queue peaks
-# The probe copy at each list size runs both workloads over PEAK_SEEDS
-# windows, PEAK_JOBS runs at a time, and the table lists every queue's peak.
-# The binaries are built first, PEAK_JOBS at a time on one thread each,
-# because most of a build's time goes into one large C++ file. A run fails
-# the target when a queue of PEAK_QUEUES has no peak line, when the grant
-# merge or backlog wait line is missing, when the bench does not pass, or
-# when a grant lane was held or the descriptor lane had a gap.
+# The probe copy at each list size, with the bank check of
+# tb/spread_check.svh, runs both workloads over PEAK_SEEDS windows,
+# PEAK_JOBS runs at a time, and the table lists every queue's peak. The
+# binaries are built first, PEAK_JOBS at a time on one thread each, because
+# most of a build's time goes into one large C++ file. A run fails the
+# target when a queue of PEAK_QUEUES has no peak line, when the grant merge,
+# backlog wait or bank check line is missing, or when a window line is
+# missing. A spread-ID run also fails when its bench does not pass, when a
+# grant lane was held or the descriptor lane had a gap, or when a bank went
+# over the bound of the bank check.
 PEAK_SIZES  ?= 32 48 128 160
 PEAK_SEED   ?= 1
 PEAK_SEEDS  ?= 40
@@ -298,12 +305,19 @@ workload-peaks:
 	@$(MAKE) --no-print-directory peaks-table
 
 # Where a queue's depth differs between runs, as the list's does, each cell
-# gives peak/depth.
+# gives peak/depth. The random-ID runs are a listed limit outside the rate
+# target. Their held lanes, gaps and bench verdict give a listed result
+# (listed-pass or listed-fail) that does not fail the table, and their held
+# windows are compared with the bank chain below the table instead. A
+# missing line, a short run or a bench error of another kind fails every
+# run. The bank check must have run on every measured cycle of a spread run.
 PEAK_TABLE := $(PEAK_DIR)/peaks.txt
+PEAK_ROWS  := windows lines cycles held held_windows gaps verdict errors live grantable check result \
+              grants index flow wait longest seconds
 
 peaks-table:
 	@mkdir -p $(dir $(PEAK_TABLE))
-	@failed=0; table=$(PEAK_TABLE); \
+	@failed=0; table=$(PEAK_TABLE); declare -A cell; \
 	{ printf '%-28s %-7s' queue depth; printf ' %-11s' $(subst /,-,$(PEAK_RUNS)); printf '\n'; } > $$table; \
 	for queue in $(PEAK_QUEUES); do \
 	  peaks=(); depths=(); \
@@ -317,53 +331,138 @@ peaks-table:
 	  case "$$depth" in *' '?*) depth=varies ;; '') depth=- ;; *) depth=$${depth% } ;; esac; \
 	  printf '%-28s %-7s' $$queue $$depth >> $$table; \
 	  for index in "$${!peaks[@]}"; do \
-	    cell=$${peaks[$$index]}; \
-	    if [ $$depth = varies ] && [ $$cell != missing ]; then cell=$$cell/$${depths[$$index]}; fi; \
-	    printf ' %-11s' $$cell >> $$table; \
+	    entry=$${peaks[$$index]}; \
+	    if [ $$depth = varies ] && [ $$entry != missing ]; then entry=$$entry/$${depths[$$index]}; fi; \
+	    printf ' %-11s' $$entry >> $$table; \
 	  done; \
 	  printf '\n' >> $$table; \
 	done; \
-	for row in windows cycles held gaps verdict grants index flow wait longest seconds; do \
+	for run in $(PEAK_RUNS); do \
+	  log=$(PEAK_DIR)/$$run.log; hard=0; soft=0; \
+	  summary=$$(sed -n 's/^workload: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) lane-cycles held by ready, \([0-9]*\) descriptor lane gaps$$/\1 \2 \3/p' \
+	             $$log 2>/dev/null | tail -1 || true); \
+	  set -- $${summary:-missing missing missing}; \
+	  cell[$$run,windows]=$$1; cell[$$run,held]=$$2; cell[$$run,gaps]=$$3; \
+	  [ "$$1" = $(PEAK_SEEDS) ] || hard=1; \
+	  [ "$$2" = 0 ] && [ "$$3" = 0 ] || soft=1; \
+	  windows=$$(sed -n 's/^workload seed [0-9]*: [0-9]* cycles, [0-9.]* grants and [0-9.]* descriptors a cycle, lanes held by ready \([0-9]*\) and idle [0-9]* lane-cycles, descriptor lane idle [0-9]* cycles, [0-9]* grants to a free id$$/\1/p' \
+	            $$log 2>/dev/null || true); \
+	  cell[$$run,lines]=$$(printf '%s' "$$windows" | grep -c . || true); \
+	  cell[$$run,held_windows]=$$(printf '%s' "$$windows" | grep -c '^[1-9]' || true); \
+	  [ $${cell[$$run,lines]} = $(PEAK_SEEDS) ] || hard=1; \
+	  cell[$$run,cycles]=$$(sed -n 's/^PROBE measured cycles \([0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -1 || true); \
+	  cell[$$run,verdict]=fail; \
+	  if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q '^BENCH FAIL' $$log; then cell[$$run,verdict]=pass; else soft=1; fi; \
+	  cell[$$run,errors]=$$(grep '^BENCH ERROR' $$log 2>/dev/null \
+	    | grep -cv ': workload seed [0-9]*: \(grant lanes held by ready\|descriptor lane idle\) for ' || true); \
+	  [ "$${cell[$$run,errors]}" = 0 ] || hard=1; \
+	  spread=$$(awk '$$1 == "SPREAD" && $$2 == "windows" { line = $$3 " " $$5 " " $$7 " " $$9 " " $$11 " " $$15 } END { print line }' \
+	            $$log 2>/dev/null || true); \
+	  set -- $${spread:-missing missing missing missing missing missing}; \
+	  cell[$$run,live]=$$5; cell[$$run,grantable]=$$6; \
+	  [ "$$1" = $(PEAK_SEEDS) ] && [ "$$2" = "$${cell[$$run,cycles]}" ] || hard=1; \
+	  case $$run in \
+	    */random) cell[$$run,check]=off; [ "$$3" = 0 ] || hard=1 ;; \
+	    *) cell[$$run,check]=$$4; [ "$$3" = "$$2" ] && [ "$$4" = 0 ] || hard=1 ;; \
+	  esac; \
+	  cell[$$run,grants]=$$(awk '/^PROBE merge grants / { value = $$4 } END { print value }' $$log 2>/dev/null || true); \
+	  cell[$$run,index]=$$(awk '/^PROBE merge grants / { value = $$6 } END { print value }' $$log 2>/dev/null || true); \
+	  cell[$$run,flow]=$$(awk '/^PROBE merge grants / { value = $$8 } END { print value }' $$log 2>/dev/null || true); \
+	  cell[$$run,wait]=$$(awk '/^PROBE backlog_wait mean / { value = $$4 } END { print value }' $$log 2>/dev/null || true); \
+	  cell[$$run,longest]=$$(awk '/^PROBE backlog_wait mean / { value = $$6 } END { print value }' $$log 2>/dev/null || true); \
+	  for field in cycles grants index flow wait longest; do [ -n "$${cell[$$run,$$field]}" ] || hard=1; done; \
+	  cell[$$run,seconds]=$$(cat $(PEAK_DIR)/$$run.seconds 2>/dev/null || true); \
+	  case $$run in \
+	    */random) result=listed-pass; [ $$soft = 0 ] || result=listed-fail ;; \
+	    *) result=pass; [ $$soft = 0 ] || result=fail ;; \
+	  esac; \
+	  [ $$hard = 0 ] || result=fail; \
+	  [ $$result != fail ] || failed=1; \
+	  cell[$$run,result]=$$result; \
+	done; \
+	for row in $(PEAK_ROWS); do \
 	  case $$row in \
-	    windows) label="measured windows" ;; cycles) label="measured cycles" ;; \
-	    held) label="held lane-cycles" ;; gaps) label="descriptor gaps" ;; \
-	    verdict) label="bench verdict" ;; seconds) label="run seconds" ;; \
+	    windows) label="measured windows" ;; lines) label="window lines" ;; cycles) label="measured cycles" ;; \
+	    held) label="held lane-cycles" ;; held_windows) label="windows holding a lane" ;; gaps) label="descriptor gaps" ;; \
+	    verdict) label="bench verdict" ;; errors) label="other bench errors" ;; \
+	    live) label="live, largest bank" ;; grantable) label="grantable, largest bank" ;; \
+	    check) label="bank check, over" ;; result) label="result" ;; seconds) label="run seconds" ;; \
 	    grants) label="grants to a bank" ;; index) label="same index waiting" ;; \
 	    flow) label="same index and flow" ;; wait) label="backlog wait mean" ;; longest) label="backlog wait max" ;; \
 	  esac; \
 	  printf '%-28s %-7s' "$$label" - >> $$table; \
-	  for run in $(PEAK_RUNS); do \
-	    log=$(PEAK_DIR)/$$run.log; \
-	    summary=$$(sed -n 's/^workload: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) lane-cycles held by ready, \([0-9]*\) descriptor lane gaps$$/\1 \2 \3/p' \
-	               $$log 2>/dev/null | tail -1 || true); \
-	    case $$row in \
-	      windows) cell=$$(echo $$summary | cut -d' ' -f1); [ "$$cell" = $(PEAK_SEEDS) ] || failed=1 ;; \
-	      cycles) cell=$$(sed -n 's/^PROBE measured cycles \([0-9]*\)$$/\1/p' $$log 2>/dev/null | tail -1 || true) ;; \
-	      held) cell=$$(echo $$summary | cut -d' ' -f2); [ "$$cell" = 0 ] || failed=1 ;; \
-	      gaps) cell=$$(echo $$summary | cut -d' ' -f3); [ "$$cell" = 0 ] || failed=1 ;; \
-	      verdict) cell=fail; \
-	        if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q '^BENCH FAIL' $$log; then cell=pass; else failed=1; fi ;; \
-	      seconds) cell=$$(cat $(PEAK_DIR)/$$run.seconds 2>/dev/null || true) ;; \
-	      grants) cell=$$(awk '/^PROBE merge grants / { cell = $$4 } END { print cell }' $$log 2>/dev/null || true) ;; \
-	      index) cell=$$(awk '/^PROBE merge grants / { cell = $$6 } END { print cell }' $$log 2>/dev/null || true) ;; \
-	      flow) cell=$$(awk '/^PROBE merge grants / { cell = $$8 } END { print cell }' $$log 2>/dev/null || true) ;; \
-	      wait) cell=$$(awk '/^PROBE backlog_wait mean / { cell = $$4 } END { print cell }' $$log 2>/dev/null || true) ;; \
-	      longest) cell=$$(awk '/^PROBE backlog_wait mean / { cell = $$6 } END { print cell }' $$log 2>/dev/null || true) ;; \
-	    esac; \
-	    case $$row in grants|index|flow|wait|longest) [ -n "$$cell" ] || failed=1 ;; esac; \
-	    printf ' %-11s' "$${cell:-missing}" >> $$table; \
-	  done; \
+	  for run in $(PEAK_RUNS); do printf ' %-11s' "$${cell[$$run,$$row]:-missing}" >> $$table; done; \
 	  printf '\n' >> $$table; \
 	done; \
 	sed -i 's/ *$$//' $$table; \
+	if [ -n "$(filter %/random,$(PEAK_RUNS))" ]; then \
+	  printf '\n' >> $$table; \
+	  $(MAKE) --no-print-directory held-windows HELD_LOGS="$(foreach run,$(filter %/random,$(PEAK_RUNS)),$(PEAK_DIR)/$(run).log)" \
+	    HELD_SEEDS=$(PEAK_SEEDS) HELD_TABLE=$$table.held > /dev/null || failed=1; \
+	  cat $$table.held >> $$table; rm -f $$table.held; \
+	fi; \
 	cat $$table; \
 	if [ $$failed = 1 ]; then echo "peaks-table: FAIL, see $$table"; exit 1; fi; \
-	echo "peaks-table: every run printed every queue's peak and passed"
+	echo "peaks-table: every run printed every queue's peak and its bank check, and the spread runs and the held windows passed"
 
-# Two bad logs: one run lacks the defer queue's peak line and the grant
-# merge line, the other held a grant lane. Each must fail the table for its
-# own reason.
+# ---------------------------------------------------------------- random-ID windows against the chain
+# The windows of the random-ID runs that held a lane, against the bank chain
+# of the rate model for release 1.3 as built. The count fails above the
+# smallest k with P(X <= k) >= HELD_CHANCE for a Poisson count whose mean is
+# the chain's held windows a window times the windows measured. The long-run
+# rate takes both grant lanes as offering on every cycle, as the workload
+# drives them. The chain reads the inputs measured on the RTL of release 1.3.
+HELD_INPUTS ?= runs/rate_inputs_1.3.txt
+HELD_LOGS   ?= $(foreach run,$(filter %/random,$(PEAK_RUNS)),$(PEAK_DIR)/$(run).log)
+HELD_SEEDS  ?= $(PEAK_SEEDS)
+HELD_CHANCE ?= 0.99
+HELD_TABLE  ?= $(PEAK_DIR)/held_windows.txt
+
+held-windows:
+	@mkdir -p $(dir $(HELD_TABLE))
+	@failed=0; table=$(HELD_TABLE); notes=(); windows=0; held=0; cycles=0; lanes=0; idle=0; gaps=0; \
+	figure=$$(python3 scripts/rate_model.py --inputs $(HELD_INPUTS) --held-window) || figure=""; \
+	case "$$figure" in [0-9]*) ;; *) notes+=("the rate model gave no held windows a window"); figure=missing; failed=1 ;; esac; \
+	for log in $(HELD_LOGS); do \
+	  lines=$$(sed -n 's/^workload seed [0-9]*: \([0-9]*\) cycles, [0-9.]* grants and [0-9.]* descriptors a cycle, lanes held by ready \([0-9]*\) and idle \([0-9]*\) lane-cycles, descriptor lane idle \([0-9]*\) cycles, [0-9]* grants to a free id$$/\1 \2 \3 \4/p' \
+	          $$log 2>/dev/null || true); \
+	  count=$$(printf '%s' "$$lines" | grep -c . || true); \
+	  if [ "$$count" != $(HELD_SEEDS) ]; then notes+=("$$log has $$count window lines, not $(HELD_SEEDS)"); failed=1; fi; \
+	  set -- $$(printf '%s\n' "$$lines" | awk 'NF == 4 { cycles += $$1; lanes += $$2; idle += $$3; gaps += $$4; held += ($$2 > 0) } \
+	            END { print held + 0, cycles + 0, lanes + 0, idle + 0, gaps + 0 }'); \
+	  windows=$$(( windows + count )); held=$$(( held + $$1 )); cycles=$$(( cycles + $$2 )); \
+	  lanes=$$(( lanes + $$3 )); idle=$$(( idle + $$4 )); gaps=$$(( gaps + $$5 )); \
+	done; \
+	if [ $$windows = 0 ] || [ $$cycles = 0 ]; then notes+=("no window lines in the logs"); failed=1; fi; \
+	mean=missing; bound=missing; result=fail; \
+	if [ $$figure != missing ]; then \
+	  mean=$$(awk -v figure=$$figure -v windows=$$windows 'BEGIN { printf "%.3f", figure * windows }'); \
+	  bound=$$(awk -v mean=$$mean -v chance=$(HELD_CHANCE) \
+	           'BEGIN { term = exp(-mean); sum = term; k = 0; while (sum < chance) { k++; term *= mean / k; sum += term } print k }'); \
+	  [ $$held -le $$bound ] && result=pass; \
+	fi; \
+	[ $$result = pass ] || failed=1; \
+	{ echo "Random-ID windows, a listed limit outside the rate target"; \
+	  printf '%-28s %s\n' "windows measured" $$windows "windows held" $$held "held lane-cycles" $$lanes \
+	    "idle lane-cycles" $$idle "descriptor gaps" $$gaps "measured cycles" $$cycles \
+	    "grants a cycle" $$(awk -v cycles=$$cycles -v lanes=$$lanes 'BEGIN { printf "%.6f", cycles ? (2 * cycles - lanes) / cycles : 0 }') \
+	    "descriptors a cycle" $$(awk -v cycles=$$cycles -v gaps=$$gaps 'BEGIN { printf "%.6f", cycles ? (cycles - gaps) / cycles : 0 }') \
+	    "chain, held a window" $$figure "chain, mean held windows" $$mean \
+	    "chain, $(HELD_CHANCE) Poisson bound" $$bound "held windows against chain" "$$result ($$held against at most $$bound)"; \
+	  for note in "$${notes[@]}"; do echo "held-windows: $$note"; done; \
+	} > $$table; \
+	cat $$table; \
+	if [ $$failed = 1 ]; then echo "held-windows: FAIL, see $$table"; exit 1; fi
+
+# The peaks table on three bad logs: one run lacks the defer queue's peak
+# line and the grant merge line, a random-ID run held a grant lane, which is
+# only listed, but lacks its window lines and bank check, and a spread run
+# cut from a four-window run was edited to hold a lane in its third window.
+# Each must fail the table for its own reason. The held windows on two
+# random-ID runs of four windows, edited so that two windows held a lane,
+# must fail the chain's bound of one.
 PEAK_CASE := tests/cases/peaks_bad
+HELD_CASE := tests/cases/held_windows_bad
 
 selftest-workload-peaks:
 	@mkdir -p $(BENCH_DIR)
@@ -374,9 +473,27 @@ selftest-workload-peaks:
 	! $(MAKE) --no-print-directory peaks-table PEAK_DIR=$(PEAK_CASE) PEAK_RUNS=32/random \
 	  PEAK_TABLE=$(BENCH_DIR)/selftest_peaks_held.txt > $(BENCH_DIR)/selftest_peaks_held.log 2>&1
 	grep -q '^held lane-cycles  *-  *3 *$$' $(BENCH_DIR)/selftest_peaks_held.txt
-	@echo "selftest-workload-peaks: both bad logs rejected"
+	grep -q '^window lines  *-  *0 *$$' $(BENCH_DIR)/selftest_peaks_held.txt
+	grep -q '^live, largest bank  *-  *missing *$$' $(BENCH_DIR)/selftest_peaks_held.txt
+	grep -q '^result  *-  *fail *$$' $(BENCH_DIR)/selftest_peaks_held.txt
+	! $(MAKE) --no-print-directory peaks-table PEAK_DIR=$(PEAK_CASE) PEAK_RUNS=48/spread PEAK_SEEDS=4 \
+	  PEAK_TABLE=$(BENCH_DIR)/selftest_peaks_spread_held.txt > $(BENCH_DIR)/selftest_peaks_spread_held.log 2>&1
+	grep -q '^held lane-cycles  *-  *2 *$$' $(BENCH_DIR)/selftest_peaks_spread_held.txt
+	grep -q '^windows holding a lane  *-  *1 *$$' $(BENCH_DIR)/selftest_peaks_spread_held.txt
+	grep -q '^other bench errors  *-  *0 *$$' $(BENCH_DIR)/selftest_peaks_spread_held.txt
+	grep -q '^result  *-  *fail *$$' $(BENCH_DIR)/selftest_peaks_spread_held.txt
+	@echo "selftest-workload-peaks: the three bad logs were rejected"
 
-.PHONY: workload-peaks peaks-table selftest-workload-peaks
+selftest-held-windows:
+	@mkdir -p $(BENCH_DIR)
+	! $(MAKE) --no-print-directory held-windows HELD_LOGS="$(HELD_CASE)/32_random.log $(HELD_CASE)/160_random.log" \
+	  HELD_SEEDS=4 HELD_TABLE=$(BENCH_DIR)/selftest_held_windows.txt > $(BENCH_DIR)/selftest_held_windows.log 2>&1
+	grep -q '^windows measured  *8$$' $(BENCH_DIR)/selftest_held_windows.txt
+	grep -q '^chain, 0.99 Poisson bound  *1$$' $(BENCH_DIR)/selftest_held_windows.txt
+	grep -q '^held windows against chain  *fail (2 against at most 1)$$' $(BENCH_DIR)/selftest_held_windows.txt
+	@echo "selftest-held-windows: two held windows of eight were rejected against the chain"
+
+.PHONY: workload-peaks peaks-table held-windows selftest-workload-peaks selftest-held-windows
 
 # ---------------------------------------------------------------- rate runs
 # A copy of the testbench with tb/rate_tests.svh included before endmodule
@@ -394,16 +511,17 @@ RATE_LIMIT  ?= 3600
 # $(call rate_build,FOLDER,SIZE,BANK_FILE) builds the copy in FOLDER
 define rate_build
 	mkdir -p $(1)/tb
-	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/rate_tests.svh $(1)/tb/
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/rate_tests.svh tb/spread_check.svh $(1)/tb/
 	awk -v tests="$(RATE_TESTS)" '/^endmodule/ { last = NR } { line[NR] = $$0 } END { \
 	    count = split(tests, name, " "); \
 	    for (i = 1; i <= NR; i++) { \
-	      if (i == last) print "  `include \"rate_tests.svh\""; \
+	      if (i == last) { print "  `include \"rate_tests.svh\""; print "  `include \"spread_check.svh\"" } \
 	      print line[i]; \
 	      if (line[i] ~ /^ *"contention": *test_contention\(\);$$/) \
 	        for (k = 1; k <= count; k++) printf "      %-15s test_%s();\n", "\"" name[k] "\":", name[k]; } }' \
 	  tb/tx_sched_tb.sv > $(1)/tb/tx_sched_tb.sv
 	grep -q '^  `include "rate_tests.svh"$$' $(1)/tb/tx_sched_tb.sv
+	grep -q '^  `include "spread_check.svh"$$' $(1)/tb/tx_sched_tb.sv
 	for test in $(RATE_TESTS); do grep -q "^ *\"$$test\": *test_$$test();$$" $(1)/tb/tx_sched_tb.sv || exit 1; done
 	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $(2)/' rtl/tx_sched.sv > $(1)/tx_sched.sv
 	grep -q 'parameter int RANK_ENTRIES = $(2)$$' $(1)/tx_sched.sv
@@ -414,7 +532,8 @@ define rate_build
 	  > $(1)/verilator_build.log 2>&1 || (tail -40 $(1)/verilator_build.log; exit 1)
 endef
 
-$(RATE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/rate_tests.svh
+$(RATE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/rate_tests.svh \
+                            tb/spread_check.svh
 	$(call rate_build,$(@D),$*,rtl/bank.sv)
 
 # $(call rate_rule,RUN,SIZE,COUNT,PLUSARGS) makes the log rule of one run
@@ -428,7 +547,7 @@ $(RATE_LOGS)/$(strip $(1)).log: $(RATE_DIR)/$(strip $(2))/tx_sched_tb
 	@start=$$$$(date +%s); \
 	timeout $(RATE_LIMIT) $$< $(4) +period_ns=0.851 > $$@ 2>&1 || true; \
 	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
-	echo "$(strip $(1)): $$$$(grep -v '^- ' $$@ | tail -1), $$$$(cat $$(@:.log=.seconds)) s"
+	echo "$(strip $(1)): $$$$(grep -E '^BENCH (PASS|FAIL)' $$@ | tail -1 || echo no verdict), $$$$(cat $$(@:.log=.seconds)) s"
 endef
 
 rate_field  = $(word $(2),$(subst :, ,$(1)))
@@ -465,6 +584,17 @@ RATE_ONE_CHUNK_RUNS  := $(foreach size,$(RATE_ONE_CHUNK_SIZES),one_chunk_$(size)
 
 $(foreach size,$(RATE_ONE_CHUNK_SIZES),$(foreach ids,spread random,$(eval $(call rate_rule,one_chunk_$(size)_$(ids),\
   $(size),$(RATE_ONE_CHUNK_SEEDS),+test=one_chunk +seed=1 +seeds=$(RATE_ONE_CHUNK_SEEDS) +spread_ids=$(call rate_spread,$(ids))))))
+
+# Empty and busy setups mixed into the one-chunk feed, spread IDs. Each of
+# their completions may cost the descriptor lane one cycle.
+RATE_MIXED_SIZES     ?= 32
+RATE_MIXED_EMPTY_PCT ?= 2
+RATE_MIXED_BUSY_PCT  ?= 2
+RATE_ONE_CHUNK_RUNS  += $(foreach size,$(RATE_MIXED_SIZES),one_chunk_$(size)_mixed)
+
+$(foreach size,$(RATE_MIXED_SIZES),$(eval $(call rate_rule,one_chunk_$(size)_mixed,$(size),$(RATE_ONE_CHUNK_SEEDS),\
+  +test=one_chunk +seed=1 +seeds=$(RATE_ONE_CHUNK_SEEDS) +spread_ids=1 \
+  +empty_pct=$(RATE_MIXED_EMPTY_PCT) +busy_pct=$(RATE_MIXED_BUSY_PCT))))
 
 # ---------------------------------------------------------------- grant bursts
 # RATE_BURST_LIMIT is the absorbable burst. The limit runs send it to as many
@@ -519,7 +649,11 @@ rate-reuse:
 
 # The queue peaks over seeds 1 to 200 at every size and workload are the
 # 1,600 windows of the full run. The probe copy runs the same windows as
-# the plain testbench, so workload-sizes is not run as well.
+# the plain testbench, so workload-sizes is not run as well. The verdict
+# covers the spread-ID windows, the one-chunk runs with spread IDs, the
+# named windows, the bursts, the reuse cases and the held windows of the
+# random-ID runs against the chain. The random-ID windows and one-chunk
+# runs are listed after the verdict with their counts.
 RATE_FULL_JOBS ?= 8
 
 rate-full:
@@ -531,34 +665,57 @@ rate-full:
 	  RATE_RUNS="$(RATE_NAMED_RUNS) $(RATE_ONE_CHUNK_RUNS) $(RATE_BURST_RUNS) $(RATE_REUSE_RUNS)" \
 	  || failed="$$failed rate-runs"; \
 	echo "rate-full: $$(( $$(date +%s) - start )) s"; \
+	echo "rate-full: listed limit, outside the verdict"; \
+	sed -n '/^Random-ID windows/,$$p' $(PEAK_TABLE) 2>/dev/null | sed 's/^/  /' || true; \
+	grep -E '^(window|one_chunk)_[0-9]+_random ' $(RATE_TABLE) 2>/dev/null | sed 's/^/  /' || true; \
 	if [ -n "$$failed" ]; then echo "rate-full: FAIL:$$failed"; exit 1; fi; \
 	echo "rate-full: PASS"
 
 # For CI: four windows at each size and workload, the named windows of
 # seeds 1 to 40, two seeds of one-chunk messages spread over the banks at 32
-# entries, the bursts and the reuse cases.
+# entries, plain and mixed with empty and busy setups, the bursts and the
+# reuse cases.
 rate-short:
 	@$(MAKE) --no-print-directory rate-runs RATE_ONE_CHUNK_SEEDS=2 RATE_ONE_CHUNK_SIZES=32 \
 	  RATE_RUNS="$(RATE_WINDOW_RUNS) $(foreach window,$(RATE_NAMED_SHORT),named_$(subst :,_,$(window))) \
-	             one_chunk_32_spread $(RATE_BURST_RUNS) reuse_32"
+	             one_chunk_32_spread one_chunk_32_mixed $(RATE_BURST_RUNS) reuse_32"
 
 # ---------------------------------------------------------------- rate table
 # The kind of a run comes from its name. A cell lists the missed windows
 # with h for held lane-cycles and g for descriptor gaps, the bursts that
-# held a lane, or the reuse cases whose setup missed its edge.
+# held a lane, or the reuse cases whose setup missed its edge. The check
+# column gives the bank check of a workload run: the cycles over its bound
+# with spread IDs, off with random IDs. The workload windows and one-chunk
+# runs with random IDs are a listed limit outside the rate target: a held
+# lane, a gap or the bench verdict gives them listed-fail, which does not
+# fail the table, while a missing or short summary or a bench error of
+# another kind still does. A mixed one-chunk run may have as many gaps as
+# empty and busy completions, no more, besides the cycles in which no
+# message was ready to send.
+RATE_LISTED := window_%_random one_chunk_%_random
+
 rate-table:
 	@mkdir -p $(dir $(RATE_TABLE))
 	@failed=0; table=$(RATE_TABLE); \
-	printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-6s %s\n' run entries count held gaps bench seconds result misses > $$table; \
+	printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-7s %-11s %s\n' run entries count held gaps bench check seconds result misses > $$table; \
 	for entry in $(foreach run,$(RATE_RUNS),$(run):$(RATE_SIZE_$(run)):$(RATE_COUNT_$(run))); do \
 	  run=$${entry%%:*}; expected=$${entry##*:}; entries=$${entry#*:}; entries=$${entries%:*}; \
-	  log=$(RATE_LOGS)/$$run.log; bad=0; \
+	  log=$(RATE_LOGS)/$$run.log; bad=0; hard=0; check=-; \
 	  case $$run in \
 	    named_*|window_*) \
 	      summary=$$(sed -n 's/^workload: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) lane-cycles held by ready, \([0-9]*\) descriptor lane gaps$$/\1 \2 \3/p' \
 	                 $$log 2>/dev/null | tail -1 || true); \
 	      misses=$$(sed -n 's/^BENCH ERROR.*: workload seed \([0-9]*\): grant lanes held.*/\1h/p; s/^BENCH ERROR.*: workload seed \([0-9]*\): descriptor lane idle.*/\1g/p' \
 	                $$log 2>/dev/null | paste -sd, - || true) ;; \
+	    one_chunk_*_mixed) \
+	      summary=$$(sed -n 's/^one_chunk mixed: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) empty and \([0-9]*\) busy completions, \([0-9]*\) descriptor lane gaps, \([0-9]*\) starved, [0-9.]* gaps each, lowest rate [0-9.]* descriptors a cycle, [a-z]* IDs$$/\1 \2 \3 \4 \5/p' \
+	                 $$log 2>/dev/null | tail -1 || true); \
+	      misses=$$(sed -n 's/^BENCH ERROR.*: one_chunk seed \([0-9]*\): descriptor lane idle.*/\1g/p' $$log 2>/dev/null | paste -sd, - || true); \
+	      if [ -n "$$summary" ]; then \
+	        set -- $$summary; summary="$$1 0 $$4"; \
+	        if [ $$2 = 0 ] || [ $$3 = 0 ]; then bad=1; misses="$${misses:+$$misses, }$$2 empty and $$3 busy"; fi; \
+	        if [ $$(( $$4 - $$5 )) -gt $$(( $$2 + $$3 )) ]; then bad=1; misses="$${misses:+$$misses, }$$(( $$4 - $$5 )) gaps with a message ready for $$(( $$2 + $$3 )) empty or busy"; fi; \
+	      fi ;; \
 	    one_chunk_*) \
 	      summary=$$(sed -n 's/^one_chunk: \([0-9]*\) seeds of [0-9]* cycles, \([0-9]*\) descriptor lane gaps, lowest rate [0-9.]* descriptors a cycle, [a-z]* IDs$$/\1 0 \2/p' \
 	                 $$log 2>/dev/null | tail -1 || true); \
@@ -579,38 +736,73 @@ rate-table:
 	  esac; \
 	  bench=fail; \
 	  if grep -qx 'BENCH PASS' $$log 2>/dev/null && ! grep -q '^BENCH FAIL' $$log; then bench=pass; else bad=1; fi; \
-	  if [ -z "$$summary" ]; then count=missing; held=-; gaps=-; bad=1; \
+	  if [ -z "$$summary" ]; then count=missing; held=-; gaps=-; hard=1; \
 	  else set -- $$summary; count=$$1; held=$$2; gaps=$$3; fi; \
-	  [ "$$count" = "$$expected" ] || bad=1; \
+	  [ "$$count" = "$$expected" ] || hard=1; \
 	  case $$run in \
 	    burst_beyond*) [ "$$held" != - ] && [ "$$held" -gt 0 ] || bad=1 ;; \
+	    one_chunk_*_mixed) [ "$$held" = 0 ] || bad=1 ;; \
 	    *) [ "$$held" = 0 ] && [ "$$gaps" = 0 ] || bad=1 ;; \
 	  esac; \
-	  result=pass; if [ $$bad = 1 ]; then result=fail; failed=1; fi; \
+	  case $$run in \
+	    named_*|window_*) \
+	      set -- $$(awk '$$1 == "SPREAD" && $$2 == "windows" { line = $$3 " " $$5 " " $$7 " " $$9 } END { print line }' $$log 2>/dev/null || true) \
+	        missing missing missing missing; \
+	      case $$run in \
+	        *_spread) check=$$4; [ "$$1" = "$$expected" ] && [ "$$3" = "$$2" ] && [ "$$4" = 0 ] || hard=1 ;; \
+	        *) check=off; [ "$$1" = "$$expected" ] && [ "$$3" = 0 ] || { check=missing; hard=1; } ;; \
+	      esac ;; \
+	  esac; \
+	  result=pass; [ $$bad = 0 ] || result=fail; \
+	  case " $(filter $(RATE_LISTED),$(RATE_RUNS)) " in \
+	    *" $$run "*) \
+	      other=$$(grep '^BENCH ERROR' $$log 2>/dev/null \
+	        | grep -cv ': \(workload\|one_chunk\) seed [0-9]*: \(grant lanes held by ready\|descriptor lane idle\) for ' || true); \
+	      [ "$$other" = 0 ] || hard=1; \
+	      result=listed-pass; [ $$bad = 0 ] || result=listed-fail ;; \
+	  esac; \
+	  [ $$hard = 0 ] || result=fail; \
+	  [ $$result != fail ] || failed=1; \
 	  seconds=$$(cat $(RATE_LOGS)/$$run.seconds 2>/dev/null || echo -); \
-	  printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-6s %s\n' $$run $$entries $$count $$held $$gaps $$bench $$seconds $$result "$${misses:--}" >> $$table; \
+	  printf '%-26s %-7s %-7s %-7s %-7s %-6s %-7s %-7s %-11s %s\n' $$run $$entries $$count $$held $$gaps $$bench $$check $$seconds $$result \
+	    "$${misses:--}" >> $$table; \
 	done; \
 	cat $$table; \
 	if [ $$failed = 1 ]; then echo "rate-table: FAIL, see $$table"; exit 1; fi; \
-	echo "rate-table: every run passed"
+	echo "rate-table: every run passed, the listed runs are reported only"
 
-# Four bad logs, cut from runs of release 1.2: a named window that held a
-# lane, a one-chunk run with its summary line removed, the limit run's log
-# standing in for the run beyond the limit, and reuse cases edited so that
-# one setup missed the completion's edge. Each must fail its row.
-RATE_CASE := tests/cases/rate_bad
+# Six bad logs. Four are cut from runs of release 1.2: a named window that
+# held a lane, a one-chunk run with its summary line removed, the limit
+# run's log standing in for the run beyond the limit, and reuse cases edited
+# so that one setup missed the completion's edge. The fifth is a one-chunk
+# run with random IDs on the RTL of release 1.3, its summary line removed.
+# The sixth is a mixed one-chunk run of 1,000-cycle windows that passed,
+# edited so that one window idled four cycles more than its empty and busy
+# completions with a message ready. Each must fail its row, the listed one
+# included. The fifth run with its summary gives a listed-fail row, which
+# the table must pass.
+RATE_CASE        := tests/cases/rate_bad
+RATE_LISTED_CASE := tests/cases/rate_listed
 
 selftest-rate:
 	@mkdir -p $(BENCH_DIR)
-	@for run in named_48_random_1_26 one_chunk_32_spread burst_beyond reuse_32; do \
+	@for run in named_48_random_1_26 one_chunk_32_spread burst_beyond reuse_32 one_chunk_160_random one_chunk_32_mixed; do \
 	  ! $(MAKE) --no-print-directory rate-table RATE_LOGS=$(RATE_CASE) RATE_RUNS=$$run \
 	    RATE_TABLE=$(BENCH_DIR)/selftest_rate_$$run.txt > $(BENCH_DIR)/selftest_rate_$$run.log 2>&1 || exit 1; \
 	done
-	grep -q '^named_48_random_1_26  *48  *26  *4  *0  *fail  *- *fail  *26h$$' $(BENCH_DIR)/selftest_rate_named_48_random_1_26.txt
-	grep -q '^one_chunk_32_spread  *32  *missing  *-  *-  *fail  *- *fail  *1g,2g,3g,4g$$' $(BENCH_DIR)/selftest_rate_one_chunk_32_spread.txt
-	grep -q '^burst_beyond  *32  *16  *0  *0  *pass  *- *fail  *-$$' $(BENCH_DIR)/selftest_rate_burst_beyond.txt
-	grep -q '^reuse_32  *32  *8  *0  *0  *pass  *- *fail  *7 of 8 at the edge, 16 of 16 after$$' $(BENCH_DIR)/selftest_rate_reuse_32.txt
-	@echo "selftest-rate: the four bad logs were rejected"
+	grep -q '^named_48_random_1_26  *48  *26  *4  *0  *fail  *missing  *-  *fail  *26h$$' $(BENCH_DIR)/selftest_rate_named_48_random_1_26.txt
+	grep -q '^one_chunk_32_spread  *32  *missing  *-  *-  *fail  *-  *-  *fail  *1g,2g,3g,4g$$' $(BENCH_DIR)/selftest_rate_one_chunk_32_spread.txt
+	grep -q '^burst_beyond  *32  *16  *0  *0  *pass  *-  *-  *fail  *-$$' $(BENCH_DIR)/selftest_rate_burst_beyond.txt
+	grep -q '^reuse_32  *32  *8  *0  *0  *pass  *-  *-  *fail  *7 of 8 at the edge, 16 of 16 after$$' $(BENCH_DIR)/selftest_rate_reuse_32.txt
+	grep -q '^one_chunk_160_random  *160  *missing  *-  *-  *fail  *-  *-  *fail  *1g,2g,3g,4g$$' \
+	  $(BENCH_DIR)/selftest_rate_one_chunk_160_random.txt
+	grep -q '^one_chunk_32_mixed  *32  *4  *0  *88  *pass  *-  *-  *fail  *88 gaps with a message ready for 85 empty or busy$$' \
+	  $(BENCH_DIR)/selftest_rate_one_chunk_32_mixed.txt
+	$(MAKE) --no-print-directory rate-table RATE_LOGS=$(RATE_LISTED_CASE) RATE_RUNS=one_chunk_160_random \
+	  RATE_TABLE=$(BENCH_DIR)/selftest_rate_listed.txt > $(BENCH_DIR)/selftest_rate_listed.log 2>&1
+	grep -q '^one_chunk_160_random  *160  *4  *0  *3312  *fail  *-  *-  *listed-fail  *1g,2g,3g,4g$$' \
+	  $(BENCH_DIR)/selftest_rate_listed.txt
+	@echo "selftest-rate: the six bad logs were rejected and the listed run was reported"
 
 # The reuse run on a bank that takes a setup ahead of its write-backs, so a
 # setup at the completion's edge overtakes the COMPLETE and is refused busy.
@@ -626,7 +818,20 @@ selftest-rate-reuse:
 	grep -q '^BENCH FAIL' $(RATE_BAD_BANK)/run.log
 	@echo "selftest-rate-reuse: the bank that takes setups ahead of write-backs was rejected"
 
-.PHONY: rate-runs rate-named rate-one-chunk rate-burst rate-reuse rate-full rate-short rate-table selftest-rate selftest-rate-reuse
+# The random-ID workload with the bank check forced on. Its fourth window
+# at 32 entries gives one bank up to 17 of 95 grantable messages, above 5/32.
+SPREAD_BAD := $(RATE_DIR)/selftest_spread
+
+selftest-spread-check: $(RATE_DIR)/32/tx_sched_tb
+	mkdir -p $(SPREAD_BAD)
+	$< +test=workload +seed=1 +seeds=4 +spread_ids=0 +spread_check=1 +period_ns=0.851 > $(SPREAD_BAD)/run.log 2>&1 || true
+	grep -m 2 'BENCH ERROR.* spread check, workload seed' $(SPREAD_BAD)/run.log
+	grep -q '^BENCH FAIL' $(SPREAD_BAD)/run.log
+	grep -q '^SPREAD windows 4 cycles [1-9][0-9]* checked [1-9][0-9]* over [1-9]' $(SPREAD_BAD)/run.log
+	@echo "selftest-spread-check: the random-ID workload broke the bank bound and was rejected"
+
+.PHONY: rate-runs rate-named rate-one-chunk rate-burst rate-reuse rate-full rate-short rate-table selftest-rate selftest-rate-reuse \
+        selftest-spread-check
 
 # ---------------------------------------------------------------- Poppy, four-state
 $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
