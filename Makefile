@@ -156,7 +156,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
-             selftest-rate selftest-rate-reuse selftest-rate-model
+             selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

@@ -988,6 +988,7 @@ def report_burst():
 def main():
     parser = argparse.ArgumentParser(description="Bank load, grant queue overflow and completion loop.",
                                      usage="%(prog)s [--inputs FILE] [--skip PART ...] [--check] "
+                                           "| [--inputs FILE] --held-window | [--inputs FILE] --share-window SHARE "
                                            "| --extract OUT --source TEXT --random LOG ... --spread LOG ...")
     parser.add_argument("--inputs", default="runs/rate_inputs.txt", help="measured inputs")
     parser.add_argument("--extract", metavar="OUT", help="write the input file from probe logs")
@@ -998,6 +999,11 @@ def main():
                                                                   "validation"),
                         help="parts left out")
     parser.add_argument("--check", action="store_true", help="compare the chain with a cycle model of the bank")
+    parser.add_argument("--held-window", action="store_true",
+                        help="print only the held windows a window of release 1.3 as built, random IDs (binomial)")
+    parser.add_argument("--share-window", type=float, metavar="SHARE",
+                        help="print only the held windows a window of one bank of release 1.3 as built that holds "
+                             "SHARE of the grantable messages, spread IDs")
     arguments = parser.parse_args()
 
     try:
@@ -1012,10 +1018,22 @@ def main():
         print(f"rate_model: ERROR {error}", file=sys.stderr)
         return 1
 
+    model = Model(data)
+    if arguments.held_window:
+        held = model.variant_rate("random", "binomial", **model.built("random"))
+        print(f"{window_chance(held, model.window):.6e}")
+        return 0
+    if arguments.share_window is not None:
+        if not 0 < arguments.share_window <= 1:
+            print(f"rate_model: ERROR share {arguments.share_window} is not in (0, 1]", file=sys.stderr)
+            return 1
+        held = model.rate_12("spread", arguments.share_window, **model.built("spread"))
+        print(f"{1.0 - math.exp(-model.window * held):.6e}")
+        return 0
+
     print(f"inputs: {arguments.inputs}")
     print(f"source: {data['source']}")
     print()
-    model = Model(data)
     target_rate = TARGET_MISSES / TARGET_WINDOWS / (BANKS * model.window)
     for workload in WORKLOADS:
         base, slope = model.fits[workload]

@@ -6,19 +6,36 @@
   // Setup feed
   // ==========================================================================
   // One-chunk messages offered back to back on the setup lane, new IDs on
-  // the banks in turn or at random.
+  // the banks in turn or at random. Mixed in at the given percentages are
+  // empty setups (length 0 for a new free ID) and busy ones. A busy setup
+  // names the parked message of its bank, which is stored with a first
+  // window of 0, so it cannot complete while the feed runs and the order of
+  // setup and completion (Interface specification, section 7) never arises.
+  // The kind is drawn only when a percentage is set, to keep the random
+  // sequence of the plain feed.
   bit rate_feed;
   bit rate_feed_spread;
   int rate_feed_bank;
+  int rate_feed_empty_pct;
+  int rate_feed_busy_pct;
+  int rate_feed_parked [16];
 
   always @(cycle_done) begin
     if (rate_feed) begin
       while (setup_queue.size() < 2) begin
         automatic int id;
         automatic int length;
-        id = alloc_id(rate_feed_spread ? rate_feed_bank : -1);
+        automatic int kind = 100;
+        if (rate_feed_empty_pct + rate_feed_busy_pct > 0)
+          kind = urand(100);
+        if (kind < rate_feed_busy_pct) begin
+          id     = rate_feed_parked[rate_feed_spread ? rate_feed_bank : urand(16)];
+          length = urange(1, 4096);
+        end else begin
+          id     = alloc_id(rate_feed_spread ? rate_feed_bank : -1);
+          length = (kind < rate_feed_busy_pct + rate_feed_empty_pct) ? 0 : urange(1, 4096);
+        end
         rate_feed_bank = (rate_feed_bank + 1) % 16;
-        length = urange(1, 4096);
         push_setup(id, length, length, urand(256), urand(65536));
       end
     end
@@ -95,18 +112,47 @@
   // the list pops a message end in every cycle and each descriptor needs a
   // completion credit. The descriptor lane is held until the list is full,
   // then measured with desc_ready high and the grant lanes idle.
+  //
+  // With empty_pct or busy_pct set, every completion of status empty or busy
+  // in the window may cost the descriptor lane one cycle at the completion
+  // lane, and no more. The setup that made it also took a new message's
+  // place on the setup lane, so the list can run short as well: an idle edge
+  // with no unsent message whose setup transferred ONE_CHUNK_SETUP_EDGES or
+  // more edges before is counted as starved, since a new message needs that
+  // long from its setup to its descriptor, and is left out of the check. The
+  // stored counts leave out the parked messages.
+  localparam int ONE_CHUNK_SETUP_EDGES = 12;
+
+  function automatic bit one_chunk_waiting();
+    for (int id = 0; id < 4096; id++)
+      if (model.valid[id] && !model.last_seen[id] && model.window[id] > 0 &&
+          model.setup_cycle[id] + ONE_CHUNK_SETUP_EDGES <= cycle)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic test_one_chunk();
     int     seeds;
     int     count;
     int     fewest;
     int     stored;
+    int     parked;
+    bit     mixed;
     longint window;
     longint start;
     longint descs_start;
     longint setups_start;
     longint completions_start;
+    longint completions_seen;
+    longint setup_held;
+    longint starved;
+    longint starved_total;
     longint gaps;
     longint gaps_total;
+    longint empties;
+    longint busies;
+    longint empties_total;
+    longint busies_total;
     real    rate;
     real    lowest_rate;
 
@@ -116,12 +162,21 @@
     void'($value$plusargs("window=%d", window));
     rate_feed_spread = 1;
     void'($value$plusargs("spread_ids=%d", rate_feed_spread));
+    rate_feed_empty_pct = 0;
+    rate_feed_busy_pct  = 0;
+    void'($value$plusargs("empty_pct=%d", rate_feed_empty_pct));
+    void'($value$plusargs("busy_pct=%d", rate_feed_busy_pct));
+    mixed       = rate_feed_empty_pct + rate_feed_busy_pct > 0;
+    parked      = mixed ? 16 : 0;
     cycle_limit = seeds * (window + 30000) + 10000;
 
     initial_reset();
     read_capability();
-    lowest_rate = 1.0;
-    gaps_total  = 0;
+    lowest_rate   = 1.0;
+    gaps_total    = 0;
+    empties_total = 0;
+    busies_total  = 0;
+    starved_total = 0;
 
     for (int round = 0; round < seeds; round++) begin
       random_state = 32'h9E37_79B9 ^ ((seed + round) * 32'h0101_0101) ^ 32'h1;
@@ -130,6 +185,13 @@
 
       // fill with the descriptor lane held
       desc_ready_mode = READY_OFF;
+      if (mixed) begin
+        for (int bank = 0; bank < 16; bank++) begin
+          rate_feed_parked[bank] = alloc_id(bank);
+          push_setup(rate_feed_parked[bank], urange(1, 4096), 0, urand(256), urand(65536));
+        end
+        wait_lanes_idle(1000);
+      end
       rate_feed_bank  = 0;
       rate_feed       = 1;
       wait_list_count(model.rank_entries, 4000, count);
@@ -143,34 +205,85 @@
       descs_start       = desc_transfers;
       setups_start      = setup_transfers;
       completions_start = cmpl_transfers;
-      stored            = model.live;
-      fewest            = model.live;
+      completions_seen  = 0;
+      setup_held        = 0;
+      starved           = 0;
+      empties           = 0;
+      busies            = 0;
+      stored            = model.live - parked;
+      fewest            = stored;
       measuring         = 1;
       for (longint waited = 0; waited < window; waited++) begin
         wait_cycles(1);
-        if (model.live < fewest)
-          fewest = model.live;
+        if (model.live - parked < fewest)
+          fewest = model.live - parked;
+
+        // the values of this edge, before the design's updates land
+        if (setup_valid && setup_ready !== 1'b1)
+          setup_held++;
+        if (mixed && !(desc_valid === 1'b1 && desc_ready) && !one_chunk_waiting())
+          starved++;
+        if (cmpl_valid === 1'b1 && cmpl_ready) begin
+          completions_seen++;
+          if (cmpl_data[13:12] == STATUS_EMPTY)
+            empties++;
+          else if (cmpl_data[13:12] == STATUS_BUSY)
+            busies++;
+        end
       end
       measuring = 0;
 
       gaps = window - (desc_transfers - descs_start);
       rate = real'(desc_transfers - descs_start) / real'(window);
-      gaps_total += gaps;
+      gaps_total    += gaps;
+      empties_total += empties;
+      busies_total  += busies;
+      starved_total += starved;
       if (rate < lowest_rate)
         lowest_rate = rate;
-      $display("one_chunk seed %0d: %0d cycles, %0.5f descriptors a cycle, descriptor lane idle %0d cycles, %0d setups, %0d completions, %0d, %0d and %0d messages stored at the start, the fewest and the end",
-               seed + round, window, rate, gaps, setup_transfers - setups_start,
-               cmpl_transfers - completions_start, stored, fewest, model.live);
-      if (gaps != 0)
-        model.error($sformatf("one_chunk seed %0d: descriptor lane idle for %0d cycles", seed + round, gaps));
+      if (completions_seen != cmpl_transfers - completions_start)
+        model.error($sformatf("one_chunk seed %0d: %0d completions sampled in the window, %0d transferred",
+                              seed + round, completions_seen, cmpl_transfers - completions_start));
+
+      if (!mixed) begin
+        $display("one_chunk seed %0d: %0d cycles, %0.5f descriptors a cycle, descriptor lane idle %0d cycles, %0d setups, %0d completions, %0d, %0d and %0d messages stored at the start, the fewest and the end",
+                 seed + round, window, rate, gaps, setup_transfers - setups_start,
+                 cmpl_transfers - completions_start, stored, fewest, model.live);
+        if (gaps != 0)
+          model.error($sformatf("one_chunk seed %0d: descriptor lane idle for %0d cycles", seed + round, gaps));
+      end else begin
+        $display("one_chunk seed %0d: %0d cycles, %0.5f descriptors a cycle, descriptor lane idle %0d cycles (%0d starved), %0d empty and %0d busy completions, %0.3f idle cycles each, %0d setups, setup lane held %0d cycles, %0d completions, %0d, %0d and %0d messages stored at the start, the fewest and the end",
+                 seed + round, window, rate, gaps, starved, empties, busies,
+                 real'(gaps) / real'(empties + busies > 0 ? empties + busies : 1), setup_transfers - setups_start, setup_held,
+                 cmpl_transfers - completions_start, stored, fewest, model.live - parked);
+        if (gaps - starved > empties + busies)
+          model.error($sformatf("one_chunk seed %0d: descriptor lane idle for %0d cycles with a message ready, more than its %0d empty and %0d busy completions",
+                                seed + round, gaps - starved, empties, busies));
+      end
 
       rate_feed = 0;
       wait_lanes_idle(100);
+
+      // Parked messages leave on a grant of their length, once every busy
+      // setup has been answered.
+      if (mixed) begin
+        for (int waited = 0; waited < 1000 && model.pending_completions() > 0; waited++)
+          wait_cycles(1);
+        foreach (rate_feed_parked[bank])
+          push_grant(bank % 2, rate_feed_parked[bank], model.length[rate_feed_parked[bank]], urand(8),
+                     model.flow[rate_feed_parked[bank]]);
+      end
       wait_quiescent(20000, "one_chunk drain");
     end
 
-    $display("one_chunk: %0d seeds of %0d cycles, %0d descriptor lane gaps, lowest rate %0.5f descriptors a cycle, %s IDs",
-             seeds, window, gaps_total, lowest_rate, rate_feed_spread ? "spread" : "random");
+    if (!mixed)
+      $display("one_chunk: %0d seeds of %0d cycles, %0d descriptor lane gaps, lowest rate %0.5f descriptors a cycle, %s IDs",
+               seeds, window, gaps_total, lowest_rate, rate_feed_spread ? "spread" : "random");
+    else
+      $display("one_chunk mixed: %0d seeds of %0d cycles, %0d empty and %0d busy completions, %0d descriptor lane gaps, %0d starved, %0.5f gaps each, lowest rate %0.5f descriptors a cycle, %s IDs",
+               seeds, window, empties_total, busies_total, gaps_total, starved_total,
+               real'(gaps_total) / real'(empties_total + busies_total > 0 ? empties_total + busies_total : 1),
+               lowest_rate, rate_feed_spread ? "spread" : "random");
     check_counters("one_chunk");
     expect_idle_status("one_chunk");
   endtask
