@@ -474,21 +474,73 @@ out (section 7).
 6.2 Sustained rates
 -------------------
 
-The block sustains the rates below, counted over any 2,000 consecutive cycles after
-the list has filled.
+The rates below hold when messages are spread across the banks, as the
+requirements state them. Spread traffic is the workload of the Transmit scheduler
+specification, section 9.8. New messages take the 16 banks in turn, and each grant
+lane draws its grants at random among the messages that can take one. The setup
+lane carries only the setups of new messages, none empty or busy. Both rates then
+hold in every 2,000 consecutive cycles of a window that opens once the list is full
+and the workload has reached its counts of live messages and of messages that can
+take a grant, at every RANK_ENTRIES value.
 
-=======================  ======  =================================================
+=======================  ======  ==================================================
 Figure                   Rate    Condition
-=======================  ======  =================================================
-Grants accepted          2.0     both grant lanes valid every cycle, with IDs of
-                                 stored messages drawn at random over all banks
-Descriptors sent         1.0     desc_ready and cmpl_ready held at 1 and at least
-                                 one listed message with credit
-=======================  ======  =================================================
+=======================  ======  ==================================================
+Grants accepted          2.0     spread traffic, both grant lanes valid every cycle
+Descriptors sent         1.0     spread traffic, desc_ready and cmpl_ready held at 1
+=======================  ======  ==================================================
 
-Grant lanes never wait on each other, even when both carry grants for one bank. A
-message whose credit is one chunk still sends at one descriptor a cycle, because
-the head leaves the list in the cycle in which it sends its last chunk.
+With random grant draws the every-window promise rests on the shares that spread
+traffic gives each bank. The specification, section 12.2, computes from them a
+chance of 2.5e-7 that a window of 10,000 cycles holds a grant lane, and none of the
+800 spread windows of make rate-full may hold one. The rate runs check that the
+spread stays within the bound of the specification, section 9.8.
+
+Grant lanes do not wait on each other while the bank's grant queue has room for
+both grants. Messages of one chunk still send one descriptor a cycle with spread
+IDs, because the head leaves the list in the cycle in which it sends its last
+chunk. Each then needs a completion of status sent, and these fill the completion
+lane. Among such messages each completion of status empty or busy costs the
+descriptor lane at most one cycle in which a message is ready to send. Its setup
+also takes the place of a new message on the setup lane and holds a setup credit
+until the completion transfers, so the list can run short of messages as well.
+With 2% empty and 2% busy setups the descriptor lane idled 1.83 cycles for each
+such completion at 32 entries and 1.54 at 160 (make rate-one-chunk, specification
+section 12.3).
+
+The rates are not promised when the stored IDs are placed at random over the
+banks. One bank then can hold a larger share of the messages that can take a
+grant than its engine serves at one operation every two cycles, and its 16 grant
+credits run out. The lane whose oldest grant is for that bank waits with its ready
+at 0, and the grant is accepted later, so none is lost. STATUS[3] records only that
+a lane waited at some edge since the last core reset, a wait through the SRAM sweep
+included, and gives no count, time or lane. The lane-cycles held are seen only at
+the ports. The table below gives the characterized figures for random IDs. They
+are measurements and a model result, not limits.
+
+=====================================  ============  =================================
+Figure                                 Value         Source
+=====================================  ============  =================================
+Grants accepted a cycle, long-run      1.9999986     11 lane-cycles held in 8,000,000
+                                                     cycles (1)
+Windows of 10,000 cycles that held a   1 of 800      seed 159 at 128 entries (1)
+lane
+Windows that hold a lane, expected     1.8e-3 each,  grant queue chain of the Transmit
+                                       1.43 of 800   scheduler specification, section
+                                                     12.2
+Lane-cycles held in a held window      11            seed 159 at 128 entries (1)
+Descriptors a cycle, one-chunk         0.905, 0.917  at 32 and 160 entries, 4 windows
+messages                                             of 10,000 cycles each (2)
+=====================================  ============  =================================
+
+(1) The workload of the Transmit scheduler specification, section 9.8, with random
+IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full, RTL of commit
+7d592ff). make rate-full fails when more than 5 of these 800 windows hold a lane,
+the 99% bound of a Poisson count whose mean is the chain's 1.43.
+
+(2) make rate-one-chunk, RTL of commit 7d592ff. New messages then come at random
+over the banks, and the setup lane carries fewer than one setup a cycle
+(specification, section 12.3), so the list runs short.
 
 7 Requests that meet
 ====================

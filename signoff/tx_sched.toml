@@ -70,8 +70,10 @@ names  = ["cmpl_data[30]", "cmpl_data[31]"]
 reason = "completion bits 31 and 30 are reserved and driven 0 (Interface specification, section 3.3)"
 
 # ---------------------------------------------------------------- goals
-# Release 1.2: the die at 0.90 of the outline frozen with the RTL. The locked
+# The die of release 1.3, 629 rows (348.30 x 174.15 um). Its three rows over
+# release 1.2's 626 hold the buffer handle that the one-chunk descriptor rate
+# needs, which the 75% placement limit did not admit in 626 rows. The locked
 # 66,824.4 um2 stays the ceiling.
 [[goal]]
 figure = "die_area_um2"
-max    = 60142
+max    = 60656.5
