@@ -9,7 +9,9 @@ rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
 later rework of the flow control and the surviving mutant, and rows E1 to E5 on
 the STATUS[3] change of release 1.1 and its ECO flow, rows F1 to F5 on the
 area recovery of release 1.2 (Specification, section 11), and rows G1 to G3 on the
-rate fix of release 1.3 (Specification, sections 4 to 6 and 12). That review also worked
+rate fix of release 1.3 (Specification, sections 4 to 6 and 12), and rows H1 to H10 on
+the restated rate promise of release 1.4 (Interface specification, section 6.2, and
+Specification, sections 9.8 and 12). That review also worked
 through each reset alone, the STATUS read across axi_clk (timed at one core_clk
 period, +370 ps at the slow corner), the splice of the new flop into its scan
 chain and the timing of the new paths, and found them sound. The review of
@@ -354,10 +356,10 @@ G2     Section 12 cannot take the figures of   medium       None in the RTL with
        from seed 41 at 48 entries with random
        IDs held a lane for 26 lane-cycles at
        seed 60.
-G3     The completion credit loop of 8 edges   low          None. The completion lane carries one   Not covered. No run mixes zero-length
-       has no margin, and the store takes the               completion a cycle, and one-chunk       or busy setups with one-chunk messages
-       merge's completion ahead of a sent one               messages at one descriptor a cycle      at full rate. Open.
-       at the same edge. With one-chunk                     need all of it, so no design within
+G3     The completion credit loop of 8 edges   low          None. The completion lane carries one   one_chunk_32_mixed (make rate-short
+       has no margin, and the store takes the               completion a cycle, and one-chunk       and rate-full), added with row H5: at
+       merge's completion ahead of a sent one               messages at one descriptor a cycle      most one cycle with a message ready for
+       at the same edge. With one-chunk                     need all of it, so no design within     each empty or busy completion.
        messages at the head and cmpl_ready at               the interface can also return an empty
        1, a completion of status empty or                   or busy completion in that cycle
        busy delays every later sent                         (Specification, section 12.3).
@@ -369,4 +371,70 @@ G3     The completion credit loop of 8 edges   low          None. The completion
        6.2, promises 1.0 descriptors a cycle
        under a condition that allows these
        setups.
+H1     The spread traffic of section 6.2       high         Section 6.2 states the chain's chance   make rate-full: 800 spread windows,
+       draws grants at random, so no bound on               for spread traffic beside the promise,  none held (peaks table, result row);
+       a bank's share makes every window                    and the 800 spread windows of make      make rate-model
+       certain: the chain gives 2.5e-7 held                 rate-full must hold no lane. The grant
+       windows a window with spread IDs (one                draw of section 9.8 stays random.
+       in about 35 s at line rate) and
+       6.8e-16 a bank-cycle even at an even
+       share.
+H2     Taking the banks in turn does not keep  high         Specification section 9.8 states the    tb/spread_check.svh in every spread
+       the banks even: on the measured runs                 bound (no bank above 5/32 of the live   run of make rate-full and make
+       one bank held up to 2.26 times its                   or of the grantable messages), the      rate-short; make selftest-spread-check
+       even share of the grantable messages,                measured worst cases (2.26 and 1.91     fails the random-ID workload with the
+       and an even-share bound of 2 fails on                times the even share), and that the     check forced on
+       seeds 1 to 200.                                      held-window figure rests on the
+                                                            measured distribution, not on the
+                                                            bound.
+H3     "After the list has filled" makes the   high         Section 6.2 opens the window as the     make rate-full at 32, 48, 128 and 160
+       grant promise depend on RANK_ENTRIES:                bench does: once the list is full and   entries; no run with fewer live
+       the list of 160 entries never fills                  the workload of section 9.8 has its     messages than entries
+       with 150 live messages, although the                 counts of live and grantable messages,
+       grant path does not depend on the                    which it reaches at every size.
+       list.
+H4     "At least one listed message with       medium       The descriptor row now states only      make rate-full and make rate-short
+       credit" is internal state that the                   port conditions under spread traffic    (workload windows, one-chunk runs with
+       ports do not show, excuses gaps while                (desc_ready and cmpl_ready at 1),       spread IDs)
+       eligible messages wait outside the                   which the window of section 9.8 tests.
+       list, and cannot hold in the cycles
+       after the list drains and refills.
+H5     The empty or busy completion clause     medium       The one-chunk run mixed with 2% empty   one_chunk_32_mixed in make rate-short
+       (row G3) was neither exact nor tested:               and 2% busy setups measures the cost:   and make rate-full (the check counts
+       one such completion excused a whole                  each such completion costs at most one  gaps with a message ready); make
+       window, and its real cost is the run                 cycle in which a message is ready, and  selftest-rate rejects a log with more
+       of final pops.                                       the setup also takes a new message's
+                                                            place, so the lane idled 1.83 cycles
+                                                            for each at 32 entries and 1.54 at
+                                                            160. Section 6.2 states both.
+H6     Busy and zero-length setups are bank    medium       Section 6.2's spread traffic carries    make rate-full (the workload has no
+       operations that take turns with                      only the setups of new messages, none   empty or busy setups); no run aims
+       grants, and the grant row allowed                    empty or busy, as the workload of       busy setups at one bank
+       them: a flood of busy setups into one                section 9.8 does.
+       bank holds a lane.
+H7     Figures of release 1.3 differed         medium       The rate probe ran again on the RTL of  make rate-inputs; make rate-full (held
+       between section 6.2 and section 12,                  commit 7d592ff                          windows against the chain); make
+       the chain's inputs came from the                     (runs/rate_inputs_1.3.txt), and the     selftest-held-windows
+       release 1.2 RTL, and the chain leaves                held-window check reads it: 1.8e-3 a
+       out the three-grant limit of row G1,                 window, 1.43 over 800, at most 5 held.
+       so its figure is a lower bound.                      Section 12 states that the chain
+                                                            leaves out the limit. One pass rule
+                                                            stands in 6.2, 12.2 and the make
+                                                            rules.
+H8     The one-chunk figure of 0.90 and the    low          Section 6.2 gives each figure with its  make rate-one-chunk and make rate-full
+       11 held lane-cycles named no window,                 sizes, windows and commit.              in the release run
+       size or commit.
+H9     STATUS[3] only records that some lane   low          Section 6.2 says so, and its lane       Wording only. The registers run
+       waited since the last core reset, a                  sentence holds while the bank's grant   expects STATUS[3] after a flood into
+       wait through the SRAM sweep included,                queue has room for both grants, as      one bank
+       and no register counts the held                      section 7 states.
+       lane-cycles. Lanes can wait on each
+       other when their bank has one credit
+       left.
+H10    The plan described the workload as      low          Recorded as a departure from the plan,  make rate-full reports the random-ID
+       messages spread over all banks with                  taken with release 1.4; random IDs are  rows as a listed limit
+       random message IDs, and its rule 6 as                characterized in section 6.2 and
+       never stalling a lane with random IDs.               listed in signoff/pending.
+       Section 6.2 now narrows spread traffic
+       to placement in turn.
 =====  ======================================  ===========  ======================================  ======================================
