@@ -61,23 +61,17 @@ module grant_intake
     end
   end
 
+  // As in the setup skid buffer, a free slot takes the port word at every
+  // edge, so the valid pins reach no data-register enable.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (lane_go[lane]) begin
-        if (skid_count[lane] == 2'd2) begin
-          skid[lane][0] <= skid[lane][1];
-        end else if (port_transfer[lane]) begin
-          skid[lane][0] <= port_grant[lane];
-        end
-        if (skid_count[lane] == 2'd2 && port_transfer[lane]) begin
-          skid[lane][1] <= port_grant[lane];
-        end
-      end else if (port_transfer[lane]) begin
-        if (skid_count[lane] == 2'd0) begin
-          skid[lane][0] <= port_grant[lane];
-        end else begin
-          skid[lane][1] <= port_grant[lane];
-        end
+      if (lane_go[lane] && skid_count[lane] == 2'd2) begin
+        skid[lane][0] <= skid[lane][1];
+      end else if (lane_go[lane] || skid_count[lane] == 2'd0) begin
+        skid[lane][0] <= port_grant[lane];
+      end
+      if (lane_go[lane] || skid_count[lane] != 2'd2) begin
+        skid[lane][1] <= port_grant[lane];
       end
     end
   end

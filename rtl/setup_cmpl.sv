@@ -65,22 +65,18 @@ module setup_cmpl
     skid_count_next       = skid_count + 2'(setup_transfer) - 2'(setup_go);
   end
 
+  // The slots load from registered state alone, so setup_valid drives no
+  // data-register enable. A slot that is free at the edge takes setup_data
+  // whether or not a setup is transferred; skid_count decides what is held.
+  // With two held and none sent, setup_ready was low and slot 1 must keep.
   always_ff @(posedge clk) begin
-    if (setup_go) begin
-      if (skid_count == 2'd2) begin
-        skid[0] <= skid[1];
-      end else if (setup_transfer) begin
-        skid[0] <= setup_in;
-      end
-      if (skid_count == 2'd2 && setup_transfer) begin
-        skid[1] <= setup_in;
-      end
-    end else if (setup_transfer) begin
-      if (skid_count == 2'd0) begin
-        skid[0] <= setup_in;
-      end else begin
-        skid[1] <= setup_in;
-      end
+    if (setup_go && skid_count == 2'd2) begin
+      skid[0] <= skid[1];
+    end else if (setup_go || skid_count == 2'd0) begin
+      skid[0] <= setup_in;
+    end
+    if (setup_go || skid_count != 2'd2) begin
+      skid[1] <= setup_in;
     end
   end
 
