@@ -226,6 +226,49 @@ foreach buffer $sram_buffers {
 puts "cts: $moved of [llength $sram_buffers] SRAM clock feeds moved to the earliest gate of their bank"
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------- SRAM feed drivers
+# The earliest gate of a bank often sits on a light branch with a small
+# buffer, which the wires to its SRAM buffers then slow down (bank 4's
+# operation gate in release 1.3: 124 ps of slew, its registers 45 ps late).
+# Each feed's driver is upsized until its slew is within SRAM_FEED_MAX_SLEW.
+set feed_drivers [dict create]
+foreach buffer $sram_buffers {
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set feed_drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+
+proc driver_slew {inst} {
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    return [get_property $pin slew_max_rise]
+}
+
+set upsized 0
+dict for {name inst} $feed_drivers {
+    set size [lsearch -exact $SRAM_FEED_BUFFERS [[$inst getMaster] getName]]
+    if {$size < 0} {
+        continue
+    }
+    set slew_before [driver_slew $inst]
+    set slew $slew_before
+    while {$slew > $SRAM_FEED_MAX_SLEW && $size < [llength $SRAM_FEED_BUFFERS] - 1} {
+        incr size
+        $inst swapMaster [[ord::get_db] findMaster [lindex $SRAM_FEED_BUFFERS $size]]
+        estimate_parasitics -placement
+        set slew [driver_slew $inst]
+    }
+    if {$slew != $slew_before} {
+        puts [format "cts: SRAM feed %s now %s, slew %.1f ps from %.1f" $name [[$inst getMaster] getName] $slew $slew_before]
+        incr upsized
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $upsized of [dict size $feed_drivers] SRAM feed drivers upsized"
+
 # ----------------------------------------------------------------- port budgets on the tree
 # The SDC is read again with the tree built and balanced, so that port delays
 # count from the registers' mean clock arrival.
