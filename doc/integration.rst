@@ -127,12 +127,12 @@ register, and every input goes to a register at its pin or, for the incoming
 readies, to the load enable of the output queue at the pins. The budgets therefore
 cover the wires and logic outside the block alone.
 
-Hold is closest at the fast corner (FF). At sign-off of release 1.3 the worst hold
-slack is +4.1 ps, from the pin s_axi_wdata[29] to its register, and the worst
-between two registers inside the block is +9.4 ps, a scan hop in bank 6, with the
-8 ps hold uncertainty of section 3 already counted (release 1.1: +6.7 ps inside the
+Hold is closest at the fast corner (FF). At sign-off of release 1.4 the worst hold
+slack is +9.5 ps, both from the pin s_axi_wdata[21] to its register and between
+two candidate registers of bank 12, with the 8 ps hold uncertainty of section 3
+already counted (release 1.3: +4.1 ps on s_axi_wdata[29] and +9.4 ps inside the
 block). A chip that times the block flat can read hold inside it 4 to 6 ps worse
-than the block's own run, which leaves 3.4 to 5.4 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
+than the block's own run, which leaves 3.5 to 5.5 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
 of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
 and nets). A margin that the chip adds for its own sake comes out of those few ps,
 and a chip that needs more must have the block's hold mended by a timing ECO.
@@ -142,8 +142,12 @@ arrival at the port registers on, since its minimum delay is 0, and hold an outp
 for 8 ps after that arrival, the hold uncertainty. The table below gives the margin
 that each group keeps beyond these at FF on the layout of release 1.1, from the
 flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps
-then, and s_axi_wdata[29] at +4.1 ps on release 1.3 (run O); the table was not
-measured again on release 1.3.
+then, s_axi_wdata[29] at +4.1 ps on release 1.3 (run O) and s_axi_wdata[21] at
++9.5 ps on release 1.4 (run R); the table was not measured again after release
+1.1. The margin on the AXI inputs is set by the 5% derate on the axi_clk trunk
+between the reference register and the capture register (about 18 ps of the 23 ps
+between their clock arrivals), which pessimism removal does not give back
+because the reference belongs to the input delay.
 The spread of the port registers about their mean (19.3 ps for core_clk) is timed
 inside the block and is part of these figures.
 
