@@ -534,11 +534,10 @@ messages                                             of 10,000 cycles each (2)
 =====================================  ============  =================================
 
 (1) The workload of the Transmit scheduler specification, section 9.8, with random
-IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full, RTL of commit
-7d592ff). make rate-full fails when more than 5 of these 800 windows hold a lane,
+IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full in the release run of commit 6b8b90f). make rate-full fails when more than 5 of these 800 windows hold a lane,
 the 99% bound of a Poisson count whose mean is the chain's 1.43.
 
-(2) make rate-one-chunk, RTL of commit 7d592ff. New messages then come at random
+(2) make rate-full in the release run of commit 6b8b90f. New messages then come at random
 over the banks, and the setup lane carries fewer than one setup a cycle
 (specification, section 12.3), so the list runs short.
 

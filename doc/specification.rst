@@ -659,7 +659,7 @@ measured cycle of a run with spread IDs the rate runs therefore check that no ba
 holds more than 2.5 times its even share (5/32) of the live messages or of the
 messages that can take a grant. Over seeds 1 to 200 at the four sizes the largest
 share was 2.26 times the even share for messages that can take a grant and 1.91
-for live messages (make rate-full on the RTL of commit 7d592ff). The bound alone
+for live messages (make rate-full in the release run of commit 6b8b90f). The bound alone
 does not make a held lane negligible, since a bank held at 5/32 for a whole window
 would hold a lane with a chance of 1.2e-2 (scripts/rate_model.py --share-window).
 The figures of section 12.2 rest on the measured distribution of the shares, in
@@ -1213,16 +1213,18 @@ Figure                                    Release 1.2   Release 1.3   Target
 Random IDs, a window                      4.4e-3        2.3e-3
 Random IDs, measured shares, a window     2.4e-3        1.1e-3
 Spread IDs, a window                      8.3e-7        2.5e-7
-Held windows over 1,600, computed         3.5           1.9           0.05
+Held windows over 1,600, computed         3.5           1.9           0.05 (spread windows)
 Held windows over 1,600, all random IDs   7.1           3.7
-Held windows over 1,600, measured         7             0
+Held windows over 1,600, measured         7             1
 ========================================  ============  ============  ==========================
 
 The 1,600 windows are half with random and half with spread IDs. The measured rows
 are the windows of make rate-full, seeds 1 to 200 in one run for each of the four
 sizes and both workloads. Release 1.2 held a lane in 7 of them (62 lane-cycles)
-and left a descriptor gap in 5. Release 1.3 held no lane and left no gap in any of
-them.
+and left a descriptor gap in 5. Release 1.3 held a lane in 1 of them (128 entries,
+random IDs, seed 159, 11 lane-cycles, in the release run of commit 11ef41a) and
+left no gap. On the RTL of commit 55614ee, before the write-back share of rule 2,
+it had held none.
 
 With random IDs release 1.3 stays far from a rate in every window. The chain
 computes 1.9 held windows over the 800 random-ID windows, about half of release

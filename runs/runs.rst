@@ -45,6 +45,9 @@ a figure that the stage does not have yet.
    rate13-4   2026-12-25  finish       +7.8 ps     0           +5.6 ps     --        0      44,830 um2      126,449
    trial-f2   2026-12-25  finish       +7.8 ps     0           +5.6 ps     --        0      --              126,450
    trial-m2   2026-12-25  finish       --          --          --          --        0      --              126,449
+   rel14-1    2026-12-26  finish       +12.9 ps    0           +9.6 ps     --        0      44,851 um2      126,746
+   trial-f3   2026-12-26  finish       +12.9 ps    0           +9.6 ps     --        0      --              126,747
+   trial-m3   2026-12-26  finish       --          --          --          --        0      --              126,746
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -91,12 +94,18 @@ with the same final DEF (3e99f529...). Their slacks are the flow's final
 report, not sign-off's. Trial-f2 and trial-m2 are the trial change on
 rate13-4 (Engineering change trial on the release 1.3 base).
 
+Rel14-1 is the layout of release 1.4 (commit e12922b): the skid buffers that
+load from registered state and the clock tree with sized SRAM feed drivers
+(Sign-off of release 1.4). Its slacks are the flow's final report. Trial-f3
+and trial-m3 are the trial change on rel14-1 (Engineering change trial on
+release 1.4).
+
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
 Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
 Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
-release 1.2 (runs M and N, area-2), and Sign-off of release 1.3 (runs O and P,
-rate13-4). The workload
+release 1.2 (runs M and N, area-2), Sign-off of release 1.3 (runs O and P,
+rate13-4), and Sign-off of release 1.4 (runs R, S and T, rel14-1). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).
