@@ -148,7 +148,9 @@ list or a bank in the cycle it arrives.
 Each of the 16 banks holds 256 messages in two fakeram_256x64 macros. The macro is
 single-port, 16.72 x 42.0 um, with pins on its left edge on M4 and obstructions on
 M1 to M4. It has no write mask, so a write always covers the whole word. The wrapper
-sram_256x64 has the ports clk, ce, we, addr[7:0], wdata[63:0] and rdata[63:0].
+sram_256x64 has the ports clk, clock_enable, scan_en, ce, we, addr[7:0], wdata[63:0]
+and rdata[63:0]. Since release 1.5 it holds a clock gate in front of the macro's
+clock pin (section 7.4).
 
 SRAM A holds the dynamic state of a message and is written by each bank operation.
 Its word is laid out as below.
@@ -488,6 +490,88 @@ mode scan_en also opens each clock gate through its test enable. Register groups
 with a common enable (list entries, bank queues, configuration) sit behind the
 clock_gate wrapper.
 
+7.4 SRAM clock gates
+--------------------
+
+The macro's Liberty charges 1.345 pJ to its clock pin on each edge, rising and
+falling, whether ce_in is high or not. With core_clk running at every SRAM that is
+3.16 mW for each macro, 101 mW for the block at TT (section 9.7). Each SRAM is
+therefore clocked through its own gate, the clock_gate wrapper inside sram_256x64,
+32 gates in all. A gate's enable must be high in every cycle in which the macro's
+ce_in is, and it is low in as many of the other cycles as timing allows.
+
+The enables are given in the table below. sweep_active, op_active and op_setup are
+registers. The operation select (start_op and select_complete) is combinational
+logic on registered state only: the queue counts, the queue heads and the engine's
+own flags.
+
+=======  =====================================================  ====================
+SRAM     Gate enable                                            Clocked with ce_in
+                                                                low
+=======  =====================================================  ====================
+A        sram_a_ce: sweep_active, or op_active, or start_op     never
+         or select_complete
+B        sweep_active, or op_setup in the write cycle, or       at a setup's write
+         start_op otherwise                                     edge to a busy
+                                                                entry or with
+                                                                length 0
+=======  =====================================================  ====================
+
+SRAM B's ce_in in the write cycle of a setup depends on the valid flag that SRAM A
+has just read, and that data comes too late for the gate, whose latch closes at its
+own clock pin ahead of the macro's. The gate of SRAM B therefore opens on the
+registered op_setup, and a setup that finds its entry busy or its length 0 costs one
+edge with ce_in low, at which the macro does nothing.
+
+The gate's latch closes at the rising edge at its own clock pin, which comes before
+the macro's by the gate's delay, about 35 ps at SS into the macro's 25 fF pin. Its
+enable setup is about 40 ps at SS, against 50 ps for the macro's ce_in. An enable
+must thus settle about 25 ps sooner than ce_in did. In release 1.4 the worst ce_in
+path had +108.1 ps at SS (bank 7, SRAM B, from the write-back read pointer through
+the operation select), so the enable takes the select logic as it is, with no
+register stage of its own. The gate enables are timed as clock gating checks at
+every corner.
+
+Reset and start. The enable of the other clock gates is ORed with the logic reset
+(section 7.2). The SRAM gates follow ce_in instead. The first edge in reset sets
+sweep_active, and from the second edge on both gates are open and the sweep
+writes word 0 until reset ends, as in release 1.4. Before the first reset edge,
+from a random or unknown start, the gate may pass an edge with a random ce_in and
+we_in, which can write one word at random. The sweep clears all 256 words after
+every reset, so no such word is ever read. In a four-state run an unknown enable
+gives an unknown macro clock, and the macro model writes nothing while ce_in is
+unknown.
+
+Scan shift. scan_en opens every SRAM gate through its test enable, as it opens the
+other gates (section 7.3), so shift clocks the SRAMs at every shift edge, as in
+release 1.4. ce_in and we_in then follow the shifting registers, and words are
+written at random. The SRAMs are not part of the chains and hold no test state,
+and the functional reset after a test sweeps them. A gate held closed in shift
+would still pass the random edges of its shifting enable, and would save no writes.
+
+Read data. rd_out changes only at a clock edge with ce_in high. Every edge that a
+gate removes is one at which ce_in was low in release 1.4, and at which the macro
+held rd_out. Every reader of rdata (the update logic and the setup checks in an
+operation's write cycle, and the candidate that the write cycle forms) therefore
+sees the values of release 1.4 in every cycle. SRAM B in particular keeps its read
+data through an operation's write cycle, in which it is clocked only for a setup.
+
+Clock tree. The SRAM gates are taken off the tree before it is built, and each is
+then fed from the clock net of the clock gate of its own bank that the tree reaches
+first, as the SRAM clock buffers were in releases 1.2 to 1.4. The gate takes the
+buffer's place, so the macro's clock comes at the feed's arrival plus the gate's
+delay. The flow sizes each SRAM gate (ICGx1 to ICGx5) and each feed's driver until
+its output slew is within 35 ps. The SRAM clocks thus stay ahead of the bank's
+gated registers, and the read path into the candidate register, +16.1 ps at SS in
+release 1.4, must keep that slack. The gate's clock pin, of 2.1 fF, loads the feed
+less than the BUFx4 that it replaces.
+
+The ranked list's 32 entry gates sit in a clump, and in release 1.4 the tree
+builder spread them over 18 leaves under two branches. Entries pass their contents
+to their neighbours, so the skew between those leaves cost about 520 hold cells.
+Once the tree is built, the flow hangs all 32 gates from one BUFx8 at their
+centre, on the branch that held most of them.
+
 8 Floorplan
 ===========
 
@@ -644,6 +728,67 @@ SLVT cells are at most 25% of all cells, and LVT is unrestricted.
 Static IR drop is at most 3% on each rail, with each SRAM taken at 3 mW at full
 access rate (96 mW for the 32 macros). The strap pitch is set from this limit in the
 Floorplan document.
+
+The power target is at most 180 mW at TT on the workload of section 9.8, with the
+96 mW of stated SRAM access power kept in at full rate. The figure is the sign-off
+power check's, on the routed netlist with extracted parasitics and the activity of
+the workload run. It is an estimate: the SRAM part rests on the stated figure and
+on an abstract Liberty whose clock-pin energy ignores ce_in.
+
+Release 1.4 drew 241.1 mW (run S of the release 1.4 record), in the groups below.
+The first three groups add up to the cells' and macros' own figures, and the next
+four divide the same total by kind of cell. The macro group holds the stated 96.0
+mW, 101.4 mW of clock-pin energy, 4.1 mW of leakage and 0.2 mW of switching.
+
+=====================  ========
+Group                  mW
+=====================  ========
+Internal               124.9
+Switching              15.9
+Leakage                4.3
+Stated SRAM access     96.0
+Clock tree             9.4
+Sequential             14.3
+Combinational          15.9
+Macro                  201.7
+Total                  241.1
+=====================  ========
+
+The SRAMs take 201.7 mW, and everything else 39.5 mW. The clock-pin energy of the
+SRAMs is spent at every edge while the bank engine needs few of them. The sign-off
+workload run was repeated on the RTL with a probe on each bank's enables
+(tb/probes/sram_duty.sv, seed 1, all 122,555 core_clk cycles of the run), and gave
+the duty of ce_in and of the gate enables of section 7.4 below.
+
+======  ================  ================  =====================
+Bank    SRAM A ce_in      SRAM B ce_in      SRAM B edges with
+                                            ce_in low
+======  ================  ================  =====================
+0       0.266             0.136             0
+1       0.255             0.131             0
+2       0.251             0.129             0
+3       0.257             0.132             0
+4       0.260             0.134             0
+5       0.261             0.134             0
+6       0.260             0.133             0
+7       0.247             0.127             0
+8       0.265             0.136             0
+9       0.247             0.127             0
+10      0.264             0.135             0
+11      0.250             0.129             0
+12      0.253             0.130             0
+13      0.253             0.130             0
+14      0.247             0.127             0
+15      0.249             0.128             0
+Mean    0.255             0.131             0
+======  ================  ================  =====================
+
+The duty is below the 0.37 and 0.19 that the bank load of section 12.1 gives at the
+full rate, because the run also holds its set-up, drain and reset phases. With
+each macro clocked only at the edges that it uses, its clock-pin energy falls by
+the mean duty of A and B, 0.193, from 101.4 to 19.6 mW. The 32 gates add about
+0.1 mW and replace the 32 SRAM clock buffers. The expected figure is therefore
+241.1 - 101.4 + 19.6 = 159.3 mW, within the target by about 20 mW.
 
 9.8 Workload
 ------------
