@@ -83,6 +83,7 @@ signoff: finish
 	    signoff run $(CONFIG) --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/drc_seed_$$seed || exit 1; \
 	done
 	$(MAKE) --no-print-directory worst-paths
+	$(MAKE) --no-print-directory power-report
 	@rate=pass; $(MAKE) --no-print-directory rate-full || rate=fail; \
 	echo "signoff: full rate run $$rate" >> $(BUILD)/signoff_release_verdict.txt
 	@cat $(BUILD)/signoff_release_verdict.txt
@@ -107,6 +108,32 @@ worst-paths:
 	done; done | tee $(WORST_PATHS_DIR)/worst_paths.txt
 
 .PHONY: worst-paths
+
+# ---------------------------------------------------------------- power by unit
+# The power of a sign-off run by unit, bank structure and group, from its
+# instance table and final netlist. POWER_DIR can name the folder of another
+# run, whose report.json must hold the power figures.
+POWER_DIR     ?= $(BUILD)/signoff/tx_sched
+POWER_NETLIST ?= $(POWER_DIR)/layout/final.v
+POWER_REPORT  := $(BUILD)/power_report.txt
+POWER_CASE    := tests/cases/power_report_bad
+
+power-report:
+	@mkdir -p $(BUILD)
+	rm -f $(POWER_REPORT)
+	python3 scripts/power_report.py $(POWER_DIR) --netlist $(POWER_NETLIST) --liberty $(SYNTH_LIBS) \
+	    --config $(CONFIG) --out $(POWER_REPORT)
+
+# A run folder whose instance table is cut short, and one that is missing.
+selftest-power-report:
+	@mkdir -p $(BUILD)
+	! python3 scripts/power_report.py $(POWER_CASE) --liberty $(SYNTH_LIBS) > $(BUILD)/selftest_power_cut.log
+	grep -F 'power_report: FAIL $(POWER_CASE)/power/instances.tsv: the last line has no line end' \
+	    $(BUILD)/selftest_power_cut.log
+	! python3 scripts/power_report.py $(POWER_CASE)/missing --liberty $(SYNTH_LIBS) > $(BUILD)/selftest_power_missing.log
+	grep -F 'power_report: FAIL cannot read $(POWER_CASE)/missing/power/instances.tsv' $(BUILD)/selftest_power_missing.log
+
+.PHONY: power-report selftest-power-report
 
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
@@ -156,7 +183,8 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-layout-reports selftest-scan-shift selftest-scan-trace selftest-reset-xcheck \
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
-             selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check
+             selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
+             selftest-power-report
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

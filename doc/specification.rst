@@ -754,6 +754,44 @@ Macro                  201.7
 Total                  241.1
 =====================  ========
 
+make power-report divides the same run's instance table by unit, with each cell
+attributed as the area report does (scripts/power_report.py). The table below gives
+its rows in mW.
+
+===================================  =======  ========
+Unit                                 Cells    mW
+===================================  =======  ========
+SRAMs, annotated                     32       105.7
+SRAMs, stated access power           32       96.0
+Banks, registers and clock gates     25,808   7.3
+Banks, logic                         58,076   7.3
+Ranked list                          15,723   5.9
+Row stations and their bus buffers   4,159    5.6
+Clock tree                           4,287    9.0
+Transmit                             2,617    1.2
+Setup and completion                 3,813    0.9
+Grant intake                         1,294    0.9
+Row merges                           3,380    0.6
+Registers (axi_regs, core_status)    1,903    0.4
+Hold cells                           2,807    0.3
+Others                               2,879    0.1
+Total                                         241.1
+===================================  =======  ========
+
+Outside the SRAMs the largest share is the grant row bus. It reaches all 16
+banks, and in each bank the two-way select in front of every grant queue slot
+follows the bus data whether the grant is for that bank or not. Its bus buffers
+(2,243 cells, 4.8 mW), the selects (10,713 AO32 cells, 3.7 mW) and the D pins of
+the gated slot registers (11,008 flops, 3.2 mW) draw 11.7 mW together. Release
+1.5 passes a grant's fields into a bank's slots only when the grant is that
+bank's (grant_hit), which costs one AND gate for each of the 43 bits of a lane in
+each bank and leaves the slots' contents unchanged wherever they are read. Of
+the other large figures, the free-running leaves of the tree (6.6 mW) and the
+ranked list (5.9 mW) do work in every cycle. The registers that a bank clocks in
+every cycle without a change (the completion register, probe_pending and the
+sweep counter, 996 flops, 1.5 mW) would each need a clock gate and its branch,
+which cost about as much as they save, and are left as they are.
+
 The SRAMs take 201.7 mW, and everything else 39.5 mW. The clock-pin energy of the
 SRAMs is spent at every edge while the bank engine needs few of them. The sign-off
 workload run was repeated on the RTL with a probe on each bank's enables
@@ -787,8 +825,9 @@ The duty is below the 0.37 and 0.19 that the bank load of section 12.1 gives at 
 full rate, because the run also holds its set-up, drain and reset phases. With
 each macro clocked only at the edges that it uses, its clock-pin energy falls by
 the mean duty of A and B, 0.193, from 101.4 to 19.6 mW. The 32 gates add about
-0.1 mW and replace the 32 SRAM clock buffers. The expected figure is therefore
-241.1 - 101.4 + 19.6 = 159.3 mW, within the target by about 20 mW.
+0.1 mW. The expected figure is therefore 241.1 - 101.4 + 19.6 = 159.3 mW, within
+the target by about 20 mW, and the grant bus change should take up to 7 mW more
+off the selects and slot registers, and some of the bus buffers.
 
 9.8 Workload
 ------------

@@ -338,6 +338,8 @@ class Report:
         self.clock_tree = Tally()
         self.hop_hold = Tally()
         self.loops = 0
+        # row of every instance, kept only where a caller sets a dict
+        self.placement = None
 
 
 # ----------------------------------------------------------------- one module
@@ -560,6 +562,8 @@ def analyse(report, modules, module, prefix, keys, key_index):
             unit = unit_of(name) or TOP_LEVEL
             report.macros[cell] += 1
             report.units[unit_row(unit)].macros += 1
+            if report.placement is not None:
+                report.placement[name] = (cell, unit_row(unit), None, "macro")
             continue
         area = entry.area
         single_pins = single(index) is not None
@@ -624,6 +628,8 @@ def analyse(report, modules, module, prefix, keys, key_index):
                 if unit and BANK_UNIT.search(unit):
                     bank_row = pick_structure(unit, out_structures, in_structures)
         report.units[row].add(area, flop, hold)
+        if report.placement is not None:
+            report.placement[name] = (cell, row, bank_row, structure)
         if bank_row:
             report.banks[bank_row].add(area, flop, hold)
             report.bank_units.add(row)
@@ -736,6 +742,18 @@ def format_report(report, netlist, lef_sizes, total_cells, total_area):
 
 
 # ----------------------------------------------------------------- main
+def top_module(modules, netlist, top=None):
+    if top:
+        if top not in modules:
+            fail(f"{netlist} has no module {top}")
+        return top
+    used = {cell for module in modules.values() for cell, _, _ in module.instances}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        fail(f"{netlist}: cannot tell the top module among {tops}")
+    return tops[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cell area of a gate netlist by structure and unit.")
     parser.add_argument("netlist")
@@ -751,17 +769,7 @@ def main():
     lef_sizes = read_lef_sizes(args.lef)
     modules = read_verilog(args.netlist)
 
-    if args.top:
-        if args.top not in modules:
-            fail(f"{args.netlist} has no module {args.top}")
-        top = args.top
-    else:
-        used = {cell for module in modules.values() for cell, _, _ in module.instances}
-        tops = [name for name in modules if name not in used]
-        if len(tops) != 1:
-            fail(f"{args.netlist}: cannot tell the top module among {tops}")
-        top = tops[0]
-
+    top = top_module(modules, args.netlist, args.top)
     report = Report(liberty)
     analyse(report, modules, modules[top], "", [], {})
 

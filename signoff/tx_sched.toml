@@ -77,3 +77,10 @@ reason = "completion bits 31 and 30 are reserved and driven 0 (Interface specifi
 [[goal]]
 figure = "die_area_um2"
 max    = 60656.5
+
+# Release 1.5's power target: the workload at TT, with the specification's
+# 3 mW of access power for each SRAM kept in at full rate (Specification,
+# section 9.7).
+[[goal]]
+figure = "power_mw"
+max    = 180.0
