@@ -11,7 +11,16 @@ the STATUS[3] change of release 1.1 and its ECO flow, rows F1 to F5 on the
 area recovery of release 1.2 (Specification, section 11), and rows G1 to G3 on the
 rate fix of release 1.3 (Specification, sections 4 to 6 and 12), and rows H1 to H10 on
 the restated rate promise of release 1.4 (Interface specification, section 6.2, and
-Specification, sections 9.8 and 12). That review also worked
+Specification, sections 9.8 and 12), and rows I1 to I4 on the SRAM clock gates and
+power plan of release 1.5 (Specification, sections 7.4 and 9.7). The review of
+release 1.5 walked each kind of bank operation through the enables (grant, fresh,
+busy and empty setup, pop, evict, bounce, complete, resend, probe and sweep), and
+found SRAM A's enable equal to its ce_in and SRAM B's covering its ce_in, with
+extra edges only at the write edge of a busy or empty setup. It also found sound
+the start from a random or unknown state, scan shift, the gates' own enable
+checks, and the power arithmetic (101.15 mW of clock-pin energy, 159.5 mW
+expected). It did not check equivalence with resized gates, placed delays or the
+hold cell figure. That review also worked
 through each reset alone, the STATUS read across axi_clk (timed at one core_clk
 period, +370 ps at the slow corner), the splice of the new flop into its scan
 chain and the timing of the new paths, and found them sound. The review of
@@ -437,4 +446,39 @@ H10    The plan described the workload as      low          Recorded as a depart
        never stalling a lane with random IDs.               listed in signoff/pending.
        Section 6.2 now narrows spread traffic
        to placement in turn.
+I1     Hanging the ranked list's 32 entry      high         Not built. A buffer of their own        Layout record of release 1.5: hold
+       gates from one BUFx8 after the tree is               before the tree was replaced by the     cells by endpoint group and the
+       built loads it with about 90 fF: 75 to               tree builder, and one after it keeps    sign-off slack of the list's paths at
+       91 ps at SS against 36 to 48 ps for                  the skew that the builder had balanced  SS and FF
+       the leaf buffers it replaces, so the                 under each gate. The gates are instead
+       list would be clocked 35 to 60 ps late               placed in a column in entry order at
+       and g_entry[0] to                                    the clump's centre before the tree is
+       u_transmit.out_data[38] (+31.9 ps at                 built, as release 1.3 had them, and
+       SS in release 1.4) would fail setup.                 the tree builder balances them as any
+                                                            other sinks.
+I2     The gate's figures in section 7.4 were  medium       The macro keeps a BUFx4 at its clock    Sign-off slack at SS, TT and FF in the
+       wrong: into the macro's 27 fF an ICGx1               pin behind the gate. The gate stands    release run; the layout record lists
+       takes 153 ps with 314 ps of slew and                 beside the leaf buffer above its        the worst SRAM read, address, enable
+       an ICGx5 55 ps with 70 ps, the enable                bank's earliest clock gate, fed from    and write data paths and the gate
+       setup is 47 to 52 ps at SS, and the                  that buffer's input, and is sized       enables
+       gate's clock pin is 2.07 fF against                  until its slew into the wire is within
+       0.53 fF for a BUFx4. The enable budget               35 ps. Section 7.4 gives the layout's
+       is about 80 ps, not 25, and the paths                figures. Every SRAM pin, read and
+       into the SRAM, whose address had +53.3               write, is a timed endpoint of the
+       ps, were not budgeted.                               sign-off run at every corner.
+I3     The sweep data proof takes sram_256x64  medium       The proof's memory models are clocked   make proof-sweep; make
+       as a black box and clocks its memory                 on ce and clock_enable, and it asserts  selftest-proof-sweep, in which an SRAM
+       models on every ce edge, so it never                 that clock_enable is high whenever ce   A gate closed during the sweep fails
+       sees the gate: an SRAM A enable                      is, for SRAM A and B in both banks.     on ref_a_gate and alt_a_gate
+       without sweep_active would stop the
+       sweep in silicon and still pass.
+I4     The testbench sees only the ports, so   low          The bank benches check each SRAM clock  tb/sram_gate_check.sv in make
+       a mutant that widens an enable                       edge against section 7.4: SRAM A        bench-bank; make selftest-bench-bank,
+       (op_setup to op_active, or an enable                 clocked exactly with ce_in, SRAM B      in which SRAM A clocked in every cycle
+       tied high) changes no port and                       never stopped with ce_in high and       fails
+       survives.                                            clocked with ce_in low only at a
+                                                            setup's write edge. A sign-off
+                                                            survivor of this kind is listed with
+                                                            that reason.
+
 =====  ======================================  ===========  ======================================  ======================================

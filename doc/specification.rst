@@ -523,14 +523,15 @@ own clock pin ahead of the macro's. The gate of SRAM B therefore opens on the
 registered op_setup, and a setup that finds its entry busy or its length 0 costs one
 edge with ce_in low, at which the macro does nothing.
 
-The gate's latch closes at the rising edge at its own clock pin, which comes before
-the macro's by the gate's delay, about 35 ps at SS into the macro's 25 fF pin. Its
-enable setup is about 40 ps at SS, against 50 ps for the macro's ce_in. An enable
-must thus settle about 25 ps sooner than ce_in did. In release 1.4 the worst ce_in
-path had +108.1 ps at SS (bank 7, SRAM B, from the write-back read pointer through
-the operation select), so the enable takes the select logic as it is, with no
-register stage of its own. The gate enables are timed as clock gating checks at
-every corner.
+The gate's latch closes at the rising edge at its own clock pin, which comes
+before the macro's by the gate's delay, the wire and the macro's clock buffer
+(section below), about 80 ps at SS. The enable setup of an ICG is 47 to 52 ps at
+SS, against 50 ps for the macro's ce_in. An enable must thus settle about 80 ps
+sooner than ce_in did. In release 1.4 the worst ce_in path had +108.1 ps at SS
+(bank 7, SRAM B, from the write-back read pointer through the operation select),
+so the enable takes the select logic as it is, with no register stage of its
+own. The gate enables are timed at every corner as the setup and hold of the
+gate cell, as the other 649 gates are.
 
 Reset and start. The enable of the other clock gates is ORed with the logic reset
 (section 7.2). The SRAM gates follow ce_in instead. The first edge in reset sets
@@ -556,21 +557,26 @@ operation's write cycle, and the candidate that the write cycle forms) therefore
 sees the values of release 1.4 in every cycle. SRAM B in particular keeps its read
 data through an operation's write cycle, in which it is clocked only for a setup.
 
-Clock tree. The SRAM gates are taken off the tree before it is built, and each is
-then fed from the clock net of the clock gate of its own bank that the tree reaches
-first, as the SRAM clock buffers were in releases 1.2 to 1.4. The gate takes the
-buffer's place, so the macro's clock comes at the feed's arrival plus the gate's
-delay. The flow sizes each SRAM gate (ICGx1 to ICGx5) and each feed's driver until
-its output slew is within 35 ps. The SRAM clocks thus stay ahead of the bank's
-gated registers, and the read path into the candidate register, +16.1 ps at SS in
-release 1.4, must keep that slack. The gate's clock pin, of 2.1 fF, loads the feed
-less than the BUFx4 that it replaces.
+Clock tree. The SRAM gates are taken off the tree before it is built. No gate
+can drive the macro's 27 fF clock pin in time (an ICGx1 takes 153 ps with 314 ps
+of slew at SS, an ICGx5 55 ps with 70 ps), so the macro keeps the BUFx4 at its
+clock pin that releases 1.2 to 1.4 fed from the tree, and the gate drives that
+buffer. In those releases the buffer was fed from the clock net of the clock gate
+of its own bank that the tree reaches first. The SRAM gate now takes the place of
+that net's leaf buffer: it stands beside it and is fed from the same branch, so
+that it loads the branch with a short stub only, and the macro is clocked about
+as early as before. The flow sizes each SRAM gate (ICGx1 to ICGx5) until its slew
+into the wire to the buffer is within 35 ps. The SRAM clocks thus stay ahead of
+the bank's gated registers. Every path into and out of the macro is timed at
+every corner: in release 1.4 the read into the candidate register had +16.1 ps
+at SS, the worst address +53.3 ps and the worst write enable hold +11.5 ps at FF.
 
-The ranked list's 32 entry gates sit in a clump, and in release 1.4 the tree
-builder spread them over 18 leaves under two branches. Entries pass their contents
-to their neighbours, so the skew between those leaves cost about 520 hold cells.
-Once the tree is built, the flow hangs all 32 gates from one BUFx8 at their
-centre, on the branch that held most of them.
+The ranked list's 32 entry gates were placed in a clump in mixed order in release
+1.4, and the tree builder spread them over 18 leaves under two branches. Entries
+pass their contents to their neighbours, so the skew between those leaves cost
+about 520 hold cells. Release 1.3 had them in a column in entry order. Before the
+tree is built, the flow places them in such a column at the clump's centre, and
+the tree builder balances them as any other sinks.
 
 8 Floorplan
 ===========
