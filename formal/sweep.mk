@@ -17,9 +17,10 @@ proof-sweep:
 	  formal/run_sweep.sh $$bank static_fields pass $(SWEEP_ROOT) || exit 1; \
 	done
 
-# A sweep that leaves SRAM A alone, and a fresh setup whose candidate takes
-# the handle from SRAM B, must both fail, each on the assertion that it
-# breaks.
+# A sweep that leaves SRAM A alone, an SRAM A clock gate closed during the
+# sweep, and a fresh setup whose candidate takes the handle from SRAM B, must
+# each fail on the assertion that it breaks.
 selftest-proof-sweep:
 	formal/run_sweep.sh 0 skip_a fail $(SWEEP_ROOT) 'swept_'
+	formal/run_sweep.sh 0 gate_sweep fail $(SWEEP_ROOT) '_a_gate'
 	formal/run_sweep.sh 0 setup_handle fail $(SWEEP_ROOT) 'same_cand|live_cand_slot'

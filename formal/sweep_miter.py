@@ -27,6 +27,11 @@ VARIANTS = {
                       "mutation": None, "settled": False},
     "skip_a":        {"fields": ["first_window"], "cand": "always", "skip_a": True, "apart": [],
                       "mutation": None, "settled": False},
+    # SRAM A's clock gate closed during the sweep.
+    "gate_sweep":    {"fields": ["first_window"], "cand": "always", "skip_a": False, "apart": [],
+                      "mutation": (r"assign sram_a_clock_enable = sram_a_ce;",
+                                   r"assign sram_a_clock_enable = sram_a_ce && !sweep_active;"),
+                      "settled": False},
     # A fresh setup whose candidate takes the handle from the SRAM B word that
     # it replaces, which the sweep may have written.
     "setup_handle":  {"fields": STATIC_FIELDS, "cand": "valid", "skip_a": False, "apart": ["cand_slot"],
@@ -36,6 +41,7 @@ VARIANTS = {
 }
 
 SRAM_PINS = ("ce", "we", "addr", "wdata", "rdata")
+GATE_PIN = "clock_enable"
 
 
 def fail(message):
@@ -103,7 +109,7 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
         mask |= ((1 << width) - 1) << lsb
 
     for sram in ("a", "b"):
-        for pin in SRAM_PINS:
+        for pin in SRAM_PINS + (GATE_PIN,):
             if f"u_sram_{sram}.{pin}" not in ports:
                 fail(f"bank has no pin u_sram_{sram}.{pin}")
     for name in ("sweep_active", "op_active", "op_index", "cand", "cand_valid",
@@ -146,7 +152,7 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
         for name in outputs:
             add(f"  logic [{ports[name][1] - 1}:0] {net(copy, name)};")
         for sram in ("a", "b"):
-            for pin in SRAM_PINS:
+            for pin in SRAM_PINS + (GATE_PIN,):
                 width = ports[f"u_sram_{sram}.{pin}"][1]
                 add(f"  logic [{width - 1}:0] {copy}_{sram}_{pin};")
         add("")
@@ -159,15 +165,16 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
             connections.append(f"    .\\{name} ({net(copy, name)})")
         for sram in ("a", "b"):
             connections.append(f"    .\\u_sram_{sram}.clk ()")
-            for pin in SRAM_PINS:
+            for pin in SRAM_PINS + (GATE_PIN,):
                 connections.append(f"    .\\u_sram_{sram}.{pin} ({copy}_{sram}_{pin})")
         add(",\n".join(connections))
         add("  );")
         add("")
 
-    # SRAM models, same access as the fakeram model. Both banks share SRAM A
-    # and the words of SRAM B. A word that the second bank's sweep wrote is
-    # marked, and a read of it returns free data in the FREE bits.
+    # SRAM models, same access as the fakeram model behind its clock gate,
+    # which passes an edge only while clock_enable is high. Both banks share
+    # SRAM A and the words of SRAM B. A word that the second bank's sweep
+    # wrote is marked, and a read of it returns free data in the FREE bits.
     sweep = net("ref", "sweep_active")
     a_enable = f"ref_a_we && !{sweep}" if setting["skip_a"] else "ref_a_we"
     add(f"  logic [{data_width - 1}:0] a_memory [0:{depth - 1}];")
@@ -176,7 +183,7 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
     add(f"  logic [{data_width - 1}:0] a_read;")
     add("")
     add("  always_ff @(posedge clk) begin")
-    add("    if (ref_a_ce) begin")
+    add("    if (ref_a_ce && ref_a_clock_enable) begin")
     add("      a_read <= a_memory[ref_a_addr];")
     add(f"      if ({a_enable}) begin")
     add("        a_memory[ref_a_addr] <= ref_a_wdata;")
@@ -185,7 +192,7 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
     add("  end")
     add("")
     add("  always_ff @(posedge clk) begin")
-    add("    if (ref_b_ce) begin")
+    add("    if (ref_b_ce && ref_b_clock_enable) begin")
     add("      ref_b_rdata <= b_memory[ref_b_addr];")
     add("      alt_b_rdata <= b_swept[ref_b_addr] ? ((b_memory[ref_b_addr] & ~FREE) | (sweep_data & FREE))")
     add("                                        : b_memory[ref_b_addr];")
@@ -236,6 +243,9 @@ def miter_text(variant, ports, static_layout, static_width, valid_bit):
     checks.append(("b_read", "ref_b_rdata == alt_b_rdata || (ref_b_rdata == '0 && (alt_b_rdata & ~FREE) == '0)"))
     checks.append(("b_valid_read", f"!ref_op_active || !a_read[{valid_bit}] || ref_b_rdata == alt_b_rdata"))
     checks.append(("sweep_idle", f"!ref_op_active || !{sweep}"))
+    for copy in ("ref", "alt"):
+        for sram in ("a", "b"):
+            checks.append((f"{copy}_{sram}_gate", f"!{copy}_{sram}_ce || {copy}_{sram}_clock_enable"))
     checks.append(("op_word", f"!ref_op_active || a_read == a_memory[ref_op_index]"))
 
     if starts:

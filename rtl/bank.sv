@@ -138,13 +138,20 @@ module bank
   logic                grant_slot_write [GQ_DEPTH];
   logic                grant_slot_second [GQ_DEPTH];
 
+  // The row buses reach every bank, so a bank passes a grant's fields to its
+  // queue slots only when the grant is its own. Otherwise the slot data
+  // inputs would follow the bus in every bank, at about 0.5 toggles a bit
+  // a cycle.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      grant_hit[lane]                  = grant_valid[lane] && grant[lane].bank == BANK_NUMBER;
-      grant_entry[lane].index          = grant[lane].index;
-      grant_entry[lane].offset         = grant[lane].offset;
-      grant_entry[lane].priority_level = grant[lane].priority_level;
-      grant_entry[lane].flow           = grant[lane].flow;
+      grant_hit[lane]   = grant_valid[lane] && grant[lane].bank == BANK_NUMBER;
+      grant_entry[lane] = '0;
+      if (grant_hit[lane]) begin
+        grant_entry[lane].index          = grant[lane].index;
+        grant_entry[lane].offset         = grant[lane].offset;
+        grant_entry[lane].priority_level = grant[lane].priority_level;
+        grant_entry[lane].flow           = grant[lane].flow;
+      end
     end
     grant_second_slot = grant_write_pointer + GQ_PTR_W'(grant_hit[0]);
     for (int slot = 0; slot < GQ_DEPTH; slot++) begin
@@ -332,23 +339,29 @@ module bank
   logic [INDEX_W-1:0]  sram_b_address;
   static_word_t        sram_b_wdata;
   static_word_t        static_read;
+  logic                sram_a_clock_enable;
+  logic                sram_b_clock_enable;
 
   sram_256x64 u_sram_a (
-    .clk   (clk),
-    .ce    (sram_a_ce),
-    .we    (sram_a_we),
-    .addr  (sram_a_address),
-    .wdata (sram_a_wdata),
-    .rdata (state_read)
+    .clk          (clk),
+    .clock_enable (sram_a_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (sram_a_ce),
+    .we           (sram_a_we),
+    .addr         (sram_a_address),
+    .wdata        (sram_a_wdata),
+    .rdata        (state_read)
   );
 
   sram_256x64 u_sram_b (
-    .clk   (clk),
-    .ce    (sram_b_ce),
-    .we    (sram_b_we),
-    .addr  (sram_b_address),
-    .wdata (sram_b_wdata),
-    .rdata (static_read)
+    .clk          (clk),
+    .clock_enable (sram_b_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (sram_b_ce),
+    .we           (sram_b_we),
+    .addr         (sram_b_address),
+    .wdata        (sram_b_wdata),
+    .rdata        (static_read)
   );
 
   // ---------------------------------------------------------------- candidate and deferred queue state
@@ -761,6 +774,14 @@ module bank
       sram_b_wdata   = '0;
     end
   end
+
+  // SRAM clock enables
+  // SRAM A is clocked exactly when it is enabled. SRAM B is clocked at every
+  // setup's write edge, because its ce_in there waits for SRAM A's read data,
+  // which comes too late for the gate. A busy or empty setup thus costs one
+  // idle edge.
+  assign sram_a_clock_enable = sram_a_ce;
+  assign sram_b_clock_enable = sweep_active || (op_active ? op_setup : start_op);
 
   // ---------------------------------------------------------------- init sweep
   always_ff @(posedge clk) begin
