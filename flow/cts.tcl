@@ -27,42 +27,65 @@ if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
     source $::env(PNR_HOOKS)
 }
 
-# ----------------------------------------------------------------- SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the bank registers, and hold repair then needs many buffers.
-# Their clock pins are taken off before the tree is built and joined to the
-# register tree afterwards.
+# ----------------------------------------------------------------- SRAM gates off the tree
+# The tree builder would put the SRAM gates, which drive nothing but a
+# macro clock pin, on a macro tree of their own, clocked well ahead of the
+# bank registers, and hold repair then needs many buffers. The gates are
+# taken off the tree before it is built and joined to it afterwards.
 set block [ord::get_db_block]
-set sram_clocks {}
+set sram_gates {}
+set gate_sinks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $MACRO_MASTER} {
         continue
     }
-    set iterm [$inst findITerm $MACRO_CLOCK_PIN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set gate_net [[$inst findITerm $MACRO_CLOCK_PIN] getNet]
+    if {$gate_net eq "NULL"} {
         continue
     }
-    set sinks {}
-    foreach other [$net getITerms] {
-        if {[regexp $SRAM_CLOCK_TAP_PATTERN [[[$other getInst] getMaster] getName]]} {
-            lappend sinks $other
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend sram_gates [$iterm getInst]
         }
     }
-    lappend sram_clocks [list $iterm $net $sinks]
-    $iterm disconnect
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+foreach gate $sram_gates {
+    set iterm [$gate findITerm $GATE_CLOCK_PIN]
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[regexp $SRAM_CLOCK_TAP_PATTERN [[$other_inst getMaster] getName]]
+            && [lsearch -exact $sram_gates $other_inst] < 0} {
+            lappend gate_sinks $other
+        }
+    }
+    $iterm disconnect
+    dict set gate_roots [$gate getName] $net
+}
+set gate_sinks [lsort -unique $gate_sinks]
+puts "cts: [llength $sram_gates] SRAM gates taken off the tree"
 
 # ----------------------------------------------------------------- clock trees
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER {*}[dict get $tool_options clock_tree_synthesis]
 
-# ----------------------------------------------------------------- SRAM clock pins onto the tree
-# Each SRAM gets a buffer of its own at its clock pin, fed from the clock net
-# of a clock gate nearby. On a register's leaf net instead, its 25 fF pin
-# delayed the branch, and its read paths missed by up to 50 ps. The feed is
-# first the nearest gate's net and is chosen again below, once the tree can
-# be timed.
+# The ranked list's entry gates were spread over 18 leaves in release 1.4.
+# Three ways of keeping them on one branch (one buffer after the tree, a
+# column in entry order, a buffer kept through the tree) each cost more hold
+# cells than the tree builder's own choice, so their leaves are only counted.
+set list_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp $LIST_GATE_PATTERN [$inst getName]]} {
+        lappend list_nets [[[$inst findITerm $GATE_CLOCK_PIN] getNet] getName]
+    }
+}
+puts "cts: [llength $list_nets] list entry gates on [llength [lsort -unique $list_nets]] clock nets"
+
+# ----------------------------------------------------------------- SRAM gates onto the tree
+# An SRAM gate cannot drive the macro's 25 fF clock pin in time (300 ps of
+# slew from an ICGx1, 70 to 100 ps from an ICGx5), so a buffer behind it
+# stands at the macro's clock pin. The gate is first fed from the clock net
+# of the clock gate nearest to it, and the feed is chosen again below, once
+# the tree can be timed.
 proc nearest_sinks {iterm sinks count} {
     lassign [$iterm getAvgXY] - x y
     set ranked {}
@@ -78,30 +101,39 @@ proc nearest_sinks {iterm sinks count} {
 }
 
 set sram_buffer_master [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
-set sram_buffers {}
 set count 0
-foreach entry $sram_clocks {
-    lassign $entry iterm net sinks
-    set candidates [nearest_sinks $iterm $sinks 1]
-    if {[llength $candidates] == 0} {
-        $iterm connect $net
-        continue
+foreach gate $sram_gates {
+    set gate_output [$gate findITerm $GATE_OUTPUT_PIN]
+    set macro_pin ""
+    foreach iterm [[$gate_output getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $MACRO_MASTER} {
+            set macro_pin $iterm
+        }
     }
-    lassign [$iterm getAvgXY] - x y
+    lassign [$macro_pin getAvgXY] - x y
     set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$count]
     set buffer_net [odb::dbNet_create $block sram_clock_net_$count]
     $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [$gate_output getNet]
+    $macro_pin disconnect
+    [$buffer findITerm Y] connect $buffer_net
+    $macro_pin connect $buffer_net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[lindex $candidates 0] getNet]
-    [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
-    lappend sram_buffers $buffer
+
+    set iterm [$gate findITerm $GATE_CLOCK_PIN]
+    set candidates [nearest_sinks $gate_output $gate_sinks 1]
+    if {[llength $candidates] == 0} {
+        $iterm connect [dict get $gate_roots [$gate getName]]
+    } else {
+        $iterm connect [[lindex $candidates 0] getNet]
+    }
     incr count
 }
+puts "cts: $count SRAM gates joined to the tree, each with a clock buffer"
+
 global_connect
 detailed_placement
-puts "cts: $count SRAM clock buffers added"
 
 # ----------------------------------------------------------------- scan chains by leaf clock net
 # The chains were stitched by location before the tree existed, so that
@@ -172,9 +204,11 @@ detailed_placement
 # ----------------------------------------------------------------- SRAM clock feeds by arrival
 # The nearest gate's net can sit on a late branch: one SRAM was clocked 68 ps
 # after the registers that capture its read data, which missed setup by 21 ps.
-# Each SRAM buffer is fed again from the clock net of the clock gate of its own
-# bank that the tree reaches first, which puts the SRAM ahead of its bank's
-# gated registers.
+# Each SRAM gate is fed again from the branch above the clock gate of its own
+# bank that the tree reaches first, and is placed beside that leaf's buffer,
+# so that it loads the branch with a short stub only. The gate stands in for
+# the leaf's buffer, and the SRAM stays ahead of its bank's gated registers
+# as it was with a buffer alone on the leaf net.
 proc pin_arrival {iterm} {
     set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
     set pin [get_pins -quiet $name]
@@ -185,24 +219,16 @@ proc pin_arrival {iterm} {
 }
 
 set gate_pins [dict create]
-foreach entry $sram_clocks {
-    foreach sink [lindex $entry 2] {
-        if {[regexp $MACRO_BANK_PATTERN [[$sink getInst] getName] - bank]} {
-            dict set gate_pins $sink $bank
-        }
+foreach sink $gate_sinks {
+    if {[regexp $MACRO_BANK_PATTERN [[$sink getInst] getName] - bank]} {
+        dict set gate_pins $sink $bank
     }
 }
 
 set moved 0
-foreach buffer $sram_buffers {
-    set input [$buffer findITerm A]
-    set sram_pin ""
-    foreach other [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[[[$other getInst] getMaster] getName] eq $MACRO_MASTER} {
-            set sram_pin $other
-        }
-    }
-    if {$sram_pin eq "" || ![regexp $MACRO_BANK_PATTERN [[$sram_pin getInst] getName] - sram_bank]} {
+foreach gate $sram_gates {
+    set input [$gate findITerm $GATE_CLOCK_PIN]
+    if {![regexp $MACRO_BANK_PATTERN [$gate getName] - sram_bank]} {
         continue
     }
     set best ""
@@ -217,57 +243,73 @@ foreach buffer $sram_buffers {
             set best $sink
         }
     }
-    if {$best ne "" && [$best getNet] ne [$input getNet]} {
-        $input disconnect
-        $input connect [$best getNet]
-        incr moved
+    if {$best eq ""} {
+        continue
     }
-}
-puts "cts: $moved of [llength $sram_buffers] SRAM clock feeds moved to the earliest gate of their bank"
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------- SRAM feed drivers
-# The earliest gate of a bank often sits on a light branch with a small
-# buffer, which the wires to its SRAM buffers then slow down (bank 4's
-# operation gate in release 1.3: 124 ps of slew, its registers 45 ps late).
-# Each feed's driver is upsized until its slew is within SRAM_FEED_MAX_SLEW.
-set feed_drivers [dict create]
-foreach buffer $sram_buffers {
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    set feed [$best getNet]
+    set feed_driver ""
+    foreach iterm [$feed getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set feed_drivers [[$iterm getInst] getName] [$iterm getInst]
+            foreach driver_input [[$iterm getInst] getITerms] {
+                if {[$driver_input isInputSignal] && [$driver_input getNet] ne "NULL"
+                    && [[$driver_input getNet] getSigType] eq "CLOCK"} {
+                    set feed [$driver_input getNet]
+                    set feed_driver [$iterm getInst]
+                }
+            }
         }
     }
+    if {$feed ne [$input getNet]} {
+        $input disconnect
+        $input connect $feed
+        incr moved
+    }
+    if {$feed_driver ne ""} {
+        lassign [$feed_driver getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
 }
+puts "cts: $moved of [llength $sram_gates] SRAM gate feeds moved above the earliest gate of their bank"
+detailed_placement
+estimate_parasitics -placement
 
+# ----------------------------------------------------------------- SRAM gate sizes
+# Each SRAM gate drives the wire to its buffer at the macro, and is upsized
+# until its slew is within SRAM_GATE_MAX_SLEW.
 proc driver_slew {inst} {
     set name [string map {[ \\[ ] \\]} [$inst getName]]
     set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
     return [get_property $pin slew_max_rise]
 }
 
-set upsized 0
-dict for {name inst} $feed_drivers {
-    set size [lsearch -exact $SRAM_FEED_BUFFERS [[$inst getMaster] getName]]
+proc upsize_for_slew {inst masters limit} {
+    set size [lsearch -exact $masters [[$inst getMaster] getName]]
     if {$size < 0} {
-        continue
+        return 0
     }
     set slew_before [driver_slew $inst]
     set slew $slew_before
-    while {$slew > $SRAM_FEED_MAX_SLEW && $size < [llength $SRAM_FEED_BUFFERS] - 1} {
+    while {$slew > $limit && $size < [llength $masters] - 1} {
         incr size
-        $inst swapMaster [[ord::get_db] findMaster [lindex $SRAM_FEED_BUFFERS $size]]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $masters $size]]
         estimate_parasitics -placement
         set slew [driver_slew $inst]
     }
-    if {$slew != $slew_before} {
-        puts [format "cts: SRAM feed %s now %s, slew %.1f ps from %.1f" $name [[$inst getMaster] getName] $slew $slew_before]
-        incr upsized
+    if {$slew == $slew_before} {
+        return 0
     }
+    puts [format "cts: %s now %s, slew %.1f ps from %.1f" [$inst getName] [[$inst getMaster] getName] $slew $slew_before]
+    return 1
 }
+
+set upsized 0
+foreach gate $sram_gates {
+    incr upsized [upsize_for_slew $gate $SRAM_GATE_MASTERS $SRAM_GATE_MAX_SLEW]
+}
+puts "cts: $upsized of [llength $sram_gates] SRAM gates upsized"
 detailed_placement
 estimate_parasitics -placement
-puts "cts: $upsized of [dict size $feed_drivers] SRAM feed drivers upsized"
 
 # ----------------------------------------------------------------- port budgets on the tree
 # The SDC is read again with the tree built and balanced, so that port delays

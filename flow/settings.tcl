@@ -122,14 +122,17 @@ set CTS_ROOT_BUFFER          BUFx12_ASAP7_75t_L
 set CTS_MAX_SKEW             25
 set CTS_MAX_SINK_SLEW        60
 set MACRO_CLOCK_PIN          clk
-set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
+set GATE_CLOCK_PIN           CLK
+set GATE_OUTPUT_PIN          GCLK
 set SRAM_CLOCK_TAP_PATTERN   {^ICG}
-# Tree buffers that an SRAM feed's driver may take, smallest first, and the
-# slew it is sized for, about the leaves' own aim (ps)
-set SRAM_FEED_BUFFERS        {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                              BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-                              BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set SRAM_FEED_MAX_SLEW       35
+set SRAM_CLOCK_BUFFER        BUFx4_ASAP7_75t_L
+# Sizes that an SRAM gate may take for the wire to its buffer
+set SRAM_GATE_MASTERS        {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                              ICGx5_ASAP7_75t_L}
+# The ranked list's entry gates
+set LIST_GATE_PATTERN        {^u_rank_list\.g_entry\\?\[\d+\\?\]\.u_gate}
+# Slew that an SRAM gate is sized for, about the leaves' own aim (ps)
+set SRAM_GATE_MAX_SLEW       35
 # Routing took up to 3.6 ps of fast-corner hold between the global-route
 # estimate and the extracted layout. A repair margin of 10 ps gave the fast
 # corner +8.3 ps in sign-off on the release 1.2 outline, against +7.1 ps at
