@@ -70,13 +70,14 @@ BANK_BENCH_DIR   := $(BENCH_DIR)/bank
 BANK_BENCH_SEED  ?= 1
 BANK_BENCH_RTL   := rtl/tx_sched_pkg.sv rtl/bank.sv rtl/clock_gate.sv rtl/sram_256x64.sv
 BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb bank_order_tb
-BANK_BENCH_OTHER := $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(BENCH_MODELS) $(BANK_BENCH_TOPS:%=tb/%.sv)
+BANK_BENCH_CHECK := tb/sram_gate_check.sv
+BANK_BENCH_OTHER := $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(BENCH_MODELS) $(BANK_BENCH_CHECK) $(BANK_BENCH_TOPS:%=tb/%.sv)
 BANK_BENCH_BAD   := $(BANK_BENCH_DIR)/selftest
 
 # $(call bank_bench_build,FOLDER,BANK_FILE,TOP)
 bank_bench_build = mkdir -p $(1) && verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                    --top-module $(3) -Mdir $(1)/obj_$(3) -o ../$(3) \
-                   $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(2) $(BENCH_MODELS) tb/$(3).sv \
+                   $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(2) $(BENCH_MODELS) $(BANK_BENCH_CHECK) tb/$(3).sv \
                    > $(1)/verilator_build_$(3).log 2>&1 || (tail -40 $(1)/verilator_build_$(3).log; exit 1)
 
 $(BANK_BENCH_DIR)/%_tb: $(BANK_BENCH_RTL) $(BANK_BENCH_OTHER)
@@ -126,7 +127,13 @@ selftest-bench-bank:
 	$(call bank_bench_build,$(BANK_BENCH_BAD)/share,$(BANK_BENCH_BAD)/share/bank.sv,bank_order_tb)
 	! $(BANK_BENCH_BAD)/share/bank_order_tb > $(BANK_BENCH_BAD)/share/order.log 2>&1
 	grep -m 3 -E 'BANK ORDER ERROR.* (fourth grant in a row|behind a grant flood)' $(BANK_BENCH_BAD)/share/order.log
-	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs, a setup into a full completion register, or hold a write-back behind a grant flood were rejected"
+	mkdir -p $(BANK_BENCH_BAD)/gate
+	sed 's/^\( *assign sram_a_clock_enable = \)sram_a_ce;/\11'"'"'b1;/' rtl/bank.sv > $(BANK_BENCH_BAD)/gate/bank.sv
+	grep -q "assign sram_a_clock_enable = 1'b1;" $(BANK_BENCH_BAD)/gate/bank.sv
+	$(call bank_bench_build,$(BANK_BENCH_BAD)/gate,$(BANK_BENCH_BAD)/gate/bank.sv,bank_order_tb)
+	! $(BANK_BENCH_BAD)/gate/bank_order_tb > $(BANK_BENCH_BAD)/gate/order.log 2>&1
+	grep -m 3 'SRAM GATE ERROR.* SRAM A clock enable' $(BANK_BENCH_BAD)/gate/order.log
+	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs, a setup into a full completion register, hold a write-back behind a grant flood, or clock SRAM A in every cycle were rejected"
 
 .PHONY: bench-bank selftest-bench-bank
 
