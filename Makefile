@@ -84,6 +84,7 @@ signoff: finish
 	done
 	$(MAKE) --no-print-directory worst-paths
 	$(MAKE) --no-print-directory power-report
+	$(MAKE) --no-print-directory hold-groups
 	@rate=pass; $(MAKE) --no-print-directory rate-full || rate=fail; \
 	echo "signoff: full rate run $$rate" >> $(BUILD)/signoff_release_verdict.txt
 	@cat $(BUILD)/signoff_release_verdict.txt
@@ -135,6 +136,19 @@ selftest-power-report:
 
 .PHONY: power-report selftest-power-report
 
+# ---------------------------------------------------------------- hold cells by endpoint
+HOLD_NETLIST ?= $(BUILD)/layout/5_final.v
+
+hold-groups:
+	python3 scripts/hold_groups.py $(HOLD_NETLIST) | tee $(BUILD)/hold_groups.txt
+
+# A netlist without hold cells must be refused.
+selftest-hold-groups:
+	! python3 scripts/hold_groups.py tests/cases/hold_groups_bad/no_hold.v > $(BUILD)/selftest_hold_groups.log
+	grep -F 'hold_groups: FAIL no hold cells' $(BUILD)/selftest_hold_groups.log
+
+.PHONY: hold-groups selftest-hold-groups
+
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
 # and the early check reads what it placed. Every step runs even after a
@@ -184,7 +198,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
              selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
-             selftest-power-report
+             selftest-power-report selftest-hold-groups
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
