@@ -12,6 +12,11 @@ BENCH_MODELS   := models/fakeram_256x64.sv tb/models/icg_cell.sv
 BENCH_FILES    := tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tb.sv
 BENCH_INCLUDES := +incdir+tb
 
+# Files that every bench build adds and plusargs that every run adds. Both
+# stay empty but for the port trace against release 1.4.
+BENCH_SHADOW   ?=
+BENCH_PLUSARGS ?=
+
 # One entry a run, the same list as the bench plusargs in design.json
 BENCH_RUNS     := test=latency \
                   test=workload+seed=1 \
@@ -28,11 +33,11 @@ BENCH_RUNS     := test=latency \
 BENCH_BINARY   := $(BENCH_DIR)/verilator/tx_sched_tb
 
 # ---------------------------------------------------------------- Verilator
-$(BENCH_BINARY): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh
+$(BENCH_BINARY): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh $(BENCH_SHADOW)
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tx_sched_tb $(BENCH_INCLUDES) -Mdir $(BENCH_DIR)/verilator -o tx_sched_tb \
-	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/verilator_build.log 2>&1 \
+	  $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_SHADOW) > $(BENCH_DIR)/verilator_build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/verilator_build.log; exit 1)
 
 .PHONY: bench-build bench bench-one bench-poppy
@@ -188,7 +193,7 @@ PROBE_SPREAD  ?= 1
 PROBE_DIR     := $(BENCH_DIR)/probe_$(PROBE_ENTRIES)
 
 $(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/probes/queue_probe.svh \
-                                  tb/spread_check.svh
+                                  tb/spread_check.svh $(BENCH_SHADOW)
 	mkdir -p $(@D)/tb
 	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/probes/queue_probe.svh tb/spread_check.svh \
 	  $(@D)/tb/
@@ -201,7 +206,7 @@ $(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tx_sched_tb +incdir+$(@D)/tb -Mdir $(@D)/obj -o ../tx_sched_tb \
 	  $(filter-out rtl/tx_sched.sv,$(RTL_FILES)) $(@D)/tx_sched.sv $(BENCH_MODELS) \
-	  $(@D)/tb/tx_sched_model.sv $(@D)/tb/tx_sched_port_checks.sv $(@D)/tb/tx_sched_tb.sv \
+	  $(@D)/tb/tx_sched_model.sv $(@D)/tb/tx_sched_port_checks.sv $(@D)/tb/tx_sched_tb.sv $(BENCH_SHADOW) \
 	  > $(@D)/verilator_build.log 2>&1 || (tail -40 $(@D)/verilator_build.log; exit 1)
 
 workload-probe: $(PROBE_DIR)/tx_sched_tb
@@ -291,7 +296,7 @@ PEAK_QUEUES := bank.grant_count bank.grant_distinct grant_intake.credit bank.set
 define peak_run
 @mkdir -p $(@D)
 @start=$$(date +%s); \
-$< +test=workload +seed=$(PEAK_SEED) +seeds=$(PEAK_SEEDS) +spread_ids=$(1) +period_ns=0.851 > $@ 2>&1 || true; \
+$< +test=workload +seed=$(PEAK_SEED) +seeds=$(PEAK_SEEDS) +spread_ids=$(1) +period_ns=0.851 $(BENCH_PLUSARGS) > $@ 2>&1 || true; \
 echo $$(( $$(date +%s) - start )) > $(@:.log=.seconds); \
 echo "$(@:$(PEAK_DIR)/%.log=%): $$(grep -c '^PROBE peak ' $@) peak lines, $$(cat $(@:.log=.seconds)) s"
 endef
@@ -535,12 +540,12 @@ define rate_build
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tx_sched_tb +incdir+$(1)/tb -Mdir $(1)/obj -o ../tx_sched_tb \
 	  $(filter-out rtl/tx_sched.sv rtl/bank.sv,$(RTL_FILES)) $(3) $(1)/tx_sched.sv $(BENCH_MODELS) \
-	  $(1)/tb/tx_sched_model.sv $(1)/tb/tx_sched_port_checks.sv $(1)/tb/tx_sched_tb.sv \
+	  $(1)/tb/tx_sched_model.sv $(1)/tb/tx_sched_port_checks.sv $(1)/tb/tx_sched_tb.sv $(BENCH_SHADOW) \
 	  > $(1)/verilator_build.log 2>&1 || (tail -40 $(1)/verilator_build.log; exit 1)
 endef
 
 $(RATE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/rate_tests.svh \
-                            tb/spread_check.svh
+                            tb/spread_check.svh $(BENCH_SHADOW)
 	$(call rate_build,$(@D),$*,rtl/bank.sv)
 
 # $(call rate_rule,RUN,SIZE,COUNT,PLUSARGS) makes the log rule of one run
@@ -552,7 +557,7 @@ RATE_COUNT_$(strip $(1)) := $(3)
 $(RATE_LOGS)/$(strip $(1)).log: $(RATE_DIR)/$(strip $(2))/tx_sched_tb
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	timeout $(RATE_LIMIT) $$< $(4) +period_ns=0.851 > $$@ 2>&1 || true; \
+	timeout $(RATE_LIMIT) $$< $(4) +period_ns=0.851 $(BENCH_PLUSARGS) > $$@ 2>&1 || true; \
 	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
 	echo "$(strip $(1)): $$$$(grep -E '^BENCH (PASS|FAIL)' $$@ | tail -1 || echo no verdict), $$$$(cat $$(@:.log=.seconds)) s"
 endef
@@ -662,14 +667,14 @@ rate-reuse:
 # random-ID runs against the chain. The random-ID windows and one-chunk
 # runs are listed after the verdict with their counts.
 RATE_FULL_JOBS ?= 8
+RATE_FULL_RUNS := $(RATE_NAMED_RUNS) $(RATE_ONE_CHUNK_RUNS) $(RATE_BURST_RUNS) $(RATE_REUSE_RUNS)
 
 rate-full:
 	@failed=""; start=$$(date +%s); \
 	$(MAKE) --no-print-directory workload-peaks PEAK_SEED=1 PEAK_SEEDS=200 PEAK_JOBS=$(RATE_FULL_JOBS) \
 	  || failed="$$failed workload-peaks"; \
 	grep -H '^BENCH ERROR.*workload seed' $(foreach run,$(PEAK_RUNS),$(PEAK_DIR)/$(run).log) || true; \
-	$(MAKE) --no-print-directory rate-runs RATE_JOBS=$(RATE_FULL_JOBS) \
-	  RATE_RUNS="$(RATE_NAMED_RUNS) $(RATE_ONE_CHUNK_RUNS) $(RATE_BURST_RUNS) $(RATE_REUSE_RUNS)" \
+	$(MAKE) --no-print-directory rate-runs RATE_JOBS=$(RATE_FULL_JOBS) RATE_RUNS="$(RATE_FULL_RUNS)" \
 	  || failed="$$failed rate-runs"; \
 	echo "rate-full: $$(( $$(date +%s) - start )) s"; \
 	echo "rate-full: listed limit, outside the verdict"; \
@@ -682,10 +687,11 @@ rate-full:
 # seeds 1 to 40, two seeds of one-chunk messages spread over the banks at 32
 # entries, plain and mixed with empty and busy setups, the bursts and the
 # reuse cases.
+RATE_SHORT_RUNS := $(RATE_WINDOW_RUNS) $(foreach window,$(RATE_NAMED_SHORT),named_$(subst :,_,$(window))) \
+                   one_chunk_32_spread one_chunk_32_mixed $(RATE_BURST_RUNS) reuse_32
+
 rate-short:
-	@$(MAKE) --no-print-directory rate-runs RATE_ONE_CHUNK_SEEDS=2 RATE_ONE_CHUNK_SIZES=32 \
-	  RATE_RUNS="$(RATE_WINDOW_RUNS) $(foreach window,$(RATE_NAMED_SHORT),named_$(subst :,_,$(window))) \
-	             one_chunk_32_spread one_chunk_32_mixed $(RATE_BURST_RUNS) reuse_32"
+	@$(MAKE) --no-print-directory rate-runs RATE_ONE_CHUNK_SEEDS=2 RATE_ONE_CHUNK_SIZES=32 RATE_RUNS="$(RATE_SHORT_RUNS)"
 
 # ---------------------------------------------------------------- rate table
 # The kind of a run comes from its name. A cell lists the missed windows
@@ -840,10 +846,155 @@ selftest-spread-check: $(RATE_DIR)/32/tx_sched_tb
 .PHONY: rate-runs rate-named rate-one-chunk rate-burst rate-reuse rate-full rate-short rate-table selftest-rate selftest-rate-reuse \
         selftest-spread-check
 
+# ============================================================================
+# Port trace against release 1.4
+# ============================================================================
+
+# The bench, the rate copies and the probe copies are built with
+# tb/tx_sched_trace.sv, which binds a shadow of release 1.4's top into
+# tx_sched, and every run must print TRACE MATCH. The shadow is the
+# generated copy in tb/reference. Both copies share the SRAM and clock gate
+# models, which must be the files of release 1.4. The error limit keeps a run
+# going past the trace's $error reports, so the table fails a run on any
+# other %Error line, which would have stopped it before.
+TRACE_DIR       ?= build/bench_trace
+TRACE_JOBS      ?= 8
+TRACE_REFERENCE := tb/reference
+TRACE_FILES     := $(TRACE_REFERENCE)/r14_tx_sched_pkg.sv \
+                   $(filter-out %/r14_tx_sched_pkg.sv,$(sort $(wildcard $(TRACE_REFERENCE)/r14_*.sv))) tb/tx_sched_trace.sv
+TRACE_SETTINGS  := BENCH_SHADOW="$(TRACE_FILES)" BENCH_PLUSARGS=+verilator+error+limit+1000
+TRACE_TABLE     ?= $(TRACE_DIR)/trace.txt
+
+comma       := ,
+bench_log    = $(subst =,-,$(subst +,$(comma),$(1)))
+TRACE_BENCH := $(foreach run,$(BENCH_RUNS),$(call bench_log,$(run)))
+
+CLEAN_DIRS += $(TRACE_DIR)
+
+# One log a run of BENCH_RUNS, named as in bench, so that the runs can go in
+# parallel
+$(BENCH_DIR)/logs/%.log: $(BENCH_BINARY)
+	@mkdir -p $(@D)
+	@$< $$(echo '$*' | sed 's/^/+/; s/,/ +/g; s/-/=/g') +period_ns=0.851 $(BENCH_PLUSARGS) > $@ 2>&1 || true
+	@echo "$*: $$(grep -E '^(BENCH (PASS|FAIL)|TRACE (MATCH|MISMATCH|NOT))' $@ | paste -sd' ' - || echo no verdict)"
+
+# ---------------------------------------------------------------- reference checks
+# The reference must build on its own, so no module of rtl/ stands in for a
+# renamed one, and its top must have the ports of rtl/tx_sched.sv.
+trace-reference-lint:
+	@mkdir -p $(TRACE_DIR)
+	sha256sum --quiet -c $(TRACE_REFERENCE)/shared_models.sha256
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module r14_tx_sched \
+	  $(filter-out tb/tx_sched_trace.sv,$(TRACE_FILES)) $(BENCH_MODELS) > $(TRACE_DIR)/reference_lint.log 2>&1 \
+	  || { grep '%Error' $(TRACE_DIR)/reference_lint.log; exit 1; }
+	diff <(sed -n '/^module tx_sched$$/,/^);/p' rtl/tx_sched.sv) \
+	  <(sed -n '/^module r14_tx_sched$$/,/^);/p' $(TRACE_REFERENCE)/r14_tx_sched.sv | sed 's/\br14_//g')
+	@echo "trace-reference-lint: the release 1.4 copy builds alone and has the ports of rtl/tx_sched.sv"
+
+# ---------------------------------------------------------------- table
+# A run passes when it prints TRACE MATCH and its own result is what the
+# plain run needs: BENCH PASS as the last line of a bench run, and a result
+# of the rate or peaks table that does not fail the table.
+TRACE_TABLE_BENCH ?=
+TRACE_TABLE_RATE  ?=
+TRACE_TABLE_PEAK  ?=
+
+trace-table:
+	@mkdir -p $(dir $(TRACE_TABLE))
+	@failed=0; table=$(TRACE_TABLE); \
+	printf '%-28s %-10s %-12s %-12s %s\n' run edges trace run verdict > $$table; \
+	row() { \
+	  local run=$$1 log=$$2 result=$$3 line trace edges verdict; \
+	  line=$$(grep -E '^TRACE (MATCH|MISMATCH|NOT COMPARED)' $$log 2>/dev/null | tail -1 || true); \
+	  case "$$line" in \
+	    "TRACE MATCH "*) set -- $$line; trace=match; edges=$$3 ;; \
+	    "TRACE MISMATCH "*) set -- $$line; trace=mismatch; edges=$$5 ;; \
+	    "TRACE NOT COMPARED"*) trace=not-compared; edges=- ;; \
+	    *) trace=missing; edges=- ;; \
+	  esac; \
+	  if grep '%Error' $$log 2>/dev/null | grep -qv ': TRACE '; then result=error; fi; \
+	  verdict=pass; \
+	  [ $$trace = match ] || verdict=fail; \
+	  case $$result in pass|listed-pass|listed-fail) ;; *) verdict=fail ;; esac; \
+	  [ $$verdict = pass ] || failed=1; \
+	  printf '%-28s %-10s %-12s %-12s %s\n' $$run $$edges $$trace $$result $$verdict >> $$table; \
+	}; \
+	for run in $(TRACE_TABLE_BENCH); do \
+	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  last=$$(grep -v '^- \|^TRACE ' $$log 2>/dev/null | tail -1 || true); \
+	  result=fail; [ "$$last" != "BENCH PASS" ] || result=pass; \
+	  row $$run $$log $$result; \
+	done; \
+	for run in $(TRACE_TABLE_RATE); do \
+	  result=$$(awk -v run=$$run '$$1 == run { print $$9 }' $(RATE_TABLE) 2>/dev/null || true); \
+	  row $$run $(RATE_LOGS)/$$run.log $${result:-missing}; \
+	done; \
+	for run in $(TRACE_TABLE_PEAK); do \
+	  result=$$(awk -v run=$${run/\//-} 'NR == 1 { for (i = 3; i <= NF; i++) if ($$i == run) column = i } \
+	            $$1 == "result" && column { print $$column }' $(PEAK_TABLE) 2>/dev/null || true); \
+	  row workload_$${run/\//_} $(PEAK_DIR)/$$run.log $${result:-missing}; \
+	done; \
+	cat $$table; \
+	if [ $$failed = 1 ]; then echo "trace-table: FAIL, see $$table"; exit 1; fi; \
+	echo "trace-table: every run matched release 1.4 at the ports and passed"
+
+# ---------------------------------------------------------------- runs
+# Every run of BENCH_RUNS and the rate-short runs, TRACE_JOBS at a time
+trace-compare: trace-reference-lint
+	@failed=""; start=$$(date +%s); \
+	rm -f $(foreach run,$(TRACE_BENCH),$(TRACE_DIR)/logs/$(run).log); \
+	$(MAKE) --no-print-directory -j $(TRACE_JOBS) BENCH_DIR=$(TRACE_DIR) $(TRACE_SETTINGS) BENCH_THREADS=$(TRACE_JOBS) \
+	  $(foreach run,$(TRACE_BENCH),$(TRACE_DIR)/logs/$(run).log) || failed="$$failed bench"; \
+	$(MAKE) --no-print-directory BENCH_DIR=$(TRACE_DIR) $(TRACE_SETTINGS) rate-short RATE_JOBS=$(TRACE_JOBS) \
+	  || failed="$$failed rate-short"; \
+	seconds=$$(( $$(date +%s) - start )); \
+	$(MAKE) --no-print-directory BENCH_DIR=$(TRACE_DIR) trace-table TRACE_TABLE=$(TRACE_DIR)/trace_short.txt \
+	  TRACE_TABLE_BENCH="$(TRACE_BENCH)" TRACE_TABLE_RATE="$(RATE_SHORT_RUNS)" || failed="$$failed table"; \
+	echo "trace-compare: $(words $(TRACE_BENCH) $(RATE_SHORT_RUNS)) runs in $$seconds s"; \
+	if [ -n "$$failed" ]; then echo "trace-compare: FAIL:$$failed"; exit 1; fi; \
+	echo "trace-compare: PASS"
+
+# The rate-full runs, whose own target runs TRACE_JOBS at a time
+trace-compare-full: trace-reference-lint
+	@failed=""; start=$$(date +%s); \
+	$(MAKE) --no-print-directory BENCH_DIR=$(TRACE_DIR) $(TRACE_SETTINGS) rate-full RATE_FULL_JOBS=$(TRACE_JOBS) \
+	  || failed="$$failed rate-full"; \
+	seconds=$$(( $$(date +%s) - start )); \
+	$(MAKE) --no-print-directory BENCH_DIR=$(TRACE_DIR) trace-table TRACE_TABLE=$(TRACE_DIR)/trace_full.txt \
+	  TRACE_TABLE_PEAK="$(PEAK_RUNS)" TRACE_TABLE_RATE="$(RATE_FULL_RUNS)" || failed="$$failed table"; \
+	echo "trace-compare-full: $(words $(PEAK_RUNS) $(RATE_FULL_RUNS)) runs in $$seconds s"; \
+	if [ -n "$$failed" ]; then echo "trace-compare-full: FAIL:$$failed"; exit 1; fi; \
+	echo "trace-compare-full: PASS"
+
+# ---------------------------------------------------------------- self-test
+# A copy of the setup intake that holds setup_ready low for the cycle after
+# each setup to bank 5, which the latency run sends twice. No setup waits in
+# that cycle, so the bench sees no change, but the ports differ from release
+# 1.4 and the comparison must say so.
+TRACE_SELFTEST := $(TRACE_DIR)/selftest
+
+selftest-trace-compare:
+	mkdir -p $(TRACE_SELFTEST)
+	sed "s/^\( *setup_ready <= init_done && skid_count_next <= 2'd1 && pool_room\);/\1 \&\& !(setup_transfer \&\& setup_in.bank == BANK_W'(5));/" \
+	  rtl/setup_cmpl.sv > $(TRACE_SELFTEST)/setup_cmpl.sv
+	grep -q "pool_room && !(setup_transfer && setup_in.bank == BANK_W'(5));" $(TRACE_SELFTEST)/setup_cmpl.sv
+	rm -f $(TRACE_SELFTEST)/logs/test-latency.log
+	$(MAKE) --no-print-directory BENCH_DIR=$(TRACE_SELFTEST) $(TRACE_SETTINGS) BENCH_THREADS=$(TRACE_JOBS) \
+	  RTL_FILES="$(filter-out rtl/setup_cmpl.sv,$(RTL_FILES)) $(TRACE_SELFTEST)/setup_cmpl.sv" \
+	  $(TRACE_SELFTEST)/logs/test-latency.log
+	grep -m 3 'TRACE .* differs at' $(TRACE_SELFTEST)/logs/test-latency.log
+	grep -q '^TRACE MISMATCH [1-9][0-9]* of [1-9][0-9]* edges' $(TRACE_SELFTEST)/logs/test-latency.log
+	! $(MAKE) --no-print-directory BENCH_DIR=$(TRACE_SELFTEST) trace-table TRACE_TABLE=$(TRACE_SELFTEST)/trace.txt \
+	  TRACE_TABLE_BENCH=test-latency > $(TRACE_SELFTEST)/table.log 2>&1
+	grep -q '^test-latency  *[1-9][0-9]*  *mismatch  .* fail$$' $(TRACE_SELFTEST)/trace.txt
+	@echo "selftest-trace-compare: the setup intake that holds setup_ready a cycle was told apart from release 1.4"
+
+.PHONY: trace-reference-lint trace-table trace-compare trace-compare-full selftest-trace-compare
+
 # ---------------------------------------------------------------- Poppy, four-state
-$(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_SHADOW)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(BENCH_INCLUDES) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) > $@
+	printf '%s\n' $(BENCH_INCLUDES) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_SHADOW) > $@
 
 bench-poppy: $(BENCH_DIR)/poppy_files.f
 	poppy sim -f $(BENCH_DIR)/poppy_files.f --top tx_sched_tb --seed $(BENCH_SEED) \
