@@ -85,8 +85,8 @@ signoff: finish
 	$(MAKE) --no-print-directory worst-paths
 	$(MAKE) --no-print-directory power-report
 	$(MAKE) --no-print-directory hold-groups
-	@rate=pass; $(MAKE) --no-print-directory rate-full || rate=fail; \
-	echo "signoff: full rate run $$rate" >> $(BUILD)/signoff_release_verdict.txt
+	@rate=pass; $(MAKE) --no-print-directory trace-compare-full || rate=fail; \
+	echo "signoff: full rate run with the port trace $$rate" >> $(BUILD)/signoff_release_verdict.txt
 	@cat $(BUILD)/signoff_release_verdict.txt
 	@! grep -q 'fail$$' $(BUILD)/signoff_release_verdict.txt
 	@echo "signoff: sign-off runs and own checks passed"
@@ -151,8 +151,9 @@ selftest-hold-groups:
 
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
-# and the early check reads what it placed. Every step runs even after a
-# failure. A failed step of the project's own fails the target unless
+# and the early check reads what it placed. The port trace against release
+# 1.4, with the short rate run, runs beside the flow. Every step runs even
+# after a failure. A failed step of the project's own fails the target unless
 # signoff/pending lists its key (a key without a colon); sign-off's own
 # items are judged by sign-off against the same file.
 PENDING := signoff/pending
@@ -169,7 +170,9 @@ ci:
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
 	step bank_bench $(MAKE) --no-print-directory bench-bank; \
-	step rate_short $(MAKE) --no-print-directory rate-short; \
+	mkdir -p $(BUILD); \
+	{ $(MAKE) --no-print-directory trace-compare > $(BUILD)/ci_trace_compare.log 2>&1 \
+	  && echo 0 > $(BUILD)/ci_trace_compare.rc || echo 1 > $(BUILD)/ci_trace_compare.rc; } & \
 	flow=""; \
 	for stage in route cts place floorplan; do \
 	    if $(call has_rule,$$stage); then flow=$$stage; break; fi; \
@@ -180,6 +183,8 @@ ci:
 	step layout_timing $(MAKE) --no-print-directory check-layout-timing LAYOUT_TIMING_LOG=$(BUILD)/layout/logs/4_route.log; \
 	step early $(MAKE) --no-print-directory early; \
 	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	wait || true; \
+	step trace_compare bash -c 'cat $(BUILD)/ci_trace_compare.log; exit $$(cat $(BUILD)/ci_trace_compare.rc)'; \
 	step equivalence $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/layout/4_route.v; \
 	step scan_shift $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/4_route.v; \
 	step reset_xcheck $(MAKE) --no-print-directory reset-xcheck; \
@@ -198,7 +203,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
              selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
-             selftest-power-report selftest-hold-groups
+             selftest-power-report selftest-hold-groups selftest-trace-compare
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
@@ -258,6 +263,18 @@ selftest-rate-model:
 	@echo "selftest-rate-model: the three bad inputs were refused"
 
 .PHONY: rate-model selftest-rate-model
+
+# ---------------------------------------------------------------- release 1.4 reference
+# The renamed copy of release 1.4's RTL that the port trace runs beside the
+# block. It is committed, so the trace needs no git history, while writing
+# and checking it read the release's commit.
+trace-reference:
+	python3 scripts/reference_rtl.py --out tb/reference
+
+check-trace-reference:
+	python3 scripts/reference_rtl.py --check --out tb/reference
+
+.PHONY: trace-reference check-trace-reference
 
 # ---------------------------------------------------------------- helpers
 print-%:
