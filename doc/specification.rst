@@ -30,6 +30,11 @@ change, which release 1.2 holds in its RTL, and release 1.2 replaced each bank's
 backlog bitmap by lists in SRAM A to fit a smaller outline (section 11). Release
 1.3 changed the completion path and the bank's operation order for the sustained
 rate (section 12), and its outline grew by three rows to hold that change.
+Release 1.5 clocks each SRAM through a gate of its own and passes grant fields
+only into the bank that a grant is for, which took the workload power from 241.1
+to 152.1 mW (sections 7.4 and 9.7). Its ports behave as release 1.4's, cycle for
+cycle, on every bench and rate run (make trace-compare and make
+trace-compare-full).
 
 The names below are fixed. The sign-off limits, constraints and scripts use them.
 
@@ -531,7 +536,8 @@ sooner than ce_in did. In release 1.4 the worst ce_in path had +108.1 ps at SS
 (bank 7, SRAM B, from the write-back read pointer through the operation select),
 so the enable takes the select logic as it is, with no register stage of its
 own. The gate enables are timed at every corner as the setup and hold of the
-gate cell, as the other 649 gates are.
+gate cell, as the other 649 gates are. In the release 1.5 layout the worst gate
+enable has +73.8 ps at SS (bank 7, SRAM B) and the worst ce_in +107.0 ps.
 
 Reset and start. The enable of the other clock gates is ORed with the logic reset
 (section 7.2). The SRAM gates follow ce_in instead. The first edge in reset sets
@@ -568,15 +574,34 @@ that it loads the branch with a short stub only, and the macro is clocked about
 as early as before. The flow sizes each SRAM gate (ICGx1 to ICGx5) until its slew
 into the wire to the buffer is within 35 ps. The SRAM clocks thus stay ahead of
 the bank's gated registers. Every path into and out of the macro is timed at
-every corner: in release 1.4 the read into the candidate register had +16.1 ps
-at SS, the worst address +53.3 ps and the worst write enable hold +11.5 ps at FF.
+every corner. The table below gives the worst of each kind in release 1.4 and
+in release 1.5 (run R of each release's record, timed again with OpenSTA on the
+netlist and parasitics that the run exported). A dash marks a path that was not
+timed.
+
+================================  ==============  ==============
+Path                              Release 1.4     Release 1.5
+================================  ==============  ==============
+SRAM read to candidate, SS        +16.1 ps        +22.0 ps
+SRAM address, SS                  +53.3 ps        +37.7 ps
+SRAM ce_in, SS                    +108.1 ps       +107.0 ps
+SRAM gate enable, SS              --              +73.8 ps
+SRAM address hold, FF             --              +18.9 ps
+SRAM write enable hold, FF        +11.5 ps        +26.6 ps
+================================  ==============  ==============
+
+The macro clocks come 28 ps ahead of the mean register at SS in release 1.5
+(303.9 against 332.3 ps, make report-clocks), so the read path gained 5.9 ps
+and the address lost 15.6 ps.
 
 The ranked list's 32 entry gates were placed in a clump in mixed order in release
 1.4, and the tree builder spread them over 18 leaves under two branches. Entries
 pass their contents to their neighbours, so the skew between those leaves cost
-about 520 hold cells. Release 1.3 had them in a column in entry order. Before the
-tree is built, the flow places them in such a column at the clump's centre, and
-the tree builder balances them as any other sinks.
+about 520 hold cells. Three ways of keeping them on one branch were tried (one
+buffer after the tree, a column in entry order before it, one buffer kept through
+it), and each cost more hold cells than the tree builder's own choice (Sign-off
+of release 1.5). The flow leaves them to the tree builder, which put them on 12
+leaf nets in release 1.5, and their data inputs took 86 hold cells against 548.
 
 8 Floorplan
 ===========
@@ -834,6 +859,26 @@ the mean duty of A and B, 0.193, from 101.4 to 19.6 mW. The 32 gates add about
 0.1 mW. The expected figure is therefore 241.1 - 101.4 + 19.6 = 159.3 mW, within
 the target by about 20 mW, and the grant bus change should take up to 7 mW more
 off the selects and slot registers, and some of the bus buffers.
+
+Release 1.5 draws 152.1 mW (run R of its record). The table below sets the
+expected and measured figures side by side, by the rows of make power-report.
+
+===================================  ========  ========  ========
+Row (mW)                             1.4       Expected  1.5
+===================================  ========  ========  ========
+SRAMs, annotated                     105.7     23.9      24.1
+SRAMs, stated access power           96.0      96.0      96.0
+Banks, registers and logic           14.6      7.6       8.1
+Row stations and bus buffers         5.6       5.6       4.7
+Clock tree                           9.0       9.0       8.8
+Everything else                      10.2      10.2      10.4
+Total                                241.1     152.3     152.1
+===================================  ========  ========  ========
+
+The SRAM row came within 0.2 mW of the duty's figure. The grant bus change took
+6.5 mW off the banks' grant queues (8.4 to 1.8 mW) and 0.9 mW off the stations'
+bus buffers, against the expected 7 mW of selects and slot registers. The
+figure is an estimate, as above.
 
 9.8 Workload
 ------------
