@@ -127,12 +127,14 @@ register, and every input goes to a register at its pin or, for the incoming
 readies, to the load enable of the output queue at the pins. The budgets therefore
 cover the wires and logic outside the block alone.
 
-Hold is closest at the fast corner (FF). At sign-off of release 1.4 the worst hold
-slack is +9.5 ps, both from the pin s_axi_wdata[21] to its register and between
-two candidate registers of bank 12, with the 8 ps hold uncertainty of section 3
-already counted (release 1.3: +4.1 ps on s_axi_wdata[29] and +9.4 ps inside the
+Hold is closest at the fast corner (FF). At sign-off of release 1.5 (run R of its
+record) the worst hold slack is +9.2 ps, inside the block from bank 7's write-back
+queue to bank 6's sweep counter, with the 8 ps hold uncertainty of section 3
+already counted, and the worst input, s_axi_wdata[25], has +12.7 ps in OpenSTA on
+that run's netlist and parasitics (release 1.4: +9.5 ps on s_axi_wdata[21] and
+inside the block; release 1.3: +4.1 ps on s_axi_wdata[29] and +9.4 ps inside the
 block). A chip that times the block flat can read hold inside it 4 to 6 ps worse
-than the block's own run, which leaves 3.5 to 5.5 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
+than the block's own run, which leaves 3.2 to 5.2 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
 of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
 and nets). A margin that the chip adds for its own sake comes out of those few ps,
 and a chip that needs more must have the block's hold mended by a timing ECO.
@@ -143,8 +145,8 @@ for 8 ps after that arrival, the hold uncertainty. The table below gives the mar
 that each group keeps beyond these at FF on the layout of release 1.1, from the
 flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps
 then, s_axi_wdata[29] at +4.1 ps on release 1.3 (run O) and s_axi_wdata[21] at
-+9.5 ps on release 1.4 (run R); the table was not measured again after release
-1.1. The margin on the AXI inputs is set by the 5% derate on the axi_clk trunk
++9.5 ps on release 1.4 (run R), and OpenSTA s_axi_wdata[25] at +12.7 ps on release
+1.5; the table was not measured again after release 1.1. The margin on the AXI inputs is set by the 5% derate on the axi_clk trunk
 between the reference register and the capture register (about 18 ps of the 23 ps
 between their clock arrivals), which pessimism removal does not give back
 because the reference belongs to the input delay.
@@ -185,7 +187,9 @@ The static IR-drop limit of 3% on each rail is shared out between the two levels
 since their drops add. The block takes 1.5% of the supply, counted from its M7
 straps, and leaves 1.5% to the chip grid, its bumps and its vias down to the straps
 (Floorplan document, section 6.1). Each of the 32 SRAMs is taken at 3 mW at full
-access rate.
+access rate. The block draws 152.1 mW on its workload at TT in release 1.5, an
+estimate that keeps that stated access power in (Transmit scheduler
+specification, section 9.7), and its static drop is 0.86% of the supply.
 
 8 Scan
 ======
