@@ -48,6 +48,14 @@ a figure that the stage does not have yet.
    rel14-1    2026-12-26  finish       +12.9 ps    0           +9.6 ps     --        0      44,851 um2      126,746
    trial-f3   2026-12-26  finish       +12.9 ps    0           +9.6 ps     --        0      --              126,747
    trial-m3   2026-12-26  finish       --          --          --          --        0      --              126,746
+   gate15-1   2026-12-26  cts          --          --          --          --        --     --              --
+   gate15-2   2026-12-26  route        +10.3 ps    0           +10.1 ps    0         0      --              --
+   gate15-3   2026-12-26  route        +16.9 ps    0           +10.0 ps    0         0      --              --
+   gate15-4   2026-12-26  route        +6.0 ps     0           +10.0 ps    0         0      --              --
+   gate15-5   2026-12-26  route        +12.6 ps    0           +10.0 ps    0         0      --              --
+   rel15-1    2026-12-26  finish       +13.5 ps    0           +9.7 ps     --        0      45,049 um2      128,002
+   trial-f4   2026-12-26  finish       +13.7 ps    0           +9.6 ps     --        0      --              --
+   trial-m4   2026-12-26  finish       --          --          --          --        0      --              --
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -100,12 +108,22 @@ load from registered state and the clock tree with sized SRAM feed drivers
 and trial-m3 are the trial change on rel14-1 (Engineering change trial on
 release 1.4).
 
+Gate15-1 to gate15-5 are the layout trials of the SRAM clock gates and of the
+list's clock gates (Sign-off of release 1.5, section 1). Gate15-1 and gate15-2
+had the SRAM gates without the grant field change. Gate15-1 was judged at the
+tree step (SRAM clock slew of 69 to 100 ps with ICGx5) and not routed on.
+Gate15-3 had +22.9 ps at SS after extraction. Rel15-1 is the layout of release
+1.5 (commit e7be9bc, run R), the same flow as gate15-3 without the list's
+buffer before the tree. Trial-f4 and trial-m4 are the trial change on rel15-1
+(Engineering change trial on release 1.5).
+
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
 Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
 Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
 release 1.2 (runs M and N, area-2), Sign-off of release 1.3 (runs O and P,
-rate13-4), and Sign-off of release 1.4 (runs R, S and T, rel14-1). The workload
+rate13-4), Sign-off of release 1.4 (runs R, S and T, rel14-1), and Sign-off of
+release 1.5 (runs R and S, rel15-1). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).
