@@ -144,6 +144,12 @@ Cells and SRAMs after placement        73.4%                  74.8%             
 Cells and SRAMs after routing          74.95%                 76.35%                 76.05%
 =====================================  =====================  =====================  =====================
 
+Release 1.5 keeps release 1.3's outline. Its cells and SRAMs fill 75.0% of the
+core after placement, at the placement limit (21,315.2 um2 of cells, make
+check-floorplan), and 77.11% after routing (run R of its record). Its cell area
+after layout grew by 197.8 um2 over release 1.4, with the SRAM gates and the
+grant field gates.
+
 The layouts that were built on release 1.2's outline, release 1.1's netlist among
 them, are compared in the run record Release 1.2 outline of tx_sched.
 
