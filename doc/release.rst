@@ -2,10 +2,157 @@
 Releases
 ========
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Release
+-----------
+
+Release 1.5 of tx_sched is commit e7be9bc. It keeps the interface, register
+map, resets, VERSION 0x54580101, the 11-cycle grant-to-descriptor latency, the
+629-row die and the port behaviour of release 1.4, cycle for cycle, and takes
+the workload power from 241.1 to 152.1 mW at TT. Its figures were recorded first
+by a whole sign-off run with ``--record`` on the final layout (run R, SIGNOFF
+PASS). A clean checkout of commit e7be9bc, beside the locked limits, with an
+empty build folder then ran ``make signoff`` in 142 minutes: it built the layout
+with the same final DEF (46ca8954...), ran the sign-off command with the
+release bars (run S) and with ``--record`` (run T), then the project's own
+checks, two more DRC draws, the worst paths, the power and hold cell reports
+and the full rate run with the port trace against release 1.4. The runs ended
+as below.
+
+::
+
+   run S (make signoff --release, clean clone of e7be9bc beside the locked limits)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 152 s
+   PASS  coverage     3 of 3 items passed, 150 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 926 s
+   PASS  rtl          7 of 7 items passed, 1025 s
+     note: not a full proof: 8 of 101354 compare points rest on 20000 random cycles
+   PASS  gatesim      22 of 22 items passed, 1580 s
+   PASS  power        4 of 4 items passed, 1679 s
+   PASS  drc          3 of 3 items passed, 2040 s
+   PASS  mutants      2 of 2 items passed, 2188 s
+   PASS  clocks       16 of 16 items passed, 2473 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rest of the release run::
+
+   run T (signoff run --record, same build): SIGNOFF PASS tx_sched: 28 passed, same figures
+   SCAN SHIFT PASS (16 chains)
+   RESET XCHECK PASS: cycles -4 to 799
+   report_clocks: PASS slow corner / fast corner, every clock has sinks
+   bus_plan: PASS 35 buses over 200 um, M6 over each row within 75% of its free tracks
+   handoff: views in build/handoff, checked; a LEF with a renamed pin was rejected
+   drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
+   worst paths: written for SS, TT and FF
+   power_report: PASS 152.091 mW, within 0.1 mW of power_mw
+   trace-compare-full: PASS, 22 runs, 45,302,387 edges, every output port equal
+     to release 1.4's; 800 spread windows with no hold or gap, 1 of 800
+     random-ID windows held a lane (at most 5 allowed), named windows 5 of 5,
+     one-chunk with spread IDs 1.000, mixed one-chunk, bursts and reuse pass;
+     one-chunk with random IDs listed (0.905 and 0.917 descriptors a cycle)
+   signoff: release run pass, full rate run with the port trace pass
+
+The release is signed off. Its ports equal release 1.4's at every edge of every
+bench and rate run, so the rate figures of release 1.4 stand, random-ID rows as
+a listed limit in signoff/pending (random_id_windows). The power goal of 180 mW
+holds at 152.1 mW, an estimate that keeps the SRAMs' stated access power in
+(runs/signoff_07.rst). The ECO stages ran the trial change on the release 1.5
+base (runs/eco_05.rst).
+
+1.2 Changes
+-----------
+
+* **SRAM clock gates.** Each SRAM is clocked through its own gate inside
+  sram_256x64: SRAM A exactly when its ce_in is high, SRAM B also at a
+  setup's write edge (Specification, section 7.4). The SRAM clock-pin power
+  fell from 105.7 to 24.1 mW.
+* **Grant fields.** A bank passes a grant's fields to its queue slots only
+  for its own grants, which took 7.4 mW off the grant queues and the row bus
+  buffers.
+* **Clock tree.** Each SRAM gate stands beside the leaf buffer above its
+  bank's earliest clock gate and drives the macro's clock buffer. core_clk
+  skew at SS fell from 36.5 to 26.3 ps, and the SRAM read into the candidate
+  register has +22.0 ps at SS (+16.1 ps before).
+* **Checks.** make trace-compare and make trace-compare-full run every bench
+  and rate run beside a renamed copy of release 1.4's RTL and compare every
+  output port at every edge; the bank benches check every SRAM clock edge;
+  the sweep proof clocks its SRAM models through the gate; make power-report
+  and make hold-groups divide the power and the hold cells.
+* **Power goal.** At most 180 mW on the workload at TT, in the sign-off
+  configuration.
+* **Review.** Rows I1 to I4 of the Design review, each with its run.
+
+1.3 Figures
+-----------
+
+The table below compares the six releases. Figures of release 1.5 come from
+runs R and S, those of release 1.4 from runs R, S and U, those of release 1.3 from runs O, P and Q, those of release
+1.2 from runs M and N, those of release 1.1 from runs H and I and those of
+release 1.0 from runs E and G, unless a row names a make target. Power and IR drop rest on the SRAM's stated power, and
+paths through an SRAM on its typical view, so they are estimates.
+
+=================================  ===================  ===================  ===================  ===================  ===================  ===================
+Figure                             Release 1.0          Release 1.1          Release 1.2          Release 1.3          Release 1.4          Release 1.5
+=================================  ===================  ===================  ===================  ===================  ===================  ===================
+Die (um)                           365.58 x 182.79      365.58 x 182.79      346.68 x 173.34      348.30 x 174.15      348.30 x 174.15      348.30 x 174.15
+Die area (um2)                     66,824.4             66,824.4             60,093.5             60,656.4             60,656.4             60,656.4
+Core area (um2)                    64,474.1             64,474.1             57,865.7             58,418.1             58,418.1             58,418.1
+Flops                              36,283               36,284 (1)           31,724               32,916               32,916               32,916
+Synthesized cells (with SRAMs)     130,576              130,576              104,353              106,972              106,891              107,395
+Cells after layout                 152,609              153,451              124,394              126,449              126,746              128,002
+Cell area after layout (um2)       25,712.2             25,851.5             21,706.7             22,132.2             22,153.0             22,350.8
+Utilization, placed / routed       73.7% / 74.7%        73.4% / 74.95%       74.8% / 76.35%       74.9% / 76.35%       74.9% / 76.78%       75.0% / 77.11%
+Setup slack SS / TT / FF (ps)      +11.8/+117.0/+170.7  +10.7/+120.6/+175.9  +23.0/+125.0/+178.3  +3.3/+110.1/+168.0   +16.1/+128.0/+181.9  +22.0/+146.6/+198.3
+Hold slack SS / TT / FF (ps)       +26.0/+15.0/+6.7     +23.6/+13.8/+6.7     +27.9/+15.3/+9.1     +24.8/+13.3/+4.1     +22.0/+16.2/+9.5     +21.6/+16.0/+9.2
+Power, workload at TT              237.6 mW             236.4 mW             234.4 mW             235.5 mW             241.1 mW             152.1 mW
+Static IR drop, worst rail         1.36%                1.36%                1.37%                1.37%                1.37%                0.86%
+Clock skew, core_clk               37.3 ps              42.8 ps              27.8 ps              60.3 ps              36.5 ps              26.3 ps
+SLVT share of cells                1.28%                1.28%                2.67%                2.32%                2.77%                2.14%
+Hold cells (on scan hops)          2,419 (818)          2,398 (642)          2,461 (644)          2,147 (671)          2,807 (735)          2,449 (691)
+Spare cells                        none                 1,458, 26 used       1,152 (64 groups)    1,152 (64 groups)    1,152 (64 groups)    1,152 (64 groups)
+Rate windows missed of 1,600       not run              9 (2)                12 (3)               1 (3)                1 (3)                1 (3)
+=================================  ===================  ===================  ===================  ===================  ===================  ===================
+
+(1) The 36,283 registers of release 1.0 and the spare flop that holds
+grant_held.
+
+(2) Seeds 1 to 40 and 41 to 200 run apart (runs/workload_02.rst).
+
+(3) Seeds 1 to 200 in one run for each size and workload, as for release 1.3
+(runs/rate_01.rst). Run apart as for release 1.1, release 1.2 also missed 9.
+
+Cells, cell area, utilization, SLVT share, hold cells and spares come from
+make area-report, make check-floorplan, make report-cells and make
+report-hold-cells on each release's final layout. The synthesized cells of
+release 1.1 are those of its base, which is release 1.0's RTL.
+
+1.4 Open items
+--------------
+
+* The list's 32 clock gates are not kept on one branch. Three ways of doing
+  so each cost more hold cells than the tree builder's own choice, which gave
+  the list's data inputs 86 hold cells against 548 in release 1.4.
+* Power and IR drop are estimates, with the SRAMs' stated 3 mW each at full
+  rate and a Liberty whose clock-pin energy ignores ce_in.
+* The open items of release 1.4 that remain: the random-ID rates are
+  characterized, not promised, the chain's figure is a lower bound, empty and
+  busy completions among one-chunk messages cost the descriptor lane up to one
+  cycle each, the GDS has no SRAM layout, the SRAM has a typical timing view
+  only, the DRC check samples some windows of the die and LVS extracts no
+  devices, M1 cannot be frozen by a metal-only change, the timing ECO mends
+  setup only in part, and the functional ECO finds its changes by random
+  simulation.
+
+2 Release 1.4
+=============
+
+2.1 Release
 -----------
 
 Release 1.4 of tx_sched is commit 6b8b90f. It keeps the interface, register
@@ -68,7 +215,7 @@ seeds 401 to 600 held a lane in 5 of their 800 random-ID windows, at the
 chain's 99% bound (runs/signoff_06.rst). The ECO stages ran the trial change on
 the release 1.4 base (runs/eco_04.rst).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * **Rate promise at the requirement's condition.** The Interface
@@ -95,7 +242,7 @@ the release 1.4 base (runs/eco_04.rst).
   section 2).
 * **Review.** Rows H1 to H10 of the Design review, each with its run.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table below compares the five releases. Figures of release 1.4 come from
@@ -139,7 +286,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * With random IDs the rates of section 6.2 are characterized, not promised: a
@@ -158,10 +305,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of tx_sched is commit 11ef41a. It keeps the interface, register
@@ -221,7 +368,7 @@ and run P's figures, passed the record check and ended in ``SIGNOFF FAIL
 tx_sched (not signed off): 28 passed; failed: goals``, the listed die goal
 alone (runs/signoff_05.rst).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * **Completions at the transmit unit.** The candidate carries the buffer
@@ -248,7 +395,7 @@ alone (runs/signoff_05.rst).
   data proof with the handle. The ECO stages ran a trial change on the release
   1.3 base (runs/eco_03.rst).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table below compares the four releases. Figures of release 1.3 come from
@@ -292,7 +439,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * The grant rate of section 6.2 is not met in every window. Section 12 of
@@ -311,10 +458,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of tx_sched is commit 231aefc. It keeps the function, rate,
@@ -359,7 +506,7 @@ ended as below.
    drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
    signoff: sign-off runs and own checks passed
 
-3.2 Changes
+4.2 Changes
 -----------
 
 * **STATUS[3] in the RTL.** The grant_held bit and VERSION 0x54580101 of
@@ -391,7 +538,7 @@ ended as below.
   workload-peaks and make bench-bank are new; the scan trace and the spare
   reach have self-tests (Design review, rows E3, E4 and F1 to F5).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table below compares the three releases. Figures of release 1.2 come
@@ -426,7 +573,7 @@ grant_held.
 Cells, cell area, utilization, SLVT share, hold cells and spares come from
 make area-report and make report-cells on each release's final layout.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 * The rate target is missed in two of the 320 windows of make
@@ -452,7 +599,7 @@ make area-report and make report-cells on each release's final layout.
   functional ECO finds its changes by random simulation.
 
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 of tx_sched is commit af62572. It adds STATUS[3] (grant_held) and
@@ -530,10 +677,10 @@ closed: D4 and D5 have tests that fail without their mechanism, D14's
 power-of-two depth is checked in every run, and the spread of the row merge
 stations is explained (Floorplan document, section 12).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
@@ -565,7 +712,7 @@ which runs E and F signed off, and the bus plan was written again from it.
 The eleven-cycle bound passed on the RTL (bench) and on the synthesized and
 routed netlists (gatesim) in this run.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of the release run are below.
@@ -589,7 +736,7 @@ Coverage, lines / branches          90%             99.6% / 99.3%
 
 (1) The corrected plan of the Specification, section 2.
 
-5.3 Tools
+6.3 Tools
 ---------
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
@@ -608,7 +755,7 @@ Verilator            5.046
 KLayout              0.30.8
 ===================  ======================
 
-5.4 Views
+6.4 Views
 ---------
 
 ``make handoff`` writes the hand-off views into build/handoff/, and the
@@ -617,7 +764,7 @@ with the SRAM cell empty, the abstract LEF, the Liberty models at SS, TT and
 FF, the final netlist, the SPEF and the constraints of both modes. The views
 are built, not committed.
 
-5.5 Open items
+6.5 Open items
 --------------
 
 * The GDS holds no SRAM layout, and the SRAM has a typical timing view only,
@@ -638,7 +785,7 @@ are built, not committed.
   over much of the band.
 
 
-6 Rebuilding each release
+7 Rebuilding each release
 =========================
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
@@ -648,6 +795,7 @@ clean checkout with an empty build folder, by ``make signoff``:
 ===========  ========  =======================================  =================================
 Release      Commit    Command in a checkout of the commit      Final DEF
 ===========  ========  =======================================  =================================
+1.5          e7be9bc   ``make signoff``                         46ca8954... (run S)
 1.4          6b8b90f   ``make signoff``                         c9b745ff... (run S)
 1.3          11ef41a   ``make signoff``                         3e99f529... (run O)
 1.2          231aefc   ``make signoff``                         38054265... (area-2)
