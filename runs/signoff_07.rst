@@ -29,7 +29,7 @@ registers (3.2 mW), all following the bus data whichever bank a grant was for.
 A bank now passes a grant's fields to its slots only for its own grants.
 
 The gate could not simply take the place of the SRAM clock buffer of release
-1.4. The layout trials below are in the run table (gate15-1 to gate15-6):
+1.4. The layout trials below are in the run table (gate15-1 to gate15-5):
 
 * gate15-1. The gate alone drove the macro's 27 fF clock pin. Sized up to
   ICGx5 its slew was still 69 to 100 ps, against a tree aim of 35 ps.
@@ -49,16 +49,17 @@ spread over 18 leaves had cost about 520 hold cells in release 1.4. Three
 ways were tried, the last two with the SRAM clocks of gate15-3, and each cost
 more hold cells than leaving the gates to the tree builder:
 
-* One buffer after the tree (gate15-2): it keeps the skew that the tree
-  builder had balanced under each gate, and the Design review, row I1, shows
-  that it clocks the list 35 to 60 ps late.
+* One buffer after the tree (gate15-2): by reasoning it keeps the skew that
+  the tree builder had balanced under each gate, and the Design review, row
+  I1, shows that it clocks the list 35 to 60 ps late.
 * A column in entry order before the tree, as release 1.3 had them
   (gate15-4): 3,191 hold cells, routed slack +6.0 ps.
 * One buffer before the tree, kept through it by set_dont_touch (gate15-5):
-  the gates stayed on one net, but the list came late against its
-  neighbours and took 3,522 hold cells at its data inputs, 6,065 in all.
+  the gates stayed on one net, but the list took 3,522 hold cells at its
+  data inputs, 6,065 in all, which points to a list clocked late against its
+  neighbours (not measured).
 
-Without any of these (gate15-6, the release layout) the tree builder put the
+Without any of these (rel15-1, the release layout) the tree builder put the
 gates on 12 leaf nets, and the list's data inputs took 86 hold cells against
 548 in release 1.4. The flow keeps only a count of the gates' leaf nets.
 
