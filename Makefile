@@ -16,6 +16,10 @@ STAMPS  := $(BUILD)/stamps
 CONFIG  := signoff/tx_sched.toml
 THREADS := 4
 
+# core_clk's period in ns for the benches: the 1.25 GHz grade. The
+# constraints and sign-off take it in ps (constraints/tx_sched_func.sdc).
+CORE_PERIOD_NS := 0.800
+
 RTL_FILES := rtl/tx_sched_pkg.sv $(filter-out rtl/tx_sched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Sizing parameter of the top; empty keeps the RTL's default.
@@ -110,6 +114,37 @@ worst-paths:
 
 .PHONY: worst-paths
 
+# ---------------------------------------------------------------- setup by path group
+# Setup endpoints of a sign-off run's routed netlist at one corner and one
+# period (TIMING_GROUPS_PERIOD, ps), sorted into the path groups of the
+# release 1.6 plan, with the 20 worst paths stage by stage.
+TIMING_GROUPS_FROM   ?= $(SIGNOFF_OUT)
+TIMING_GROUPS_PERIOD ?= 800
+TIMING_GROUPS_CORNER ?= SS
+TIMING_GROUPS_DIR    ?= $(BUILD)/timing_groups_$(TIMING_GROUPS_PERIOD)
+TIMING_GROUPS_CASE   := tests/cases/timing_groups_bad
+
+timing-groups:
+	mkdir -p $(TIMING_GROUPS_DIR)
+	CORNER=$(TIMING_GROUPS_CORNER) NETLIST=$(TIMING_GROUPS_FROM)/layout/final.v \
+	    SPEF=$(TIMING_GROUPS_FROM)/parasitics/$(TIMING_GROUPS_CORNER).spef \
+	    SDC=constraints/tx_sched_func.sdc OUT=$(TIMING_GROUPS_DIR) SLACK_MAX=10 \
+	    CORE_CLK_PERIOD=$(TIMING_GROUPS_PERIOD) \
+	    sta -no_splash -exit scripts/timing_groups.tcl > $(TIMING_GROUPS_DIR)/sta.log 2>&1
+	python3 scripts/timing_groups.py $(TIMING_GROUPS_DIR)/endpoints.tsv --paths $(TIMING_GROUPS_DIR)/worst.rpt \
+	    | tee $(TIMING_GROUPS_DIR)/groups.txt
+
+# A table with a line cut short, and a report whose path has no setup time.
+selftest-timing-groups:
+	@mkdir -p $(BUILD)
+	! python3 scripts/timing_groups.py $(TIMING_GROUPS_CASE)/cut.tsv > $(BUILD)/selftest_timing_groups_cut.log
+	grep -F 'timing_groups: FAIL line 3 does not parse' $(BUILD)/selftest_timing_groups_cut.log
+	! python3 scripts/timing_groups.py $(TIMING_GROUPS_CASE)/good.tsv --paths $(TIMING_GROUPS_CASE)/no_setup.rpt \
+	    > $(BUILD)/selftest_timing_groups_path.log
+	grep -F 'timing_groups: FAIL tests/cases/timing_groups_bad/no_setup.rpt: the path to' $(BUILD)/selftest_timing_groups_path.log
+
+.PHONY: timing-groups selftest-timing-groups
+
 # ---------------------------------------------------------------- power by unit
 # The power of a sign-off run by unit, bank structure and group, from its
 # instance table and final netlist. POWER_DIR can name the folder of another
@@ -203,7 +238,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
              selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
-             selftest-power-report selftest-hold-groups selftest-trace-compare
+             selftest-power-report selftest-hold-groups selftest-trace-compare selftest-timing-groups
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

@@ -21,13 +21,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.851,
-      "target_ns": 0.851
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.702,
-      "target_ns": 1.702
+      "period_ns": 1.6,
+      "target_ns": 1.6
     }
   ],
   "reset": {

@@ -4,7 +4,15 @@
 # Units are ps and fF.
 
 # ---------------------------------------------------------------- clocks
-create_clock -name core_clk -period 851 [get_ports core_clk]
+# core_clk's period in ps comes from one variable. Its default is the
+# 1.25 GHz grade (800 ps); the 1.175 GHz grade (851 ps) is timed by setting
+# CORE_CLK_PERIOD in the environment. axi_clk and every budget follow from it.
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_clk_period $::env(CORE_CLK_PERIOD)
+} else {
+    set core_clk_period 800
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 
 # axi_clk enters on a port of its own, but the chip's clock generator divides
 # it from core_clk with aligned rising edges. It is generated from the core_clk

@@ -458,9 +458,16 @@ The constraints for each mode are below.
 =====  ===================================  =================  ================
 Mode   Clocks                               Setup uncertainty  Hold uncertainty
 =====  ===================================  =================  ================
+func   core_clk 0.800 ns, axi_clk 1.600 ns  25 ps              8 ps
+       (1.25 GHz grade, the default)
 func   core_clk 0.851 ns, axi_clk 1.702 ns  25 ps              8 ps
+       (1.175 GHz grade)
 shift  both 10 ns (100 MHz)                 25 ps              8 ps
 =====  ===================================  =================  ================
+
+The functional constraints take core_clk's period in ps from the variable
+CORE_CLK_PERIOD (800 when it is not set); axi_clk and every port budget follow
+from it. Sign-off sets it through its variable core_clk_period.
 
 Both modes derate cells and nets by 5% each way. The SRAM has a typical view only,
 so its delays take 10% each way in place of the corner's own spread.
@@ -637,17 +644,20 @@ M5 and M7. The block routes on M1 to M7, and its supply pins are its M7 straps.
 9.1 Cycle
 ---------
 
-The clock period leaves the time below for logic and wires on a register-to-register
-path.
+The block has two speed grades: 1.175 GHz (851 ps, releases 1.0 to 1.5) and
+1.25 GHz (800 ps, from release 1.6). The constraints take the period from one
+variable whose default is 800 ps (section 7.1). Each grade leaves the time below
+for logic and wires on a register-to-register path. The 1.25 GHz grade takes
+51 ps from every such path.
 
-===============================================  ========
-Item                                             Time
-===============================================  ========
-core_clk period                                  851 ps
-setup uncertainty                                -25 ps
-available after uncertainty                      826 ps
-after the 5% late derate on cells and nets       787 ps
-===============================================  ========
+===============================================  ===========  ===========
+Item                                             1.175 GHz    1.25 GHz
+===============================================  ===========  ===========
+core_clk period                                  851 ps       800 ps
+setup uncertainty                                -25 ps       -25 ps
+available after uncertainty                      826 ps       775 ps
+after the 5% late derate on cells and nets       787 ps       738 ps
+===============================================  ===========  ===========
 
 9.2 SRAM path
 -------------
@@ -655,7 +665,11 @@ after the 5% late derate on cells and nets       787 ps
 The bank's read-to-write path starts at the SRAM clock and ends at its setup. The
 SRAM has only a typical view, which takes a 10% derate, so its 240 ps clock to
 output and 55 ps setup count as 325 ps. That leaves 826 - 325 = 501 ps, or 477 ps
-after the 5% derate, for the update logic and wires in the bank. These figures rest
+after the 5% derate, for the update logic and wires in the bank at 851 ps, and
+775 - 325 = 450 ps, or 429 ps after the derate, at 800 ps. On the release 1.5
+layout the logic after the SRAM's read took 500 to 560 ps at the slow corner, and
+the SRAM's clock came up to 38 ps after the clock of the registers that capture
+its data (Sign-off of release 1.6, section 1). These figures rest
 on the typical-only SRAM model and are estimates. Since release 1.2 the path also
 ends at the heads of the two backlog lists, which load at the write edge when the
 update logic sets or clears a backlog flag (section 4). Synthesis estimated these
@@ -686,7 +700,8 @@ total                                       945 ps              680 ps
 with 5% derate                              992 ps              714 ps
 ==========================================  ==================  ===========
 
-Against the 826 ps available, the path as built leaves about 110 ps. The broadcast
+Against the 826 ps available, the path as built leaves about 110 ps at 851 ps, and
+about 60 ps against the 775 ps at 800 ps. The broadcast
 grows with RANK_ENTRIES, so this path is to be reported by name in the placed
 timing at the slow corner.
 
@@ -694,19 +709,22 @@ timing at the slow corner.
 ---------
 
 A port path inside the block gets the period less the outside budget and the setup
-uncertainty, as below. Every input also has a minimum delay of 0, which sets its
-hold.
+uncertainty, as below. The outside budgets stay the same picoseconds at both
+grades, since the neighbours' paths to the pins do not shorten with this block's
+grade, so each inside budget loses 51 ps at 1.25 GHz (102 ps on AXI4-Lite). Every
+input also has a minimum delay of 0, which sets its hold.
 
-=======================  =========  =======  ==============
-Ports                    Period     Budget   Inside
-=======================  =========  =======  ==============
-grant lanes              851 ps     340 ps   486 ps
-descriptor lane          851 ps     380 ps   446 ps
-setup and completion     851 ps     460 ps   366 ps
-resets                   851 ps     460 ps   366 ps
-AXI4-Lite                1,702 ps   850 ps   827 ps
-scan, shift mode         10 ns      2.0 ns   7.975 ns
-=======================  =========  =======  ==============
+=======================  =======  ==========  ==========  ==========  ==========
+Ports                    Budget   Period      Inside      Period      Inside
+                                  1.175 GHz   1.175 GHz   1.25 GHz    1.25 GHz
+=======================  =======  ==========  ==========  ==========  ==========
+grant lanes              340 ps   851 ps      486 ps      800 ps      435 ps
+descriptor lane          380 ps   851 ps      446 ps      800 ps      395 ps
+setup and completion     460 ps   851 ps      366 ps      800 ps      315 ps
+resets                   460 ps   851 ps      366 ps      800 ps      315 ps
+AXI4-Lite                850 ps   1,702 ps    827 ps      1,600 ps    725 ps
+scan, shift mode         2.0 ns   10 ns       7.975 ns    10 ns       7.975 ns
+=======================  =======  ==========  ==========  ==========  ==========
 
 Each input is registered at the pins and each output leaves from a register. The
 incoming readies are the tightest inputs, which is why each drives only its output
@@ -716,7 +734,7 @@ queue's load enable, valid and read pointer (section 3).
 -----------
 
 The eleven stages of section 3 are the whole budget from the west pins to the east
-pins, stations included. If placed timing at the slow corner, with scan flops, clock
+pins, stations included: 9.361 ns at 1.175 GHz and 8.800 ns at 1.25 GHz. If placed timing at the slow corner, with scan flops, clock
 gates, OCV and uncertainty in, is more than about 5% short, the RTL is changed first,
 within the eleven stages.
 

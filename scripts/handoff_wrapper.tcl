@@ -8,7 +8,7 @@ read_liberty $::env(LIBERTY)
 read_verilog $::env(WRAPPER)
 link_design tx_sched_wrapper
 
-create_clock -name core_clk -period 851 [get_ports core_clk]
+create_clock -name core_clk -period 800 [get_ports core_clk]
 create_generated_clock -name axi_clk -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 set inputs {}
 foreach port [all_inputs] {

@@ -12,10 +12,17 @@ synth = "build/synth/tx_sched.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
+# ---------------------------------------------------------------- grade
+# core_clk's period in ps. The default is the 1.25 GHz grade; the 1.175 GHz
+# grade is timed with -D core_clk_period=851.
+[vars]
+core_clk_period = "800"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
 sdc  = ["constraints/tx_sched_func.sdc"]
+vars = { CORE_CLK_PERIOD = "$core_clk_period" }
 
 [[mode]]
 name = "shift"
@@ -84,3 +91,10 @@ max    = 60656.5
 [[goal]]
 figure = "power_mw"
 max    = 180.0
+
+# Release 1.6's speed grade: core_clk at 1.25 GHz. The locked 0.851 ns is the
+# longest period that the specification allows; this grade is the faster part
+# of the NIC (Specification, section 9.1).
+[[goal]]
+figure = "period_ns"
+max    = 0.800

@@ -25,7 +25,7 @@ module reset_xcheck_tb;
 
   initial begin
     longint edges;
-    period_ns = 0.851;
+    period_ns = 0.800;
     void'($value$plusargs("period_ns=%f", period_ns));
     edges = 0;
     forever begin

@@ -1,0 +1,139 @@
+=======================
+Sign-off of release 1.6
+=======================
+
+Release 1.6 is a 1.25 GHz speed grade of release 1.5: core_clk at 800 ps, axi_clk
+at 1,600 ps, the same die, ports equal to release 1.5 at every edge. This record
+holds the plan made before any change, the attempts, and the figures before and
+after.
+
+1. Plan
+=======
+
+1.1 Budgets at 800 ps
+---------------------
+
+The Specification restates its budgets for both grades: the constraints in section
+7.1, the cycle in 9.1 (775 ps after uncertainty, 738 ps after the late derate, 51 ps
+less than at 851 ps), the SRAM path in 9.2 (450 ps for the logic after the SRAM,
+429 ps after the derate), the insert path in 9.3 (about 60 ps left), the ports in
+9.4 (each inside budget 51 ps shorter, 102 ps on AXI4-Lite) and the latency in 9.5
+(eleven stages, 8.800 ns).
+
+1.2 Where release 1.5 fails at 800 ps
+-------------------------------------
+
+``make timing-groups TIMING_GROUPS_FROM=<run R's folder>`` timed run R's routed
+netlist with its slow-corner SPEF in OpenSTA, under the functional SDC with
+CORE_CLK_PERIOD at 800, and sorted every setup endpoint under +10 ps into the
+groups below (a path takes the first group that matches, in the order of the
+table). At 851 ps the same run found no endpoint under 0 ps.
+
+=================================  =======  ==========  ========  =========
+Group                              Failing  Under +10   Worst     TNS
+=================================  =======  ==========  ========  =========
+Input ports                        11       26          -8.2 ps   -44.9 ps
+Output ports                       0        0           none      0
+AXI                                0        0           none      0
+SRAM inputs and gate enables       8        11          -13.3 ps  -58.2 ps
+Clock gate enables                 3        19          -12.9 ps  -22.8 ps
+SRAM read                          237      406         -29.0 ps  -2,293.4 ps
+List insert                        0        1           +1.6 ps   0
+Bank update                        1        3           -1.1 ps   -1.1 ps
+Stations and row merges            0        0           none      0
+Other units                        3        8           -23.4 ps  -38.0 ps
+All                                263      474         -29.0 ps  -2,458.5 ps
+=================================  =======  ==========  ========  =========
+
+The 20 worst paths, summed stage by stage from the pin-by-pin report (the whole
+report is runs/timing_r15_800.rpt, written by the same target). Launch and
+capture are the clock arrivals at the two ends with the 5% derates (late at
+launch, early at capture); CRPR is the common path's credit; clk-q is the SRAM's
+clock to output with its 10% derate, or the flop's; cells are the other cells.
+
+==  =======  ======  =======  ====  =====  =====  ==  ====  =====  ==========================================
+#   Slack    Launch  Capture  CRPR  clk-q  Cells  n   Wire  Setup  Startpoint to endpoint
+==  =======  ======  =======  ====  =====  =====  ==  ====  =====  ==========================================
+1   -29.0    347.1   308.8    20.7  239.8  521.4  18  7.7   17.7   bank 6 SRAM B to cand_slot[0] bit 71
+2   -28.5    347.1   308.8    20.7  239.8  521.2  20  7.6   17.7   bank 6 SRAM B to cand_slot[0] bit 68
+3   -27.5    320.3   312.7    20.7  239.8  542.2  22  7.0   26.4   bank 15 SRAM B to cand_slot[1] bit 73
+4   -26.1    347.1   311.5    20.7  239.8  521.4  18  7.7   17.5   bank 6 SRAM B to cand_slot[1] bit 71
+5   -25.9    347.1   311.4    20.7  239.8  521.2  20  7.7   17.6   bank 6 SRAM B to cand_slot[1] bit 68
+6   -25.6    317.2   315.6    19.6  239.8  548.9  19  3.7   26.1   bank 12 SRAM A to cand_slot[0] bit 74
+7   -25.0    347.1   308.8    20.7  239.8  516.9  21  8.0   18.2   bank 6 SRAM B to cand_slot[0] bit 72
+8   -24.2    320.3   310.6    26.0  239.8  542.2  22  7.1   26.4   bank 15 SRAM B to cand_slot[0] bit 73
+9   -23.4    364.6   317.9    30.0  72.8   678.3  15  13.5  16.6   setup skid[0] bit 64 to skid[1] bit 5
+10  -23.3    320.3   312.5    20.7  239.8  545.8  22  7.2   18.4   bank 15 SRAM B to cand_slot[1] bit 74
+11  -23.0    317.2   317.0    19.6  239.8  548.8  19  3.7   25.0   bank 12 SRAM A to cand_slot[0] bit 73
+12  -22.1    347.1   311.7    20.7  239.8  516.9  21  8.0   18.2   bank 6 SRAM B to cand_slot[1] bit 72
+13  -20.2    309.9   312.7    25.2  239.8  552.7  18  7.4   23.5   bank 1 SRAM A to cand_slot[0] bit 71
+14  -20.0    320.3   310.1    26.0  239.8  545.8  22  7.2   18.0   bank 15 SRAM B to cand_slot[0] bit 74
+15  -19.9    318.7   315.2    27.2  239.8  558.8  19  2.8   17.2   bank 8 SRAM B to cand_slot[0] bit 74
+16  -19.9    347.1   309.0    20.7  239.8  504.0  20  8.0   25.9   bank 6 SRAM B to cand_slot[0] bit 69
+17  -19.7    318.7   315.5    27.2  239.8  558.8  19  2.8   17.4   bank 8 SRAM B to cand_slot[1] bit 74
+18  -19.6    309.9   313.2    25.2  239.8  557.8  18  8.0   17.6   bank 1 SRAM A to cand_slot[0] bit 74
+19  -19.5    347.1   309.2    20.7  239.8  504.2  20  8.2   25.4   bank 6 SRAM B to cand_slot[0] bit 73
+20  -19.5    326.5   312.0    19.7  239.8  528.8  21  5.1   26.3   bank 10 SRAM B to cand_slot[1] bit 73
+==  =======  ======  =======  ====  =====  =====  ==  ====  =====  ==========================================
+
+What the paths show:
+
+* SRAM read. Nineteen of the 20 end at bits 65 to 74 of a candidate slot, the
+  top ten bits of the credit, which is min(max(granted, offset, window), length)
+  less the sent count, all from the two SRAMs' read data. Logic takes 504 to
+  559 ps in 18 to 22 cells; wire is under 9 ps. On the worst path 12 of the 18
+  cells are SLVT from synthesis and 6 are LVT, four of them cells that layout
+  repair put in: the flow bars SLVT in every repair, so only 2.14% of the cells
+  of release 1.5 are SLVT. The SRAM's clock comes 0 to 38 ps after the capture
+  registers' (with the derates; bank 6's SRAM B 38 ps).
+* SRAM inputs and gate enables. Bank 9's SRAM B address from list_valid and
+  probe_pending (-13.3 ps), and bank 2's and bank 9's SRAM A inputs (-6.6 and
+  -4.6 ps); the inputs of the other 29 SRAMs have +1.8 ps or more, most over +10
+  ps. An earlier SRAM clock helps that SRAM's read and costs its inputs as much,
+  so useful skew can only be set SRAM by SRAM, where the inputs have room; bank
+  9's SRAM A misses on both sides (read -19.0 ps, inputs -4.6 ps).
+* Clock gate enables. The candidate and deferred slots' gate enables, which also
+  follow the SRAM read (the push decision).
+* Input ports. setup_data into the setup queue's skid register (-8.2 ps): an
+  inside budget of 315 ps at 800 ps.
+* Other units. The setup skid's select (path 9): 163 ps of it are three hold
+  delay cells on the skid[1] D pin, which the setup_data input shares; and the
+  completion counter's carry (-10.6 ps).
+
+1.3 The fix for each group
+--------------------------
+
+=================================  ======================================================  ============
+Group                              Fix                                                     Expected
+=================================  ======================================================  ============
+SRAM read                          SLVT in setup repair on the paths that need it, within  +30 to 45 ps
+                                   the 25% share; no change of area
+SRAM inputs and gate enables       the same; useful skew on an SRAM's clock only after     +15 to 25 ps
+                                   that, and only where its inputs have room (not bank
+                                   9's SRAM A)
+Clock gate enables                 the same as the SRAM read                               +15 to 25 ps
+Input ports                        SLVT and sizing on the port-side logic; hold cells      +15 ps
+                                   kept off the paths that the port shares
+Other units, bank update           SLVT and sizing                                         +15 to 25 ps
+List insert, stations, outputs,    nothing beyond the repair they get anyway               none needed
+AXI
+=================================  ======================================================  ============
+
+No RTL change is planned. The credit logic already computes its compares and
+differences from the read data side by side and selects once at the end; taking
+the sent count's select (op_wb_sent) off the front would duplicate seven 24-bit
+comparators and four subtractors in each of 16 banks, against a placement that
+stands at the 75% limit. SLVT costs no area; its cost is leakage, measured in the
+power report after the change. Useful skew on the SRAM clocks is kept for what the
+SLVT repair leaves.
+
+Area: synthesis at 800 ps gives a larger netlist (108,095 cells, 40,035.9 um2,
+11.9% SLVT, against 107,427 cells, 39,959.9 um2, 9.7% at 851 ps), and placed cells
+rose to 75.2% of the core without SLVT in repair and 75.3% with it (make
+check-floorplan), over the 75% limit. The area must come from synthesis or from
+repair's choice of cells, not from the die.
+
+The plan can reach 800 ps if the SLVT repair holds to sign-off: with it, trial
+t16b reached +13.3 ps at placement (ideal clocks), +2.0 ps after the tree and +15.9
+ps at global route by the flow's own estimates, against -8.0, -50.0 and -19.5 ps
+for the release 1.5 flow at 800 ps (trial t16a).
