@@ -52,7 +52,7 @@ bench: $(BENCH_BINARY)
 	  name=$$(echo $$run | tr '+=' ',-'); \
 	  args=$$(echo $$run | sed 's/^/+/; s/+/ +/g; s/^ //'); \
 	  t0=$$(date +%s.%N); \
-	  $(BENCH_BINARY) $$args +period_ns=0.851 > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+	  $(BENCH_BINARY) $$args +period_ns=$(CORE_PERIOD_NS) > $(BENCH_DIR)/logs/$$name.log 2>&1; \
 	  t1=$$(date +%s.%N); \
 	  last=$$(grep -v "^- " $(BENCH_DIR)/logs/$$name.log | tail -1); \
 	  printf '%-28s %6.2f s  %s\n' $$name $$(echo "$$t1 - $$t0" | bc) "$$last"; \
@@ -63,7 +63,7 @@ bench: $(BENCH_BINARY)
 	exit $$failed
 
 bench-one: $(BENCH_BINARY)
-	$(BENCH_BINARY) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=0.851
+	$(BENCH_BINARY) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=$(CORE_PERIOD_NS)
 
 # ---------------------------------------------------------------- bank backlog lists
 # One bank on its own, checked at its ports and its SRAM A words
@@ -169,7 +169,7 @@ workload-sizes: $(foreach size,$(WORKLOAD_SIZES),$(SIZE_DIR)/$(size)/tx_sched_tb
 	    ids=$$( [ $$spread = 1 ] && echo spread || echo random ); \
 	    log=$(SIZE_DIR)/$$size/workload_$$ids.log; \
 	    $(SIZE_DIR)/$$size/tx_sched_tb +test=workload +seed=$(WORKLOAD_SEED) +seeds=$(WORKLOAD_SEEDS) \
-	      +spread_ids=$$spread +period_ns=0.851 > $$log 2>&1; \
+	      +spread_ids=$$spread +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 	    last=$$(grep -v "^- " $$log | tail -1); \
 	    grants=$$(sed -n 's/^FIGURE grants_per_cycle //p' $$log); \
 	    descs=$$(sed -n 's/^FIGURE descriptors_per_cycle //p' $$log); \
@@ -211,7 +211,7 @@ $(BENCH_DIR)/probe_%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb
 
 workload-probe: $(PROBE_DIR)/tx_sched_tb
 	$(PROBE_DIR)/tx_sched_tb +test=workload +seed=$(PROBE_SEED) +seeds=$(PROBE_SEEDS) \
-	  +spread_ids=$(PROBE_SPREAD) +period_ns=0.851 > $(PROBE_DIR)/workload.log 2>&1 || true
+	  +spread_ids=$(PROBE_SPREAD) +period_ns=$(CORE_PERIOD_NS) > $(PROBE_DIR)/workload.log 2>&1 || true
 	grep -E '^(PROBE|workload seed|FIGURE|BENCH)' $(PROBE_DIR)/workload.log | grep -v 'small message'
 	grep -q '^PROBE bank 15' $(PROBE_DIR)/workload.log
 
@@ -249,7 +249,7 @@ $(RATE_PROBE_DIR)/%/tx_sched_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/
 define rate_probe_log
 $(RATE_PROBE_DIR)/logs/%/$(1).log: $(RATE_PROBE_DIR)/%/tx_sched_tb
 	@mkdir -p $$(@D)
-	$$< +test=workload +seed=1 +seeds=$(RATE_PROBE_SEEDS) +spread_ids=$(2) +period_ns=0.851 > $$@ 2>&1 || true
+	$$< +test=workload +seed=1 +seeds=$(RATE_PROBE_SEEDS) +spread_ids=$(2) +period_ns=$(CORE_PERIOD_NS) > $$@ 2>&1 || true
 endef
 $(eval $(call rate_probe_log,spread,1))
 $(eval $(call rate_probe_log,random,0))
@@ -296,7 +296,7 @@ PEAK_QUEUES := bank.grant_count bank.grant_distinct grant_intake.credit bank.set
 define peak_run
 @mkdir -p $(@D)
 @start=$$(date +%s); \
-$< +test=workload +seed=$(PEAK_SEED) +seeds=$(PEAK_SEEDS) +spread_ids=$(1) +period_ns=0.851 $(BENCH_PLUSARGS) > $@ 2>&1 || true; \
+$< +test=workload +seed=$(PEAK_SEED) +seeds=$(PEAK_SEEDS) +spread_ids=$(1) +period_ns=$(CORE_PERIOD_NS) $(BENCH_PLUSARGS) > $@ 2>&1 || true; \
 echo $$(( $$(date +%s) - start )) > $(@:.log=.seconds); \
 echo "$(@:$(PEAK_DIR)/%.log=%): $$(grep -c '^PROBE peak ' $@) peak lines, $$(cat $(@:.log=.seconds)) s"
 endef
@@ -557,7 +557,7 @@ RATE_COUNT_$(strip $(1)) := $(3)
 $(RATE_LOGS)/$(strip $(1)).log: $(RATE_DIR)/$(strip $(2))/tx_sched_tb
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
-	timeout $(RATE_LIMIT) $$< $(4) +period_ns=0.851 $(BENCH_PLUSARGS) > $$@ 2>&1 || true; \
+	timeout $(RATE_LIMIT) $$< $(4) +period_ns=$(CORE_PERIOD_NS) $(BENCH_PLUSARGS) > $$@ 2>&1 || true; \
 	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
 	echo "$(strip $(1)): $$$$(grep -E '^BENCH (PASS|FAIL)' $$@ | tail -1 || echo no verdict), $$$$(cat $$(@:.log=.seconds)) s"
 endef
@@ -826,7 +826,7 @@ selftest-rate-reuse:
 	sed 's/^\( *end else if (\)wb_ready) begin/\1wb_ready \&\& !setup_ready) begin/' rtl/bank.sv > $(RATE_BAD_BANK)/bank.sv
 	grep -q 'else if (wb_ready && !setup_ready) begin' $(RATE_BAD_BANK)/bank.sv
 	$(call rate_build,$(RATE_BAD_BANK),32,$(RATE_BAD_BANK)/bank.sv)
-	$(RATE_BAD_BANK)/tx_sched_tb +test=setup_reuse +seed=1 +reuse_cases=2 +period_ns=0.851 > $(RATE_BAD_BANK)/run.log 2>&1
+	$(RATE_BAD_BANK)/tx_sched_tb +test=setup_reuse +seed=1 +reuse_cases=2 +period_ns=$(CORE_PERIOD_NS) > $(RATE_BAD_BANK)/run.log 2>&1
 	grep -m 3 'unexpected completion id [0-9a-f]* status 2' $(RATE_BAD_BANK)/run.log
 	grep -q '^BENCH FAIL' $(RATE_BAD_BANK)/run.log
 	@echo "selftest-rate-reuse: the bank that takes setups ahead of write-backs was rejected"
@@ -837,7 +837,7 @@ SPREAD_BAD := $(RATE_DIR)/selftest_spread
 
 selftest-spread-check: $(RATE_DIR)/32/tx_sched_tb
 	mkdir -p $(SPREAD_BAD)
-	$< +test=workload +seed=1 +seeds=4 +spread_ids=0 +spread_check=1 +period_ns=0.851 > $(SPREAD_BAD)/run.log 2>&1 || true
+	$< +test=workload +seed=1 +seeds=4 +spread_ids=0 +spread_check=1 +period_ns=$(CORE_PERIOD_NS) > $(SPREAD_BAD)/run.log 2>&1 || true
 	grep -m 2 'BENCH ERROR.* spread check, workload seed' $(SPREAD_BAD)/run.log
 	grep -q '^BENCH FAIL' $(SPREAD_BAD)/run.log
 	grep -q '^SPREAD windows 4 cycles [1-9][0-9]* checked [1-9][0-9]* over [1-9]' $(SPREAD_BAD)/run.log
@@ -875,7 +875,7 @@ CLEAN_DIRS += $(TRACE_DIR)
 # parallel
 $(BENCH_DIR)/logs/%.log: $(BENCH_BINARY)
 	@mkdir -p $(@D)
-	@$< $$(echo '$*' | sed 's/^/+/; s/,/ +/g; s/-/=/g') +period_ns=0.851 $(BENCH_PLUSARGS) > $@ 2>&1 || true
+	@$< $$(echo '$*' | sed 's/^/+/; s/,/ +/g; s/-/=/g') +period_ns=$(CORE_PERIOD_NS) $(BENCH_PLUSARGS) > $@ 2>&1 || true
 	@echo "$*: $$(grep -E '^(BENCH (PASS|FAIL)|TRACE (MATCH|MISMATCH|NOT))' $@ | paste -sd' ' - || echo no verdict)"
 
 # ---------------------------------------------------------------- reference checks
@@ -998,7 +998,7 @@ $(BENCH_DIR)/poppy_files.f: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_
 
 bench-poppy: $(BENCH_DIR)/poppy_files.f
 	poppy sim -f $(BENCH_DIR)/poppy_files.f --top tx_sched_tb --seed $(BENCH_SEED) \
-	  --threads $(BENCH_THREADS) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=0.851
+	  --threads $(BENCH_THREADS) +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=$(CORE_PERIOD_NS)
 
 # ============================================================================
 # Netlist scan shift and reset X checks
