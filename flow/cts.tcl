@@ -321,7 +321,7 @@ report_clock_skew -setup -digits 1
 report_clock_latency -digits 1
 
 # ----------------------------------------------------------------- repair
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin $SETUP_MARGIN
 write_db $results/3_1_tree.odb
 
 # The delay cells are kept for hold alone.

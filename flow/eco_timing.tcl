@@ -58,7 +58,7 @@ extract_into_corners $eco_out.spef
 set before [misses]
 report_misses $report_file before $before
 
-set needs_repair [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 ||
+set needs_repair [expr {[dict get $before setup_ps] < $ECO_SETUP_MARGIN || [dict get $before hold_ps] < $ECO_HOLD_MARGIN ||
                         [dict get $before slew] > 0 || [dict get $before cap] > 0}]
 
 set block [ord::get_db_block]
@@ -82,13 +82,13 @@ if {!$needs_repair} {
     if {[dict get $before slew] > 0 || [dict get $before cap] > 0} {
         repair_design
     }
-    if {[dict get $before setup_ps] < 0} {
-        repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+    if {[dict get $before setup_ps] < $ECO_SETUP_MARGIN} {
+        repair_setup -setup_margin $ECO_SETUP_MARGIN -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
             -skip_buffer_removal -skip_size_down
     }
-    if {[dict get $before hold_ps] < 0} {
+    if {[dict get $before hold_ps] < $ECO_HOLD_MARGIN} {
         unset_dont_use $HOLD_BUFFER_CELLS
-        repair_timing -hold -hold_margin 0 -skip_cell_moves
+        repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -skip_cell_moves
         set_dont_use $HOLD_BUFFER_CELLS
     }
 

@@ -37,3 +37,37 @@ foreach corner $lib_corners {
     # The SRAM has a typical view only, read at every corner.
     read_liberty {*}$corner_option $platform/lib/NLDM/${MACRO_MASTER}.lib
 }
+
+# ----------------------------------------------------------------- setup repair
+# Setup repair may swap cells to the SLVT flavour (SETUP_VT_FLAVOUR), within
+# the specification's share of at most 25% of all cells (section 9.6). Design
+# repair, hold repair and the clock tree keep to the LVT cells, so the
+# flavour stays in DONT_USE_CELLS and is freed only around setup repair. Its
+# masters that another don't-use pattern bars stay barred.
+proc setup_vt_masters {} {
+    global DONT_USE_CELLS SETUP_VT_FLAVOUR
+    set masters {}
+    foreach lib_cell [get_lib_cells *_$SETUP_VT_FLAVOUR] {
+        set name [get_name $lib_cell]
+        set barred 0
+        foreach pattern $DONT_USE_CELLS {
+            if {$pattern ne "*_$SETUP_VT_FLAVOUR" && [string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            lappend masters $name
+        }
+    }
+    return [lsort -unique $masters]
+}
+
+proc repair_setup {args} {
+    set masters [setup_vt_masters]
+    if {[llength $masters] == 0} {
+        error "repair_setup: no $::SETUP_VT_FLAVOUR master is free for setup repair"
+    }
+    unset_dont_use $masters
+    repair_timing -setup {*}$args
+    set_dont_use $masters
+}

@@ -42,7 +42,7 @@ detailed_placement
 # ----------------------------------------------------------------- setup repair
 # Ideal clocks still; the tree's own skew is left to the clock tree stage.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 global_connect

@@ -35,7 +35,7 @@ global_route -congestion_report_file $reports/4_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-repair_timing -setup -setup_margin 0
+repair_setup -setup_margin $SETUP_MARGIN
 # The delay cells are kept for hold alone: the first fast-corner repair took
 # 16,000 buffers, mostly between neighbouring scan flops.
 unset_dont_use $HOLD_BUFFER_CELLS

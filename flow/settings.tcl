@@ -85,6 +85,8 @@ set MAX_ROUTING_LAYER        M7
 set MIN_CLK_ROUTING_LAYER    M4
 set DONT_USE_CELLS           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 set PLACE_UTILIZATION_MAX    0.75
+# Flavour that setup repair alone may use (libs.tcl, repair_setup)
+set SETUP_VT_FLAVOUR         SL
 set SLEW_MARGIN              15
 set CAP_MARGIN               10
 
@@ -140,6 +142,14 @@ set SRAM_GATE_MAX_SLEW       35
 set HOLD_MARGIN              10
 set HOLD_BUFFER_CELLS        {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set REPAIR_CORNERS           {SS FF}
+# Setup slack that repair after the tree and on global routes aims at (ps):
+# sign-off's aim of +10 ps, which repair at 0 never works towards.
+set SETUP_MARGIN             10
+# Slack that the timing ECO on the routed layout aims at (ps). Its one
+# extraction read into both corners saw +4.7 ps of hold at FF where sign-off,
+# one corner at a time, found -4.7 ps on a scan input.
+set ECO_SETUP_MARGIN         10
+set ECO_HOLD_MARGIN          10
 set CLOCK_BALANCE_CLOCKS     {core_clk axi_clk}
 set CLOCK_BALANCE_BUFFER     BUFx4_ASAP7_75t_L
 set CLOCK_BALANCE_LIMIT      8
