@@ -140,11 +140,21 @@ report-cells: $(LAYOUT_DIR)/5_final.odb
 	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	$(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_cells.log scripts/report_cells.tcl
 
+# The same report on the routed database, for CI, whose flow ends there.
+report-cells-route: $(LAYOUT_DIR)/4_route.odb
+	mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
+	LAYOUT_ODB=$(LAYOUT_DIR)/4_route.odb $(LAYOUT_REPORT_RUN) -log $(LAYOUT_LOGS)/report_cells_route.log \
+	    scripts/report_cells.tcl
+
 # One corner a run, since several corners in one session mix clock latencies.
 report-clocks: $(REPORT_LAYOUT_DIR)/5_final.odb
 	mkdir -p $(REPORT_LAYOUT_DIR)/reports $(REPORT_LAYOUT_DIR)/logs
 	CLOCK_CORNER=slow $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_slow.log scripts/report_clocks.tcl
 	CLOCK_CORNER=fast $(REPORT_LAYOUT_RUN) -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_fast.log scripts/report_clocks.tcl
+	for corner in slow fast; do \
+	    CORE_CLK_PERIOD=851 CLOCK_REPORT_SUFFIX=_851 CLOCK_CORNER=$$corner $(REPORT_LAYOUT_RUN) \
+	        -log $(REPORT_LAYOUT_DIR)/logs/report_clocks_$${corner}_851.log scripts/report_clocks.tcl || exit 1; \
+	done
 
 # The plan is written beside the layout's reports and kept only when it
 # passes. bus-plan-doc copies it over the committed doc/bus_plan.rst, so a
@@ -181,7 +191,7 @@ report-scan-hops: $(LAYOUT_DIR)/3_1_tree.odb $(LAYOUT_DIR)/5_final.odb
 
 $(LAYOUT_DIR)/3_1_tree.odb: $(LAYOUT_DIR)/3_cts.odb
 
-.PHONY: report-cells report-clocks bus-plan bus-plan-doc report-hold-cells report-scan-hops
+.PHONY: report-cells report-cells-route report-clocks bus-plan bus-plan-doc report-hold-cells report-scan-hops
 
 # ----------------------------------------------------------------- self-tests of the layout checks
 # $(call expect_failure,LOG,MESSAGE,COMMAND): COMMAND must exit non-zero and

@@ -56,7 +56,7 @@ if {[llength $kept]} {
 read_sdc -read_dir /opt/signoff constraints/tx_sched_func.sdc
 
 # ---------------------------------------------------------------- synthesis
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ---------------------------------------------------------------- reports
 report_results                               > $out_dir/results.txt
