@@ -78,6 +78,11 @@ signoff: finish
 	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS) || release=fail; \
 	echo "signoff: release run $$release" > $(BUILD)/signoff_release_verdict.txt
 	signoff run $(CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_record
+	@grade=pass; signoff run $(CONFIG) -D core_clk_period=851 --only timing -j $(SIGNOFF_THREADS) \
+	    --out $(BUILD)/signoff/tx_sched_851 || grade=fail; \
+	echo "signoff: timing of the 1.175 GHz grade $$grade" >> $(BUILD)/signoff_release_verdict.txt
+	$(MAKE) --no-print-directory timing-groups
+	$(MAKE) --no-print-directory report-cells
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory report-clocks
@@ -128,7 +133,7 @@ timing-groups:
 	mkdir -p $(TIMING_GROUPS_DIR)
 	CORNER=$(TIMING_GROUPS_CORNER) NETLIST=$(TIMING_GROUPS_FROM)/layout/final.v \
 	    SPEF=$(TIMING_GROUPS_FROM)/parasitics/$(TIMING_GROUPS_CORNER).spef \
-	    SDC=constraints/tx_sched_func.sdc OUT=$(TIMING_GROUPS_DIR) SLACK_MAX=10 \
+	    SDC=constraints/tx_sched_func.sdc OUT=$(TIMING_GROUPS_DIR) SLACK_MAX=20 \
 	    CORE_CLK_PERIOD=$(TIMING_GROUPS_PERIOD) \
 	    sta -no_splash -exit scripts/timing_groups.tcl > $(TIMING_GROUPS_DIR)/sta.log 2>&1
 	python3 scripts/timing_groups.py $(TIMING_GROUPS_DIR)/endpoints.tsv --paths $(TIMING_GROUPS_DIR)/worst.rpt \
@@ -218,6 +223,7 @@ ci:
 	step layout_timing $(MAKE) --no-print-directory check-layout-timing LAYOUT_TIMING_LOG=$(BUILD)/layout/logs/4_route.log; \
 	step early $(MAKE) --no-print-directory early; \
 	step floorplan_check $(MAKE) --no-print-directory check-floorplan; \
+	step cells $(MAKE) --no-print-directory report-cells-route; \
 	wait || true; \
 	step trace_compare bash -c 'cat $(BUILD)/ci_trace_compare.log; exit $$(cat $(BUILD)/ci_trace_compare.rc)'; \
 	step equivalence $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/layout/4_route.v; \

@@ -12,7 +12,12 @@ area recovery of release 1.2 (Specification, section 11), and rows G1 to G3 on t
 rate fix of release 1.3 (Specification, sections 4 to 6 and 12), and rows H1 to H10 on
 the restated rate promise of release 1.4 (Interface specification, section 6.2, and
 Specification, sections 9.8 and 12), and rows I1 to I4 on the SRAM clock gates and
-power plan of release 1.5 (Specification, sections 7.4 and 9.7). The review of
+power plan of release 1.5 (Specification, sections 7.4 and 9.7), and rows J1 to J9 on
+the timing plan of the 1.25 GHz grade of release 1.6 (Specification, sections 7.1 and
+9.1 to 9.5). The review of release 1.6 found sound the arithmetic of the cycle, port,
+AXI4-Lite and latency budgets, hold at FF after SLVT swaps (+29.8 ps or more on every
+endpoint under +10 ps of setup), the power estimate (about 155 mW against 180 mW) and
+the IR drop; it timed hold at FF alone and ran no simulation. The review of
 release 1.5 walked each kind of bank operation through the enables (grant, fresh,
 busy and empty setup, pop, evict, bounce, complete, resend, probe and sweep), and
 found SRAM A's enable equal to its ce_in and SRAM B's covering its ce_in, with
@@ -480,5 +485,62 @@ I4     The testbench sees only the ports, so   low          The bank benches che
                                                             setup's write edge. A sign-off
                                                             survivor of this kind is listed with
                                                             that reason.
+J1     The fixes had no named area. Release    high         Synthesis builds at high effort:        make check-floorplan on every trial
+       1.5 placed at 75.0% of the core, 26.7                106,256 cells and 39,863.4 um2 at 800   and on the release run's layout, with
+       um2 under the limit; synthesis at 800                ps, against 108,095 and 40,035.9 um2    the placed utilization beside the
+       ps added 76 um2 and the first SLVT                   at the default effort, which places at  slack at placement and at global route
+       trial placed at 75.3%, 161 um2 over. A               75.0%. Repair at placement stays at 0   (run table)
+       swap of Vt alone gains about 29 ps on                ps; the setup margin applies after the
+       the worst path, so upsizing and                      tree.
+       buffers would take the rest.
+J2     Most misses outside the SRAM read came  high         No hold cell was trimmed by hand. With  make timing-groups on the release run
+       from hold cells, not logic: 49 of the                SLVT in setup repair the input ports    (input ports at +20 ps or more),
+       52 input endpoints under +20 ps carry                reached +20 ps or more at SS in every   sign-off hold at every corner, make
+       delay cells from hold repair, with 45                trial from t16b on, with their hold     hold-groups before and after
+       to 57 ps of hold slack at FF                         cells kept; the sign-off run times
+       (setup_data[18] to the setup skid at                 hold at SS, TT and FF, where the
+       -8.2 ps with 174.9 ps of delay cells                 clock's derates ask more of port
+       and 79.3 ps of logic).                               inputs than at FF alone.
+J3     The planned gains did not reach the     high         Repair after the tree and on global     Sign-off setup at SS of +10 ps or more
+       aims, and every setup repair ran at a                routes aims at +10 ps (SETUP_MARGIN),   in the release run; the ECO report's
+       0 ps margin, so the endpoints between                and the timing ECO on the routed        before and after lines
+       0 and +10 ps were never worked on.                   layout at +10 ps of setup and hold
+                                                            (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
+J4     Section 9.2 of the Specification        medium       Section 9.2 restated: 240 ps clock to   Section 9.2's figures against path 1
+       derated the SRAM's clock to output                   output, 50 ps SRAM setup or the         of the release 1.5 timing at 800 ps
+       twice (240 ps is already 218 ps with                 register's own, and the clock term      (Sign-off of release 1.6, section 1)
+       10%), added 5 ps to the 50 ps setup,                 (late launch less early capture less
+       which takes no derate, and left out                  the common path's credit, 17.6 ps on
+       the clock term; by it the logic would                the worst path). Section 9.3 takes the
+       be 54 to 109 ps short rather than 29.                clock term too. The list group is
+                                                            named for the head update it holds.
+J5     The list head update from max_chunk to  medium       Repaired like any endpoint under the    make timing-groups on the release run:
+       g_entry[0] (+1.6 ps at 800 ps on                     +10 ps margin, with SLVT allowed; no    the list group at +10 ps or more
+       release 1.5) is a carry chain of                     multicycle path.
+       mostly LVT cells that repair at 0 ps
+       would not touch.
+J6     The plan counted seven comparators and  medium       The plan's text is corrected. No RTL    None beyond the text; make
+       four subtractors behind the sent                     change.                                 trace-compare and trace-compare-full
+       count's select, where there are four                                                         run on the final RTL anyway
+       of each, and the select is not on the
+       worst paths: 16 of the 20 start at
+       SRAM B, whose data never passes it.
+J7     Useful skew on an SRAM clock is         medium       No useful skew was set: the SLVT        Sign-off setup of the SRAM read, input
+       bounded: bank 9's SRAM B address had                 repair closed the SRAM read without     and gate-enable paths at SS in the
+       no room either, a path from an SRAM                  it.                                     release run, and SRAM input hold at FF
+       back to its own inputs does not move
+       with its skew, and an earlier SRAM
+       clock also takes slack from its gate
+       enable (+22.8 ps at 800 ps).
+J8     With design.json at 0.8 ns, a whole     low          The 1.175 GHz grade is signed off by    That run on the release layout, with
+       sign-off run at 851 ps would run the                 the timing group alone (--only timing   setup and hold by corner beside the
+       bench and the power workload at 0.8 ns               with -D core_clk_period=851 and its     800 ps figures
+       against an 851 ps SDC.                               own --out); the integration notes say
+                                                            so.
+J9     The SLVT share was not guarded on the   low          make report-cells-route judges the      make report-cells-route in CI; make
+       way: repair_setup has no cap, and                    SLVT share (at most 25% of cells) on    selftest-layout-reports, whose
+       synthesis alone gives 9.5 to 11.9% at                the routed database in CI; make         database with 80% SLVT cells fails
+       800 ps.                                              report-cells does so on the final one
+                                                            in make signoff.
 
 =====  ======================================  ===========  ======================================  ======================================

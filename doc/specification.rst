@@ -662,14 +662,17 @@ after the 5% late derate on cells and nets       787 ps       738 ps
 9.2 SRAM path
 -------------
 
-The bank's read-to-write path starts at the SRAM clock and ends at its setup. The
-SRAM has only a typical view, which takes a 10% derate, so its 240 ps clock to
-output and 55 ps setup count as 325 ps. That leaves 826 - 325 = 501 ps, or 477 ps
-after the 5% derate, for the update logic and wires in the bank at 851 ps, and
-775 - 325 = 450 ps, or 429 ps after the derate, at 800 ps. On the release 1.5
-layout the logic after the SRAM's read took 500 to 560 ps at the slow corner, and
-the SRAM's clock came up to 38 ps after the clock of the registers that capture
-its data (Sign-off of release 1.6, section 1). These figures rest
+The bank's read-to-write path starts at the SRAM clock. The SRAM has only a typical
+view, whose delays take a 10% derate, so its 218 ps clock to output counts as 240
+ps. Its 50 ps setup takes no derate. A path that ends at an SRAM input therefore
+has 826 - 240 - 50 = 536 ps at 851 ps and 775 - 240 - 50 = 485 ps at 800 ps for the
+update logic and wires, or 510 and 462 ps after their 5% derate. From this the
+clock term is taken: the late arrival of the launch clock less the early arrival of
+the capture clock and the common path's credit (17.6 ps on the worst path of
+release 1.5 at 800 ps). A path that ends at a bank register (a candidate slot or a
+list head) has that register's setup of 17 to 26 ps in place of the SRAM's 50 ps.
+On the release 1.5 layout the logic after the SRAM's read took 500 to 560 ps at the
+slow corner (Sign-off of release 1.6, section 1). These figures rest
 on the typical-only SRAM model and are estimates. Since release 1.2 the path also
 ends at the heads of the two backlog lists, which load at the write edge when the
 update logic sets or clears a backlog flag (section 4). Synthesis estimated these
@@ -701,7 +704,7 @@ with 5% derate                              992 ps              714 ps
 ==========================================  ==================  ===========
 
 Against the 826 ps available, the path as built leaves about 110 ps at 851 ps, and
-about 60 ps against the 775 ps at 800 ps. The broadcast
+about 60 ps against the 775 ps at 800 ps, less the clock term of section 9.2. The broadcast
 grows with RANK_ENTRIES, so this path is to be reported by name in the placed
 timing at the slow corner.
 

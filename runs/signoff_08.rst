@@ -15,8 +15,8 @@ after.
 
 The Specification restates its budgets for both grades: the constraints in section
 7.1, the cycle in 9.1 (775 ps after uncertainty, 738 ps after the late derate, 51 ps
-less than at 851 ps), the SRAM path in 9.2 (450 ps for the logic after the SRAM,
-429 ps after the derate), the insert path in 9.3 (about 60 ps left), the ports in
+less than at 851 ps), the SRAM path in 9.2 (485 ps for the logic after the SRAM to
+an SRAM input, 462 ps after the derate, less the clock term), the insert path in 9.3 (about 60 ps left), the ports in
 9.4 (each inside budget 51 ps shorter, 102 ps on AXI4-Lite) and the latency in 9.5
 (eleven stages, 8.800 ns).
 
@@ -25,24 +25,25 @@ less than at 851 ps), the SRAM path in 9.2 (450 ps for the logic after the SRAM,
 
 ``make timing-groups TIMING_GROUPS_FROM=<run R's folder>`` timed run R's routed
 netlist with its slow-corner SPEF in OpenSTA, under the functional SDC with
-CORE_CLK_PERIOD at 800, and sorted every setup endpoint under +10 ps into the
-groups below (a path takes the first group that matches, in the order of the
-table). At 851 ps the same run found no endpoint under 0 ps.
+CORE_CLK_PERIOD at 800, and sorted every setup endpoint under its aim (+20 ps
+for input ports, +10 ps for the rest) into the groups below; a path takes the
+first group that matches, in the order of the table. At 851 ps the same run found
+no endpoint under 0 ps.
 
 =================================  =======  ==========  ========  =========
-Group                              Failing  Under +10   Worst     TNS
+Group                              Failing  Under aim   Worst     TNS
 =================================  =======  ==========  ========  =========
-Input ports                        11       26          -8.2 ps   -44.9 ps
+Input ports                        11       49          -8.2 ps   -44.9 ps
 Output ports                       0        0           none      0
 AXI                                0        0           none      0
 SRAM inputs and gate enables       8        11          -13.3 ps  -58.2 ps
 Clock gate enables                 3        19          -12.9 ps  -22.8 ps
 SRAM read                          237      406         -29.0 ps  -2,293.4 ps
-List insert                        0        1           +1.6 ps   0
+List insert and head update        0        1           +1.6 ps   0
 Bank update                        1        3           -1.1 ps   -1.1 ps
 Stations and row merges            0        0           none      0
 Other units                        3        8           -23.4 ps  -38.0 ps
-All                                263      474         -29.0 ps  -2,458.5 ps
+All                                263      497         -29.0 ps  -2,458.5 ps
 =================================  =======  ==========  ========  =========
 
 The 20 worst paths, summed stage by stage from the pin-by-pin report (the whole
@@ -120,10 +121,11 @@ AXI
 =================================  ======================================================  ============
 
 No RTL change is planned. The credit logic already computes its compares and
-differences from the read data side by side and selects once at the end; taking
-the sent count's select (op_wb_sent) off the front would duplicate seven 24-bit
+differences from the read data side by side and selects once at the end. Taking
+the sent count's select (op_wb_sent) off the front would duplicate four 24-bit
 comparators and four subtractors in each of 16 banks, against a placement that
-stands at the 75% limit. SLVT costs no area; its cost is leakage, measured in the
+stands at the 75% limit, and it would not shorten the worst paths: 16 of the 20
+start at SRAM B (window and length), whose data never passes that select. SLVT costs no area; its cost is leakage, measured in the
 power report after the change. Useful skew on the SRAM clocks is kept for what the
 SLVT repair leaves.
 
@@ -137,3 +139,24 @@ The plan can reach 800 ps if the SLVT repair holds to sign-off: with it, trial
 t16b reached +13.3 ps at placement (ideal clocks), +2.0 ps after the tree and +15.9
 ps at global route by the flow's own estimates, against -8.0, -50.0 and -19.5 ps
 for the release 1.5 flow at 800 ps (trial t16a).
+
+1.4 Review
+----------
+
+One fresh review of this plan, the requirements and the restated budgets, before
+the flow changed, gave rows J1 to J9 of the design review. What it changed in the
+plan:
+
+* Hold cells, not logic, make most of the misses outside the SRAM read (J2). Of
+  the 52 input endpoints under +20 ps, 49 carry delay cells that hold repair put
+  in, with 45 to 57 ps of hold slack at FF. Trimming them is weighed against hold
+  at SS and TT, where the clock's derates ask more of port inputs.
+* Setup repair aims at +10 ps, not 0 (J3), so that the endpoints between 0 and
+  +10 ps, such as the list head update from max_chunk (+1.6 ps, J5), are worked on.
+* Section 9.2 of the Specification had derated the SRAM twice and left out the
+  clock term (J4); it is restated.
+* Useful skew on an SRAM clock is bounded by its address and gate-enable slack,
+  and does not move a path that starts and ends at the same SRAM (J7).
+* The area that the fixes need must be named (J1); the 1.175 GHz grade is signed
+  off by a timing run of its own (J8); the SLVT share is checked on every layout
+  (J9).

@@ -33,7 +33,9 @@ set odb_file    [env_or LAYOUT_ODB $results/5_final.odb]
 set spef_file   [env_or LAYOUT_SPEF $results/5_final.spef]
 set parasitics  [env_or LAYOUT_PARASITICS spef]
 set sdc_file    [env_or TIMING_SDC [file normalize $script_dir/../constraints/tx_sched_func.sdc]]
-set report_file $reports/clocks_$clock_corner.rpt
+# A grade other than the default period (CORE_CLK_PERIOD for the SDC) names
+# its report with CLOCK_REPORT_SUFFIX.
+set report_file $reports/clocks_$clock_corner[env_or CLOCK_REPORT_SUFFIX ""].rpt
 set clock_names {core_clk axi_clk}
 
 # ----------------------------------------------------------------- inputs

@@ -4,8 +4,8 @@
 Reads the endpoint table that scripts/timing_groups.tcl writes (slack in ps,
 startpoint, endpoint, launch clock, capture clock; one row per endpoint with
 the worst path to it) and prints, for each group, the endpoints below 0 ps and
-below the aim of +10 ps, their worst slack and their total negative slack
-(TNS). With --paths, it also sums the worst paths of the pin-by-pin report
+below the group's aim (+20 ps for input ports, +10 ps for the others), their
+worst slack and their total negative slack (TNS). With --paths, it also sums the worst paths of the pin-by-pin report
 stage by stage: the clock arrival at the launch and capture pins, the
 clock-to-output delay, the other cells, the wires and the setup time.
 
@@ -16,6 +16,7 @@ import re
 import sys
 
 AIM_PS = 10.0
+INPUT_AIM_PS = 20.0
 
 # Groups in the order of precedence: a path takes the first that matches.
 GROUPS = [
@@ -26,7 +27,7 @@ GROUPS = [
      lambda s, e, sc, ec: ".u_macro/" in e or re.search(r"\.u_sram_[ab]\..*u_icg/ENA$", e)),
     ("clock gate enables", lambda s, e, sc, ec: e.endswith("/ENA")),
     ("SRAM read", lambda s, e, sc, ec: ".u_macro/" in s),
-    ("list insert", lambda s, e, sc, ec: e.startswith("u_rank_list.")),
+    ("list insert and head update", lambda s, e, sc, ec: e.startswith("u_rank_list.")),
     ("bank update", lambda s, e, sc, ec: e.startswith("bank_row[") or e.startswith("wb_slot[")),
     ("stations and row merges", lambda s, e, sc, ec: re.match(r"u_\w*(station|row_merge)\w*\.", e)),
     ("other units", lambda s, e, sc, ec: True),
@@ -134,10 +135,16 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     options = parser.parse_args()
     lines = read_lines(options.endpoints)
-    if not lines or lines[0].split("\t") != ["slack", "start", "end", "start_clock", "end_clock"]:
+    if len(lines) < 2 or not lines[0].startswith("# worst setup slack "):
+        fail("no worst slack line")
+    try:
+        worst_all = float(lines[0].split()[-1])
+    except ValueError:
+        fail(f"the worst slack does not parse: {lines[0]!r}")
+    if lines[1].split("\t") != ["slack", "start", "end", "start_clock", "end_clock"]:
         fail("no header")
     rows = []
-    for number, line in enumerate(lines[1:], 2):
+    for number, line in enumerate(lines[2:], 3):
         fields = line.split("\t")
         if len(fields) != 5:
             fail(f"line {number} does not parse: {line!r}")
@@ -146,14 +153,14 @@ def main():
         except ValueError:
             fail(f"line {number} has no slack: {line!r}")
         rows.append((slack, *fields[1:]))
-    if not rows:
-        fail("no endpoints in the table")
+    if not rows and worst_all < INPUT_AIM_PS:
+        fail(f"no endpoints in the table, though the worst slack is {worst_all:.1f} ps")
     totals = {name: [0, 0, 0.0, None] for name, _ in GROUPS}
     for slack, start, end, start_clock, end_clock in rows:
         for name, test in GROUPS:
             if test(start, end, start_clock, end_clock):
                 total = totals[name]
-                if slack < AIM_PS:
+                if slack < (INPUT_AIM_PS if name == "input ports" else AIM_PS):
                     total[1] += 1
                 if slack < 0:
                     total[0] += 1
@@ -168,7 +175,7 @@ def main():
         print(f"{name:32s} {failing:8d} {below:10d} {worst_text:>9s} {tns:9.1f}")
     failing = sum(t[0] for t in totals.values())
     tns = sum(t[2] for t in totals.values())
-    worst = min(r[0] for r in rows)
+    worst = min([worst_all] + [r[0] for r in rows])
     below = sum(t[1] for t in totals.values())
     print(f"{'all':32s} {failing:8d} {below:10d} {worst:9.1f} {tns:9.1f}")
     if options.paths:

@@ -22,9 +22,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The worst slack is read first: a later search frees the paths of this one.
+set worst Inf
+foreach path [find_timing_paths -path_delay max] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+}
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                -slack_max $::env(SLACK_MAX)]
 set table [open $out/endpoints.tsv w]
+puts $table "# worst setup slack $worst"
 puts $table "slack\tstart\tend\tstart_clock\tend_clock"
 foreach path $paths {
     set names {}
