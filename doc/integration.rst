@@ -47,7 +47,24 @@ South       core_clk, axi_clk, core_rst_n, axi_rst_n, scan_en      clock and res
 3 Clocks
 ========
 
-core_clk (1.175 GHz, 0.851 ns) and axi_clk (587.5 MHz, 1.702 ns) must come from one
+The block serves two speed grades, from one layout:
+
+=========  ==============================  =====================================================
+Grade      Clocks                          Signed off by
+=========  ==============================  =====================================================
+1.25 GHz   core_clk 0.800 ns, axi_clk      the whole sign-off run (``make signoff``), from
+           1.600 ns                        release 1.6 on
+1.175 GHz  core_clk 0.851 ns, axi_clk      the timing group at 851 ps (``signoff run
+           1.702 ns                        signoff/tx_sched.toml -D core_clk_period=851 --only
+                                           timing``) on the same layout; releases 1.0 to 1.5
+                                           were signed off at this grade alone
+=========  ==============================  =====================================================
+
+The functional constraints take core_clk's period from CORE_CLK_PERIOD (in ps, 800
+when it is not set), and every budget of section 6 follows from it. The benches and
+the power figure run at 0.800 ns; the function does not depend on the period.
+
+core_clk and axi_clk (half of core_clk's frequency) must come from one
 clock generator, with axi_clk at exactly half the frequency of core_clk and every
 rising edge of axi_clk aligned with a rising edge of core_clk at the block's pins.
 The block has no synchronizer between the two, so it cannot take unrelated clocks.
@@ -120,7 +137,9 @@ s_axi\_\*                                         axi_clk   850 ps      2.0 ns
 axi_rst_n                                         axi_clk   460 ps      2.0 ns
 ================================================  ========  ==========  ==========
 
-The constraints take every input as driven by a BUFx2_ASAP7_75t_L and every output
+The budgets are the same picoseconds at both grades, so at 1.25 GHz the block's
+own part of each period is 51 ps shorter, and 102 ps on AXI4-Lite (Specification,
+section 9.4). The constraints take every input as driven by a BUFx2_ASAP7_75t_L and every output
 as loaded with 5 fF. The chip's drivers and loads at the block's pins must be no
 weaker and no heavier than these. Every output except scan_out comes straight from a
 register, and every input goes to a register at its pin or, for the incoming

@@ -56,6 +56,11 @@ a figure that the stage does not have yet.
    rel15-1    2026-12-26  finish       +13.5 ps    0           +9.7 ps     --        0      45,049 um2      128,002
    trial-f4   2026-12-26  finish       +13.7 ps    0           +9.6 ps     --        0      --              --
    trial-m4   2026-12-26  finish       --          --          --          --        0      --              --
+   grade16-1  2026-12-26  route        -19.5 ps    -0.9 ns     +10.0 ps    168       0      --              --
+   grade16-2  2026-12-26  finish       +17.2 ps    0           +13.0 ps    209       0      --              --
+   grade16-3  2026-12-26  route        +2.6 ps     0           +10.1 ps    --        0      --              --
+   grade16-4  2026-12-26  finish       +17.3 ps    0           +24.9 ps    38        0      --              --
+   grade16-5  2026-12-26  finish       +32.6 ps    0           +26.1 ps    45        0      --              --
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -116,6 +121,12 @@ Gate15-3 had +22.9 ps at SS after extraction. Rel15-1 is the layout of release
 1.5 (commit e7be9bc, run R), the same flow as gate15-3 without the list's
 buffer before the tree. Trial-f4 and trial-m4 are the trial change on rel15-1
 (Engineering change trial on release 1.5).
+
+Grade16-1 to grade16-5 are the layout trials of the 1.25 GHz grade (Sign-off of
+release 1.6, section 2), at 800 ps. Grade16-1 and grade16-3 give the flow's
+slacks at global route; the others give sign-off's setup and hold at SS, and
+the overflow of the global route before detailed routing, which left no
+violation. Grade16-5 is the layout of release 1.6 (rel16-1).
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),

@@ -160,3 +160,40 @@ plan:
 * The area that the fixes need must be named (J1); the 1.175 GHz grade is signed
   off by a timing run of its own (J8); the SLVT share is checked on every layout
   (J9).
+
+2. Attempts
+===========
+
+Each attempt is a row of the run table (grade16-1 to grade16-5). Slacks at
+placement, after the tree and at global route are the flow's own estimates at
+SS; sign-off figures are from ``signoff run --only timing`` on the finished
+layout (setup at SS, hold at SS, TT and FF).
+
+* grade16-1. Release 1.5's flow with the SDC at 800 ps: -8.0 ps at placement,
+  -50.0 ps (TNS -10.6 ns) after the tree and -19.5 ps (TNS -0.9 ns) at global
+  route, with the flow's repair at 0 ps on LVT cells only. Placed at 75.2%.
+  Stopped at routing.
+* grade16-2. SLVT freed for setup repair alone: +13.3 ps at placement, +2.0 ps
+  after the tree (16,046 cells swapped to SLVT there) and +15.9 ps at global
+  route. Sign-off: setup +17.2 ps at SS, no group under its aim (input ports
+  +20 ps or more), hold +13.0 ps at SS, +3.0 ps at TT and -4.7 ps at FF on
+  scan_in[6], where the routed timing ECO, from one extraction read into both
+  corners, had seen +4.7 ps and mended nothing. The same layout at 851 ps:
+  setup +68.2 ps at SS. Placed at 75.3%, over the limit.
+* grade16-3. grade16-2 with power recovery after setup repair at placement, to
+  give back area: it changed no cell (75.3%), and the run ended with +2.6 ps at
+  global route. Dropped.
+* grade16-4. grade16-2 with synthesis at high effort: 106,256 cells and 39,863.4
+  um2 (9.5% SLVT), against 108,095 and 40,035.9 um2 (11.9%). Placed at 75.0%
+  (21,327.5 um2 of cells, 14.4 um2 under the limit), -13.3 ps at placement,
+  +0.8 ps after the tree, +6.5 ps at global route. Sign-off: setup +17.3 ps at
+  SS, hold +24.9, +13.3 and +9.6 ps.
+* grade16-5. grade16-4 with setup repair aiming at +10 ps after the tree and at
+  global route, and the routed timing ECO at +10 ps of setup and hold: +2.9 ps
+  after the tree, +23.4 ps at global route; the ECO saw setup +26.9 ps and hold
+  +8.5 ps, added 654 hold cells and ended at +12.2 ps of hold. Sign-off: setup
+  +32.6 ps at SS, hold +26.1, +15.7 and +11.0 ps; SLVT 15.78% of cells (make
+  report-cells). This is the release layout (rel16-1).
+
+The SRAM clocks kept release 1.5's feeds: no useful skew was needed once SLVT
+was free, and none was set (Design review, row J7). No RTL changed.
