@@ -128,12 +128,14 @@ TIMING_GROUPS_PERIOD ?= 800
 TIMING_GROUPS_CORNER ?= SS
 TIMING_GROUPS_DIR    ?= $(BUILD)/timing_groups_$(TIMING_GROUPS_PERIOD)
 TIMING_GROUPS_CASE   := tests/cases/timing_groups_bad
+# Endpoints are listed up to this slack (ps), so that each group's worst shows
+TIMING_GROUPS_SLACK  ?= 60
 
 timing-groups:
 	mkdir -p $(TIMING_GROUPS_DIR)
 	CORNER=$(TIMING_GROUPS_CORNER) NETLIST=$(TIMING_GROUPS_FROM)/layout/final.v \
 	    SPEF=$(TIMING_GROUPS_FROM)/parasitics/$(TIMING_GROUPS_CORNER).spef \
-	    SDC=constraints/tx_sched_func.sdc OUT=$(TIMING_GROUPS_DIR) SLACK_MAX=20 \
+	    SDC=constraints/tx_sched_func.sdc OUT=$(TIMING_GROUPS_DIR) SLACK_MAX=$(TIMING_GROUPS_SLACK) \
 	    CORE_CLK_PERIOD=$(TIMING_GROUPS_PERIOD) \
 	    sta -no_splash -exit scripts/timing_groups.tcl > $(TIMING_GROUPS_DIR)/sta.log 2>&1
 	python3 scripts/timing_groups.py $(TIMING_GROUPS_DIR)/endpoints.tsv --paths $(TIMING_GROUPS_DIR)/worst.rpt \

@@ -14,8 +14,8 @@ when its setup is empty, and when its setup is refused. An AXI4-Lite slave holds
 the chunk size, status and event counters.
 
 The block holds up to 4,096 messages, each named by a 12-bit message ID. The data
-lanes run on core_clk at 1.175 GHz. The registers run on axi_clk at 587.5 MHz,
-which is core_clk divided by two, with every rising edge of axi_clk aligned with a
+lanes run on core_clk at 1.25 GHz (1.175 GHz in the earlier grade). The registers
+run on axi_clk at 625 MHz (587.5 MHz), which is core_clk divided by two, with every rising edge of axi_clk aligned with a
 rising edge of core_clk. The parameter RANK_ENTRIES (32 in this design, legal 32 to
 160) sets how many eligible messages are ranked exactly. It changes no rule and no
 rate in this document.

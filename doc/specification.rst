@@ -12,9 +12,10 @@ issues one descriptor a cycle for the eligible message with the fewest remaining
 bytes. A message may send up to the larger of its granted offset and its first
 window, and never past its length. Its rank key is its remaining bytes.
 
-The block is one flat ASAP7 block. It runs at 1.175 GHz (0.851 ns) at the SS corner,
-0.63 V and 100 C, and holds 32 SRAM macros and 106,521 synthesized cells with a
-ranked list of 32 entries (release 1.3). The plan's figure was 80,000 cells
+The block is one flat ASAP7 block. It runs at 1.25 GHz (0.800 ns) at the SS corner,
+0.63 V and 100 C, from release 1.6, and at 1.175 GHz (0.851 ns) in the earlier
+grade (section 9.1). It holds 32 SRAM macros and 106,224 synthesized cells with a
+ranked list of 32 entries (release 1.6). The plan's figure was 80,000 cells
 (section 9.6), release 1.1 had 130,576 and release 1.2 104,353.
 Everything seen at its ports and registers is given in the Interface specification.
 This document describes how the block meets it.
@@ -43,7 +44,7 @@ Item              Name
 ================  ==============================================================
 Top module        tx_sched
 Sizing parameter  RANK_ENTRIES, 32 in tx_sched, legal 32 to 160
-Clocks            core_clk (0.851 ns), axi_clk (1.702 ns, core_clk divided by 2)
+Clocks            core_clk (0.800 ns, or 0.851 ns), axi_clk (core_clk divided by 2)
 Resets            core_rst_n, axi_rst_n, active low, synchronous to their clocks
 Modes             func, shift (scan shift, both clock pins at 100 MHz)
 Port prefixes     grant0\_, grant1\_, setup\_, cmpl\_, desc\_, s_axi\_, scan\_

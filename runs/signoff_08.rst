@@ -197,3 +197,111 @@ layout (setup at SS, hold at SS, TT and FF).
 
 The SRAM clocks kept release 1.5's feeds: no useful skew was needed once SLVT
 was free, and none was set (Design review, row J7). No RTL changed.
+
+3. Setup by group, before and after
+===================================
+
+``make timing-groups`` on run R of release 1.5 and run R of release 1.6, at
+the slow corner, lists every endpoint under +60 ps; the table gives each
+group's worst slack and its failing endpoints ("over 60" where none is listed).
+At 851 ps the release 1.6 layout's worst setup endpoint has +83.6 ps.
+
+=================================  ==============  ==============  ==============  ==============
+Group                              1.5 at 851 ps   1.5 at 800 ps   1.6 at 800 ps   1.6 at 851 ps
+=================================  ==============  ==============  ==============  ==============
+Input ports                        +42.8           -8.2 (11)       +47.9           over 60
+Output ports                       over 60         over 60         over 60         over 60
+AXI                                over 60         over 60         over 60         over 60
+SRAM inputs and gate enables       +37.7           -13.3 (8)       +52.2           over 60
+Clock gate enables                 +38.1           -12.9 (3)       +54.7           over 60
+SRAM read                          +22.0           -29.0 (237)     +32.6           over 60
+List insert and head update        +52.6           +1.6            +44.2           over 60
+Bank update                        +49.9           -1.1 (1)        over 60         over 60
+Stations and row merges            over 60         +22.9           +59.1           over 60
+Other units                        +27.6           -23.4 (3)       +52.9           over 60
+=================================  ==============  ==============  ==============  ==============
+
+What each fix gave, group by group, from the attempts of section 2:
+
+* SRAM read, clock gate enables, bank update. SLVT in setup repair (grade16-2)
+  took the SRAM read from -29.0 to +17.2 ps at sign-off on the same flow; the
+  margin of +10 ps after the tree and at global route (grade16-5) took it to
+  +32.6 ps. The logic after the SRAM's read now takes 449 to 484 ps on the 20
+  worst paths, against 504 to 559 ps; the SRAM's clock still comes 1 to 37 ps
+  after the capture registers'.
+* SRAM inputs and gate enables, other units, list. The same two steps; the
+  setup skid's path of -23.4 ps in release 1.5, whose hold cells the setup_data
+  input shares, has +52.9 ps or more.
+* Input ports. -8.2 to +47.9 ps, with their hold cells kept (Design review,
+  row J2): hold cells on the setup and grant skid registers fell from 394 and
+  244 to 262 and 172.
+* Area. Synthesis at high effort (grade16-4) brought the placed cells back to
+  75.0% of the core; repair with SLVT adds no area at placement, where the
+  limit is judged.
+
+4. Hold cells, SLVT and leakage
+===============================
+
+Hold cells by the register pin that they feed (make hold-groups on each
+release's final netlist). The 654 cells that the timing ECO added at its hold
+aim of +10 ps are most of the rise, on the scan inputs of the bank registers
+and on data inputs near the faster SLVT paths.
+
+======================================  =======  =======
+Endpoints                               1.5      1.6
+======================================  =======  =======
+SRAM write data and address             563      681
+Clock gate enables                      1        0
+List entries, scan inputs               50       80
+List entries, data inputs               86       107
+Setup skid registers                    394      262
+Grant skid registers                    244      172
+Bank registers, scan inputs             578      930
+Bank registers, data inputs             127      418
+South row merge                         4        21
+North row merge                         5        101
+Other registers, scan inputs            69       89
+Other registers, data inputs            328      417
+No register reached                     0        23
+Total                                   2,449    3,301
+======================================  =======  =======
+
+SLVT cells rose from 2,743 (2.14% of cells, make report-cells) to 19,896
+(15.78%), within the specification's 25%. The leakage of the block rose from
+4.350 to 4.527 mW at TT, of which the SRAMs' 4.125 mW is unchanged, so the
+standard cells went from 0.225 to 0.402 mW (make power-report on runs R).
+
+5. Power
+========
+
+The workload at TT draws 155.2 mW at 1.25 GHz (run R), against 152.1 mW of
+release 1.5 at 1.175 GHz and the goal of 180 mW. The dynamic part follows the
+frequency; the SRAMs' stated 96.0 mW does not.
+
+=================================  =========  =========
+Unit (mW)                          1.5        1.6
+=================================  =========  =========
+SRAMs, as annotated                24.071     25.357
+SRAMs, stated                      96.000     96.000
+Banks, registers and clock gates   4.524      4.822
+Banks, logic                       3.597      3.908
+Ranked list                        5.836      6.182
+Clock tree                         8.840      8.762
+Stations                           4.732      5.197
+Hold cells                         0.317      0.328
+Leakage, all cells and SRAMs       4.350      4.527
+Total                              152.091    155.210
+=================================  =========  =========
+
+6. Clock skew
+=============
+
+core_clk's skew at SS is 31.0 ps in run R, 1.0 ps over the aim of 30 ps
+(release 1.5: 26.3 ps), with a latency of 342.5 ps and a port register skew of
+12.9 ps against the limit of 40.0 ps. The tree's settings are release 1.5's.
+At SS the latest registers (late arrival, from the final database and its
+extraction) are now the deferred and setup slot registers of banks 2 and 4,
+behind their slots' clock gates, up to 381.3 ps, where release 1.5's were the
+slots of banks 3, 12 and 4, up to 375.1 ps; the earliest are unchanged (349.8
+against 348.5 ps at the first percentile). The skew was not mended: it is
+listed.
