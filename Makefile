@@ -78,8 +78,7 @@ signoff: finish
 	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS) || release=fail; \
 	echo "signoff: release run $$release" > $(BUILD)/signoff_release_verdict.txt
 	signoff run $(CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_record
-	@grade=pass; signoff run $(CONFIG) -D core_clk_period=851 --only timing -j $(SIGNOFF_THREADS) \
-	    --out $(BUILD)/signoff/tx_sched_851 || grade=fail; \
+	@grade=pass; $(MAKE) --no-print-directory grade-851 || grade=fail; \
 	echo "signoff: timing of the 1.175 GHz grade $$grade" >> $(BUILD)/signoff_release_verdict.txt
 	$(MAKE) --no-print-directory timing-groups
 	$(MAKE) --no-print-directory report-cells
@@ -99,6 +98,26 @@ signoff: finish
 	@cat $(BUILD)/signoff_release_verdict.txt
 	@! grep -q 'fail$$' $(BUILD)/signoff_release_verdict.txt
 	@echo "signoff: sign-off runs and own checks passed"
+
+# The 1.175 GHz grade: the same layout timed at 851 ps, against a copy of
+# design.json whose clocks state that grade, since the design's own target is
+# the 1.25 GHz grade's.
+GRADE_851_DESIGN := $(BUILD)/design_851.json
+
+grade-851:
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py design.json 0.851 > $(GRADE_851_DESIGN)
+	signoff run $(CONFIG) -D core_clk_period=851 -D design_file=$(GRADE_851_DESIGN) --only timing \
+	    -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_851
+
+# A design file with core_clk alone must be refused.
+selftest-grade-design:
+	@mkdir -p $(BUILD)
+	! python3 scripts/grade_design.py tests/cases/grade_design_bad/one_clock.json 0.851 \
+	    > $(BUILD)/selftest_grade_design.log 2>&1
+	grep -F 'grade_design: FAIL tests/cases/grade_design_bad/one_clock.json has clocks' $(BUILD)/selftest_grade_design.log
+
+.PHONY: grade-851 selftest-grade-design
 
 # The ten worst setup and hold paths at each corner, from the netlist and the
 # parasitics that the last sign-off run exported.
@@ -246,7 +265,8 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-hold-reports selftest-proof-sweep selftest-worst-paths selftest-eco \
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
              selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
-             selftest-power-report selftest-hold-groups selftest-trace-compare selftest-timing-groups
+             selftest-power-report selftest-hold-groups selftest-trace-compare selftest-timing-groups \
+             selftest-grade-design
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log

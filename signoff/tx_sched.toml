@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/tx_sched.limits.toml"
-design  = "design.json"
+design  = "$design_file"
 patience = 3
 
 # ---------------------------------------------------------------- files
@@ -13,10 +13,12 @@ def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
 # ---------------------------------------------------------------- grade
-# core_clk's period in ps. The default is the 1.25 GHz grade; the 1.175 GHz
-# grade is timed with -D core_clk_period=851.
+# core_clk's period in ps and the design file. The defaults are the 1.25 GHz
+# grade; the 1.175 GHz grade is timed with -D core_clk_period=851 and a design
+# file whose clocks state it (make grade-851).
 [vars]
 core_clk_period = "800"
+design_file     = "design.json"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
