@@ -496,9 +496,9 @@ J1     The fixes had no named area. Release    high         Synthesis builds at 
 J2     Most misses outside the SRAM read came  high         No hold cell was trimmed by hand. With  make timing-groups on the release run
        from hold cells, not logic: 49 of the                SLVT in setup repair the input ports    (input ports at +20 ps or more),
        52 input endpoints under +20 ps carry                reached +20 ps or more at SS in every   sign-off hold at every corner, make
-       delay cells from hold repair, with 45                trial from t16b on, with their hold     hold-groups before and after
-       to 57 ps of hold slack at FF                         cells kept; the sign-off run times
-       (setup_data[18] to the setup skid at                 hold at SS, TT and FF, where the
+       delay cells from hold repair, with 45                trial from grade16-2 on, with their     hold-groups before and after
+       to 57 ps of hold slack at FF                         hold cells kept; the sign-off run
+       (setup_data[18] to the setup skid at                 times hold at SS, TT and FF, where the
        -8.2 ps with 174.9 ps of delay cells                 clock's derates ask more of port
        and 79.3 ps of logic).                               inputs than at FF alone.
 J3     The planned gains did not reach the     high         Repair after the tree and on global     Sign-off setup at SS of +10 ps or more
@@ -533,10 +533,13 @@ J7     Useful skew on an SRAM clock is         medium       No useful skew was s
        clock also takes slack from its gate
        enable (+22.8 ps at 800 ps).
 J8     With design.json at 0.8 ns, a whole     low          The 1.175 GHz grade is signed off by    That run on the release layout, with
-       sign-off run at 851 ps would run the                 the timing group alone (--only timing   setup and hold by corner beside the
-       bench and the power workload at 0.8 ns               with -D core_clk_period=851 and its     800 ps figures
-       against an 851 ps SDC.                               own --out); the integration notes say
-                                                            so.
+       sign-off run at 851 ps would run the                 the timing group alone, with its own    setup and hold by corner beside the
+       bench and the power workload at 0.8 ns               --out and a copy of design.json whose   800 ps figures
+       against an 851 ps SDC.                               clocks state that grade (make
+                                                            grade-851): with design.json's 0.8 ns,
+                                                            the sdc check failed the design's
+                                                            target at 851 ps and nothing else. The
+                                                            integration notes say so.
 J9     The SLVT share was not guarded on the   low          make report-cells-route judges the      make report-cells-route in CI; make
        way: repair_setup has no cap, and                    SLVT share (at most 25% of cells) on    selftest-layout-reports, whose
        synthesis alone gives 9.5 to 11.9% at                the routed database in CI; make         database with 80% SLVT cells fails

@@ -54,10 +54,10 @@ Grade      Clocks                          Signed off by
 =========  ==============================  =====================================================
 1.25 GHz   core_clk 0.800 ns, axi_clk      the whole sign-off run (``make signoff``), from
            1.600 ns                        release 1.6 on
-1.175 GHz  core_clk 0.851 ns, axi_clk      the timing group at 851 ps (``signoff run
-           1.702 ns                        signoff/tx_sched.toml -D core_clk_period=851 --only
-                                           timing``) on the same layout; releases 1.0 to 1.5
-                                           were signed off at this grade alone
+1.175 GHz  core_clk 0.851 ns, axi_clk      the timing group at 851 ps on the same layout
+           1.702 ns                        (``make grade-851``, against a copy of design.json
+                                           with this grade's clocks); releases 1.0 to 1.5 were
+                                           signed off at this grade alone
 =========  ==============================  =====================================================
 
 The functional constraints take core_clk's period from CORE_CLK_PERIOD (in ps, 800

@@ -136,9 +136,9 @@ check-floorplan), over the 75% limit. The area must come from synthesis or from
 repair's choice of cells, not from the die.
 
 The plan can reach 800 ps if the SLVT repair holds to sign-off: with it, trial
-t16b reached +13.3 ps at placement (ideal clocks), +2.0 ps after the tree and +15.9
+grade16-2 reached +13.3 ps at placement (ideal clocks), +2.0 ps after the tree and +15.9
 ps at global route by the flow's own estimates, against -8.0, -50.0 and -19.5 ps
-for the release 1.5 flow at 800 ps (trial t16a).
+for the release 1.5 flow at 800 ps (trial grade16-1).
 
 1.4 Review
 ----------
