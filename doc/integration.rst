@@ -146,14 +146,15 @@ register, and every input goes to a register at its pin or, for the incoming
 readies, to the load enable of the output queue at the pins. The budgets therefore
 cover the wires and logic outside the block alone.
 
-Hold is closest at the fast corner (FF). At sign-off of release 1.5 (run R of its
-record) the worst hold slack is +9.2 ps, inside the block from bank 7's write-back
-queue to bank 6's sweep counter, with the 8 ps hold uncertainty of section 3
-already counted, and the worst input, s_axi_wdata[25], has +12.7 ps in OpenSTA on
-that run's netlist and parasitics (release 1.4: +9.5 ps on s_axi_wdata[21] and
-inside the block; release 1.3: +4.1 ps on s_axi_wdata[29] and +9.4 ps inside the
-block). A chip that times the block flat can read hold inside it 4 to 6 ps worse
-than the block's own run, which leaves 3.2 to 5.2 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
+Hold is closest at the fast corner (FF), and it does not depend on the grade. At
+sign-off of release 1.6 (run R of its record) the worst hold slack is +11.0 ps, with
+the 8 ps hold uncertainty of section 3 already counted. OpenSTA on that run's
+netlist and parasitics reads the worst input, setup_data[73], at +10.5 ps, and the
+worst path inside the block, from setup_ready to the setup skid's count, at +11.6
+ps (release 1.5: +9.2 ps inside the block and +12.7 ps on s_axi_wdata[25]; release
+1.4: +9.5 ps on s_axi_wdata[21] and inside the block). A chip that times the block
+flat can read hold inside it 4 to 6 ps worse than the block's own run, which leaves
+5.6 to 7.6 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
 of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
 and nets). A margin that the chip adds for its own sake comes out of those few ps,
 and a chip that needs more must have the block's hold mended by a timing ECO.
@@ -255,7 +256,7 @@ tx_sched.gds           The merged GDS that sign-off reads. The SRAM cell is empt
 tx_sched.lef           The router's abstract: pins on their layers and edges, obstructions
                        over M1 to M7, and the M7 supply straps as the VDD and VSS pins.
 tx_sched_SS.lib,       Timing models of the functional mode at SS, TT and FF, written from
-tx_sched_TT.lib,       the functional constraints without their driving cell. Paths
+tx_sched_TT.lib,       the functional constraints at 0.800 ns, without their driving cell. Paths
 tx_sched_FF.lib        through an SRAM rest on its typical view (section 9).
 tx_sched.v             The final netlist, with scan ports and cells as routed.
 tx_sched.spef          The extracted parasitics. The platform has one set of RC rules, so
@@ -263,8 +264,8 @@ tx_sched.spef          The extracted parasitics. The platform has one set of RC 
 sdc/                   The functional and shift constraints as sign-off read them.
 =====================  ==================================================================
 
-The block's static drop is 1.36% of the supply at the workload (run E of the
-sign-off record), against the 3% limit that the chip shares with it. The
+The block's static drop is 0.87% of the supply at the workload at 1.25 GHz (run R
+of release 1.6), against the 3% limit that the chip shares with it. The
 chip's grid above M7 and its bumps add their own drop to that.
 
 11 Engineering changes

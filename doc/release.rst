@@ -2,10 +2,176 @@
 Releases
 ========
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Release
+-----------
+
+Release 1.6 of tx_sched is commit 7b981ce, a 1.25 GHz speed grade of release
+1.5: core_clk at 0.800 ns and axi_clk at 1.600 ns, in the same 629-row die,
+with the same RTL, so the same interface, register map, resets, VERSION
+0x54580101, 11-cycle latency and port behaviour, cycle for cycle. Its layout
+also meets the 1.175 GHz grade of the earlier releases. Its figures were
+recorded first by a whole sign-off run with ``--record`` on the final layout
+(run R, SIGNOFF PASS). A clean checkout of commit 7b981ce, beside the locked
+limits, with an empty build folder then ran ``make signoff`` in 154
+minutes: it built the layout with the same final DEF (bd8890d6...), ran the
+sign-off command with the release bars (run S) and with ``--record`` (run T),
+timed the layout at 851 ps (run U), then ran the project's own checks, two
+more DRC draws, the worst paths, setup by path group, the cell, power and hold
+cell reports and the full rate run with the port trace against release 1.4.
+The runs ended as below.
+
+::
+
+   run S (make signoff --release, clean clone of 7b981ce beside the locked limits)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 129 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 668 s
+   PASS  slack        36 of 36 items passed, 788 s
+   PASS  rtl          7 of 7 items passed, 1460 s
+     note: not a full proof: 16 of 101354 compare points rest on 20000 random cycles
+   PASS  gatesim      22 of 22 items passed, 1707 s
+   PASS  power        4 of 4 items passed, 1991 s
+   PASS  clocks       16 of 16 items passed, 2420 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  mutants      2 of 2 items passed, 2631 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The rest of the release run::
+
+   run T (signoff run --record, same build): SIGNOFF PASS tx_sched: 28 passed, same figures
+   SCAN SHIFT PASS (16 chains)
+   RESET XCHECK PASS: cycles -4 to 799
+   report_clocks: PASS slow corner / fast corner, at 800 ps and at 851 ps, every clock has sinks
+   bus_plan: PASS 43 buses over 200 um, M6 over each row within 75% of its free tracks
+   handoff: views in build/handoff (Liberty at 0.800 ns), checked; a LEF with a renamed pin was rejected
+   drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
+   worst paths: written for SS, TT and FF
+   timing groups: no group under its aim at 800 ps, worst +32.6 ps (SRAM read)
+   report_cells: PASS SLVT share 15.78% of cells, at most 25%
+   power_report: PASS 155.210 mW, within 0.1 mW of power_mw
+   hold groups: 3,301 hold cells
+   trace-compare-full: PASS, 22 runs, 45,302,387 edges, every output port equal
+     to release 1.4's; 800 spread windows with no hold or gap, 1 of 800
+     random-ID windows held a lane (at most 5 allowed), named windows 5 of 5,
+     one-chunk with spread IDs, mixed one-chunk, bursts and reuse pass;
+     one-chunk with random IDs listed
+   signoff: release run pass, full rate run with the port trace pass
+   signoff: timing of the 1.175 GHz grade fail (the step's first form, stopped;
+     make grade-851 replaced it, run U, all eight timing checks passed)
+
+make signoff therefore ended with an error on that one step, after 154 minutes.
+
+The release is signed off at 1.25 GHz, and its layout meets the 1.175 GHz grade
+too (run U; Sign-off of release 1.6, section 7). Its ports equal release 1.4's at
+every edge of every bench and rate run, as release 1.5's did, so the rate
+figures stand, random-ID rows as a listed limit in signoff/pending
+(random_id_windows). The power goal of 180 mW holds at 155.2 mW, an estimate
+that keeps the SRAMs' stated access power in (runs/signoff_08.rst). The ECO
+stages ran the trial change on the release 1.6 base (runs/eco_06.rst).
+
+1.2 Changes
+-----------
+
+* **Speed grade.** The functional constraints take core_clk's period from
+  one variable, 800 ps by default; axi_clk and every port budget follow. The
+  outside port budgets keep their picoseconds, so each inside budget lost
+  51 ps (Specification, sections 7.1 and 9). A goal of period_ns at most
+  0.800 stands beside the locked 0.851 ns.
+* **Setup repair with SLVT.** The layout's setup repair may swap cells to
+  SLVT; design repair, hold repair and the clock tree keep to LVT. The SLVT
+  share rose from 2.14% to 15.78% of cells, and the standard cells' leakage
+  from 0.225 to 0.402 mW.
+* **Repair margins.** Repair after the tree and on global routes aims at
+  +10 ps of setup, and the routed timing ECO at +10 ps of setup and hold; the
+  ECO added 654 hold cells.
+* **Synthesis at high effort**, which kept the placed cells at 75.0% of the
+  core.
+* **Checks.** make timing-groups sorts setup by path group; make grade-851
+  times the 1.175 GHz grade; CI judges the SLVT share on the routed database.
+* **Review.** Rows J1 to J9 of the Design review, each with its run.
+
+1.3 Figures
+-----------
+
+The table below compares the seven releases. Figures of release 1.6 come from
+runs R and S at 0.800 ns, those of release 1.5 from runs R and S, those of release 1.4 from runs R, S and U, those of release 1.3 from runs O, P and Q, those of release
+1.2 from runs M and N, those of release 1.1 from runs H and I and those of
+release 1.0 from runs E and G, unless a row names a make target. Releases 1.0
+to 1.5 were timed at 0.851 ns. Power and IR drop rest on the SRAM's stated
+power, and paths through an SRAM on its typical view, so they are estimates.
+
+=================================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+Figure                             Release 1.0          Release 1.1          Release 1.2          Release 1.3          Release 1.4          Release 1.5                             Release 1.6
+=================================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+Clock period, core_clk             0.851 ns             0.851 ns             0.851 ns             0.851 ns             0.851 ns             0.851 ns             0.800 ns
+Die (um)                           365.58 x 182.79      365.58 x 182.79      346.68 x 173.34      348.30 x 174.15      348.30 x 174.15      348.30 x 174.15                         348.30 x 174.15
+Die area (um2)                     66,824.4             66,824.4             60,093.5             60,656.4             60,656.4             60,656.4                                60,656.4
+Core area (um2)                    64,474.1             64,474.1             57,865.7             58,418.1             58,418.1             58,418.1                                58,418.1
+Flops                              36,283               36,284 (1)           31,724               32,916               32,916               32,916                                  32,916
+Synthesized cells (with SRAMs)     130,576              130,576              104,353              106,972              106,891              107,395                                 106,224
+Cells after layout                 152,609              153,451              124,394              126,449              126,746              128,002                                 126,100
+Cell area after layout (um2)       25,712.2             25,851.5             21,706.7             22,132.2             22,153.0             22,350.8                                22,226.1
+Utilization, placed / routed       73.7% / 74.7%        73.4% / 74.95%       74.8% / 76.35%       74.9% / 76.35%       74.9% / 76.78%       75.0% / 77.11%                          75.0% / 76.90%
+Setup slack SS / TT / FF (ps)      +11.8/+117.0/+170.7  +10.7/+120.6/+175.9  +23.0/+125.0/+178.3  +3.3/+110.1/+168.0   +16.1/+128.0/+181.9  +22.0/+146.6/+198.3                     +32.6/+123.1/+162.0
+Hold slack SS / TT / FF (ps)       +26.0/+15.0/+6.7     +23.6/+13.8/+6.7     +27.9/+15.3/+9.1     +24.8/+13.3/+4.1     +22.0/+16.2/+9.5     +21.6/+16.0/+9.2                        +26.1/+15.7/+11.0
+Power, workload at TT              237.6 mW             236.4 mW             234.4 mW             235.5 mW             241.1 mW             152.1 mW                                155.2 mW
+Static IR drop, worst rail         1.36%                1.36%                1.37%                1.37%                1.37%                0.86%                                   0.87%
+Clock skew, core_clk               37.3 ps              42.8 ps              27.8 ps              60.3 ps              36.5 ps              26.3 ps                                 31.0 ps
+SLVT share of cells                1.28%                1.28%                2.67%                2.32%                2.77%                2.14%                                   15.78%
+Hold cells (on scan hops)          2,419 (818)          2,398 (642)          2,461 (644)          2,147 (671)          2,807 (735)          2,449 (691)                             3,301 (1,103)
+Spare cells                        none                 1,458, 26 used       1,152 (64 groups)    1,152 (64 groups)    1,152 (64 groups)    1,152 (64 groups)                       1,152 (64 groups)
+Rate windows missed of 1,600       not run              9 (2)                12 (3)               1 (3)                1 (3)                1 (3)                                   1 (3)
+=================================  ===================  ===================  ===================  ===================  ===================  ===================  ===================
+
+(1) The 36,283 registers of release 1.0 and the spare flop that holds
+grant_held.
+
+(2) Seeds 1 to 40 and 41 to 200 run apart (runs/workload_02.rst).
+
+(3) Seeds 1 to 200 in one run for each size and workload, as for release 1.3
+(runs/rate_01.rst). Run apart as for release 1.1, release 1.2 also missed 9.
+
+Cells, cell area, utilization, SLVT share, hold cells and spares come from
+make area-report, make check-floorplan, make report-cells and make
+report-hold-cells on each release's final layout. The synthesized cells of
+release 1.1 are those of its base, which is release 1.0's RTL.
+
+1.4 Open items
+--------------
+
+* core_clk's skew at SS is 31.0 ps, 1.0 ps over the aim of 30 ps; the latest
+  registers are the deferred and setup slots of banks 2 and 4 behind their
+  slots' clock gates.
+* Hold cells rose from 2,449 to 3,301, 654 of them from the routed timing
+  ECO's hold aim of +10 ps.
+* 16 register bits rest on random cycles in the rtl check (8 in release 1.5);
+  the equivalence check proves the netlists in full.
+* The first form of make signoff's step for the 1.175 GHz grade timed the
+  layout against design.json's 0.800 ns target and failed on it; make
+  grade-851, committed after the release commit, passed on the same layout
+  (run U).
+* The open items of release 1.5 that remain: the list's clock gates are not
+  kept on one branch, the random-ID rates are characterized, not promised,
+  the chain's figure is a lower bound, empty and busy completions among
+  one-chunk messages cost the descriptor lane up to one cycle each, power and
+  IR drop are estimates, the GDS has no SRAM layout, the SRAM has a typical
+  timing view only, the DRC check samples some windows of the die and LVS
+  extracts no devices, M1 cannot be frozen by a metal-only change, the timing
+  ECO mends setup only in part, and the functional ECO finds its changes by
+  random simulation.
+
+
+
+2 Release 1.5
+=============
+
+2.1 Release
 -----------
 
 Release 1.5 of tx_sched is commit e7be9bc. It keeps the interface, register
@@ -65,7 +231,7 @@ holds at 152.1 mW, an estimate that keeps the SRAMs' stated access power in
 (runs/signoff_07.rst). The ECO stages ran the trial change on the release 1.5
 base (runs/eco_05.rst).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * **SRAM clock gates.** Each SRAM is clocked through its own gate inside
@@ -88,7 +254,7 @@ base (runs/eco_05.rst).
   configuration.
 * **Review.** Rows I1 to I4 of the Design review, each with its run.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table below compares the six releases. Figures of release 1.5 come from
@@ -132,7 +298,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * The list's 32 clock gates are not kept on one branch. Three ways of doing
@@ -149,10 +315,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   setup only in part, and the functional ECO finds its changes by random
   simulation.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 of tx_sched is commit 6b8b90f. It keeps the interface, register
@@ -215,7 +381,7 @@ seeds 401 to 600 held a lane in 5 of their 800 random-ID windows, at the
 chain's 99% bound (runs/signoff_06.rst). The ECO stages ran the trial change on
 the release 1.4 base (runs/eco_04.rst).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * **Rate promise at the requirement's condition.** The Interface
@@ -242,7 +408,7 @@ the release 1.4 base (runs/eco_04.rst).
   section 2).
 * **Review.** Rows H1 to H10 of the Design review, each with its run.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table below compares the five releases. Figures of release 1.4 come from
@@ -286,7 +452,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * With random IDs the rates of section 6.2 are characterized, not promised: a
@@ -305,10 +471,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 of tx_sched is commit 11ef41a. It keeps the interface, register
@@ -368,7 +534,7 @@ and run P's figures, passed the record check and ended in ``SIGNOFF FAIL
 tx_sched (not signed off): 28 passed; failed: goals``, the listed die goal
 alone (runs/signoff_05.rst).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 * **Completions at the transmit unit.** The candidate carries the buffer
@@ -395,7 +561,7 @@ alone (runs/signoff_05.rst).
   data proof with the handle. The ECO stages ran a trial change on the release
   1.3 base (runs/eco_03.rst).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table below compares the four releases. Figures of release 1.3 come from
@@ -439,7 +605,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 * The grant rate of section 6.2 is not met in every window. Section 12 of
@@ -458,10 +624,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of tx_sched is commit 231aefc. It keeps the function, rate,
@@ -506,7 +672,7 @@ ended as below.
    drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
    signoff: sign-off runs and own checks passed
 
-4.2 Changes
+5.2 Changes
 -----------
 
 * **STATUS[3] in the RTL.** The grant_held bit and VERSION 0x54580101 of
@@ -538,7 +704,7 @@ ended as below.
   workload-peaks and make bench-bank are new; the scan trace and the spare
   reach have self-tests (Design review, rows E3, E4 and F1 to F5).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table below compares the three releases. Figures of release 1.2 come
@@ -573,7 +739,7 @@ grant_held.
 Cells, cell area, utilization, SLVT share, hold cells and spares come from
 make area-report and make report-cells on each release's final layout.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 * The rate target is missed in two of the 320 windows of make
@@ -599,7 +765,7 @@ make area-report and make report-cells on each release's final layout.
   functional ECO finds its changes by random simulation.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of tx_sched is commit af62572. It adds STATUS[3] (grant_held) and
@@ -677,10 +843,10 @@ closed: D4 and D5 have tests that fail without their mechanism, D14's
 power-of-two depth is checked in every run, and the spread of the row merge
 stations is explained (Floorplan document, section 12).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
@@ -712,7 +878,7 @@ which runs E and F signed off, and the bus plan was written again from it.
 The eleven-cycle bound passed on the RTL (bench) and on the synthesized and
 routed netlists (gatesim) in this run.
 
-6.2 Figures
+7.2 Figures
 -----------
 
 The main figures of the release run are below.
@@ -736,7 +902,7 @@ Coverage, lines / branches          90%             99.6% / 99.3%
 
 (1) The corrected plan of the Specification, section 2.
 
-6.3 Tools
+7.3 Tools
 ---------
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
@@ -755,7 +921,7 @@ Verilator            5.046
 KLayout              0.30.8
 ===================  ======================
 
-6.4 Views
+7.4 Views
 ---------
 
 ``make handoff`` writes the hand-off views into build/handoff/, and the
@@ -764,7 +930,7 @@ with the SRAM cell empty, the abstract LEF, the Liberty models at SS, TT and
 FF, the final netlist, the SPEF and the constraints of both modes. The views
 are built, not committed.
 
-6.5 Open items
+7.5 Open items
 --------------
 
 * The GDS holds no SRAM layout, and the SRAM has a typical timing view only,
@@ -785,7 +951,7 @@ are built, not committed.
   over much of the band.
 
 
-7 Rebuilding each release
+8 Rebuilding each release
 =========================
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
@@ -795,6 +961,7 @@ clean checkout with an empty build folder, by ``make signoff``:
 ===========  ========  =======================================  =================================
 Release      Commit    Command in a checkout of the commit      Final DEF
 ===========  ========  =======================================  =================================
+1.6          7b981ce   ``make signoff``                         bd8890d6... (run S)
 1.5          e7be9bc   ``make signoff``                         46ca8954... (run S)
 1.4          6b8b90f   ``make signoff``                         c9b745ff... (run S)
 1.3          11ef41a   ``make signoff``                         3e99f529... (run O)

@@ -61,6 +61,7 @@ a figure that the stage does not have yet.
    grade16-3  2026-12-26  route        +2.6 ps     0           +10.1 ps    --        0      --              --
    grade16-4  2026-12-26  finish       +17.3 ps    0           +24.9 ps    38        0      --              --
    grade16-5  2026-12-26  finish       +32.6 ps    0           +26.1 ps    45        0      --              --
+   rel16-1    2026-12-26  finish       +32.6 ps    0           +26.1 ps    45        0      44,924 um2      126,100
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -126,7 +127,9 @@ Grade16-1 to grade16-5 are the layout trials of the 1.25 GHz grade (Sign-off of
 release 1.6, section 2), at 800 ps. Grade16-1 and grade16-3 give the flow's
 slacks at global route; the others give sign-off's setup and hold at SS, and
 the overflow of the global route before detailed routing, which left no
-violation. Grade16-5 is the layout of release 1.6 (rel16-1).
+violation. Rel16-1 is the layout of release 1.6 (commit 7b981ce, runs R, S and
+U), the flow of grade16-5; its area is the flow's last design area with the
+SRAMs.
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
@@ -134,7 +137,8 @@ Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
 Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
 release 1.2 (runs M and N, area-2), Sign-off of release 1.3 (runs O and P,
 rate13-4), Sign-off of release 1.4 (runs R, S and T, rel14-1), and Sign-off of
-release 1.5 (runs R and S, rel15-1). The workload
+release 1.5 (runs R and S, rel15-1), and Sign-off of release 1.6 (runs R, S, T
+and U, rel16-1). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).

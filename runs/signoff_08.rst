@@ -305,3 +305,78 @@ behind their slots' clock gates, up to 381.3 ps, where release 1.5's were the
 slots of banks 3, 12 and 4, up to 375.1 ps; the earliest are unchanged (349.8
 against 348.5 ps at the first percentile). The skew was not mended: it is
 listed.
+
+7. The 1.175 GHz grade
+======================
+
+``make grade-851`` timed the release layout at 851 ps (run U): the timing group
+of the sign-off command with ``-D core_clk_period=851``, against a copy of
+design.json whose clocks state that grade, with its own ``--out``. All eight
+checks of the group passed (SIGNOFF PARTIAL, as any ``--only`` run ends).
+
+==============================  =======================  =======================
+Slack (ps)                      1.25 GHz (run R)         1.175 GHz (run U)
+==============================  =======================  =======================
+Setup, SS / TT / FF             +32.6 / +123.1 / +162.0  +83.6 / +174.1 / +213.0
+Hold, SS / TT / FF              +26.1 / +15.7 / +11.0    +26.1 / +15.7 / +11.0
+==============================  =======================  =======================
+
+The first form of this step in make signoff ran with design.json as it is, whose
+clocks now state 0.800 ns. On the working build it failed the sdc check's two
+target items alone (``target/core_clk: 0.851 ns (at most 0.8), the shortest
+period of any mode, against the design's target_ns``) and passed the rest; in the
+release run of commit 7b981ce that step was stopped, and the release run's
+verdict file records it as failed (section 8).
+
+8. Release run
+==============
+
+Figures were recorded first by run R, ``signoff run --record`` on the working
+build's final layout (final DEF bd8890d6...): ``SIGNOFF PASS tx_sched: 28
+passed``, goals 10 of 10 with the period goal. A clean checkout of commit
+7b981ce, beside the locked limits, with an empty build folder, then ran ``make
+signoff`` in 154 minutes. It built the same final DEF and ran::
+
+   run S (--release)  SIGNOFF PASS tx_sched: 29 passed; lock 3 of 3, goals 10 of 10, record 22 of 22
+   run T (--record)   SIGNOFF PASS tx_sched: 28 passed, the same figures as run R
+   scan shift         SCAN SHIFT PASS, 16 chains
+   reset              RESET XCHECK PASS: cycles -4 to 799
+   clock reports      PASS at the slow and the fast corner, at 800 and at 851 ps
+   bus plan           PASS, 43 buses over 200 um, M6 over each row within 75% of its free tracks
+   hand-off views     written and checked (Liberty at 0.800 ns); a LEF with a renamed pin was rejected
+   drc --seed 2, 3    PASS, 126 of 630 windows each
+   worst paths        written for SS, TT and FF
+   timing groups      no group under its aim at 800 ps, worst +32.6 ps (SRAM read)
+   cells              SLVT share 15.78% of cells, at most 25%
+   power report       155.210 mW, within 0.1 mW of power_mw
+   hold groups        3,301 hold cells
+   rate and trace     trace-compare-full PASS: 22 runs, 45,302,387 edges, every output port
+                      equal to release 1.4's; 800 spread windows with no hold or gap, 1 of
+                      800 random-ID windows held a lane (at most 5), named windows 5 of 5
+
+The release run's verdict file also records its step for the 1.175 GHz grade
+as failed: in its first form that step timed the layout against design.json's
+0.800 ns target, which the working build's run of it showed failing on the two
+target items alone, so it was stopped in the release run. make grade-851
+(commit 3fbca29) replaced it and passed on the same layout (run U, section 7),
+so make signoff of 7b981ce itself ends failed on that step.
+
+The doc/bus_plan.rst of this release was written by make bus-plan-doc from the
+working build, whose final DEF is the release run's.
+
+9. What failed or went unchecked
+================================
+
+* core_clk's skew is 31.0 ps at SS, over the aim of 30 ps (section 6).
+* The first form of make signoff's step for the 1.175 GHz grade (section 8).
+* Useful skew on the SRAM clocks and trimming the hold cells on the port paths
+  were planned as options and not built, since the SLVT repair closed those
+  groups without them.
+* The rtl check leaves 16 register bits to random cycles (8 in release 1.5);
+  the equivalence check proves the netlists in full.
+* The review timed hold at FF alone and ran no simulation; the grade16-2 and
+  grade16-4 trials were timed by the timing group only; the per-bank SRAM
+  figures of section 1.2 for bank 9 came from the endpoint table, which keeps
+  only each endpoint's worst path.
+* CI took 2,265 s on commit 7b981ce beside the release run and other sign-off
+  runs, over the 30-minute aim; it was not timed alone on this release.
