@@ -244,8 +244,9 @@ What each fix gave, group by group, from the attempts of section 2:
 
 Hold cells by the register pin that they feed (make hold-groups on each
 release's final netlist). The 654 cells that the timing ECO added at its hold
-aim of +10 ps are most of the rise, on the scan inputs of the bank registers
-and on data inputs near the faster SLVT paths.
+aim of +10 ps are most of the rise: the hold cell report's script counted 629
+cells on scan hops and 2,018 on functional paths on the routed database, and
+1,103 and 2,198 after the ECO.
 
 ======================================  =======  =======
 Endpoints                               1.5      1.6
