@@ -380,4 +380,5 @@ working build, whose final DEF is the release run's.
   figures of section 1.2 for bank 9 came from the endpoint table, which keeps
   only each endpoint's worst path.
 * CI took 2,265 s on commit 7b981ce beside the release run and other sign-off
-  runs, over the 30-minute aim; it was not timed alone on this release.
+  runs, over the 30-minute aim; alone, on commit dd8d1a1 (records only after
+  7b981ce but for make grade-851), it took 1,721 s.
