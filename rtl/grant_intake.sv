@@ -21,6 +21,10 @@ module grant_intake
   // credits from the banks
   input  logic [NUM_BANKS-1:0] credit_return,
 
+  // setups held in the setup skid buffer since an earlier edge
+  input  logic        setup_wait_valid [2],
+  input  logic [ID_W-1:0] setup_wait_id [2],
+
   // row stations
   output logic        north_valid [2],
   output logic        south_valid [2],
@@ -98,18 +102,47 @@ module grant_intake
     end
   end
 
+  // ---------------------------------------------------------------- setup order
+  // A grant waits while a setup of its ID that transferred at an earlier edge
+  // is still in the setup skid buffer. Once that setup is on the setup bus it
+  // reaches its bank's setup queue no later than the grant reaches the grant
+  // queue, and the bank applies it first.
+  logic head_ready [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      head_ready[lane] = skid_count[lane] != 2'd0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (setup_wait_valid[slot] && setup_wait_id[slot] == {skid[lane][0].index, skid[lane][0].bank}) begin
+          head_ready[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- bank credits
-  // Lane 1 may follow lane 0 into the same bank when two credits are left.
+  // Both lanes enter one bank at one edge when two credits are left, lane 0
+  // first. With one credit left the lanes take it in turn.
   logic [CREDIT_W-1:0] credit [NUM_BANKS];
   logic [BANK_W-1:0]   head_bank [2];
-  logic [CREDIT_W-1:0] lane1_need;
+  logic                contested;
+  logic                lane1_turn;
 
   always_comb begin
     head_bank[0] = skid[0][0].bank;
     head_bank[1] = skid[1][0].bank;
-    lane_go[0]   = skid_count[0] != 2'd0 && credit[head_bank[0]] != '0;
-    lane1_need   = (lane_go[0] && head_bank[0] == head_bank[1]) ? CREDIT_W'(2) : CREDIT_W'(1);
-    lane_go[1]   = skid_count[1] != 2'd0 && credit[head_bank[1]] >= lane1_need;
+    contested    = head_ready[0] && head_ready[1] && head_bank[0] == head_bank[1]
+                   && credit[head_bank[0]] == CREDIT_W'(1);
+    lane_go[0]   = head_ready[0] && credit[head_bank[0]] != '0 && !(contested && lane1_turn);
+    lane_go[1]   = head_ready[1] && credit[head_bank[1]] != '0 && !(contested && !lane1_turn);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane1_turn <= 1'b0;
+    end else if (contested) begin
+      lane1_turn <= !lane1_turn;
+    end
   end
 
   always_ff @(posedge clk) begin

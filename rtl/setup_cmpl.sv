@@ -25,6 +25,10 @@ module setup_cmpl
   input  logic [NUM_BANKS-1:0] setup_credit_return,
   input  logic [NUM_BANKS-1:0] setup_pool_return,
 
+  // setups held since an earlier edge, for the grant intake
+  output logic         setup_wait_valid [2],
+  output logic [ID_W-1:0] setup_wait_id [2],
+
   // bank completions
   input  logic         bank_cmpl_valid [NUM_BANKS],
   input  completion_t  bank_cmpl [NUM_BANKS],
@@ -86,6 +90,28 @@ module setup_cmpl
     end else begin
       skid_count <= skid_count_next;
     end
+  end
+
+  // ---------------------------------------------------------------- held setups
+  // The setups that stay in the skid buffer across an edge, without the one
+  // taken at that edge. Grants that transferred later wait for them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_wait_valid[0] <= 1'b0;
+      setup_wait_valid[1] <= 1'b0;
+    end else begin
+      setup_wait_valid[0] <= skid_count == 2'd2 || (skid_count == 2'd1 && !setup_go);
+      setup_wait_valid[1] <= skid_count == 2'd2 && !setup_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_count == 2'd2 && setup_go) begin
+      setup_wait_id[0] <= {skid[1].index, skid[1].bank};
+    end else begin
+      setup_wait_id[0] <= {skid[0].index, skid[0].bank};
+    end
+    setup_wait_id[1] <= {skid[1].index, skid[1].bank};
   end
 
   // ---------------------------------------------------------------- setup credits

@@ -109,6 +109,8 @@ module tx_sched
   logic                 row_cand_pop [2][ROW_BANKS];
 
   // ---------------------------------------------------------------- grant intake (S1)
+  logic       setup_wait_valid [2];
+  logic [ID_W-1:0] setup_wait_id [2];
   logic       intake_north_valid [2];
   logic       intake_south_valid [2];
   grant_req_t intake_grant [2];
@@ -125,6 +127,8 @@ module tx_sched
     .grant1_ready  (grant1_ready),
     .grant1_data   (grant1_data),
     .credit_return (grant_credit_return),
+    .setup_wait_valid (setup_wait_valid),
+    .setup_wait_id    (setup_wait_id),
     .north_valid   (intake_north_valid),
     .south_valid   (intake_south_valid),
     .lane_grant    (intake_grant)
@@ -191,6 +195,8 @@ module tx_sched
     .bus_setup           (setup_bus),
     .setup_credit_return (setup_credit_return),
     .setup_pool_return   (setup_pool_return),
+    .setup_wait_valid    (setup_wait_valid),
+    .setup_wait_id       (setup_wait_id),
     .bank_cmpl_valid     (bank_cmpl_valid),
     .bank_cmpl           (bank_cmpl),
     .bank_cmpl_pop       (bank_cmpl_pop),
