@@ -84,6 +84,7 @@ signoff: finish
 	$(MAKE) --no-print-directory report-cells
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
 	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory order-tests
 	$(MAKE) --no-print-directory report-clocks
 	$(MAKE) --no-print-directory bus-plan
 	$(MAKE) --no-print-directory handoff
@@ -231,6 +232,7 @@ ci:
 	    else echo "==== $$key: FAIL"; failed="$$failed $$key"; fi; }; \
 	step signoff signoff run $(CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff_ci -j $(THREADS); \
 	step bank_bench $(MAKE) --no-print-directory bench-bank; \
+	step order_tests $(MAKE) --no-print-directory order-tests; \
 	mkdir -p $(BUILD); \
 	{ $(MAKE) --no-print-directory trace-compare > $(BUILD)/ci_trace_compare.log 2>&1 \
 	  && echo 0 > $(BUILD)/ci_trace_compare.rc || echo 1 > $(BUILD)/ci_trace_compare.rc; } & \
@@ -266,7 +268,7 @@ SELFTESTS := selftest-route selftest-layout-timing selftest-floorplan selftest-p
              selftest-eco-reach selftest-area-report selftest-bench-bank selftest-workload-peaks \
              selftest-rate selftest-rate-reuse selftest-rate-model selftest-held-windows selftest-spread-check \
              selftest-power-report selftest-hold-groups selftest-trace-compare selftest-timing-groups \
-             selftest-grade-design
+             selftest-grade-design selftest-order-tests
 
 selftest-route:
 	! scripts/check_route.sh tests/cases/route_bad/4_route.log
