@@ -847,6 +847,130 @@ selftest-spread-check: $(RATE_DIR)/32/tx_sched_tb
         selftest-spread-check
 
 # ============================================================================
+# Grant order after setups and grant lane sharing
+# ============================================================================
+
+# A copy of the testbench with tb/order_tests.svh included before endmodule
+# and its tests added to the case statement, for each list size. Every test
+# runs at every size in poppy, which compiles and runs the copy in a few
+# seconds, with its own log. A run fails without BENCH PASS as its last line,
+# with a BENCH FAIL or another exit than 0, and when it is stopped after
+# ORDER_LIMIT seconds. ORDER_RTL names the RTL files, package first, so that
+# the self-test can take those of another release.
+ORDER_DIR    ?= $(BENCH_DIR)/order
+ORDER_RTL    ?= $(RTL_FILES)
+ORDER_TESTS  := grant_after_setup empty_then_setup new_message_grants lane_share
+ORDER_SIZES  ?= 32 160
+ORDER_SEED   ?= 1
+ORDER_JOBS   ?= 8
+ORDER_LIMIT  ?= 900
+ORDER_RUNS   := $(foreach size,$(ORDER_SIZES),$(foreach test,$(ORDER_TESTS),$(size)_$(test)))
+ORDER_TABLE  := $(ORDER_DIR)/order.txt
+
+$(ORDER_DIR)/%/files.f: $(ORDER_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_sched_tests.svh tb/order_tests.svh
+	mkdir -p $(@D)/tb
+	cp tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tests.svh tb/order_tests.svh $(@D)/tb/
+	awk -v tests="$(ORDER_TESTS)" '/^endmodule/ { last = NR } { line[NR] = $$0 } END { \
+	    count = split(tests, name, " "); \
+	    for (i = 1; i <= NR; i++) { \
+	      if (i == last) print "  `include \"order_tests.svh\""; \
+	      print line[i]; \
+	      if (line[i] ~ /^ *"contention": *test_contention\(\);$$/) \
+	        for (k = 1; k <= count; k++) printf "      %-21s test_%s();\n", "\"" name[k] "\":", name[k]; } }' \
+	  tb/tx_sched_tb.sv > $(@D)/tb/tx_sched_tb.sv
+	grep -q '^  `include "order_tests.svh"$$' $(@D)/tb/tx_sched_tb.sv
+	for test in $(ORDER_TESTS); do grep -q "^ *\"$$test\": *test_$$test();$$" $(@D)/tb/tx_sched_tb.sv || exit 1; done
+	sed 's/parameter int RANK_ENTRIES = [0-9]*/parameter int RANK_ENTRIES = $*/' $(filter %/tx_sched.sv,$(ORDER_RTL)) > $(@D)/tx_sched.sv
+	grep -q 'parameter int RANK_ENTRIES = $*$$' $(@D)/tx_sched.sv
+	printf '%s\n' +incdir+$(@D)/tb $(filter-out %/tx_sched.sv,$(ORDER_RTL)) $(@D)/tx_sched.sv $(BENCH_MODELS) \
+	  $(@D)/tb/tx_sched_model.sv $(@D)/tb/tx_sched_port_checks.sv $(@D)/tb/tx_sched_tb.sv > $@
+
+# $(call order_rule,SIZE,TEST) makes the log rule of one run, with its exit
+# code beside it (124 after the time limit)
+define order_rule
+$(ORDER_DIR)/logs/$(1)_$(2).log: $(ORDER_DIR)/$(1)/files.f
+	@mkdir -p $$(@D)
+	@start=$$$$(date +%s); code=0; \
+	timeout $(ORDER_LIMIT) poppy sim -f $$< --top tx_sched_tb --seed $(ORDER_SEED) --threads 1 \
+	  +test=$(2) +seed=$(ORDER_SEED) +period_ns=$(CORE_PERIOD_NS) > $$@ 2>&1 || code=$$$$?; \
+	echo $$$$code > $$(@:.log=.rc); \
+	echo $$$$(( $$$$(date +%s) - start )) > $$(@:.log=.seconds); \
+	echo "$(1)_$(2): $$$$(grep -E '^BENCH (PASS|FAIL)' $$@ | tail -1 || echo no verdict), exit $$$$code, $$$$(cat $$(@:.log=.seconds)) s"
+endef
+
+$(foreach size,$(ORDER_SIZES),$(foreach test,$(ORDER_TESTS),$(eval $(call order_rule,$(size),$(test)))))
+
+order-tests:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(foreach size,$(ORDER_SIZES),$(ORDER_DIR)/$(size)/files.f); \
+	rm -f $(foreach run,$(ORDER_RUNS),$(ORDER_DIR)/logs/$(run).log $(ORDER_DIR)/logs/$(run).rc $(ORDER_DIR)/logs/$(run).seconds); \
+	$(MAKE) --no-print-directory -j $(ORDER_JOBS) $(foreach run,$(ORDER_RUNS),$(ORDER_DIR)/logs/$(run).log); \
+	echo "order-tests: $(words $(ORDER_RUNS)) runs in $$(( $$(date +%s) - start )) s"
+	@$(MAKE) --no-print-directory order-table
+
+# ---------------------------------------------------------------- order table
+# The first error lines of a failed run follow the table, or the last lines
+# of a run without any.
+order-table:
+	@mkdir -p $(dir $(ORDER_TABLE))
+	@failed=0; table=$(ORDER_TABLE); \
+	printf '%-30s %-7s %-8s %-7s %s\n' run exit seconds errors result > $$table; \
+	for run in $(ORDER_RUNS); do \
+	  log=$(ORDER_DIR)/logs/$$run.log; \
+	  code=$$(cat $(ORDER_DIR)/logs/$$run.rc 2>/dev/null || echo missing); \
+	  last=$$(grep -v '^- ' $$log 2>/dev/null | tail -1 || true); \
+	  errors=$$(grep -c '^BENCH ERROR' $$log 2>/dev/null || true); \
+	  result=pass; \
+	  if [ "$$code" = 124 ]; then result=time-out; \
+	  elif ! grep -qE '^BENCH (PASS|FAIL)' $$log 2>/dev/null; then result=no-verdict; \
+	  elif grep -q '^BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ] || [ "$$code" != 0 ]; then result=fail; fi; \
+	  [ $$result = pass ] || failed=1; \
+	  printf '%-30s %-7s %-8s %-7s %s\n' $$run $$code $$(cat $(ORDER_DIR)/logs/$$run.seconds 2>/dev/null || echo -) \
+	    "$${errors:-0}" $$result >> $$table; \
+	done; \
+	cat $$table; \
+	for run in $(ORDER_RUNS); do \
+	  log=$(ORDER_DIR)/logs/$$run.log; \
+	  if ! grep -q "^$$run .* pass$$" $$table; then \
+	    echo "$$run:"; \
+	    { grep -m 3 '^BENCH ERROR' $$log 2>/dev/null || tail -5 $$log 2>/dev/null || echo "no log"; } | cut -c1-300 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$failed = 1 ]; then echo "order-tests: FAIL, see $$table"; exit 1; fi; \
+	echo "order-tests: every run passed"
+
+# ---------------------------------------------------------------- self-test
+# The RTL of release 1.6 at 32 entries, in which a grant one to three edges
+# after its setup can overtake it and lane 1 starves at a full bank. Every
+# test must fail, each for its own reason.
+ORDER_BAD_COMMIT := 7b981ce
+ORDER_BAD        := $(ORDER_DIR)/selftest
+
+selftest-order-tests:
+	rm -rf $(ORDER_BAD)
+	mkdir -p $(ORDER_BAD)/release
+	git archive $(ORDER_BAD_COMMIT) rtl | tar -x -C $(ORDER_BAD)/release
+	test -s $(ORDER_BAD)/release/rtl/tx_sched_pkg.sv
+	! $(MAKE) --no-print-directory order-tests ORDER_DIR=$(ORDER_BAD) ORDER_SIZES=32 \
+	  ORDER_RTL="$(ORDER_BAD)/release/rtl/tx_sched_pkg.sv $$(ls $(ORDER_BAD)/release/rtl/*.sv | grep -v /tx_sched_pkg.sv | tr '\n' ' ')" \
+	  > $(ORDER_BAD)/run.log 2>&1
+	sed -n '/^run /,$$p' $(ORDER_BAD)/run.log
+	for test in grant_after_setup empty_then_setup; do \
+	  grep -q "^32_$$test  *0  *[0-9]*  *[1-9][0-9]*  *fail$$" $(ORDER_BAD)/order.txt || exit 1; \
+	  grep -q 'GRANT_DROPS read 1, the model 0' $(ORDER_BAD)/logs/32_$$test.log || exit 1; \
+	  grep -q 'id 3a5 sent 0 of 1000 bytes and never completed' $(ORDER_BAD)/logs/32_$$test.log || exit 1; \
+	done
+	grep -q '^32_new_message_grants  *0  *[0-9]*  *[1-9][0-9]*  *fail$$' $(ORDER_BAD)/order.txt
+	grep -q 'new_message_grants: id [0-9a-f]* granted to its length [0-9]* never completed' $(ORDER_BAD)/logs/32_new_message_grants.log
+	grep -q '^32_lane_share  *0  *[0-9]*  *[1-9][0-9]*  *fail$$' $(ORDER_BAD)/order.txt
+	grep -q "lane_share: lane 1's grant for bank 6 waited [0-9]* edges in its skid buffer, the bound is 8" $(ORDER_BAD)/logs/32_lane_share.log
+	@echo "selftest-order-tests: release 1.6 failed every order test, each for its own reason"
+
+.PHONY: order-tests order-table selftest-order-tests
+
+CLEAN_DIRS += $(ORDER_DIR)
+
+# ============================================================================
 # Port trace against release 1.4
 # ============================================================================
 
