@@ -122,17 +122,22 @@ module grant_intake
 
   // ---------------------------------------------------------------- bank credits
   // Both lanes enter one bank at one edge when two credits are left, lane 0
-  // first. With one credit left the lanes take it in turn.
+  // first. With one credit left the lanes take it in turn. The turn goes
+  // back to lane 0 once the lanes stop waiting together for one bank, so
+  // that a burst meets the same order as before any contest.
   logic [CREDIT_W-1:0] credit [NUM_BANKS];
   logic [BANK_W-1:0]   head_bank [2];
+  logic                same_bank;
   logic                contested;
+  logic                both_waiting;
   logic                lane1_turn;
 
   always_comb begin
     head_bank[0] = skid[0][0].bank;
     head_bank[1] = skid[1][0].bank;
-    contested    = head_ready[0] && head_ready[1] && head_bank[0] == head_bank[1]
-                   && credit[head_bank[0]] == CREDIT_W'(1);
+    same_bank    = head_ready[0] && head_ready[1] && head_bank[0] == head_bank[1];
+    contested    = same_bank && credit[head_bank[0]] == CREDIT_W'(1);
+    both_waiting = same_bank && credit[head_bank[0]] == '0;
     lane_go[0]   = head_ready[0] && credit[head_bank[0]] != '0 && !(contested && lane1_turn);
     lane_go[1]   = head_ready[1] && credit[head_bank[1]] != '0 && !(contested && !lane1_turn);
   end
@@ -142,6 +147,8 @@ module grant_intake
       lane1_turn <= 1'b0;
     end else if (contested) begin
       lane1_turn <= !lane1_turn;
+    end else if (!both_waiting) begin
+      lane1_turn <= 1'b0;
     end
   end
 
