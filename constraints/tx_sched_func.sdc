@@ -68,6 +68,9 @@ set_port_budget $core 380 {desc_*}
 set_port_budget $core 460 {setup_* cmpl_*}
 
 # reset and scan
+# scan_en keeps its 460 ps here, but the case analysis above stops every path
+# from it, so this budget is timed in no mode. The shift mode times scan_en
+# against 2.0 ns, and the layout stages free it and keep the -min set here.
 set_port_budget $core 460 {core_rst_n scan_en scan_in[*] scan_out[*]}
 
 # ---------------------------------------------------------------- axi_clk
