@@ -70,11 +70,12 @@ bench-one: $(BENCH_BINARY)
 # (bank_backlog_tb), and the round bound of its backlog under bounces
 # (bank_round_tb). The self-tests build them on copies of the bank whose
 # grants drop the link of a backlogged word, and whose lists never swap,
-# and each run must fail.
+# and each run must fail. bank_setup_order_tb checks grants against the
+# setups of their index edge by edge.
 BANK_BENCH_DIR   := $(BENCH_DIR)/bank
 BANK_BENCH_SEED  ?= 1
 BANK_BENCH_RTL   := rtl/tx_sched_pkg.sv rtl/bank.sv rtl/clock_gate.sv rtl/sram_256x64.sv
-BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb bank_order_tb
+BANK_BENCH_TOPS  := bank_backlog_tb bank_round_tb bank_order_tb bank_setup_order_tb
 BANK_BENCH_CHECK := tb/sram_gate_check.sv
 BANK_BENCH_OTHER := $(filter-out rtl/bank.sv,$(BANK_BENCH_RTL)) $(BENCH_MODELS) $(BANK_BENCH_CHECK) $(BANK_BENCH_TOPS:%=tb/%.sv)
 BANK_BENCH_BAD   := $(BANK_BENCH_DIR)/selftest
@@ -99,8 +100,12 @@ bench-bank: $(BANK_BENCH_TOPS:%=$(BANK_BENCH_DIR)/%)
 	$(BANK_BENCH_DIR)/bank_order_tb > $(BANK_BENCH_DIR)/order.log 2>&1 || { tail -5 $(BANK_BENCH_DIR)/order.log; exit 1; }
 	grep -v '^- ' $(BANK_BENCH_DIR)/order.log
 	grep -q '^BANK ORDER PASS' $(BANK_BENCH_DIR)/order.log
+	$(BANK_BENCH_DIR)/bank_setup_order_tb > $(BANK_BENCH_DIR)/setup_order.log 2>&1 \
+	  || { grep -v '^- ' $(BANK_BENCH_DIR)/setup_order.log | tail -25; exit 1; }
+	grep -v '^- ' $(BANK_BENCH_DIR)/setup_order.log
+	grep -q '^BANK SETUP ORDER PASS' $(BANK_BENCH_DIR)/setup_order.log
 
-selftest-bench-bank:
+selftest-bench-bank: selftest-bench-setup-order
 	mkdir -p $(BANK_BENCH_BAD)/link $(BANK_BENCH_BAD)/swap
 	sed 's/^\( *state_new\.link_valid *= *\)link_valid_new;/\1link_valid_new \&\& !op_grant;/' rtl/bank.sv \
 	  > $(BANK_BENCH_BAD)/link/bank.sv
@@ -140,7 +145,46 @@ selftest-bench-bank:
 	grep -m 3 'SRAM GATE ERROR.* SRAM A clock enable' $(BANK_BENCH_BAD)/gate/order.log
 	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs, a setup into a full completion register, hold a write-back behind a grant flood, or clock SRAM A in every cycle were rejected"
 
-.PHONY: bench-bank selftest-bench-bank
+# ---------------------------------------------------------------- setup order self-test
+# Four copies of the bank: no hold at all, slot counts that take in the
+# grants written at the setup's edge, counts that ignore the grant selected
+# at that edge, and counts that start at 0 whatever is queued ahead. Each
+# run must fail, and the counts of the third copy must fail only the case
+# in which the select and both writes meet.
+SETUP_ORDER_BAD := $(BANK_BENCH_BAD)/setup_order
+SETUP_ARRIVALS  := (GQ_PTR_W + 1)'(grant_hit[0]) + (GQ_PTR_W + 1)'(grant_hit[1])
+
+# $(call setup_order_fault,NAME,CHANGED_LINES)
+setup_order_fault = test $$(diff rtl/bank.sv $(SETUP_ORDER_BAD)/$(1)/bank.sv | grep -c '^>') = $(2) \
+                    && $(call bank_bench_build,$(SETUP_ORDER_BAD)/$(1),$(SETUP_ORDER_BAD)/$(1)/bank.sv,bank_setup_order_tb) \
+                    && ! $(SETUP_ORDER_BAD)/$(1)/bank_setup_order_tb > $(SETUP_ORDER_BAD)/$(1)/setup_order.log 2>&1 \
+                    && grep -q 'BANK SETUP ORDER FAIL: ' $(SETUP_ORDER_BAD)/$(1)/setup_order.log \
+                    && grep -m 4 'BANK SETUP ORDER ERROR' $(SETUP_ORDER_BAD)/$(1)/setup_order.log
+
+selftest-bench-setup-order:
+	mkdir -p $(SETUP_ORDER_BAD)/hold $(SETUP_ORDER_BAD)/writes $(SETUP_ORDER_BAD)/select $(SETUP_ORDER_BAD)/zero
+	sed 's/^\( *grant_blocked <= \)select_grant ? blocked_if_pop : blocked_if_stay;/\11'"'"'b0;/' rtl/bank.sv \
+	  > $(SETUP_ORDER_BAD)/hold/bank.sv
+	$(call setup_order_fault,hold,1)
+	test $$(grep -c 'ERROR.*\(same\|select\) edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/hold/setup_order.log) = 4
+	sed -e "s/^\( *ahead_if_stay\[slot\] *= \)grant_count;/\1grant_count + $(SETUP_ARRIVALS);/" \
+	    -e "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - /\1grant_count + $(SETUP_ARRIVALS) - /" \
+	    rtl/bank.sv > $(SETUP_ORDER_BAD)/writes/bank.sv
+	$(call setup_order_fault,writes,2)
+	test $$(grep -c 'ERROR.*\(same\|select\) edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/writes/setup_order.log) = 4
+	sed "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - (GQ_PTR_W + 1)'(1);/\1grant_count;/" rtl/bank.sv \
+	  > $(SETUP_ORDER_BAD)/select/bank.sv
+	$(call setup_order_fault,select,1)
+	test $$(grep -c 'ERROR.*select edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/select/setup_order.log) = 2
+	! grep -q 'ERROR.*\(same edge\|earlier grant\)' $(SETUP_ORDER_BAD)/select/setup_order.log
+	sed -e "s/^\( *ahead_if_stay\[slot\] *= \)grant_count;/\1'0;/" \
+	    -e "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - (GQ_PTR_W + 1)'(1);/\1'0;/" \
+	    rtl/bank.sv > $(SETUP_ORDER_BAD)/zero/bank.sv
+	$(call setup_order_fault,zero,2)
+	grep -q 'ERROR.*earlier grant: setup of index .* ahead of a grant' $(SETUP_ORDER_BAD)/zero/setup_order.log
+	@echo "selftest-bench-setup-order: the banks without the hold, with counts that take in the edge's writes, leave out its select, or start at 0 were rejected"
+
+.PHONY: bench-bank selftest-bench-bank selftest-bench-setup-order
 
 # ---------------------------------------------------------------- workload at each list size
 # The bench may not override parameters, so each size builds from a copy of
