@@ -257,74 +257,21 @@ module bank
   end
 
   // ---------------------------------------------------------------- setup order
-  // Each held setup counts the grants queued ahead of it. A grant that
-  // reaches the queue at the setup's edge or later waits while the setup of
-  // its index is held, because it transferred after that setup. The wait is
-  // worked out a cycle ahead for both outcomes of this cycle's grant select,
-  // so the select reads it from a register.
-  logic [GQ_PTR_W:0]   setup_grants_ahead [SQ_DEPTH];
-  logic [GQ_PTR_W:0]   ahead_if_stay [SQ_DEPTH];
-  logic [GQ_PTR_W:0]   ahead_if_pop [SQ_DEPTH];
-  logic [INDEX_W-1:0]  slot_index_next [SQ_DEPTH];
-  logic                slot_valid_next [SQ_DEPTH];
-  logic [SQ_PTR_W-1:0] setup_read_next;
-  logic [SQ_PTR_W:0]   setup_count_next;
-  logic [INDEX_W-1:0]  arriving_index;
-  logic [INDEX_W-1:0]  head_index_if_stay;
-  logic [INDEX_W-1:0]  head_index_if_pop;
-  logic                blocked_if_stay;
-  logic                blocked_if_pop;
-  logic                grant_blocked;
+  // A grant reaches the grant queue no earlier than every setup of its ID
+  // that transferred before it reaches the setup queue. The head grant waits
+  // while a setup is held, until as many setups as the setup queue holds
+  // have been selected since it became the head, so every setup that was
+  // held then has been written.
+  logic [SQ_PTR_W:0] setups_behind_head;
+  logic              setups_done;
 
-  always_comb begin
-    setup_read_next  = setup_read_pointer + SQ_PTR_W'(setup_pop);
-    setup_count_next = setup_count + (SQ_PTR_W + 1)'(setup_hit) - (SQ_PTR_W + 1)'(setup_pop);
-    arriving_index   = grant_hit[0] ? grant_entry[0].index : grant_entry[1].index;
-
-    if (grant_count == '0) begin
-      head_index_if_stay = arriving_index;
-    end else begin
-      head_index_if_stay = grant_head.index;
-    end
-    if (grant_count == (GQ_PTR_W + 1)'(1)) begin
-      head_index_if_pop = arriving_index;
-    end else begin
-      head_index_if_pop = grant_queue[grant_read_pointer + GQ_PTR_W'(1)].index;
-    end
-
-    blocked_if_stay = 1'b0;
-    blocked_if_pop  = 1'b0;
-    for (int slot = 0; slot < SQ_DEPTH; slot++) begin
-      if (setup_slot_write[slot]) begin
-        slot_index_next[slot] = setup_entry.index;
-        ahead_if_stay[slot]   = grant_count;
-        ahead_if_pop[slot]    = grant_count - (GQ_PTR_W + 1)'(1);
-      end else begin
-        slot_index_next[slot] = setup_queue[slot].index;
-        ahead_if_stay[slot]   = setup_grants_ahead[slot];
-        ahead_if_pop[slot]    = setup_grants_ahead[slot] - (GQ_PTR_W + 1)'(setup_grants_ahead[slot] != '0);
-      end
-      slot_valid_next[slot] = (SQ_PTR_W + 1)'(SQ_PTR_W'(slot) - setup_read_next) < setup_count_next;
-      if (slot_valid_next[slot] && ahead_if_stay[slot] == '0 && slot_index_next[slot] == head_index_if_stay) begin
-        blocked_if_stay = 1'b1;
-      end
-      if (slot_valid_next[slot] && ahead_if_pop[slot] == '0 && slot_index_next[slot] == head_index_if_pop) begin
-        blocked_if_pop = 1'b1;
-      end
-    end
-  end
+  assign setups_done = setups_behind_head == (SQ_PTR_W + 1)'(SQ_DEPTH);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      grant_blocked <= 1'b0;
-      for (int slot = 0; slot < SQ_DEPTH; slot++) begin
-        setup_grants_ahead[slot] <= '0;
-      end
-    end else begin
-      grant_blocked <= select_grant ? blocked_if_pop : blocked_if_stay;
-      for (int slot = 0; slot < SQ_DEPTH; slot++) begin
-        setup_grants_ahead[slot] <= select_grant ? ahead_if_pop[slot] : ahead_if_stay[slot];
-      end
+    if (rst || select_grant || grant_count == '0) begin
+      setups_behind_head <= '0;
+    end else if (select_setup && !setups_done) begin
+      setups_behind_head <= setups_behind_head + (SQ_PTR_W + 1)'(1);
     end
   end
 
@@ -489,7 +436,7 @@ module bank
     backlog_head       = list_head[serve_list];
     wb_ready     = wb_count != '0;
     resend_ready = defer_count != '0 && cand_room;
-    grant_ready  = grant_count != '0 && !grant_blocked;
+    grant_ready  = grant_count != '0 && (setup_count == '0 || setups_done);
     // A nearly full grant queue goes ahead of the write-backs, so a grant
     // burst spills into the write-back queue instead of holding a lane, until
     // the write-backs come close to using up the list's credits. A waiting
