@@ -16,7 +16,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # ----------------------------------------------------------------- global placement
-global_placement -timing_driven -density $PLACE_DENSITY
+# The placer keeps none of its own buffers and sizes, so that the repairs
+# below, which stop at the utilization limit, do all of them.
+global_placement -timing_driven -density $PLACE_DENSITY -keep_resize_below_overflow 0
 write_db $results/2_1_global.odb
 
 # ----------------------------------------------------------------- scan chains
@@ -33,16 +35,34 @@ source $flow_dir/spares.tcl
 # The scan ports exist only once the chains are stitched.
 buffer_ports -inputs -outputs
 
+# ----------------------------------------------------------------- utilization limit
+# The repairs may fill the core up to the floorplan check's limit on cells
+# and SRAMs. Their own figure also counts the well taps and tie cells, so
+# that area is added to the limit.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core_area [expr {double([[$block getCoreArea] dx]) * [[$block getCoreArea] dy] / $dbu / $dbu}]
+set uncounted_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE BLOCK}} {
+        set uncounted_area [expr {$uncounted_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set repair_utilization [expr {100.0 * ($PLACE_UTILIZATION_MAX * $core_area + $uncounted_area) / $core_area}]
+puts [format "place: repairs fill at most %.3f %% of the core (%.1f um2 of taps and ties)" \
+    $repair_utilization $uncounted_area]
+
 # ----------------------------------------------------------------- repair and legalize
 # The margins leave room for routed wires, which the estimate misses.
 estimate_parasitics -placement
-repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN -max_utilization $repair_utilization
 detailed_placement
 
 # ----------------------------------------------------------------- setup repair
 # Ideal clocks still; the tree's own skew is left to the clock tree stage.
 estimate_parasitics -placement
-repair_setup -setup_margin 0
+repair_setup -setup_margin 0 -max_utilization $repair_utilization
 detailed_placement
 optimize_mirroring
 global_connect
