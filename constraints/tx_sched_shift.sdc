@@ -27,10 +27,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Shift mode is defined by scan_en high: every flop takes its scan input and
-# every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # ---------------------------------------------------------------- port budgets
 source /opt/signoff/sdc.tcl
 
@@ -51,6 +47,11 @@ proc set_port_budget {outside budget ports} {
 set core [at_mean_arrival core_clk]
 
 set_port_budget $core 2000 {grant0_* grant1_* desc_* setup_* cmpl_*}
+
+# scan_en has no case analysis in this mode. Held at 1 it would start no path,
+# and its 2.0 ns budget would time nothing. Left free, it is timed as data to
+# every scan flop's SE pin and every clock gate's test enable, and the capture
+# paths through D are timed at the shift clock as well.
 set_port_budget $core 2000 {core_rst_n scan_en scan_in[*] scan_out[*]}
 
 # ---------------------------------------------------------------- axi_clk
