@@ -7,17 +7,26 @@
 module bank_setup_order_tb;
   import tx_sched_pkg::*;
 
-  localparam int                BANK_ID     = 6;
-  localparam logic [BANK_W-1:0] BANK_NUMBER = BANK_W'(BANK_ID);
-  localparam int                ERROR_LIMIT = 40;
-  localparam int                DRAIN_EDGES = 40;
-  localparam int                LENGTH      = 1 << 16;
-  localparam int                GQ_PTR_W    = $clog2(GQ_DEPTH);
+  localparam int                BANK_ID      = 6;
+  localparam logic [BANK_W-1:0] BANK_NUMBER  = BANK_W'(BANK_ID);
+  localparam int                ERROR_LIMIT  = 40;
+  localparam int                DRAIN_EDGES  = 40;
+  localparam int                SELECT_WAIT  = 24;
+  localparam int                HOLD_EDGES   = 12;
+  localparam int                LENGTH       = 1 << 16;
+  localparam int                GQ_PTR_W     = $clog2(GQ_DEPTH);
+  localparam int                SQ_PTR_W     = $clog2(SQ_DEPTH);
+  localparam int                HEAD_SETUPS  = 2;
+  localparam int                FLOOD_SETUPS = 64;
+  localparam int                FLOOD_MARKED = 8;
 
   // indices
   localparam int GRANTED_INDEX = 21;
   localparam int STORED_INDEX  = 37;
   localparam int HELD_INDEX    = 58;
+  localparam int EMPTY_INDEX   = 75;
+  localparam int FILLER_FIRST  = 90;
+  localparam int FLOOD_FIRST   = 128;
 
   // ---------------------------------------------------------------- clock and bank
   logic        clk = 1'b0;
@@ -32,6 +41,7 @@ module bank_setup_order_tb;
   candidate_t  cand;
   logic        cmpl_valid;
   completion_t cmpl;
+  logic        cmpl_pop;
   logic        grant_credit_return;
   logic        setup_credit_return;
   logic        setup_pool_return;
@@ -41,8 +51,11 @@ module bank_setup_order_tb;
   logic        grant_drop;
   logic        setup_reject;
   logic        init_done;
+  bit          hold_completions;
 
   always #5 clk = !clk;
+
+  assign cmpl_pop = cmpl_valid && !hold_completions;
 
   bank #(.BANK_ID(BANK_ID)) dut (
     .clk                 (clk),
@@ -59,7 +72,7 @@ module bank_setup_order_tb;
     .cand_pop            (1'b1),
     .cmpl_valid          (cmpl_valid),
     .cmpl                (cmpl),
-    .cmpl_pop            (cmpl_valid),
+    .cmpl_pop            (cmpl_pop),
     .grant_credit_return (grant_credit_return),
     .setup_credit_return (setup_credit_return),
     .setup_pool_return   (setup_pool_return),
@@ -86,9 +99,11 @@ module bank_setup_order_tb;
   endfunction
 
   // ---------------------------------------------------------------- reference model
-  // The bank's queues and words as the rule wants them. Every edge the
-  // engine's select is held against the queued requests, and every grant
-  // write against the word it should find.
+  // The bank's queues and words as the rule wants them, held against the
+  // engine's select at every edge and against the word each grant finds.
+  // A grant must not pass a setup of its index that reached the setup queue
+  // at its own edge or earlier. A setup may pass an older grant of its
+  // index, and that grant is then dropped or applied by the select order.
   typedef struct {
     int     index;
     int     offset;
@@ -117,6 +132,13 @@ module bank_setup_order_tb;
   longint        write_edge;
   bit            drop_expected;
 
+  // setup operations behind the head grant
+  int head_setups;
+  int head_peak;
+  int grants_at_bound;
+  int grants_counted;
+  int head_changes;
+
   function automatic state_word_t word_of(int index);
     return state_word_t'(dut.u_sram_a.u_macro.memory[index]);
   endfunction
@@ -135,6 +157,15 @@ module bank_setup_order_tb;
     end
     write_edge    = -1;
     drop_expected = 1'b0;
+    head_setups   = 0;
+    clear_head_counts();
+  endfunction
+
+  function automatic void clear_head_counts();
+    head_peak       = 0;
+    grants_at_bound = 0;
+    grants_counted  = 0;
+    head_changes    = 0;
   endfunction
 
   function automatic void take_grant();
@@ -161,6 +192,14 @@ module bank_setup_order_tb;
     grant_in_flight          = taken;
     write_edge               = edge_number + 1;
     grant_taken[taken.index] = edge_number;
+
+    if (head_setups > head_peak) begin
+      head_peak = head_setups;
+    end
+    grants_at_bound += int'(head_setups == HEAD_SETUPS);
+    grants_counted++;
+    head_changes += int'(grants_waiting.size() != 0);
+    head_setups = 0;
   endfunction
 
   function automatic void take_setup();
@@ -173,12 +212,6 @@ module bank_setup_order_tb;
     if (int'(dut.setup_head.index) != taken.index) begin
       fail($sformatf("setup queue head is index %0d, expected %0d", dut.setup_head.index, taken.index));
     end
-    foreach (grants_waiting[i]) begin
-      if (grants_waiting[i].index == taken.index && grants_waiting[i].queued < taken.queued) begin
-        fail($sformatf("setup of index %0d (queued at edge %0d) taken ahead of a grant of index %0d queued at edge %0d",
-                       taken.index, taken.queued, taken.index, grants_waiting[i].queued));
-      end
-    end
     if (!stored[taken.index] && taken.length != 0) begin
       stored[taken.index]      = 1'b1;
       stored_flow[taken.index] = taken.flow_value;
@@ -187,6 +220,16 @@ module bank_setup_order_tb;
     write_edge               = -1;
     drop_expected            = 1'b0;
     setup_taken[taken.index] = edge_number;
+
+    // A setup selected at the edge a grant reaches an empty queue is not
+    // behind that grant, because the grant is not the head before the edge.
+    if (grants_waiting.size() != 0) begin
+      head_setups++;
+      if (head_setups == HEAD_SETUPS + 1) begin
+        fail($sformatf("grant of index %0d (queued at edge %0d) still at the head after %0d setup operations, bound %0d",
+                       grants_waiting[0].index, grants_waiting[0].queued, head_setups, HEAD_SETUPS));
+      end
+    end
   endfunction
 
   // ---------------------------------------------------------------- edge work
@@ -315,6 +358,7 @@ module bank_setup_order_tb;
 
   task automatic restart(string name);
     case_name = name;
+    hold_completions = 1'b0;
     idle_inputs();
     rst = 1'b1;
     for (int i = 0; i < 4; i++) begin
@@ -334,6 +378,52 @@ module bank_setup_order_tb;
       fail($sformatf("message %0d not stored before the case", index));
     end
   endtask
+
+  // ---------------------------------------------------------------- grant behind two setups
+  // A grant of the stored message waits behind setups of free indices, and
+  // the setup queue is topped up until the edge that selects that grant. The
+  // caller then drives at that edge, with one setup held.
+  int filler_index;
+
+  task automatic lead_in_two_held(output bit ready);
+    ready = 1'b0;
+    store_message(STORED_INDEX, 12);
+    filler_index = FILLER_FIRST;
+    drive_setup(filler_index++, LENGTH, 0, 60);
+    step();
+    drive_setup(filler_index++, LENGTH, 0, 60);
+    drive_grant(0, STORED_INDEX, 100, 12);
+    step();
+    for (int i = 0; i < SELECT_WAIT; i++) begin
+      if (dut.select_grant && int'(dut.grant_head.index) == STORED_INDEX) begin
+        ready = 1'b1;
+        break;
+      end
+      if (dut.setup_count < SQ_DEPTH) begin
+        drive_setup(filler_index++, LENGTH, 0, 60);
+      end
+      step();
+    end
+    if (!ready) begin
+      fail($sformatf("grant of index %0d not selected within %0d edges", STORED_INDEX, SELECT_WAIT));
+    end else if (dut.setup_count != 1 || dut.grant_count != 1) begin
+      fail($sformatf("%0d setups and %0d grants queued when the grant of index %0d is selected, expected 1 and 1",
+                     dut.setup_count, dut.grant_count, STORED_INDEX));
+      ready = 1'b0;
+    end
+  endtask
+
+  // Two setups held after the grant became the head, its own second.
+  function automatic void expect_two_held();
+    int second;
+    second = int'(dut.setup_queue[SQ_PTR_W'(dut.setup_read_pointer + 1)].index);
+    if (dut.grant_count != 1 || int'(dut.grant_head.index) != GRANTED_INDEX || dut.setup_count != 2
+        || (dut.op_active && dut.op_setup) || int'(dut.setup_head.index) == GRANTED_INDEX || second != GRANTED_INDEX) begin
+      fail($sformatf("grant head %0d with %0d queued, %0d setups held (head %0d, second %0d), setup in flight %0b, expected the grant of %0d behind a setup of another index and its own",
+                     dut.grant_head.index, dut.grant_count, dut.setup_count, dut.setup_head.index, second,
+                     dut.op_active && dut.op_setup, GRANTED_INDEX));
+    end
+  endfunction
 
   // ---------------------------------------------------------------- outcome checks
   function automatic void expect_applied(int index, int offset, longint setup_edge);
@@ -356,6 +446,26 @@ module bank_setup_order_tb;
     end
   endfunction
 
+  // A grant queued before the setup of its index is dropped when it is
+  // taken first, and applied when it is taken after.
+  function automatic void expect_by_order(int index, int offset);
+    state_word_t word;
+    bit          first;
+    word  = word_of(index);
+    first = grant_taken[index] < setup_taken[index];
+    if (setup_taken[index] < 0 || grant_taken[index] < 0) begin
+      fail($sformatf("index %0d: setup taken at edge %0d, grant at %0d, expected both", index, setup_taken[index],
+                     grant_taken[index]));
+    end else if (drops[index] != int'(first)) begin
+      fail($sformatf("grant of index %0d taken at edge %0d, its setup at %0d: %0d drops, expected %0d", index,
+                     grant_taken[index], setup_taken[index], drops[index], int'(first)));
+    end
+    if (!word.valid || int'(word.granted) != (first ? 0 : offset)) begin
+      fail($sformatf("SRAM A word %0d holds valid %0b granted %0d, expected valid 1 granted %0d", index, word.valid,
+                     word.granted, first ? 0 : offset));
+    end
+  endfunction
+
   function automatic int candidates_with(int index, int credit);
     int count;
     count = 0;
@@ -372,11 +482,20 @@ module bank_setup_order_tb;
   // Cases
   // ==========================================================================
   longint meet_edge;
+  bit     lead_ready;
+  bit     setup_error;
+  bit     grant_room;
+  int     flood_index;
+  int     flood_edges;
+  int     flood_grants;
+  int     flood_empty;
+  int     marked [$];
 
   initial begin
-    edge_number = 0;
-    errors      = 0;
-    case_name   = "reset";
+    edge_number      = 0;
+    errors           = 0;
+    case_name        = "reset";
+    hold_completions = 1'b0;
     idle_inputs();
     @(negedge clk);
 
@@ -409,81 +528,220 @@ module bank_setup_order_tb;
                word_of(GRANTED_INDEX).granted);
     end
 
-    // ---------------------------------------------------------------- select edge
-    // A setup of HELD_INDEX waits in the setup queue while the engine takes
-    // a grant of STORED_INDEX at edge E. At E the setup of GRANTED_INDEX is
-    // written and a grant of it enters. The setup's count is 0, because the
-    // selected grant is not ahead of it and the new one is not counted.
-    for (int lane = 0; lane < 2; lane++) begin
-      restart($sformatf("select edge, lane %0d", lane));
-      store_message(STORED_INDEX, 12);
+    // ---------------------------------------------------------------- two held, empty grant queue
+    // Edge E selects the grant of the stored message, with a filler setup
+    // held, and the setup of GRANTED_INDEX is written behind the filler. At
+    // E+1 the grant of GRANTED_INDEX reaches the empty grant queue. Its own
+    // setup is the second of the two selected after it became the head.
+    begin
+      restart("two held, empty grant queue");
+      lead_in_two_held(lead_ready);
+      if (lead_ready) begin
+        drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
+        before_edge();
+        meet_edge = edge_number;
+        if (!dut.select_grant || !dut.setup_hit) begin
+          fail($sformatf("edge E: grant select %0b, setup write %0b, expected both", dut.select_grant, dut.setup_hit));
+        end
+        after_edge();
 
-      // E-3: two grants of the stored message
-      drive_grant(0, STORED_INDEX, 100, 12);
-      drive_grant(1, STORED_INDEX, 200, 12);
-      step();
-
-      // E-2: the first is taken, the held setup is written
-      drive_setup(HELD_INDEX, LENGTH, 0, 13);
-      before_edge();
-      if (!dut.select_grant || !dut.setup_hit || dut.setup_count != 0) begin
-        fail($sformatf("edge E-2: grant select %0b, setup write %0b, %0d setups queued, expected 1, 1, 0",
-                       dut.select_grant, dut.setup_hit, dut.setup_count));
+        drive_grant(1, GRANTED_INDEX, 6000, 44);
+        before_edge();
+        if (!(dut.op_active && dut.op_grant) || dut.grant_count != 0 || !dut.grant_hit[1] || dut.select_setup
+            || dut.setup_count != 2) begin
+          fail($sformatf("edge E+1: grant write edge %0b, %0d grants and %0d setups queued, lane 1 write %0b, setup select %0b, expected 1, 0, 2, 1, 0",
+                         dut.op_active && dut.op_grant, dut.grant_count, dut.setup_count, dut.grant_hit[1],
+                         dut.select_setup));
+        end
+        after_edge();
+        expect_two_held();
       end
-      after_edge();
+      drain();
+      if (lead_ready) begin
+        expect_applied(GRANTED_INDEX, 6000, meet_edge);
+        $display("setup order, %s: filler setup taken at E+%0d, own setup at E+%0d, grant at E+%0d, granted %0d",
+                 case_name, setup_taken[filler_index - 1] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge,
+                 grant_taken[GRANTED_INDEX] - meet_edge, word_of(GRANTED_INDEX).granted);
+      end
+    end
 
-      // E-1: write edge of the first grant
+    // ---------------------------------------------------------------- two held, next head
+    // As above, but the setup and the grant of GRANTED_INDEX are written at
+    // E itself, so the grant becomes the head when the one ahead of it is
+    // selected, after that one had seen two setups.
+    begin
+      restart("two held, next head");
+      lead_in_two_held(lead_ready);
+      if (lead_ready) begin
+        drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
+        drive_grant(0, GRANTED_INDEX, 6500, 44);
+        before_edge();
+        meet_edge = edge_number;
+        if (!dut.select_grant || !dut.setup_hit || !dut.grant_hit[0]) begin
+          fail($sformatf("edge E: grant select %0b, setup write %0b, lane 0 write %0b, expected all three",
+                         dut.select_grant, dut.setup_hit, dut.grant_hit[0]));
+        end
+        after_edge();
+        expect_two_held();
+      end
+      drain();
+      if (lead_ready) begin
+        expect_applied(GRANTED_INDEX, 6500, meet_edge);
+        $display("setup order, %s: filler setup taken at E+%0d, own setup at E+%0d, grant at E+%0d, granted %0d",
+                 case_name, setup_taken[filler_index - 1] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge,
+                 grant_taken[GRANTED_INDEX] - meet_edge, word_of(GRANTED_INDEX).granted);
+      end
+    end
+
+    // ---------------------------------------------------------------- in flight
+    // Edge E selects the setup of HELD_INDEX from an idle bank while the
+    // setup and a grant of GRANTED_INDEX are written. The setup in flight
+    // still occupies its queue entry, and the grant must wait for the second.
+    begin
+      restart("in flight");
+      drive_setup(HELD_INDEX, LENGTH, 0, 13);
       step();
-
-      // E: grant select, setup write and grant write meet
       drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
-      drive_grant(lane, GRANTED_INDEX, 5000 + lane, 44);
+      drive_grant(1, GRANTED_INDEX, 7000, 44);
       before_edge();
       meet_edge = edge_number;
-      if (!dut.select_grant || int'(dut.grant_head.index) != STORED_INDEX || dut.grant_count != 1) begin
-        fail($sformatf("edge E: grant select %0b of index %0d with %0d queued, expected the grant of %0d alone",
-                       dut.select_grant, dut.grant_head.index, dut.grant_count, STORED_INDEX));
-      end
-      if (!dut.setup_hit || int'(dut.setup_entry.index) != GRANTED_INDEX) begin
-        fail($sformatf("edge E: setup write %0b of index %0d, expected index %0d", dut.setup_hit,
-                       dut.setup_entry.index, GRANTED_INDEX));
-      end
-      if (!dut.grant_hit[lane] || dut.grant_hit[1 - lane] || int'(grant[lane].index) != GRANTED_INDEX) begin
-        fail($sformatf("edge E: grant writes lane 0 %0b, lane 1 %0b, expected lane %0d alone", dut.grant_hit[0],
-                       dut.grant_hit[1], lane));
-      end
-      if (dut.setup_count != 1 || int'(dut.setup_head.index) != HELD_INDEX) begin
-        fail($sformatf("edge E: %0d setups held, head index %0d, expected the setup of %0d", dut.setup_count,
-                       dut.setup_head.index, HELD_INDEX));
+      if (!dut.select_setup || int'(dut.setup_head.index) != HELD_INDEX || dut.setup_count != 1
+          || dut.grant_count != 0 || !dut.setup_hit || !dut.grant_hit[1]) begin
+        fail($sformatf("edge E: setup select %0b of index %0d, %0d setups and %0d grants queued, setup write %0b, lane 1 write %0b",
+                       dut.select_setup, dut.setup_head.index, dut.setup_count, dut.grant_count, dut.setup_hit,
+                       dut.grant_hit[1]));
       end
       after_edge();
+      if (!(dut.op_active && dut.op_setup) || dut.setup_count != 2 || dut.grant_count != 1) begin
+        fail($sformatf("after E: setup in flight %0b, %0d setups and %0d grants queued, expected 1, 2, 1",
+                       dut.op_active && dut.op_setup, dut.setup_count, dut.grant_count));
+      end
       drain();
-      expect_applied(GRANTED_INDEX, 5000 + lane, meet_edge);
-      if (setup_taken[HELD_INDEX] < 0 || setup_taken[HELD_INDEX] > setup_taken[GRANTED_INDEX]) begin
-        fail($sformatf("held setup taken at edge %0d, the later one at %0d", setup_taken[HELD_INDEX],
-                       setup_taken[GRANTED_INDEX]));
-      end
-      if (int'(word_of(STORED_INDEX).granted) != 200) begin
-        fail($sformatf("SRAM A word %0d granted %0d, expected 200", STORED_INDEX, word_of(STORED_INDEX).granted));
-      end
-      $display("setup order, %s: held setup taken at E+%0d, setup at E+%0d, grant at E+%0d, granted %0d", case_name,
-               setup_taken[HELD_INDEX] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge,
+      expect_applied(GRANTED_INDEX, 7000, meet_edge);
+      $display("setup order, %s: setup in flight taken at E+%0d, own setup at E+%0d, grant at E+%0d, granted %0d",
+               case_name, setup_taken[HELD_INDEX] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge,
                grant_taken[GRANTED_INDEX] - meet_edge, word_of(GRANTED_INDEX).granted);
+    end
+
+    // ---------------------------------------------------------------- full completion
+    // A zero-length setup fills the completion register, which is not
+    // popped for HOLD_EDGES edges. The setup of GRANTED_INDEX cannot be
+    // selected meanwhile, so its grant must wait as well.
+    begin
+      restart("full completion");
+      hold_completions = 1'b1;
+      drive_setup(EMPTY_INDEX, 0, 0, 15);
+      step();
+      for (int i = 0; i < 4 && !cmpl_valid; i++) begin
+        step();
+      end
+      if (!cmpl_valid || cmpl.status != CMPL_EMPTY || cmpl.id != {INDEX_W'(EMPTY_INDEX), BANK_NUMBER}) begin
+        fail($sformatf("completion valid %0b status %0d id %h, expected an empty one of index %0d", cmpl_valid,
+                       cmpl.status, cmpl.id, EMPTY_INDEX));
+      end
+
+      drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
+      drive_grant(1, GRANTED_INDEX, 8000, 44);
+      before_edge();
+      meet_edge = edge_number;
+      if (!dut.engine_idle || dut.setup_count != 0 || dut.grant_count != 0 || !dut.setup_hit || !dut.grant_hit[1]) begin
+        fail($sformatf("edge E: engine idle %0b, %0d setups and %0d grants queued, setup write %0b, lane 1 write %0b",
+                       dut.engine_idle, dut.setup_count, dut.grant_count, dut.setup_hit, dut.grant_hit[1]));
+      end
+      after_edge();
+
+      setup_error = 1'b0;
+      for (int i = 0; i < HOLD_EDGES; i++) begin
+        if (!setup_error && (!cmpl_valid || dut.setup_count != 1 || dut.grant_count != 1 || !dut.engine_idle)) begin
+          fail($sformatf("edge E+%0d of the hold: completion valid %0b, %0d setups and %0d grants queued, engine idle %0b, expected 1, 1, 1, 1",
+                         i + 1, cmpl_valid, dut.setup_count, dut.grant_count, dut.engine_idle));
+          setup_error = 1'b1;
+        end
+        step();
+      end
+      hold_completions = 1'b0;
+      drain();
+      expect_applied(GRANTED_INDEX, 8000, meet_edge);
+      if (setup_taken[GRANTED_INDEX] <= meet_edge + HOLD_EDGES) begin
+        fail($sformatf("setup of index %0d taken at E+%0d, during the hold of %0d edges", GRANTED_INDEX,
+                       setup_taken[GRANTED_INDEX] - meet_edge, HOLD_EDGES));
+      end
+      $display("setup order, %s: completion held to E+%0d, own setup taken at E+%0d, grant at E+%0d, granted %0d",
+               case_name, HOLD_EDGES, setup_taken[GRANTED_INDEX] - meet_edge, grant_taken[GRANTED_INDEX] - meet_edge,
+               word_of(GRANTED_INDEX).granted);
+    end
+
+    // ---------------------------------------------------------------- setup flood
+    // The setup queue is refilled at every edge that finds room, with fresh
+    // indices. Every fourth setup brings a grant of its own index at its
+    // edge on lane 1, and lane 0 sends a grant of the stored message every
+    // seventeenth edge, so grants become the head both in an empty queue and
+    // behind one another. Grants are sent only while the grant queue has room
+    // for both lanes, as the intake's credits would allow.
+    begin
+      restart("setup flood");
+      store_message(STORED_INDEX, 12);
+      clear_head_counts();
+      marked.delete();
+      flood_index  = FLOOD_FIRST;
+      flood_edges  = 0;
+      flood_grants = 0;
+      flood_empty  = 0;
+      while (flood_index < FLOOD_FIRST + FLOOD_SETUPS) begin
+        if (flood_edges > 1 && dut.setup_count == 0) begin
+          flood_empty++;
+        end
+        grant_room = dut.grant_count <= GQ_DEPTH - 2;
+        if (dut.setup_count < SQ_DEPTH) begin
+          drive_setup(flood_index, LENGTH, 0, 50);
+          if (flood_index % 4 == 1 && grant_room) begin
+            drive_grant(1, flood_index, 900 + flood_index, 50);
+            marked.push_back(flood_index);
+            flood_grants++;
+          end
+          flood_index++;
+        end
+        if (flood_edges % 17 == 5 && grant_room) begin
+          drive_grant(0, STORED_INDEX, 1000 + 10 * flood_edges, 12);
+          flood_grants++;
+        end
+        step();
+        flood_edges++;
+      end
+      drain();
+      if (flood_empty != 0) begin
+        fail($sformatf("setup queue empty at %0d edges of the flood", flood_empty));
+      end
+      if (grants_counted != flood_grants || grants_at_bound < flood_grants / 2) begin
+        fail($sformatf("%0d of %0d grants taken, %0d of them after %0d setups at the head, expected all and at least half",
+                       grants_counted, flood_grants, grants_at_bound, HEAD_SETUPS));
+      end
+      if (head_changes == 0 || head_changes == grants_counted) begin
+        fail($sformatf("%0d of %0d grants became the head behind another, expected some but not all", head_changes,
+                       grants_counted));
+      end
+      if (marked.size() < FLOOD_MARKED) begin
+        fail($sformatf("%0d grants of flood indices, expected at least %0d", marked.size(), FLOOD_MARKED));
+      end
+      foreach (marked[i]) begin
+        expect_applied(marked[i], 900 + marked[i], setup_taken[marked[i]]);
+      end
+      $display("setup order, %s: %0d setups in %0d edges, %0d grants, %0d after %0d setups at the head, peak %0d, %0d heads behind a grant",
+               case_name, FLOOD_SETUPS, flood_edges, grants_counted, grants_at_bound, HEAD_SETUPS, head_peak, head_changes);
     end
 
     // ---------------------------------------------------------------- earlier grant
     // A grant of a free index queued one edge before the setup of that index
-    // is ahead of the setup. It must be taken in its turn and dropped.
+    // may be taken before the setup and dropped, or after it and applied.
+    // First behind a grant of the stored message, so the setup is held when
+    // it becomes the head, then alone in an idle bank, where it is selected
+    // at the setup's edge.
     begin
-      restart("earlier grant");
+      restart("earlier grant, behind a grant");
       store_message(STORED_INDEX, 12);
-
-      // E-1: a grant of the stored message, then one of the free index
       drive_grant(0, STORED_INDEX, 100, 12);
       drive_grant(1, GRANTED_INDEX, 7000, 44);
       step();
-
-      // E: the setup is written behind the queued grant
       drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
       before_edge();
       meet_edge = edge_number;
@@ -494,20 +752,29 @@ module bank_setup_order_tb;
       end
       after_edge();
       drain();
-      if (drops[GRANTED_INDEX] != 1) begin
-        fail($sformatf("grant of free index %0d queued before its setup: %0d drops, expected 1", GRANTED_INDEX,
-                       drops[GRANTED_INDEX]));
+      expect_by_order(GRANTED_INDEX, 7000);
+      $display("setup order, %s: grant taken at E+%0d, setup at E+%0d, drops %0d, granted %0d", case_name,
+               grant_taken[GRANTED_INDEX] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge, drops[GRANTED_INDEX],
+               word_of(GRANTED_INDEX).granted);
+    end
+
+    begin
+      restart("earlier grant, idle bank");
+      drive_grant(0, GRANTED_INDEX, 7500, 44);
+      step();
+      drive_setup(GRANTED_INDEX, LENGTH, 0, 44);
+      before_edge();
+      meet_edge = edge_number;
+      if (!dut.select_grant || int'(dut.grant_head.index) != GRANTED_INDEX || !dut.setup_hit || dut.setup_count != 0) begin
+        fail($sformatf("edge E: grant select %0b of index %0d, setup write %0b, %0d setups queued, expected the grant of %0d at the setup's edge",
+                       dut.select_grant, dut.grant_head.index, dut.setup_hit, dut.setup_count, GRANTED_INDEX));
       end
-      if (grant_taken[GRANTED_INDEX] < 0 || grant_taken[GRANTED_INDEX] > setup_taken[GRANTED_INDEX]) begin
-        fail($sformatf("grant taken at edge %0d, its later setup at %0d", grant_taken[GRANTED_INDEX],
-                       setup_taken[GRANTED_INDEX]));
-      end
-      if (!word_of(GRANTED_INDEX).valid || word_of(GRANTED_INDEX).granted != '0) begin
-        fail($sformatf("SRAM A word %0d holds valid %0b granted %0d, expected a fresh message", GRANTED_INDEX,
-                       word_of(GRANTED_INDEX).valid, word_of(GRANTED_INDEX).granted));
-      end
-      $display("setup order, %s: grant taken at E+%0d, drops %0d, setup at E+%0d", case_name,
-               grant_taken[GRANTED_INDEX] - meet_edge, drops[GRANTED_INDEX], setup_taken[GRANTED_INDEX] - meet_edge);
+      after_edge();
+      drain();
+      expect_by_order(GRANTED_INDEX, 7500);
+      $display("setup order, %s: grant taken at E+%0d, setup at E+%0d, drops %0d, granted %0d", case_name,
+               grant_taken[GRANTED_INDEX] - meet_edge, setup_taken[GRANTED_INDEX] - meet_edge, drops[GRANTED_INDEX],
+               word_of(GRANTED_INDEX).granted);
     end
 
     if (errors != 0) begin
