@@ -146,13 +146,14 @@ selftest-bench-bank: selftest-bench-setup-order
 	@echo "selftest-bench-bank: the banks that drop the link on a grant, never swap their lists, take setups ahead of write-backs, a setup into a full completion register, hold a write-back behind a grant flood, or clock SRAM A in every cycle were rejected"
 
 # ---------------------------------------------------------------- setup order self-test
-# Four copies of the bank: no hold at all, slot counts that take in the
-# grants written at the setup's edge, counts that ignore the grant selected
-# at that edge, and counts that start at 0 whatever is queued ahead. Each
-# run must fail, and the counts of the third copy must fail only the case
-# in which the select and both writes meet.
-SETUP_ORDER_BAD := $(BANK_BENCH_BAD)/setup_order
-SETUP_ARRIVALS  := (GQ_PTR_W + 1)'(grant_hit[0]) + (GQ_PTR_W + 1)'(grant_hit[1])
+# Four copies of the bank: a head grant that never waits for setups, a
+# count that is done after one setup, a count that is kept when the head
+# changes, and a head grant that waits for an empty setup queue with no
+# count. Each run must fail with the error of the case built for its fault,
+# and show no error in the cases that its fault cannot reach.
+SETUP_ORDER_BAD   := $(BANK_BENCH_BAD)/setup_order
+SETUP_ORDER_AHEAD := grant of index .* ahead of the setup
+SETUP_ORDER_BOUND := grant of index .* still at the head after 3 setup operations
 
 # $(call setup_order_fault,NAME,CHANGED_LINES)
 setup_order_fault = test $$(diff rtl/bank.sv $(SETUP_ORDER_BAD)/$(1)/bank.sv | grep -c '^>') = $(2) \
@@ -162,27 +163,28 @@ setup_order_fault = test $$(diff rtl/bank.sv $(SETUP_ORDER_BAD)/$(1)/bank.sv | g
                     && grep -m 4 'BANK SETUP ORDER ERROR' $(SETUP_ORDER_BAD)/$(1)/setup_order.log
 
 selftest-bench-setup-order:
-	mkdir -p $(SETUP_ORDER_BAD)/hold $(SETUP_ORDER_BAD)/writes $(SETUP_ORDER_BAD)/select $(SETUP_ORDER_BAD)/zero
-	sed 's/^\( *grant_blocked <= \)select_grant ? blocked_if_pop : blocked_if_stay;/\11'"'"'b0;/' rtl/bank.sv \
+	mkdir -p $(SETUP_ORDER_BAD)/hold $(SETUP_ORDER_BAD)/one $(SETUP_ORDER_BAD)/head $(SETUP_ORDER_BAD)/empty
+	sed "s/^\( *grant_ready *= grant_count != '0\) \&\& (setup_count == '0 || setups_done);/\1;/" rtl/bank.sv \
 	  > $(SETUP_ORDER_BAD)/hold/bank.sv
 	$(call setup_order_fault,hold,1)
-	test $$(grep -c 'ERROR.*\(same\|select\) edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/hold/setup_order.log) = 4
-	sed -e "s/^\( *ahead_if_stay\[slot\] *= \)grant_count;/\1grant_count + $(SETUP_ARRIVALS);/" \
-	    -e "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - /\1grant_count + $(SETUP_ARRIVALS) - /" \
-	    rtl/bank.sv > $(SETUP_ORDER_BAD)/writes/bank.sv
-	$(call setup_order_fault,writes,2)
-	test $$(grep -c 'ERROR.*\(same\|select\) edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/writes/setup_order.log) = 4
-	sed "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - (GQ_PTR_W + 1)'(1);/\1grant_count;/" rtl/bank.sv \
-	  > $(SETUP_ORDER_BAD)/select/bank.sv
-	$(call setup_order_fault,select,1)
-	test $$(grep -c 'ERROR.*select edge, lane [01]: grant of index .* ahead of the setup' $(SETUP_ORDER_BAD)/select/setup_order.log) = 2
-	! grep -q 'ERROR.*\(same edge\|earlier grant\)' $(SETUP_ORDER_BAD)/select/setup_order.log
-	sed -e "s/^\( *ahead_if_stay\[slot\] *= \)grant_count;/\1'0;/" \
-	    -e "s/^\( *ahead_if_pop\[slot\] *= \)grant_count - (GQ_PTR_W + 1)'(1);/\1'0;/" \
-	    rtl/bank.sv > $(SETUP_ORDER_BAD)/zero/bank.sv
-	$(call setup_order_fault,zero,2)
-	grep -q 'ERROR.*earlier grant: setup of index .* ahead of a grant' $(SETUP_ORDER_BAD)/zero/setup_order.log
-	@echo "selftest-bench-setup-order: the banks without the hold, with counts that take in the edge's writes, leave out its select, or start at 0 were rejected"
+	test $$(grep -c 'ERROR.*same edge, lane [01]: $(SETUP_ORDER_AHEAD)' $(SETUP_ORDER_BAD)/hold/setup_order.log) = 2
+	sed "s/^\( *assign setups_done = setups_behind_head == (SQ_PTR_W + 1)'\)(SQ_DEPTH);/\1(1);/" rtl/bank.sv \
+	  > $(SETUP_ORDER_BAD)/one/bank.sv
+	$(call setup_order_fault,one,1)
+	grep -m 1 'ERROR.*two held, empty grant queue: $(SETUP_ORDER_AHEAD)' $(SETUP_ORDER_BAD)/one/setup_order.log
+	! grep -q -e 'ERROR.*same edge' -e '$(SETUP_ORDER_BOUND)' $(SETUP_ORDER_BAD)/one/setup_order.log
+	sed "s/^\( *if (rst\) || select_grant\( || grant_count == '0) begin\)/\1\2/" rtl/bank.sv \
+	  > $(SETUP_ORDER_BAD)/head/bank.sv
+	$(call setup_order_fault,head,1)
+	grep -m 1 'ERROR.*two held, next head: $(SETUP_ORDER_AHEAD)' $(SETUP_ORDER_BAD)/head/setup_order.log
+	! grep -q -e 'ERROR.*\(same edge\|two held, empty grant queue\)' -e '$(SETUP_ORDER_BOUND)' \
+	  $(SETUP_ORDER_BAD)/head/setup_order.log
+	sed "s/^\( *grant_ready *= grant_count != '0 \&\& \)(setup_count == '0 || setups_done);/\1setup_count == '0;/" \
+	  rtl/bank.sv > $(SETUP_ORDER_BAD)/empty/bank.sv
+	$(call setup_order_fault,empty,1)
+	grep -m 1 'ERROR.*setup flood: $(SETUP_ORDER_BOUND)' $(SETUP_ORDER_BAD)/empty/setup_order.log
+	! grep -q -e 'ERROR.*same edge' -e '$(SETUP_ORDER_AHEAD)' $(SETUP_ORDER_BAD)/empty/setup_order.log
+	@echo "selftest-bench-setup-order: the banks without the hold, with a count done after one setup, with a count kept across a new head, or waiting for an empty setup queue were rejected"
 
 .PHONY: bench-bank selftest-bench-bank selftest-bench-setup-order
 
