@@ -4,49 +4,57 @@ Design review
 
 The table below lists each case that was worked through the design of tx_sched and
 shown to break it, with its severity, the fix or the reason for none, and the test
-or run that covers it. Rows R1 to R19 were found before any RTL was written,
-rows C1 to C6 on the design with those fixes in, and rows D1 to D19 on the
-later rework of the flow control and the surviving mutant, and rows E1 to E5 on
-the STATUS[3] change of release 1.1 and its ECO flow, rows F1 to F5 on the
-area recovery of release 1.2 (Specification, section 11), and rows G1 to G3 on the
-rate fix of release 1.3 (Specification, sections 4 to 6 and 12), and rows H1 to H10 on
-the restated rate promise of release 1.4 (Interface specification, section 6.2, and
-Specification, sections 9.8 and 12), and rows I1 to I4 on the SRAM clock gates and
-power plan of release 1.5 (Specification, sections 7.4 and 9.7), and rows J1 to J9 on
-the timing plan of the 1.25 GHz grade of release 1.6 (Specification, sections 7.1 and
-9.1 to 9.5). The review of release 1.6 found sound the arithmetic of the cycle, port,
-AXI4-Lite and latency budgets, hold at FF after SLVT swaps (+29.8 ps or more on every
-endpoint under +10 ps of setup), the power estimate (about 155 mW against 180 mW) and
-the IR drop; it timed hold at FF alone and ran no simulation. The review of
-release 1.5 walked each kind of bank operation through the enables (grant, fresh,
-busy and empty setup, pop, evict, bounce, complete, resend, probe and sweep), and
-found SRAM A's enable equal to its ce_in and SRAM B's covering its ce_in, with
-extra edges only at the write edge of a busy or empty setup. It also found sound
-the start from a random or unknown state, scan shift, the gates' own enable
-checks, and the power arithmetic (101.15 mW of clock-pin energy, 159.5 mW
-expected). It did not check equivalence with resized gates, placed delays or the
-hold cell figure. That review also worked
+or run that covers it. Rows R1 to R19 were found before any RTL was written, rows C1
+to C6 on the design with those fixes in, and rows D1 to D19 on the later rework of
+the flow control and the surviving mutant, and rows E1 to E5 on the STATUS[3] change
+of release 1.1 and its ECO flow, rows F1 to F5 on the area recovery of release 1.2
+(Specification, section 11), and rows G1 to G3 on the rate fix of release 1.3
+(Specification, sections 4 to 6 and 12), and rows H1 to H10 on the restated rate
+promise of release 1.4 (Interface specification, section 6.2, and Specification,
+sections 9.8 and 12), and rows I1 to I4 on the SRAM clock gates and power plan of
+release 1.5 (Specification, sections 7.4 and 9.7), and rows J1 to J9 on the timing
+plan of the 1.25 GHz grade of release 1.6 (Specification, sections 7.1 and 9.1 to
+9.5), and rows K1 to K9 on the order of grants after setups and the sharing of a
+full bank between the grant lanes in release 1.7 (Specification, sections 4 and 6,
+and Interface specification, sections 2.2, 6.1, 7 and 9). The review of release 1.7
+recomputed the stage counts of both paths and found the order sound for a setup that
+waits for a setup-queue credit or behind a setup of another bank, for setups
+answered empty or busy, for a zero-length setup followed by a setup of the same ID,
+for grants queued before the setup, for a full grant queue and for a core reset in
+mid-traffic. It found no unbounded wait and no deadlock, the spread-traffic rates
+and the grant-to-descriptor stages unchanged, and the new intake path at about 650
+ps against 738 ps. It read the documents only, not the RTL or the testbench. The
+review of release 1.6 found sound the arithmetic of the cycle, port, AXI4-Lite and
+latency budgets, hold at FF after SLVT swaps (+29.8 ps or more on every endpoint
+under +10 ps of setup), the power estimate (about 155 mW against 180 mW) and the IR
+drop; it timed hold at FF alone and ran no simulation. The review of release 1.5
+walked each kind of bank operation through the enables (grant, fresh, busy and empty
+setup, pop, evict, bounce, complete, resend, probe and sweep), and found SRAM A's
+enable equal to its ce_in and SRAM B's covering its ce_in, with extra edges only at
+the write edge of a busy or empty setup. It also found sound the start from a random
+or unknown state, scan shift, the gates' own enable checks, and the power arithmetic
+(101.15 mW of clock-pin energy, 159.5 mW expected). It did not check equivalence
+with resized gates, placed delays or the hold cell figure. That review also worked
 through each reset alone, the STATUS read across axi_clk (timed at one core_clk
-period, +370 ps at the slow corner), the splice of the new flop into its scan
-chain and the timing of the new paths, and found them sound. The review of
-release 1.2 walked both backlog lists between operations in the bank bench over
-10 seeds (every backlogged word on exactly one list, no cycle), and found the
-probe accounting, the swap, core reset with backlog, stale link bits after a
-setup and the IDs that leave the bank sound. The review of release 1.3 worked a
-one-chunk message from its final pop to the return of its completion credit, edge
-by edge, and found the completion formed two edges after the last descriptor with
-that descriptor's handle, the handle queue and the store held within their depths
-by the two pools, and the pool of 8 carrying one final pop a cycle. It also found
-sound the setup for a reused ID at the edge of the completion's transfer (the
-COMPLETE is queued four edges before the setup, and no setup passes a write-back),
-the write-back credit reserved at the final pop, the one-cycle COMPLETE beside the
-backlog lists, since a listed word is never backlogged, the bank's completion
-register under zero-length setups, a core reset with completions in flight,
-MAX_CHUNK adoption and the eleven stages of the grant-to-descriptor path, which
-the handle passes without a stage of its own. Tests are runs of the testbench,
-named as in the Specification, section 10.1. Layout items are covered by the layout
-run records in runs/. Where a case is not yet fully covered, the row says what is
-open and why.
+period, +370 ps at the slow corner), the splice of the new flop into its scan chain
+and the timing of the new paths, and found them sound. The review of release 1.2
+walked both backlog lists between operations in the bank bench over 10 seeds (every
+backlogged word on exactly one list, no cycle), and found the probe accounting, the
+swap, core reset with backlog, stale link bits after a setup and the IDs that leave
+the bank sound. The review of release 1.3 worked a one-chunk message from its final
+pop to the return of its completion credit, edge by edge, and found the completion
+formed two edges after the last descriptor with that descriptor's handle, the handle
+queue and the store held within their depths by the two pools, and the pool of 8
+carrying one final pop a cycle. It also found sound the setup for a reused ID at the
+edge of the completion's transfer (the COMPLETE is queued four edges before the
+setup, and no setup passes a write-back), the write-back credit reserved at the
+final pop, the one-cycle COMPLETE beside the backlog lists, since a listed word is
+never backlogged, the bank's completion register under zero-length setups, a core
+reset with completions in flight, MAX_CHUNK adoption and the eleven stages of the
+grant-to-descriptor path, which the handle passes without a stage of its own. Tests
+are runs of the testbench, named as in the Specification, section 10.1. Layout items
+are covered by the layout run records in runs/. Where a case is not yet fully
+covered, the row says what is open and why.
 
 =====  ======================================  ===========  ======================================  ======================================
 Item   Failing case                            Severity     Fix, or reason for none                 Covered by
@@ -545,5 +553,67 @@ J9     The SLVT share was not guarded on the   low          make report-cells-ro
        synthesis alone gives 9.5 to 11.9% at                the routed database in CI; make         database with 80% SLVT cells fails
        800 ps.                                              report-cells does so on the final one
                                                             in make signoff.
+K1     A grant one edge after the setup of     high         Grants are applied after every setup    grant_after_setup, empty_then_setup
+       its ID (ID 0x3A5, length 1000, first                 of their ID that transferred at an      and new_message_grants of make
+       window 0) reached the bank first,                    earlier edge (Specification, section    order-tests at 32 and 160 entries,
+       found the word free and was dropped.                 6, rule 9, and section 4, rule 5). The  each failing on release 1.6 (make
+       The message never sent and never                     intake holds the grant while such a     selftest-order-tests); the bank setup
+       completed.                                           setup stays in the setup skid buffer,   order testbench
+                                                            and in the bank the head grant waits
+                                                            while a setup is held, until two
+                                                            setups have been selected since it
+                                                            became the head.
+K2     Lane 0 floods one full bank and lane 1  high         With one credit left and both lanes'    lane_share of make order-tests (bound
+       offers one grant for it: every freed                 oldest grants waiting for one bank,     8 edges, places split within 4 over
+       place went to lane 0, and lane 1's                   the lanes take it in turn               400 edges); fails on release 1.6
+       grant waited 2,933 edges with                        (Specification, section 6, rule 6).
+       grant1_ready at 0.
+K3     scan_en was held constant in both       medium       The shift mode times scan_en as data    The timing group of sign-off (shift
+       sign-off modes, so its budgets of 460                against its 2.0 ns budget. The          mode, paths from scan_en)
+       ps (func) and 2.0 ns (shift) timed no                functional mode holds it at 0, and the
+       path.                                                documents no longer give it a
+                                                            functional budget.
+K4     The turn of the two lanes at a full     medium       Lane 0 takes the first contested        make rate-burst (23 absorbed, 24 held)
+       bank was left by an earlier contest.                 credit, and the turn returns to lane 0  in make rate-short and make rate-full
+       With lane 1's turn, a burst of 12 and                once the two oldest grants stop
+       11 grants into an idle bank held lane                waiting together for one bank. A lane
+       0 at its twelfth grant, so only 22 of                held by an earlier setup does not
+       the 23 absorbable grants were certain.               count as waiting.
+K5     The interface said that a grant waits   low          Interface specification, section 2.2,   grant_after_setup (waiting setup
+       while a setup of its ID is still in                  states the hold as built.               variants)
+       the setup skid buffer. The block also
+       holds it at the edge at which that
+       setup leaves, and whichever of the two
+       transferred first.
+K6     A grant one edge after a busy setup of  low          Condition 8 of the Interface            Latency run of the testbench (no setup
+       its ID that waits behind setups of                   specification, section 6.1: no setup    in flight)
+       another bank is held at the intake, so               of its ID is between the setup pins
+       its descriptor can come later than                   and its bank's setup queue at t. The
+       edge t + 11 although conditions 1 to 7               host rules of section 9 already avoid
+       of the bound hold.                                   a busy setup for a granted message.
+K7     The first form of the bank's order      low          The bank keeps one 2-bit count of the   Bank setup order testbench in make
+       kept, for each setup queue slot, a                   setups selected since the head grant    bench-bank (two setups held when the
+       count of the grants queued ahead of                  changed and compares no indices         grant becomes the head, one in flight,
+       it. A setup written at the edge at                   (Specification, section 4), 270 cells   a full completion register); make
+       which a grant of another index is                    more than release 1.6 at synthesis.     selftest-bench-bank, whose banks with
+       selected while a grant of its own                                                            a count done after one setup or never
+       index enters the queue: counting that                                                        cleared fail
+       select or that write lets the younger
+       grant pass and be dropped. That form
+       also added about 5,800 cells (690 um2)
+       at synthesis.
+K8     The order rests on a tie: a setup that  low          Specification, section 6, rule 9,       grant_after_setup at gap 1 (make
+       left its skid buffer reaches its setup               states the stage counts that the order  order-tests), and the same edge case
+       queue at the same edge as a grant that               needs.                                  of the bank setup order testbench
+       leaves the grant skid buffer one edge
+       later. A station added to the setup
+       path alone would break it.
+K9     With the order fix the netlist placed   medium       Global placement keeps none of its      make check-floorplan in CI and on the
+       at 75.4% of the core, over the                       buffers, and the placement repairs      release run's layout
+       floorplan check's 75%: synthesis added               stop at the check's limit (Floorplan
+       40 um2, and the placer's own timing                  document, section 11). Timing is then
+       buffers and sizes another 190 um2 over               closed after the clock tree.
+       release 1.6's run, which had placed
+       14.4 um2 under the limit.
 
 =====  ======================================  ===========  ======================================  ======================================

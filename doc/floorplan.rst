@@ -513,9 +513,15 @@ check unless the outline or the limit changes.
 ============
 
 Global placement is timing driven at a target density of 0.60, which the placer
-raises to what the free area needs (0.61 in this layout, and 0.637 after its
-timing-driven repairs). The scan chains are stitched after it, the spare cells are
-added, and design repair, legalization, and setup repair with ideal clocks follow.
+raises to what the free area needs. It keeps none of its own buffers and sizes. The
+scan chains are stitched after it, the spare cells are added, and design repair,
+legalization, and setup repair with ideal clocks follow. Both repairs stop at the
+utilization limit of the floorplan check (section 10), given to them as that limit
+plus the area of the well taps and tie cells, which the check leaves out and the
+repairs count (75.397% of the core). Setup is then closed after the clock tree,
+where the tree's own skew is known. In release 1.6's flow the placer kept its
+buffers, and the netlist of release 1.7, 40 um2 larger at synthesis, placed at
+75.4% with them.
 The placed figures at the slow corner, with ideal clocks and wires estimated from
 the placement, are given below. The utilization is the floorplan check's, and the
 other figures are those of the placement report.

@@ -109,9 +109,11 @@ because no completion will come for it.
 A message ID is free again at the edge at which its completion of status sent
 transfers on cmpl_*, and a new setup for it may transfer from that edge on. A
 zero-length setup leaves its ID free, and a setup refused as busy leaves the stored
-message in place. The block keeps no order between a grant and a setup of one ID,
-so the host must set an ID up again only after its completion has transferred and
-the receive pipeline has stopped sending grants for the old message. A reused ID
+message in place. A grant that transfers at a later edge than a setup of its ID is
+applied after that setup. At one edge the order is free. A grant for the old
+message can still wait inside the block when a new setup for its ID transfers, so
+the host must set an ID up again only after its completion has transferred and the
+receive pipeline has stopped sending grants for the old message. A reused ID
 should get a flow other than the old message's, so that a late grant for the old
 message is dropped (and counted in GRANT_DROPS) instead of raising the new
 message's granted offset. The Interface specification, sections 7 and 9, gives the
@@ -132,46 +134,52 @@ Ports                                             Clock     Budget      In shift
 grant0\_\*, grant1\_\*                            core_clk  340 ps      2.0 ns
 desc\_\*                                          core_clk  380 ps      2.0 ns
 setup\_\*, cmpl\_\*                               core_clk  460 ps      2.0 ns
-core_rst_n, scan_en, scan_in[15:0], scan_out      core_clk  460 ps      2.0 ns
+core_rst_n, scan_in[15:0], scan_out               core_clk  460 ps      2.0 ns
+scan_en                                           core_clk  none        2.0 ns
 s_axi\_\*                                         axi_clk   850 ps      2.0 ns
 axi_rst_n                                         axi_clk   460 ps      2.0 ns
 ================================================  ========  ==========  ==========
 
-The budgets are the same picoseconds at both grades, so at 1.25 GHz the block's
-own part of each period is 51 ps shorter, and 102 ps on AXI4-Lite (Specification,
-section 9.4). The constraints take every input as driven by a BUFx2_ASAP7_75t_L and every output
-as loaded with 5 fF. The chip's drivers and loads at the block's pins must be no
-weaker and no heavier than these. Every output except scan_out comes straight from a
-register, and every input goes to a register at its pin or, for the incoming
-readies, to the load enable of the output queue at the pins. The budgets therefore
-cover the wires and logic outside the block alone.
+Functional mode holds scan_en at 0, so no path starts at it there, and scan_en is
+timed as data only in shift mode, to every scan flop and clock gate. A tester must
+therefore switch scan_en in a cycle of the 100 MHz shift clock.
+
+The budgets are the same picoseconds at both grades, so at 1.25 GHz the block's own
+part of each period is 51 ps shorter, and 102 ps on AXI4-Lite (Specification,
+section 9.4). The constraints take every input as driven by a BUFx2_ASAP7_75t_L and
+every output as loaded with 5 fF. The chip's drivers and loads at the block's pins
+must be no weaker and no heavier than these. Every output except scan_out comes
+straight from a register, and every input goes to a register at its pin or, for the
+incoming readies, to the load enable of the output queue at the pins. The budgets
+therefore cover the wires and logic outside the block alone.
 
 Hold is closest at the fast corner (FF), and it does not depend on the grade. At
 sign-off of release 1.6 (run R of its record) the worst hold slack is +11.0 ps, with
 the 8 ps hold uncertainty of section 3 already counted. OpenSTA on that run's
 netlist and parasitics reads the worst input, setup_data[73], at +10.5 ps, and the
-worst path inside the block, from setup_ready to the setup skid's count, at +11.6
-ps (release 1.5: +9.2 ps inside the block and +12.7 ps on s_axi_wdata[25]; release
-1.4: +9.5 ps on s_axi_wdata[21] and inside the block). A chip that times the block
-flat can read hold inside it 4 to 6 ps worse than the block's own run, which leaves
-5.6 to 7.6 ps inside the block. The chip must therefore time the block's own paths with no more than 8 ps
-of hold uncertainty and with the block's derates (0.95 early and 1.05 late on cells
-and nets). A margin that the chip adds for its own sake comes out of those few ps,
-and a chip that needs more must have the block's hold mended by a timing ECO.
+worst path inside the block, from setup_ready to the setup skid's count, at +11.6 ps
+(release 1.5: +9.2 ps inside the block and +12.7 ps on s_axi_wdata[25]; release 1.4:
++9.5 ps on s_axi_wdata[21] and inside the block). A chip that times the block flat
+can read hold inside it 4 to 6 ps worse than the block's own run, which leaves 5.6
+to 7.6 ps inside the block. The chip must therefore time the block's own paths with
+no more than 8 ps of hold uncertainty and with the block's derates (0.95 early and
+1.05 late on cells and nets). A margin that the chip adds for its own sake comes out
+of those few ps, and a chip that needs more must have the block's hold mended by a
+timing ECO.
 
 The ports have more room. The constraints let an input change from the mean clock
 arrival at the port registers on, since its minimum delay is 0, and hold an output
 for 8 ps after that arrival, the hold uncertainty. The table below gives the margin
 that each group keeps beyond these at FF on the layout of release 1.1, from the
 flow's extraction. Sign-off read the worst input path, s_axi_wdata[3], at +8.7 ps
-then, s_axi_wdata[29] at +4.1 ps on release 1.3 (run O) and s_axi_wdata[21] at
-+9.5 ps on release 1.4 (run R), and OpenSTA s_axi_wdata[25] at +12.7 ps on release
-1.5; the table was not measured again after release 1.1. The margin on the AXI inputs is set by the 5% derate on the axi_clk trunk
-between the reference register and the capture register (about 18 ps of the 23 ps
-between their clock arrivals), which pessimism removal does not give back
-because the reference belongs to the input delay.
-The spread of the port registers about their mean (19.3 ps for core_clk) is timed
-inside the block and is part of these figures.
+then, s_axi_wdata[29] at +4.1 ps on release 1.3 (run O) and s_axi_wdata[21] at +9.5
+ps on release 1.4 (run R), and OpenSTA s_axi_wdata[25] at +12.7 ps on release 1.5;
+the table was not measured again after release 1.1. The margin on the AXI inputs is
+set by the 5% derate on the axi_clk trunk between the reference register and the
+capture register (about 18 ps of the 23 ps between their clock arrivals), which
+pessimism removal does not give back because the reference belongs to the input
+delay. The spread of the port registers about their mean (19.3 ps for core_clk) is
+timed inside the block and is part of these figures.
 
 ================================  =========  =================
 Ports                             Direction  Hold margin at FF
@@ -207,15 +215,17 @@ The static IR-drop limit of 3% on each rail is shared out between the two levels
 since their drops add. The block takes 1.5% of the supply, counted from its M7
 straps, and leaves 1.5% to the chip grid, its bumps and its vias down to the straps
 (Floorplan document, section 6.1). Each of the 32 SRAMs is taken at 3 mW at full
-access rate. The block draws 152.1 mW on its workload at TT in release 1.5, an
+access rate. The block draws 155.2 mW on its workload at TT and 1.25 GHz, an
 estimate that keeps that stated access power in (Transmit scheduler
-specification, section 9.7), and its static drop is 0.86% of the supply.
+specification, section 9.7), and its static drop is 0.87% of the supply (run R of
+release 1.6).
 
 8 Scan
 ======
 
 The block has full scan in 16 chains, each holding the registers of one clock only:
-15 chains on core_clk of 2,182 or 2,183 flops each and one of 185 flops on axi_clk.
+15 chains on core_clk and one on axi_clk. The Floorplan document, section 9, gives
+their lengths.
 The 64 spare flops are on no chain, and a spare flop that an ECO uses joins the
 chain of its clock.
 scan_in[k] feeds the chain that ends at scan_out[k]. ASAP7's scan flop has only an
@@ -264,9 +274,8 @@ tx_sched.spef          The extracted parasitics. The platform has one set of RC 
 sdc/                   The functional and shift constraints as sign-off read them.
 =====================  ==================================================================
 
-The block's static drop is 0.87% of the supply at the workload at 1.25 GHz (run R
-of release 1.6), against the 3% limit that the chip shares with it. The
-chip's grid above M7 and its bumps add their own drop to that.
+The block's static drop (section 7) counts against the 3% limit that the chip shares
+with it. The chip's grid above M7 and its bumps add their own drop to that.
 
 11 Engineering changes
 ======================

@@ -15,10 +15,10 @@ the chunk size, status and event counters.
 
 The block holds up to 4,096 messages, each named by a 12-bit message ID. The data
 lanes run on core_clk at 1.25 GHz (1.175 GHz in the earlier grade). The registers
-run on axi_clk at 625 MHz (587.5 MHz), which is core_clk divided by two, with every rising edge of axi_clk aligned with a
-rising edge of core_clk. The parameter RANK_ENTRIES (32 in this design, legal 32 to
-160) sets how many eligible messages are ranked exactly. It changes no rule and no
-rate in this document.
+run on axi_clk at 625 MHz (587.5 MHz), which is core_clk divided by two, with every
+rising edge of axi_clk aligned with a rising edge of core_clk. The parameter
+RANK_ENTRIES (32 in this design, legal 32 to 160) sets how many eligible messages
+are ranked exactly. It changes no rule and no rate in this document.
 
 2 Ports
 =======
@@ -42,8 +42,8 @@ The ports are listed below.
 =====================  =====  =====  ========  =======  ==========================
 Port                   Dir    Width  Clock     Edge     Budget
 =====================  =====  =====  ========  =======  ==========================
-core_clk               in     1      own       South    period 0.851 ns
-axi_clk                in     1      own       South    period 1.702 ns
+core_clk               in     1      own       South    period 0.800 ns
+axi_clk                in     1      own       South    period 1.600 ns
 core_rst_n             in     1      core_clk  South    460 ps
 axi_rst_n              in     1      axi_clk   South    460 ps
 grant0_valid           in     1      core_clk  West     340 ps
@@ -78,7 +78,7 @@ s_axi_rvalid           out    1      axi_clk   North    850 ps
 s_axi_rready           in     1      axi_clk   North    850 ps
 s_axi_rdata            out    32     axi_clk   North    850 ps
 s_axi_rresp            out    2      axi_clk   North    850 ps
-scan_en                in     1      core_clk  South    460 ps in func, 2.0 ns in shift
+scan_en                in     1      core_clk  South    2.0 ns in shift
 scan_in                in     16     core_clk  South    460 ps in func, 2.0 ns in shift
 scan_out               out    16     core_clk  South    460 ps in func, 2.0 ns in shift
 =====================  =====  =====  ========  =======  ==========================
@@ -88,7 +88,11 @@ has no AWPROT or ARPROT. In functional mode (func) scan_en is 0. In scan shift m
 (shift) scan_en is 1, both clock pins run at 100 MHz, and scan_in[k] feeds the chain
 that ends at scan_out[k]. The chains are stitched in the layout, so in the RTL
 scan_in is unread and scan_out is tied to 0. The scan ports are timed against
-core_clk in both modes.
+core_clk in both modes. scan_en is timed as data only in shift mode, to every scan
+flop and clock gate, since functional mode holds it at 0 and no path starts at
+it there, so scan_en must switch only in a cycle of the 100 MHz shift clock. The
+periods in the table are those of the 1.25 GHz grade, and the 1.175 GHz grade has
+0.851 and 1.702 ns.
 
 2.2 Input readies
 -----------------
@@ -101,10 +105,14 @@ Ready                           0 while
 ==============================  ==================================================
 grant0_ready, grant1_ready      the lane's skid buffer holds two grants. The oldest
                                 grant of a lane waits there while the grant queue
-                                of its bank (16 grants) is full.
+                                of its bank (16 grants) is full, and while a setup
+                                of its ID has stayed in the setup skid buffer across
+                                an edge, up to and including the edge at which that
+                                setup leaves it, whichever of the two transferred
+                                first.
 setup_ready                     the skid buffer holds two setups, which happens
                                 while the setup queue of the oldest setup's bank
-                                (2 setups) is full, or the setup completion pool
+                                (2 setups) is full; or the setup completion pool
                                 (8 credits) holds no credit beyond those of the
                                 setups already held.
 s_axi_awready, s_axi_wready,    the channel's one-entry register holds a request
@@ -120,12 +128,15 @@ transfers. Completions of status sent use a pool of their own (section 6.1) and
 never hold setup_ready low.
 
 The two grant lanes are independent, since a lane that waits for its bank does not
-hold up the other. The grants of one lane to one message are applied in the order
-of their transfers. The grants of the two lanes are applied in any interleaving,
-whatever the edges at which they transferred. Section 4.3 makes the final granted
-offset and priority of a message independent of that interleaving. The interleaving
-can still change when the message is next inserted into the ranked list, and with
-it the timing of its descriptors and the priority that they carry.
+hold up the other. When a full bank's grant queue frees one place and the oldest
+grants of both lanes wait for it, the lanes take the place in turn, lane 0 first
+each time both lanes start to wait for one bank. The grants of one lane to one
+message are applied in the order of their transfers. The grants of the two lanes are
+applied in any interleaving, whatever the edges at which they transferred. Section
+4.3 makes the final granted offset and priority of a message independent of that
+interleaving. The interleaving can still change when the message is next inserted
+into the ranked list, and with it the timing of its descriptors and the priority
+that they carry.
 
 3 Lane formats
 ==============
@@ -214,8 +225,8 @@ Bits      Field         Meaning
 
 A message ID is free until a setup stores a message under it, and it is free again
 once the message's completion has been queued. A stored message has a length, a
-first window, a flow and a handle from its setup, and a sent offset, a granted offset
-and a priority that change in operation. The sent offset, granted offset and
+first window, a flow and a handle from its setup, and a sent offset, a granted
+offset and a priority that change in operation. The sent offset, granted offset and
 priority start at 0.
 
 The quantities below decide when a message sends and in which order.
@@ -316,8 +327,8 @@ The special cases are handled as below.
 Case                                Outcome
 ==================================  ============================================
 Setup with length 0 for a free ID   Completion with status empty and the setup's
-                                    handle, at once. Nothing is stored and the
-                                    ID stays free.
+                                    handle, without storing a message. The ID
+                                    stays free.
 Setup for a stored ID (busy)        Refused. Completion with status busy and the
                                     refused setup's handle. The stored message
                                     is unchanged. SETUP_REJECTS counts it.
@@ -331,8 +342,8 @@ Grant offset beyond the length      The offset is stored as given. The limit
 First window beyond the length      The limit stops at the length.
 ==================================  ============================================
 
-A busy setup with length 0 is refused as busy. Completions of different messages
-may come back in any order.
+A busy setup with length 0 is refused as busy. Completions of different setups or
+messages may come back in any order.
 
 5 Registers
 ===========
@@ -366,21 +377,22 @@ Address  Name           Access  Reset       Contents
 =======  =============  ======  ==========  ===================================
 
 Bits not listed read as 0. STATUS[0] rises when the SRAM sweep after a core reset
-ends (section 8). STATUS[1] is 1 while a written MAX_CHUNK value is not yet in
-use. STATUS[2] is 1 while any message is in the backlog. STATUS[3] is set at any
-core_clk edge at which STATUS[0] is 1 and a grant lane is valid with its ready at 0
-(grant0_valid with grant0_ready low, or grant1_valid with grant1_ready low), and it
-then stays 1 until core_rst_n clears it. The readies rise one edge after STATUS[0],
-so a grant that waits at its lane through the sweep also sets STATUS[3].
-STATUS[15:8] is the number of valid list entries. The counters count transfers at
-the ports and events in the list, and wrap at 2^32.
+ends (section 8). STATUS[1] is 1 while the written MAX_CHUNK value differs from the
+value in use. STATUS[2] is 1 while any message is in the backlog. STATUS[3] is set
+at any core_clk edge at which STATUS[0] is 1 and a grant lane is valid with its
+ready at 0 (grant0_valid with grant0_ready low, or grant1_valid with grant1_ready
+low), and it then stays 1 until core_rst_n clears it. The readies rise one edge
+after STATUS[0], so a grant that waits at its lane through the sweep also sets
+STATUS[3]. STATUS[15:8] is the number of valid list entries. The counters count
+transfers at the ports and events in the list, and wrap at 2^32.
 
 STATUS and the counters belong to the core_clk domain and are cleared by core_rst_n
-only. A read samples them at the axi_clk edge at which the read is performed, so
-the value returned lies between the values at the AR transfer and at the R
-transfer. Events still in the pipeline when the read is performed are not yet
-counted. MAX_CHUNK (the written value) and SCRATCH belong to the axi_clk domain and
-are cleared by axi_rst_n only.
+only. A read samples them at the axi_clk edge at which the read is performed, so the
+value returned lies between the values at the AR transfer and at the R transfer.
+Events still in the pipeline when the read is performed are not yet counted. A
+descriptor or completion is counted by a read performed two or more core_clk edges
+after its transfer. MAX_CHUNK (the written value) and SCRATCH belong to the axi_clk
+domain and are cleared by axi_rst_n only.
 
 STATUS[3] and the VERSION value above are those of version 0x54580101. Release 1.0
 reads VERSION as 0x54580100 and STATUS[3] as 0.
@@ -414,7 +426,8 @@ The write address and write data channels are accepted independently. Each is he
 in a one-entry register, and awready and wready are 1 while their register is
 empty. A write is performed at the first edge at which both are held and the B
 queue has room. The read address is held likewise, and a read is performed at the
-first edge at which it is held and the R queue has room. The B and R channels each
+first edge at which it is held and the R queue has room. The queue has room at an
+edge when it held at most one response before it. The B and R channels each
 end in a 2-entry queue at the pins. Responses keep request order within each
 channel.
 
@@ -446,6 +459,7 @@ a transfer at the east pins at edge t + 11 when all the conditions below hold.
    status sent are waiting to transfer on the completion lane.
 7. The descriptor lane is idle: no descriptor waits between the list head and the
    pins, and desc_ready is 1 up to edge t + 11.
+8. No setup of its ID is between the setup pins and its bank's setup queue at t.
 
 The eleven register stages below make the bound. Each stage's register loads at the
 edge given.
@@ -504,9 +518,21 @@ lane. Among such messages each completion of status empty or busy costs the
 descriptor lane at most one cycle in which a message is ready to send. Its setup
 also takes the place of a new message on the setup lane and holds a setup credit
 until the completion transfers, so the list can run short of messages as well.
-With 2% empty and 2% busy setups the descriptor lane idled 1.83 cycles for each
-such completion at 32 entries and 1.54 at 160 (make rate-one-chunk, specification
-section 12.3).
+
+The one-chunk figures come from the workload of make rate-one-chunk. Every message
+has a length drawn from 1 to 4,096 bytes and a first window equal to its length, so
+it is eligible at its setup and leaves the list with one descriptor. A setup is
+offered in every cycle, and new IDs take the 16 banks in turn (spread IDs) or are
+drawn at random among the free IDs (random IDs). Before each window the list is
+filled with desc_ready held at 0. The window of 10,000 cycles opens once the list
+holds RANK_ENTRIES messages, with desc_ready and cmpl_ready at 1 and the grant lanes
+idle, and a run measures four windows. In the mixed run 2% of the setups are empty
+(length 0 for a new free ID) and 2% are busy. Each busy setup names one of 16
+messages, one in each bank, that were stored with a first window of 0 before the
+fill and are granted only after the window. With spread IDs at 32 entries the
+descriptor lane idled 1.83 cycles for each empty or busy completion (make
+rate-full in the release run of commit 6b8b90f). Offered to a block whose list is
+not filled first, the list never fills and these figures do not apply.
 
 The rates are not promised when the stored IDs are placed at random over the
 banks. One bank then can hold a larger share of the messages that can take a
@@ -529,16 +555,18 @@ Windows that hold a lane, expected     1.8e-3 each,  grant queue chain of the Tr
                                        1.43 of 800   scheduler specification, section
                                                      12.2
 Lane-cycles held in a held window      11            seed 159 at 128 entries (1)
-Descriptors a cycle, one-chunk         0.905, 0.917  at 32 and 160 entries, 4 windows
-messages                                             of 10,000 cycles each (2)
+Descriptors a cycle, one-chunk         0.905, 0.917  at 32 and 160 entries, random
+messages                                             IDs, the one-chunk workload
+                                                     above (2)
 =====================================  ============  =================================
 
 (1) The workload of the Transmit scheduler specification, section 9.8, with random
-IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full in the release run of commit 6b8b90f). make rate-full fails when more than 5 of these 800 windows hold a lane,
-the 99% bound of a Poisson count whose mean is the chain's 1.43.
+IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full in the release
+run of commit 6b8b90f). make rate-full fails when more than 5 of these 800 windows
+hold a lane, the 99% bound of a Poisson count whose mean is the chain's 1.43.
 
-(2) make rate-full in the release run of commit 6b8b90f. New messages then come at random
-over the banks, and the setup lane carries fewer than one setup a cycle
+(2) make rate-full in the release run of commit 6b8b90f. New messages then come at
+random over the banks, and the setup lane carries fewer than one setup a cycle
 (specification, section 12.3), so the list runs short.
 
 7 Requests that meet
@@ -557,7 +585,11 @@ Grants on the two lanes               Applied in any interleaving, also when
 Both grant lanes to one bank          When both reach the bank at one edge,
                                       lane 0's grant is applied first. Neither
                                       lane waits for the other while the bank's
-                                      grant queue has room for both.
+                                      grant queue has room for both. When the
+                                      queue has room for one grant and both
+                                      lanes' oldest grants wait for it, the
+                                      lanes take the place in turn, lane 0
+                                      first each time both start to wait.
 Grants to one message                 In any order, on one lane or two, the
                                       final granted offset is the largest offset
                                       and the priority follows section 4.3, so
@@ -580,12 +612,12 @@ Grant to a backlogged message         Only the stored state changes. The message
 Grant and completion of its message   The order is free. The grant is either
                                       dropped and counted in GRANT_DROPS or
                                       applied, and it causes no descriptor.
-Grant and setup of its ID             The order is free. The grant is either
-                                      dropped and counted or applied. Once a
-                                      descriptor of the message has
-                                      transferred, a later grant is dropped
-                                      only for a flow mismatch or because the
-                                      message has completed.
+Grant and setup of its ID             A grant that transfers at a later edge
+                                      than a setup of its ID is applied after
+                                      that setup. At one edge the order is
+                                      free. A grant that transfers at an
+                                      earlier edge is applied before or after
+                                      the setup (section 9).
 Setup for a stored ID                 Refused with status busy. The stored
                                       message is unchanged.
 Setup and completion of its ID        The order is free, so the setup is either
@@ -604,8 +636,9 @@ Insert into a full list               With a key below the last entry's, the
 MAX_CHUNK write and value in use      The written value reads back at once. The
                                       value in use follows it only at an edge at
                                       which the list and the insert stage are
-                                      empty. Until then chunks use the old value
-                                      and STATUS[1] is 1.
+                                      empty. Until then chunks use the old
+                                      value, and STATUS[1] is 1 while the two
+                                      values differ.
 AXI write and core counter update     STATUS and the counters are read-only. A
                                       write to them has no effect and is
                                       answered SLVERR, and the count goes on.
@@ -619,7 +652,8 @@ AXI read and write channels           No order holds between the channels
                                       read.
 Responses within a channel            B responses come back in AW order and R
                                       responses in AR order.
-Completions of two messages           The order is free.
+Completions of two setups or          The order is free.
+messages
 ====================================  ==========================================
 
 8 Resets
@@ -663,14 +697,14 @@ included.
 Let r0 be the first edge at which the reset is sampled high again.
 
 After core_rst_n is released, each bank writes all 256 words of both its SRAMs to
-zero. grant0_ready, grant1_ready and setup_ready stay 0 through this sweep, for at
-least 256 core_clk cycles after r0, and are 1 no later than r0 + 300 cycles.
-STATUS[0] is 1 by the edge at which they rise. desc_valid and cmpl_valid stay
-0 until there is something to send.
+zero. Let s be the core_clk edge at which STATUS[0] rises when the sweep ends, at
+least 256 cycles after r0. grant0_ready, grant1_ready and setup_ready are 1 from
+edge s + 1, no later than r0 + 300, so a transfer can happen from s + 2. desc_valid
+and cmpl_valid stay 0 until there is something to send.
 
-After axi_rst_n is released, s_axi_awready, s_axi_wready and s_axi_arready are 1 no
-later than the second axi_clk edge after r0. s_axi_bvalid and s_axi_rvalid stay 0
-until a response is due.
+After axi_rst_n is released, s_axi_awready, s_axi_wready and s_axi_arready are 1
+from the second axi_clk edge after r0, so a request can transfer from the third.
+s_axi_bvalid and s_axi_rvalid stay 0 until a response is due.
 
 The first transfer that a port accepts after its reset, in the first cycle in which
 its ready is 1, is processed like any other.
@@ -688,8 +722,9 @@ core_rst_n   All stored messages, grants, setups, list entries, queued
              counters. Messages set up before the reset are lost and return no
              completion.
              The MAX_CHUNK value in use returns to 4096 and then follows the
-             written value (section 5.3). The AXI slave keeps working. From e2
-             until the sweep ends, reads of STATUS and the counters return 0.
+             written value (section 5.3). The AXI slave keeps working. A read
+             performed at e2 returns the value from before the clear, and
+             later reads return 0 until the sweep ends.
              MAX_CHUNK and SCRATCH keep their written values.
 axi_rst_n    The held AW, W and AR requests and the queued B and R responses are
              discarded. The written MAX_CHUNK returns to 4096 and SCRATCH to 0.
@@ -711,15 +746,16 @@ zero-length setup leaves its ID free, so the ID needs no wait after a completion
 status empty. A setup refused as busy leaves the stored message in place, so the
 host must not treat a busy completion as the end of that message.
 
-The block keeps no order between a grant and a setup of one ID (section 7), and a
-grant can wait inside the block behind other work of its bank, with no bound given
-here. A grant for the old message that is still inside the block when the new setup
-is stored is applied to the new message if its flow matches, and raises its granted
-offset. The host must therefore set an ID up again only after its completion has
-transferred and the receive pipeline has stopped sending grants for the old message.
-A reused ID should also get a flow other than the old message's, so that a grant for
-the old message that was still inside the block is dropped and counted in
+A grant that transfers before a setup of its ID can be applied after it (section 7),
+since a grant can wait inside the block behind other work of its bank, with no bound
+given here. A grant for the old message that is still inside the block when the new
+setup is stored is applied to the new message if its flow matches, and raises its
+granted offset. The host must therefore set an ID up again only after its completion
+has transferred and the receive pipeline has stopped sending grants for the old
+message. A reused ID should also get a flow other than the old message's, so that a
+grant for the old message that was still inside the block is dropped and counted in
 GRANT_DROPS.
 
-Grants for a message are meant to follow its setup. A grant that meets the setup of
-its ID is dropped or applied, as section 7 gives.
+Grants for a message are meant to follow its setup. A grant that transfers at a
+later edge than a setup of its ID is applied after that setup. At one edge the
+order is free.

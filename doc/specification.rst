@@ -20,21 +20,21 @@ ranked list of 32 entries (release 1.6). The plan's figure was 80,000 cells
 Everything seen at its ports and registers is given in the Interface specification.
 This document describes how the block meets it.
 
-The RTL was frozen at commit 902b097. From there on an RTL change needs a reason from
-a report, a review or a failing test, stated in its commit and its run record, and
-the outline of the Floorplan document changes only with a derivation there. The RTL was changed once, for
-workload runs that held a grant lane and for the completion store (the run record
-Workload rate at each list size, and the Design review, rows D1 onwards): the grant
-and write-back queues were deepened, cmpl_ready was taken off the store's write side
-and RANK_ENTRIES went from 48 to 32. Release 1.1 added STATUS[3] as an engineering
-change, which release 1.2 holds in its RTL, and release 1.2 replaced each bank's
-backlog bitmap by lists in SRAM A to fit a smaller outline (section 11). Release
-1.3 changed the completion path and the bank's operation order for the sustained
-rate (section 12), and its outline grew by three rows to hold that change.
-Release 1.5 clocks each SRAM through a gate of its own and passes grant fields
-only into the bank that a grant is for, which took the workload power from 241.1
-to 152.1 mW (sections 7.4 and 9.7). Its ports behave as release 1.4's, cycle for
-cycle, on every bench and rate run (make trace-compare and make
+The RTL was frozen at commit 902b097. From there on an RTL change needs a reason
+from a report, a review or a failing test, stated in its commit and its run record,
+and the outline of the Floorplan document changes only with a derivation there. The
+RTL was changed once, for workload runs that held a grant lane and for the
+completion store (the run record Workload rate at each list size, and the Design
+review, rows D1 onwards): the grant and write-back queues were deepened, cmpl_ready
+was taken off the store's write side and RANK_ENTRIES went from 48 to 32. Release
+1.1 added STATUS[3] as an engineering change, which release 1.2 holds in its RTL,
+and release 1.2 replaced each bank's backlog bitmap by lists in SRAM A to fit a
+smaller outline (section 11). Release 1.3 changed the completion path and the bank's
+operation order for the sustained rate (section 12), and its outline grew by three
+rows to hold that change. Release 1.5 clocks each SRAM through a gate of its own and
+passes grant fields only into the bank that a grant is for, which took the workload
+power from 241.1 to 152.1 mW (sections 7.4 and 9.7). Its ports behave as release
+1.4's, cycle for cycle, on every bench and rate run (make trace-compare and make
 trace-compare-full).
 
 The names below are fixed. The sign-off limits, constraints and scripts use them.
@@ -104,9 +104,9 @@ Top level           tx_sched,       row-bus stations for grants, setups and   in
 The 16 banks range from 6,615 to 6,750 cells and hold 81% of the cells. A bank had
 about 1,820 flops in release 1.1 (the grant, setup and write-back queues, the
 candidate and deferred queues, the 256-bit backlog bitmap and the operation
-registers) and has 1,544 since release 1.2 replaced the bitmap (section 11). Every flop is a DFFHQN with only an inverted output, so a
-flop read in true form needs an inverter as well. Section 9.6 gives how
-RANK_ENTRIES was set.
+registers) and has 1,544 since release 1.2 replaced the bitmap (section 11). Every
+flop is a DFFHQN with only an inverted output, so a flop read in true form needs an
+inverter as well. Section 9.6 gives how RANK_ENTRIES was set.
 
 3 Pipeline
 ==========
@@ -220,18 +220,31 @@ chooses among them in the order below.
    and at most three in a row while a write-back waits.
 3. Write-backs.
 4. Deferred re-sends, when the candidate queue has room.
-5. Grants and setups, round robin.
+5. Grants and setups, round robin. While a setup is held, the grant at the head of
+   the grant queue waits until two setups have been selected since it became the
+   head.
 6. Refill probes.
 
-Rule 2 lets a grant burst spill into the write-back queue (section 12.2). Its
-limits keep the list's write-back credits from running out, keep setups from
-waiting behind grants, and give a waiting write-back one operation in four under
-a grant flood (Design review, row G1). A COMPLETE write-back is a single write of the cleared word
+Rule 2 lets a grant burst spill into the write-back queue (section 12.2). Its limits
+keep the list's write-back credits from running out, keep setups from waiting behind
+grants, and give a waiting write-back one operation in four under a grant flood
+(Design review, row G1). A COMPLETE write-back is a single write of the cleared word
 at the edge that selects it, with no read, so it takes one cycle. Every other
 operation takes two. A setup makes a completion only from an empty completion
 register, so it waits while the register is full. Setups never pass a write-back,
-which keeps a setup for a reused ID behind the COMPLETE of its old message
-(section 6, rule 5).
+which keeps a setup for a reused ID behind the COMPLETE of its old message (section
+6, rule 5).
+
+A grant reaches the grant queue no earlier than every setup of its ID that
+transferred before it reaches the setup queue (section 6, rule 9). Such a setup is
+therefore still held, or already written, when the grant becomes the head of the
+queue, and with a setup queue of two it is among the first two setups selected
+after that. Rule 5 makes the head grant wait for those two, or for the setup queue
+to empty, so the setup is written first. The bank keeps a 2-bit count of the setups
+selected since the head last changed and compares no IDs, and the select reads only
+registers for it. The wait also lets up to two setups of other IDs go ahead of a
+grant, which costs it at most two operations (four cycles) beyond the round robin,
+plus any time in which those setups wait for the completion register.
 
 Each bank keeps its backlogged words in two lists, linked through the link field
 of SRAM A, and holds only the head index and a valid flag of each list and the
@@ -254,17 +267,18 @@ which takes 256 cycles. The grant and setup readies stay low until every bank ha
 ended its sweep. The SRAMs start with random contents in simulation, so no logic may
 read a word that the sweep or a setup has not written.
 
-No output of the block depends on the data that the sweep writes into B. A field of a
-B word is used only by an operation that reads its A word with valid set, and valid is
-set only by a setup, which writes the B word at the same edge. Two paths inside a bank
-do not follow this rule. While cand_valid is low, the candidate output can show the
-length, flow and handle of a swept word, but the row merge takes a candidate only
-with its valid. This path was read in the RTL and is not proved. Since release 1.3 a
-COMPLETE write-back reads nothing from B. The sweep data proof (section 10.3)
-covers every field of the B word, the handle included, in all 16 banks (make
-proof-sweep with SWEEP_BANKS set to 0 to 15). On the release 1.3 bank all 32 proofs
-passed by k-induction in 76 to 140 s each (commit a98e333). The banks of releases
-1.2 and 1.1 passed the proof without the handle at commits 4dced92 and ff67a9c.
+No output of the block depends on the data that the sweep writes into B. A field of
+a B word is used only by an operation that reads its A word with valid set, and
+valid is set only by a setup, which writes the B word at the same edge. Two paths
+inside a bank do not follow this rule. While cand_valid is low, the candidate output
+can show the length, flow and handle of a swept word, but the row merge takes a
+candidate only with its valid. This path was read in the RTL and is not proved.
+Since release 1.3 a COMPLETE write-back reads nothing from B. The sweep data proof
+(section 10.3) covers every field of the B word, the handle included, in all 16
+banks (make proof-sweep with SWEEP_BANKS set to 0 to 15). On the release 1.3 bank
+all 32 proofs passed by k-induction in 76 to 140 s each (commit a98e333). The banks
+of releases 1.2 and 1.1 passed the proof without the handle at commits 4dced92 and
+ff67a9c.
 
 5 Ranked list
 =============
@@ -384,10 +398,16 @@ checks each of them at the ports.
    skid buffer, so setup_ready is 0 while the pool is used up.
 6. Grants and setups enter a bank only with a credit held by the intake. The two
    grant lanes are independent: each lane keeps its own order, and a lane waits only
-   for a credit of its oldest grant's bank. Grants of the two lanes may therefore
-   reach a bank in any interleaving, which rule 2 makes harmless. Both lanes can
-   write one bank's grant queue in the same cycle, lane 0 ahead, when the bank has
-   two credits left. A bank completes at most one read-modify-write operation every
+   for a credit of its oldest grant's bank (and, by rule 9, for an earlier setup of
+   its ID). Grants of the two lanes may therefore reach a bank in any interleaving,
+   which rule 2 makes harmless. Both lanes can write one bank's grant queue in the
+   same cycle, lane 0 ahead, when the bank has two credits left. When one credit is
+   left and the oldest grants of both lanes wait for it, the lanes take it in turn,
+   so under a flood into one full bank each lane gets every second freed place. A
+   lane counts as waiting only when nothing but the credit holds its oldest grant.
+   Lane 0 takes the first contested credit, and the turn returns to lane 0 once the
+   two oldest grants no longer wait together for one bank, so a burst into an idle
+   bank meets the same order as before (section 12.4). A bank completes at most one read-modify-write operation every
    two cycles, so grants to one bank queue up whenever its share of the traffic
    runs above that rate for a while. The grant queue holds 16, as the Interface
    specification, section 2.2, states. Section 12 derives the chance that it fills
@@ -403,6 +423,18 @@ checks each of them at the ports.
 8. A new MAX_CHUNK value is taken into use only at an edge at which the list is
    empty and S7 holds no insert, because the last-chunk flags were computed with the
    old value. No descriptor ever has a chunk of 0 bytes.
+9. A grant is applied after every setup of its ID that transferred at an earlier
+   edge. From the setup bus on, a setup needs three edges to its bank's setup queue
+   (bus register, row station, queue) and a grant two (row station, queue), so a
+   setup that has left the skid buffer reaches its queue no later than a younger
+   grant reaches the grant queue, at the same edge when the grant follows by one
+   edge. A station added to the setup path alone would break this order. The setup intake registers the IDs of the setups
+   that stay in its skid buffer across an edge, and the grant intake holds a lane's
+   oldest grant while one of them has its ID. A setup taken at the grant's own edge
+   is left out, since at one edge the order is free. In the bank, rule 5 of
+   section 4 holds the grant until the setup is written. A grant that transferred
+   earlier than the setup can also be held by it, or reach the bank after it, and
+   is then applied after it (Interface specification, section 7).
 
 The credit pools that carry these rules are below.
 
@@ -422,22 +454,21 @@ Descriptor output queue        8           ranked list         on each descripto
 The completion queue at the pins is an output register in front of a store of 16,
 one entry for each credit of the two pools. Every completion, from the merge and
 from the transmit unit, is written into the store, which takes both in one cycle,
-and the output register loads only from it. cmpl_ready
-therefore drives only the output register's load enable and the store's read
-pointer, and the store's write side and its fill state never see it. A completion
-leaves at the earliest two cycles after the merge has picked it. Each credit return is a
-registered pulse. The insert arbiter at S7 takes the two row stations round robin:
-when both hold a candidate, the row that was not taken last goes first, and the
-north row goes first after reset.
-Re-admitted messages come from their banks through the row merges like any other
-candidate.
+and the output register loads only from it. cmpl_ready therefore drives only the
+output register's load enable and the store's read pointer, and the store's write
+side and its fill state never see it. A completion leaves at the earliest two cycles
+after the merge has picked it. Each credit return is a registered pulse. The insert
+arbiter at S7 takes the two row stations round robin: when both hold a candidate,
+the row that was not taken last goes first, and the north row goes first after
+reset. Re-admitted messages come from their banks through the row merges like any
+other candidate.
 
-The buffer handle from SRAM B returns to the host in the message's completion. A grant
-whose flow differs from the stored flow is dropped and counted, as is a grant for a
-free ID. A setup for a busy ID is refused with a busy completion, and a zero-length
-setup completes at once. The Interface specification, sections 4 and 7, gives these
-outcomes and the order wherever requests meet, and section 9 gives the host rule on
-reusing an ID.
+The buffer handle from SRAM B returns to the host in the message's completion. A
+grant whose flow differs from the stored flow is dropped and counted, as is a grant
+for a free ID. A setup for a busy ID is refused with a busy completion, and a
+zero-length setup completes at once. The Interface specification, sections 4 and 7,
+gives these outcomes and the order wherever requests meet, and section 9 gives the
+host rule on reusing an ID.
 
 7 Clocks, resets and test
 =========================
@@ -479,9 +510,9 @@ so its delays take 10% each way in place of the corner's own spread.
 Both resets are synchronous and pipelined inside the block, because ASAP7's scan
 flops have no asynchronous reset. A reset_pipe for each clock gives two taps: the
 port reset, sampled once, and the logic reset, sampled twice. The port registers
-(readies and valids) are cleared from the port tap one edge ahead of the logic behind
-them and are released last, after the init sweep for the grant and setup readies, so
-no port accepts a transfer at the edge at which its logic enters reset.
+(readies and valids) are cleared from the port tap one edge ahead of the logic
+behind them and are released last, after the init sweep for the grant and setup
+readies, so no port accepts a transfer at the edge at which its logic enters reset.
 
 The enable of each clock gate is its functional enable ORed with its domain's logic
 reset, so gated registers see the reset too. What each reset does alone, its
@@ -617,10 +648,10 @@ leaf nets in release 1.5, and their data inputs took 86 hold cells against 548.
 The die is a 2:1 rectangle with its long side east-west, 348.30 x 174.15 um, and the
 core, 343.98 x 169.83 um, sits 2.16 um inside it on each side. Releases 1.0 and 1.1
 had a die of 365.58 x 182.79 um, sized from the frozen netlist with its scan flops
-at a starting utilization of 66%. Release 1.2 took the largest 2:1 die of whole
-rows within 60,142 um2 (626 rows). Release 1.3 takes the smallest 2:1 die of whole
-rows that holds its rate fix at the 75% placement limit (629 rows), 0.86% above
-that goal and within the 66,824.4 um2 of releases 1.0 and 1.1. The sizes, the bank channel
+at a starting utilization of 66%. Release 1.2 took the largest 2:1 die of whole rows
+within 60,142 um2 (626 rows). Release 1.3 takes the smallest 2:1 die of whole rows
+that holds its rate fix at the 75% placement limit (629 rows), 0.86% above that goal
+and within the 66,824.4 um2 of releases 1.0 and 1.1. The sizes, the bank channel
 width, the bus streets, the track budget, the pin ranges and the power grid pitch
 are derived in the Floorplan document.
 
@@ -705,9 +736,9 @@ with 5% derate                              992 ps              714 ps
 ==========================================  ==================  ===========
 
 Against the 826 ps available, the path as built leaves about 110 ps at 851 ps, and
-about 60 ps against the 775 ps at 800 ps, less the clock term of section 9.2. The broadcast
-grows with RANK_ENTRIES, so this path is to be reported by name in the placed
-timing at the slow corner.
+about 60 ps against the 775 ps at 800 ps, less the clock term of section 9.2. The
+broadcast grows with RANK_ENTRIES, so this path is to be reported by name in the
+placed timing at the slow corner.
 
 9.4 Ports
 ---------
@@ -738,9 +769,9 @@ queue's load enable, valid and read pointer (section 3).
 -----------
 
 The eleven stages of section 3 are the whole budget from the west pins to the east
-pins, stations included: 9.361 ns at 1.175 GHz and 8.800 ns at 1.25 GHz. If placed timing at the slow corner, with scan flops, clock
-gates, OCV and uncertainty in, is more than about 5% short, the RTL is changed first,
-within the eleven stages.
+pins, stations included: 9.361 ns at 1.175 GHz and 8.800 ns at 1.25 GHz. If placed
+timing at the slow corner, with scan flops, clock gates, OCV and uncertainty in, is
+more than about 5% short, the RTL is changed first, within the eleven stages.
 
 9.6 Cells and area
 ------------------
@@ -770,10 +801,10 @@ The rate does not depend on the size. The workload of section 9.8 runs at 32, 48
 rate-full), and section 12 gives its figures for release 1.3.
 
 At 130,576 cells the block is 1.6 times the plan's estimate of 80,000 cells and
-within 1% of the corrected plan of 131,806 (section 2). The standard-cell area is 21,037.6 um2
-before scan, 1.8 times the plan's 11,800 um2. The sign-off cell ceiling of 160,000
-is twice the planned size, because synthesis settings alone move the count by half.
-SLVT cells are at most 25% of all cells, and LVT is unrestricted.
+within 1% of the corrected plan of 131,806 (section 2). The standard-cell area is
+21,037.6 um2 before scan, 1.8 times the plan's 11,800 um2. The sign-off cell ceiling
+of 160,000 is twice the planned size, because synthesis settings alone move the
+count by half. SLVT cells are at most 25% of all cells, and LVT is unrestricted.
 
 9.7 Power
 ---------
@@ -915,8 +946,8 @@ messages end in the order of the list and grants are drawn at random. In every
 measured cycle of a run with spread IDs the rate runs therefore check that no bank
 holds more than 2.5 times its even share (5/32) of the live messages or of the
 messages that can take a grant. Over seeds 1 to 200 at the four sizes the largest
-share was 2.26 times the even share for messages that can take a grant and 1.91
-for live messages (make rate-full in the release run of commit 6b8b90f). The bound alone
+share was 2.26 times the even share for messages that can take a grant and 1.91 for
+live messages (make rate-full in the release run of commit 6b8b90f). The bound alone
 does not make a held lane negligible, since a bank held at 5/32 for a whole window
 would hold a lane with a chance of 1.2e-2 (scripts/rate_model.py --share-window).
 The figures of section 12.2 rest on the measured distribution of the shares, in
@@ -1096,13 +1127,13 @@ backlog waits (full_list), which have their own bounds in the runs or none.
 10.2 Gate level, mutants and coverage
 -------------------------------------
 
-The sign-off command repeats each testbench run on the synthesized netlist and on the
-routed netlist, from three random start states and from all ones, so the reset runs
-also start from random states there. Mutants are drawn from the first landing whose
-testbench passes. The runs must catch 26 of 30 mutants drawn over all modules and 14
-of 20 in control logic, and a survivor is answered with a better test. From RTL
-freeze on, all runs together must reach 90% of the RTL's lines and branches. The last
-netlist of each flow run is proved equal to the RTL by equivalence checking.
+The sign-off command repeats each testbench run on the synthesized netlist and on
+the routed netlist, from three random start states and from all ones, so the reset
+runs also start from random states there. Mutants are drawn from the first landing
+whose testbench passes. The runs must catch 26 of 30 mutants drawn over all modules
+and 14 of 20 in control logic, and a survivor is answered with a better test. From
+RTL freeze on, all runs together must reach 90% of the RTL's lines and branches. The
+last netlist of each flow run is proved equal to the RTL by equivalence checking.
 
 10.3 The project's own checks
 -----------------------------
@@ -1137,9 +1168,26 @@ Bank benches                  One bank at its ports and SRAM A words: every back
                               and the operation order of section 4 under a grant flood with
                               write-backs, a setup for a reused index behind its COMPLETE,
                               and zero-length setups into a full completion register
-                              (make bench-bank, in CI). A bank that takes setups ahead of
-                              write-backs, or a setup into a full register, must fail
-                              (make selftest-bench-bank).
+                              (make bench-bank, in CI). A further bank bench drives a
+                              setup and a grant of one index into the bank at one edge,
+                              at the edge of another grant's select, and a grant queued
+                              before the setup of a free index, and checks every select
+                              against rule 5 of section 4. A bank that takes setups ahead
+                              of write-backs, a setup into a full register, or a bank
+                              without the setup order or with its count off by that
+                              edge's select or writes must fail (make
+                              selftest-bench-bank).
+Order tests                   A copy of the testbench with four more runs at 32 and 160
+                              entries (make order-tests, in CI and make signoff): a grant
+                              one to three edges after its setup on either lane, also with
+                              the setup waiting behind a full setup queue; a zero-length
+                              setup, a setup of the same ID and its grant; the workload of
+                              section 9.8 with grants drawn among new messages too, in
+                              which every message granted to its length must complete;
+                              and lane 0 flooding one full bank while lane 1 offers one
+                              grant for it, which must enter within 8 edges, with the two
+                              lanes then splitting the bank's places. Release 1.6's RTL
+                              must fail every run (make selftest-order-tests).
 Cell area report              Cell area by structure and unit of the synthesized and final
                               netlists; it fails on a cell without a Liberty area and when a
                               table does not add up (make area-report).
@@ -1331,12 +1379,12 @@ waits only when the 16 grant credits of its oldest grant's bank are taken. Relea
 changes. The candidate carries the buffer handle, so the transmit unit forms the
 completion of status sent at the edge at which the last descriptor transfers, and
 the completion credits no longer pass through a bank. A COMPLETE write-back is a
-single write of the cleared word, with no read, and takes one cycle. Grants go
-ahead of write-backs while 12 or more grants wait, fewer than 6 write-backs wait
-and no setup waits, at most three in a row while a write-back waits (section 4,
-rule 2). The model below leaves out that last limit, which gives a waiting
-write-back one operation in four and so can only lengthen a grant queue under a
-flood. Its figures for release 1.3 are therefore lower bounds. The grant queue stays at 16 entries, as
+single write of the cleared word, with no read, and takes one cycle. Grants go ahead
+of write-backs while 12 or more grants wait, fewer than 6 write-backs wait and no
+setup waits, at most three in a row while a write-back waits (section 4, rule 2).
+The model below leaves out that last limit, which gives a waiting write-back one
+operation in four and so can only lengthen a grant queue under a flood. Its figures
+for release 1.3 are therefore lower bounds. The grant queue stays at 16 entries, as
 the Interface specification, section 2.2, states, and no grant is merged into a
 waiting entry.
 
@@ -1412,13 +1460,14 @@ from filling while such a share lasts.
 -------------------------
 
 A grant takes its bank's credit at the edge at which it leaves the skid buffer,
-spends one cycle in the row station and is written into the grant queue at the
-next edge. The engine can take it in the cycle after, and its credit is counted
-again two edges after the engine takes it. A grant therefore holds its credit for
-at least three cycles. A lane's oldest grant needs one free credit of its bank, or
-two behind a lane 0 grant for the same bank. The ready is a register, and the
-workload offers a grant in every cycle, so a single cycle in which the oldest grant
-cannot go holds the lane.
+spends one cycle in the row station and is written into the grant queue at the next
+edge. The engine can take it in the cycle after, and its credit is counted again two
+edges after the engine takes it. A grant therefore holds its credit for at least
+three cycles. A lane's oldest grant needs one free credit of its bank. When both
+lanes' oldest grants wait for one bank with one credit left, the lanes take it in
+turn, lane 0 first, so one of them is held either way and the chain below does not
+depend on which. The ready is a register, and the workload offers a grant in every
+cycle, so a single cycle in which the oldest grant cannot go holds the lane.
 
 Each bank is modelled as a discrete-time Markov chain with one step a cycle. Its
 state holds the grant queue's entries, the grants in the row station (0 to 2), the
