@@ -214,7 +214,7 @@ selftest-hold-groups:
 # ---------------------------------------------------------------- continuous integration
 # The flow runs at full size up to the last layout stage that has a rule,
 # and the early check reads what it placed. The port trace against release
-# 1.4, with the short rate run, runs beside the flow. Every step runs even
+# 1.7, with the short rate run, runs beside the flow. Every step runs even
 # after a failure. A failed step of the project's own fails the target unless
 # signoff/pending lists its key (a key without a colon); sign-off's own
 # items are judged by sign-off against the same file.
@@ -329,8 +329,8 @@ selftest-rate-model:
 
 .PHONY: rate-model selftest-rate-model
 
-# ---------------------------------------------------------------- release 1.4 reference
-# The renamed copy of release 1.4's RTL that the port trace runs beside the
+# ---------------------------------------------------------------- release 1.7 reference
+# The renamed copy of release 1.7's RTL that the port trace runs beside the
 # block. It is committed, so the trace needs no git history, while writing
 # and checking it read the release's commit.
 trace-reference:

@@ -12,8 +12,9 @@ import subprocess
 import sys
 import tempfile
 
-COMMIT = "6b8b90f"
-PREFIX = "r14_"
+COMMIT = "831398c"
+RELEASE = "1.7"
+PREFIX = "r17_"
 OUT_DIR = "tb/reference"
 SHARED_MODELS = ("models/fakeram_256x64.sv", "tb/models/icg_cell.sv")
 MANIFEST = "shared_models.sha256"
@@ -124,14 +125,14 @@ def generate(out_dir):
         body = rename(text[match.end():], names, counts)
         name = PREFIX + original
         with open(os.path.join(out_dir, name), "w", newline="\n") as handle:
-            handle.write(banner(name, f"{original} of release 1.4, names prefixed {PREFIX}") + body)
+            handle.write(banner(name, f"{original} of release {RELEASE}, names prefixed {PREFIX}") + body)
 
     for name, path in sorted(names.items()):
         if counts.get(name, 0) < 1:
             fail(f"{name} of {path} was never renamed")
 
     # Both copies share these models, so they must stay as they were at the commit.
-    lines = [banner(MANIFEST, "models shared with the release 1.4 copy", "#")]
+    lines = [banner(MANIFEST, f"models shared with the release {RELEASE} copy", "#")]
     for path in SHARED_MODELS:
         digest = hashlib.sha256(git("show", f"{COMMIT}:{path}")).hexdigest()
         lines.append(f"{digest}  {path}\n")

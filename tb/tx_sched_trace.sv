@@ -1,5 +1,5 @@
 // ============================================================================
-// tx_sched_trace.sv -- port trace of tx_sched against release 1.4
+// tx_sched_trace.sv -- port trace of tx_sched against release 1.7
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -48,12 +48,11 @@ module tx_sched_trace #(
   input  logic [15:0]  scan_out
 );
 
-  // ---------------------------------------------------------------- release 1.4 shadow
+  // ---------------------------------------------------------------- release 1.7 shadow
   // The shadow shares the SRAM macro model and the clock gate cell model with
-  // the block. They stand for hard cells, not for RTL of the release, and the
-  // new SRAM clock gates are more of the same cell, so one model of each
-  // keeps the comparison on the RTL. trace-reference-lint checks that both
-  // are still release 1.4's files.
+  // the block. They stand for hard cells, not for RTL of the release, so one
+  // model of each keeps the comparison on the RTL. trace-reference-lint
+  // checks that both are still release 1.7's files.
   logic         shadow_grant0_ready;
   logic         shadow_grant1_ready;
   logic         shadow_setup_ready;
@@ -71,7 +70,7 @@ module tx_sched_trace #(
   logic [1:0]   shadow_s_axi_rresp;
   logic [15:0]  shadow_scan_out;
 
-  r14_tx_sched #(.RANK_ENTRIES(RANK_ENTRIES)) shadow (
+  r17_tx_sched #(.RANK_ENTRIES(RANK_ENTRIES)) shadow (
     .core_clk      (core_clk),
     .axi_clk       (axi_clk),
     .core_rst_n    (core_rst_n),
@@ -127,7 +126,7 @@ module tx_sched_trace #(
 
   initial begin
     random_start = $value$plusargs("verilator+rand+reset+%d", reset_mode) && reset_mode != 0;
-    $display("TRACE shadow r14_tx_sched, RANK_ENTRIES %0d", RANK_ENTRIES);
+    $display("TRACE shadow r17_tx_sched, RANK_ENTRIES %0d", RANK_ENTRIES);
   end
 
   // ---------------------------------------------------------------- comparison
@@ -143,7 +142,7 @@ module tx_sched_trace #(
                                  logic [127:0] expected);
     port_mismatches++;
     if (port_mismatches <= REPORTED)
-      $error("TRACE %s differs at %0.3f ns, %s cycle %0d: %0h, release 1.4 %0h",
+      $error("TRACE %s differs at %0.3f ns, %s cycle %0d: %0h, release 1.7 %0h",
              port, $realtime, clock_name, cycle, value, expected);
   endfunction
 
