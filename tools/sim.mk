@@ -13,7 +13,7 @@ BENCH_FILES    := tb/tx_sched_model.sv tb/tx_sched_port_checks.sv tb/tx_sched_tb
 BENCH_INCLUDES := +incdir+tb
 
 # Files that every bench build adds and plusargs that every run adds. Both
-# stay empty but for the port trace against release 1.4.
+# stay empty but for the port trace against release 1.7.
 BENCH_SHADOW   ?=
 BENCH_PLUSARGS ?=
 
@@ -1017,21 +1017,24 @@ selftest-order-tests:
 CLEAN_DIRS += $(ORDER_DIR)
 
 # ============================================================================
-# Port trace against release 1.4
+# Port trace against release 1.7
 # ============================================================================
 
 # The bench, the rate copies and the probe copies are built with
-# tb/tx_sched_trace.sv, which binds a shadow of release 1.4's top into
+# tb/tx_sched_trace.sv, which binds a shadow of release 1.7's top into
 # tx_sched, and every run must print TRACE MATCH. The shadow is the
 # generated copy in tb/reference. Both copies share the SRAM and clock gate
-# models, which must be the files of release 1.4. The error limit keeps a run
+# models, which must be the files of release 1.7. The error limit keeps a run
 # going past the trace's $error reports, so the table fails a run on any
 # other %Error line, which would have stopped it before.
 TRACE_DIR       ?= build/bench_trace
 TRACE_JOBS      ?= 8
+TRACE_RELEASE   := 1.7
+TRACE_PREFIX    := r$(subst .,,$(TRACE_RELEASE))_
 TRACE_REFERENCE := tb/reference
-TRACE_FILES     := $(TRACE_REFERENCE)/r14_tx_sched_pkg.sv \
-                   $(filter-out %/r14_tx_sched_pkg.sv,$(sort $(wildcard $(TRACE_REFERENCE)/r14_*.sv))) tb/tx_sched_trace.sv
+TRACE_FILES     := $(TRACE_REFERENCE)/$(TRACE_PREFIX)tx_sched_pkg.sv \
+                   $(filter-out %/$(TRACE_PREFIX)tx_sched_pkg.sv,$(sort $(wildcard $(TRACE_REFERENCE)/$(TRACE_PREFIX)*.sv))) \
+                   tb/tx_sched_trace.sv
 TRACE_SETTINGS  := BENCH_SHADOW="$(TRACE_FILES)" BENCH_PLUSARGS=+verilator+error+limit+1000
 TRACE_TABLE     ?= $(TRACE_DIR)/trace.txt
 
@@ -1054,12 +1057,13 @@ $(BENCH_DIR)/logs/%.log: $(BENCH_BINARY)
 trace-reference-lint:
 	@mkdir -p $(TRACE_DIR)
 	sha256sum --quiet -c $(TRACE_REFERENCE)/shared_models.sha256
-	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module r14_tx_sched \
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module $(TRACE_PREFIX)tx_sched \
 	  $(filter-out tb/tx_sched_trace.sv,$(TRACE_FILES)) $(BENCH_MODELS) > $(TRACE_DIR)/reference_lint.log 2>&1 \
 	  || { grep '%Error' $(TRACE_DIR)/reference_lint.log; exit 1; }
 	diff <(sed -n '/^module tx_sched$$/,/^);/p' rtl/tx_sched.sv) \
-	  <(sed -n '/^module r14_tx_sched$$/,/^);/p' $(TRACE_REFERENCE)/r14_tx_sched.sv | sed 's/\br14_//g')
-	@echo "trace-reference-lint: the release 1.4 copy builds alone and has the ports of rtl/tx_sched.sv"
+	  <(sed -n '/^module $(TRACE_PREFIX)tx_sched$$/,/^);/p' $(TRACE_REFERENCE)/$(TRACE_PREFIX)tx_sched.sv \
+	    | sed 's/\b$(TRACE_PREFIX)//g')
+	@echo "trace-reference-lint: the release $(TRACE_RELEASE) copy builds alone and has the ports of rtl/tx_sched.sv"
 
 # ---------------------------------------------------------------- table
 # A run passes when it prints TRACE MATCH and its own result is what the
@@ -1106,7 +1110,7 @@ trace-table:
 	done; \
 	cat $$table; \
 	if [ $$failed = 1 ]; then echo "trace-table: FAIL, see $$table"; exit 1; fi; \
-	echo "trace-table: every run matched release 1.4 at the ports and passed"
+	echo "trace-table: every run matched release $(TRACE_RELEASE) at the ports and passed"
 
 # ---------------------------------------------------------------- runs
 # Every run of BENCH_RUNS and the rate-short runs, TRACE_JOBS at a time
@@ -1140,7 +1144,7 @@ trace-compare-full: trace-reference-lint
 # A copy of the setup intake that holds setup_ready low for the cycle after
 # each setup to bank 5, which the latency run sends twice. No setup waits in
 # that cycle, so the bench sees no change, but the ports differ from release
-# 1.4 and the comparison must say so.
+# 1.7 and the comparison must say so.
 TRACE_SELFTEST := $(TRACE_DIR)/selftest
 
 selftest-trace-compare:
@@ -1157,7 +1161,7 @@ selftest-trace-compare:
 	! $(MAKE) --no-print-directory BENCH_DIR=$(TRACE_SELFTEST) trace-table TRACE_TABLE=$(TRACE_SELFTEST)/trace.txt \
 	  TRACE_TABLE_BENCH=test-latency > $(TRACE_SELFTEST)/table.log 2>&1
 	grep -q '^test-latency  *[1-9][0-9]*  *mismatch  .* fail$$' $(TRACE_SELFTEST)/trace.txt
-	@echo "selftest-trace-compare: the setup intake that holds setup_ready a cycle was told apart from release 1.4"
+	@echo "selftest-trace-compare: the setup intake that holds setup_ready a cycle was told apart from release $(TRACE_RELEASE)"
 
 .PHONY: trace-reference-lint trace-table trace-compare trace-compare-full selftest-trace-compare
 
