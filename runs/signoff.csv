@@ -1,24 +1,24 @@
 name,figure,value
 tx_sched,bench_backlog_first_descriptor_cycles,46
-tx_sched,bench_cycles,122555
+tx_sched,bench_cycles,122589
 tx_sched,bench_descriptors_per_cycle,1
 tx_sched,bench_drain_descriptors_per_cycle,0.993
 tx_sched,bench_flood_backlog_drain_cycles,285
 tx_sched,bench_grant_to_desc_cycles,11
 tx_sched,bench_grants_per_cycle,2
-tx_sched,cell_area_um2,22226.1
+tx_sched,cell_area_um2,22534.9
 tx_sched,core_area_um2,58418.1
 tx_sched,die_area_um2,60656.4
 tx_sched,die_aspect,2
 tx_sched,excepted_endpoints,0
-tx_sched,exceptions,2
-tx_sched,hold_slack_ns,0.01099
+tx_sched,exceptions,1
+tx_sched,hold_slack_ns,0.012332
 tx_sched,period_ns,0.8
-tx_sched,power_mw,155.21
-tx_sched,setup_slack_ns,0.032578
-tx_sched,synth_cells,106224
-tx_sched,timed_endpoints,138136
-tx_sched,wire_length_um,1.26887e+06
+tx_sched,power_mw,155.646
+tx_sched,setup_slack_ns,0.018764
+tx_sched,synth_cells,106494
+tx_sched,timed_endpoints,172028
+tx_sched,wire_length_um,1.2875e+06
 tx_sched_eco,bench_backlog_first_descriptor_cycles,94
 tx_sched_eco,bench_cycles,122045
 tx_sched_eco,bench_descriptors_per_cycle,1
