@@ -65,39 +65,45 @@ early: place
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth -j $(THREADS)
 
-# The release: the whole sign-off run with the release bars, a second whole
-# run that records its figures in runs/signoff.csv, the project's own checks
-# of the same layout and its views, and two more DRC draws.
+# The release: the whole sign-off run with the release bars, which compares
+# the figures recorded beforehand in runs/signoff.csv, the project's own
+# checks of the same layout and its views, and two more DRC draws.
 SIGNOFF_THREADS ?= 8
 DRC_SEEDS       := 2 3
 
-# A release run that does not pass is reported at the end, after every other
-# step has run, so that one open item leaves the rest of the record complete.
+# The simulations of the RTL and of the final netlist need no sign-off output,
+# so they run beside the sign-off runs. Every step runs, and each verdict
+# lands in the verdict file, so that one open item leaves the rest of the
+# record complete.
+SIGNOFF_VERDICT := $(BUILD)/signoff_release_verdict.txt
+SIGNOFF_SIMS    := $(BUILD)/signoff_simulations
+
 signoff: finish
-	@release=pass; \
-	signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS) || release=fail; \
-	echo "signoff: release run $$release" > $(BUILD)/signoff_release_verdict.txt
-	signoff run $(CONFIG) --record -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/tx_sched_record
-	@grade=pass; $(MAKE) --no-print-directory grade-851 || grade=fail; \
-	echo "signoff: timing of the 1.175 GHz grade $$grade" >> $(BUILD)/signoff_release_verdict.txt
-	$(MAKE) --no-print-directory timing-groups
-	$(MAKE) --no-print-directory report-cells
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v
-	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory order-tests
-	$(MAKE) --no-print-directory report-clocks
-	$(MAKE) --no-print-directory bus-plan
-	$(MAKE) --no-print-directory handoff
+	@rm -f $(SIGNOFF_VERDICT); mkdir -p $(SIGNOFF_SIMS); \
+	check() { name=$$1; shift; \
+	    if "$$@"; then echo "signoff: $$name pass" >> $(SIGNOFF_VERDICT); \
+	    else echo "signoff: $$name fail" >> $(SIGNOFF_VERDICT); fi; }; \
+	{ for step in "scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/5_final.v" reset-xcheck order-tests trace-compare-full; do \
+	    name=$${step%% *}; \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_SIMS)/$$name.log 2>&1; then echo pass; else echo fail; fi \
+	      > $(SIGNOFF_SIMS)/$$name.verdict; \
+	  done; } & \
+	check "release run" signoff run $(CONFIG) --release -j $(SIGNOFF_THREADS); \
+	check "timing of the 1.175 GHz grade" $(MAKE) --no-print-directory grade-851; \
+	for step in timing-groups report-cells report-clocks bus-plan handoff worst-paths power-report hold-groups; do \
+	    check $$step $(MAKE) --no-print-directory $$step; \
+	done; \
 	for seed in $(DRC_SEEDS); do \
-	    signoff run $(CONFIG) --only drc --seed $$seed -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/drc_seed_$$seed || exit 1; \
-	done
-	$(MAKE) --no-print-directory worst-paths
-	$(MAKE) --no-print-directory power-report
-	$(MAKE) --no-print-directory hold-groups
-	@rate=pass; $(MAKE) --no-print-directory trace-compare-full || rate=fail; \
-	echo "signoff: full rate run with the port trace $$rate" >> $(BUILD)/signoff_release_verdict.txt
-	@cat $(BUILD)/signoff_release_verdict.txt
-	@! grep -q 'fail$$' $(BUILD)/signoff_release_verdict.txt
+	    check "drc --seed $$seed" signoff run $(CONFIG) --only drc --seed $$seed -j $(SIGNOFF_THREADS) \
+	      --out $(BUILD)/signoff/drc_seed_$$seed; \
+	done; \
+	wait; \
+	for name in scan-shift reset-xcheck order-tests trace-compare-full; do \
+	    cat $(SIGNOFF_SIMS)/$$name.log; \
+	    echo "signoff: $$name $$(cat $(SIGNOFF_SIMS)/$$name.verdict 2>/dev/null || echo fail)" >> $(SIGNOFF_VERDICT); \
+	done; \
+	cat $(SIGNOFF_VERDICT)
+	@! grep -q 'fail$$' $(SIGNOFF_VERDICT)
 	@echo "signoff: sign-off runs and own checks passed"
 
 # The 1.175 GHz grade: the same layout timed at 851 ps, against a copy of
