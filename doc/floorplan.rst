@@ -14,7 +14,8 @@ use the middle of the south edge. Routing uses M1 to M7, since M8 and M9 belong 
 the chip's grid, and the supply pins of the block are its M7 straps.
 
 The figures in this document are those of release 1.3 unless a table names
-another. They come from the synthesized netlist of the release 1.3 RTL (commit
+another. Sections 9 and 11 give the scan chains and the placed figures of
+release 1.7. They come from the synthesized netlist of the release 1.3 RTL (commit
 55614ee, RANK_ENTRIES 32, 106,521 cells with the 32 SRAMs, 32,884 registers) and
 from the layout built from it, whose final DEF has the SHA-256 checksum
 e579606da06da53e38caa3c49ee5c7d1b3c0bb80ca8a649b62046ba121f10bef. In this
@@ -460,16 +461,16 @@ and inside a leaf the nearest flop comes next. The order is then cut at the old
 chain lengths, so each chain keeps its ports, its clock and its length. Two
 flops on different leaves lose several ps of hold to the derates on the clock
 paths that they do not share, and these hops had taken most of the hold delay
-cells (Scan chain order and hold cells of tx_sched, section 1). In this layout
-29,731 of the 32,868 hops join two flops on one leaf net.
+cells (Scan chain order and hold cells of tx_sched, section 1). In release 1.3's
+layout 29,731 of the 32,868 hops join two flops on one leaf net.
 
-The chains of this layout, as make check-floorplan reads them from the placed
+The chains of release 1.7's layout, as make check-floorplan reads them from the placed
 DEF, are listed below. The spare flops of section 13 join no chain.
 
 ==========  ========  =======  =====================
 Chains      Clock     Flops    Flops a chain
 ==========  ========  =======  =====================
-15          core_clk  32,699   2,179 to 2,180
+15          core_clk  32,790   2,186
 1           axi_clk   185      185
 ==========  ========  =======  =====================
 
@@ -522,26 +523,22 @@ repairs count (75.397% of the core). Setup is then closed after the clock tree,
 where the tree's own skew is known. In release 1.6's flow the placer kept its
 buffers, and the netlist of release 1.7, 40 um2 larger at synthesis, placed at
 75.4% with them.
-The placed figures at the slow corner, with ideal clocks and wires estimated from
-the placement, are given below. The utilization is the floorplan check's, and the
-other figures are those of the placement report.
+The placed figures of release 1.7 at the slow corner, with ideal clocks and wires
+estimated from the placement, are given below, from the placement stage's log
+and the floorplan check.
 
 ====================================  ===========
 Figure                                Value
 ====================================  ===========
-Cells and SRAMs over the core         74.8%
-Worst setup slack                     +1.3 ps
-Total negative setup slack            0.00 ns
-Worst hold slack                      19.0 ps
-Global route wire length              1.57 m
-Die area above 100% of routing fill   1.8%
+Cells and SRAMs over the core         74.9%
+Worst setup slack                     -38.2 ps
+Total negative setup slack            -1.60 ns
 ====================================  ===========
 
-Before setup repair 122 endpoints failed, the worst at the D input of the north
-row merge's out_cand[24] (-102.8 ps, -5.67 ns in all). The placement stage ended
-at +1.3 ps with no negative slack, and the placement report, timed afterwards in
-a session of its own, finds the same. After routing every core_clk path meets
-setup at the slow corner, the worst with 9.0 ps (section 12).
+The placement stage ends with setup open and leaves it to the repairs after
+the clock tree, where the tree's skew is known. After the tree the flow's
+setup slack is +11.4 ps, and sign-off reads +18.8 ps at the slow corner on the
+routed layout (Sign-off of release 1.7, section 6).
 
 12 Row merge placement
 ======================

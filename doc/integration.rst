@@ -154,14 +154,13 @@ incoming readies, to the load enable of the output queue at the pins. The budget
 therefore cover the wires and logic outside the block alone.
 
 Hold is closest at the fast corner (FF), and it does not depend on the grade. At
-sign-off of release 1.6 (run R of its record) the worst hold slack is +11.0 ps, with
-the 8 ps hold uncertainty of section 3 already counted. OpenSTA on that run's
-netlist and parasitics reads the worst input, setup_data[73], at +10.5 ps, and the
-worst path inside the block, from setup_ready to the setup skid's count, at +11.6 ps
-(release 1.5: +9.2 ps inside the block and +12.7 ps on s_axi_wdata[25]; release 1.4:
-+9.5 ps on s_axi_wdata[21] and inside the block). A chip that times the block flat
-can read hold inside it 4 to 6 ps worse than the block's own run, which leaves 5.6
-to 7.6 ps inside the block. The chip must therefore time the block's own paths with
+sign-off of release 1.7 (run R of its record) the worst hold slack is +12.3 ps, with
+the 8 ps hold uncertainty of section 3 already counted. The split between inputs
+and paths inside the block was read by OpenSTA on release 1.6 only: the worst
+input, setup_data[73], at +10.5 ps, and the worst path inside the block, from
+setup_ready to the setup skid's count, at +11.6 ps. A chip that times the block
+flat can read hold inside it 4 to 6 ps worse than the block's own run, which
+leaves about 6 to 8 ps inside the block. The chip must therefore time the block's own paths with
 no more than 8 ps of hold uncertainty and with the block's derates (0.95 early and
 1.05 late on cells and nets). A margin that the chip adds for its own sake comes out
 of those few ps, and a chip that needs more must have the block's hold mended by a
@@ -215,10 +214,10 @@ The static IR-drop limit of 3% on each rail is shared out between the two levels
 since their drops add. The block takes 1.5% of the supply, counted from its M7
 straps, and leaves 1.5% to the chip grid, its bumps and its vias down to the straps
 (Floorplan document, section 6.1). Each of the 32 SRAMs is taken at 3 mW at full
-access rate. The block draws 155.2 mW on its workload at TT and 1.25 GHz, an
+access rate. The block draws 155.6 mW on its workload at TT and 1.25 GHz, an
 estimate that keeps that stated access power in (Transmit scheduler
 specification, section 9.7), and its static drop is 0.87% of the supply (run R of
-release 1.6).
+release 1.7).
 
 8 Scan
 ======

@@ -531,7 +531,7 @@ idle, and a run measures four windows. In the mixed run 2% of the setups are emp
 messages, one in each bank, that were stored with a first window of 0 before the
 fill and are granted only after the window. With spread IDs at 32 entries the
 descriptor lane idled 1.83 cycles for each empty or busy completion (make
-rate-full in the release run of commit 6b8b90f). Offered to a block whose list is
+rate-full on release 1.7's RTL, Sign-off of release 1.7, section 6). Offered to a block whose list is
 not filled first, the list never fills and these figures do not apply.
 
 The rates are not promised when the stored IDs are placed at random over the
@@ -547,25 +547,25 @@ are measurements and a model result, not limits.
 =====================================  ============  =================================
 Figure                                 Value         Source
 =====================================  ============  =================================
-Grants accepted a cycle, long-run      1.9999986     11 lane-cycles held in 8,000,000
+Grants accepted a cycle, long-run      1.999996      34 lane-cycles held in 8,000,000
                                                      cycles (1)
-Windows of 10,000 cycles that held a   1 of 800      seed 159 at 128 entries (1)
-lane
+Windows of 10,000 cycles that held a   2 of 800      one at 32 and one at 160 entries
+lane                                                 (1)
 Windows that hold a lane, expected     1.8e-3 each,  grant queue chain of the Transmit
                                        1.43 of 800   scheduler specification, section
                                                      12.2
-Lane-cycles held in a held window      11            seed 159 at 128 entries (1)
+Lane-cycles held in a held window      32 and 2      at 32 and 160 entries (1)
 Descriptors a cycle, one-chunk         0.905, 0.917  at 32 and 160 entries, random
 messages                                             IDs, the one-chunk workload
                                                      above (2)
 =====================================  ============  =================================
 
 (1) The workload of the Transmit scheduler specification, section 9.8, with random
-IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full in the release
-run of commit 6b8b90f). make rate-full fails when more than 5 of these 800 windows
+IDs, seeds 1 to 200 at 32, 48, 128 and 160 entries (make rate-full on release 1.7's
+RTL, Sign-off of release 1.7, section 6). make rate-full fails when more than 5 of these 800 windows
 hold a lane, the 99% bound of a Poisson count whose mean is the chain's 1.43.
 
-(2) make rate-full in the release run of commit 6b8b90f. New messages then come at
+(2) make rate-full on release 1.7's RTL, as (1). New messages then come at
 random over the banks, and the setup lane carries fewer than one setup a cycle
 (specification, section 12.3), so the list runs short.
 

@@ -62,6 +62,12 @@ a figure that the stage does not have yet.
    grade16-4  2026-12-26  finish       +17.3 ps    0           +24.9 ps    38        0      --              --
    grade16-5  2026-12-26  finish       +32.6 ps    0           +26.1 ps    45        0      --              --
    rel16-1    2026-12-26  finish       +32.6 ps    0           +26.1 ps    45        0      44,924 um2      126,100
+   order17-1  2026-12-27  route        +5.7 ps     0           +10.0 ps    --        0      --              --
+   order17-2  2026-12-27  placement    -6.4 ps     -22.4 ps    --          --        --     44,261 um2      --
+   order17-3  2026-12-27  placement    -31.8 ps    --          --          --        --     44,195 um2      --
+   order17-4  2026-12-27  placement    -57.8 ps    --          --          --        --     43,733 um2      --
+   order17-5  2026-12-27  route        +11.4 ps    0           +10.0 ps    --        0      43,984 um2      --
+   rel17-1    2026-12-27  finish       +18.8 ps    0           +12.3 ps    --        0      --              129,343
    =========  ==========  ===========  ==========  ==========  ==========  ========  =====  ==============  =========
 
 Synthesis slacks come from OpenSTA on the netlist with ideal clocks and no
@@ -131,6 +137,16 @@ violation. Rel16-1 is the layout of release 1.6 (commit 7b981ce, runs R, S and
 U), the flow of grade16-5; its area is the flow's last design area with the
 SRAMs.
 
+Order17-1 to order17-5 are the layout trials of release 1.7 (Sign-off of release
+1.7, sections 2 and 3). Order17-1 is the first form of the bank's order, with its
+flow's slacks at global route; its synthesis had 112,044 cells. Order17-2 to
+order17-5 are the second form: release 1.6's flow (placed 75.4%), the placer
+keeping no buffers (75.3%), the repairs capped at 75% of the core (74.5%), and
+capped at the floorplan check's limit (74.9%), whose slacks are the flow's at
+global route; their areas are the placed design areas with the SRAMs and taps.
+Rel17-1 is the layout of release 1.7 (run R, final DEF 9ae58acb...), the flow of
+order17-5; its slacks are sign-off's worst setup (SS) and hold (FF).
+
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
 Whole sign-off runs with the SRAM cell empty (runs A to D, route-3), and
@@ -138,7 +154,7 @@ Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
 release 1.2 (runs M and N, area-2), Sign-off of release 1.3 (runs O and P,
 rate13-4), Sign-off of release 1.4 (runs R, S and T, rel14-1), and Sign-off of
 release 1.5 (runs R and S, rel15-1), and Sign-off of release 1.6 (runs R, S, T
-and U, rel16-1). The workload
+and U, rel16-1), and Sign-off of release 1.7 (runs R and S, rel17-1). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).
