@@ -2,10 +2,69 @@
 Releases
 ========
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Release
+-----------
+
+Release 1.7 of tx_sched is commit c366a98. It mends two faults at the ports of
+release 1.6: a grant that transferred one to three edges after the setup of its
+ID could overtake it and be dropped, so its message never sent, and grant lane
+1 could wait without bound at a bank that lane 0 kept full. Both change what
+is seen at the ports, so its ports differ from release 1.6's wherever a grant
+meets a held setup or both lanes wait for one bank. Its shift mode times
+scan_en, which no mode timed before. The die, the register map, VERSION
+0x54580101, the resets and the 11-cycle latency are those of release 1.6, at
+0.800 ns. Its figures were recorded first by a whole sign-off run with
+``--record`` on the final layout (run R, SIGNOFF PASS, 28 passed). RELEASE_RUN
+
+1.2 Changes
+-----------
+
+* **Grants after setups.** A grant that transfers at a later edge than a setup
+  of its ID is applied after that setup. The setup intake registers the IDs of
+  setups that stay in its skid buffer, the grant intake holds a matching grant,
+  and the bank's head grant waits for up to two setup operations while a setup
+  is held (Specification, section 4, rule 5, and section 6, rule 9).
+* **Lane sharing.** With one place left in a full bank's grant queue and both
+  lanes' oldest grants waiting for it, the lanes take it in turn, lane 0 first
+  in each contest (Specification, section 6, rule 6).
+* **scan_en timed.** The shift mode times scan_en as data against its 2.0 ns
+  budget. The functional mode holds it at 0, and the documents give it no
+  functional budget.
+* **Placement.** The placer keeps none of its own buffers, and the placement
+  repairs stop at the floorplan check's limit (Floorplan document, section 11).
+* **Checks.** make order-tests (four tests at 32 and 160 entries, each failing
+  on release 1.6), a bank testbench of the setup order, and the port trace
+  re-based at this release's RTL.
+* **Documents.** The Interface specification settles the one-chunk workload,
+  the reads at e2 of a core reset, the readies' edges after each reset, the
+  room in the B and R queues, STATUS[1], when a transfer is counted and the
+  order of completions. Rows K1 to K9 of the Design review.
+
+1.3 Figures
+-----------
+
+The sign-off figures of release 1.7 stand in the README's target table and in
+Sign-off of release 1.7, section 6, against those of release 1.6: setup
++18.8/+100.5/+148.8 ps and hold +30.6/+18.1/+12.3 ps at SS, TT and FF, power
+155.6 mW at TT, IR drop 0.87%, 129,343 cells, 74.9% of the core placed and
+77.43% routed, SLVT 16.83% of cells.
+
+1.4 Open items
+--------------
+
+* core_clk skew 32.9 ps at SS, 2.9 ps over the aim of 30 ps.
+* Random-ID rows of the rates, as in release 1.6 (signoff/pending).
+* Five mutants survive the locked testbench; the project's own benches kill
+  four of them and the sweep data proof closes the fifth (README).
+* The rtl check leaves 10 of 101,531 compare points to random cycles.
+
+2 Release 1.6
+=============
+
+2.1 Release
 -----------
 
 Release 1.6 of tx_sched is commit 7b981ce, a 1.25 GHz speed grade of release
@@ -75,7 +134,7 @@ figures stand, random-ID rows as a listed limit in signoff/pending
 that keeps the SRAMs' stated access power in (runs/signoff_08.rst). The ECO
 stages ran the trial change on the release 1.6 base (runs/eco_06.rst).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 * **Speed grade.** The functional constraints take core_clk's period from
@@ -96,7 +155,7 @@ stages ran the trial change on the release 1.6 base (runs/eco_06.rst).
   times the 1.175 GHz grade; CI judges the SLVT share on the routed database.
 * **Review.** Rows J1 to J9 of the Design review, each with its run.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table below compares the seven releases. Figures of release 1.6 come from
@@ -142,7 +201,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 * core_clk's skew at SS is 31.0 ps, 1.0 ps over the aim of 30 ps; the latest
@@ -168,10 +227,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
 
 
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.5 of tx_sched is commit e7be9bc. It keeps the interface, register
@@ -231,7 +290,7 @@ holds at 152.1 mW, an estimate that keeps the SRAMs' stated access power in
 (runs/signoff_07.rst). The ECO stages ran the trial change on the release 1.5
 base (runs/eco_05.rst).
 
-2.2 Changes
+3.2 Changes
 -----------
 
 * **SRAM clock gates.** Each SRAM is clocked through its own gate inside
@@ -254,7 +313,7 @@ base (runs/eco_05.rst).
   configuration.
 * **Review.** Rows I1 to I4 of the Design review, each with its run.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table below compares the six releases. Figures of release 1.5 come from
@@ -298,7 +357,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 * The list's 32 clock gates are not kept on one branch. Three ways of doing
@@ -315,10 +374,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   setup only in part, and the functional ECO finds its changes by random
   simulation.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 of tx_sched is commit 6b8b90f. It keeps the interface, register
@@ -381,7 +440,7 @@ seeds 401 to 600 held a lane in 5 of their 800 random-ID windows, at the
 chain's 99% bound (runs/signoff_06.rst). The ECO stages ran the trial change on
 the release 1.4 base (runs/eco_04.rst).
 
-3.2 Changes
+4.2 Changes
 -----------
 
 * **Rate promise at the requirement's condition.** The Interface
@@ -408,7 +467,7 @@ the release 1.4 base (runs/eco_04.rst).
   section 2).
 * **Review.** Rows H1 to H10 of the Design review, each with its run.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table below compares the five releases. Figures of release 1.4 come from
@@ -452,7 +511,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 * With random IDs the rates of section 6.2 are characterized, not promised: a
@@ -471,10 +530,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 of tx_sched is commit 11ef41a. It keeps the interface, register
@@ -534,7 +593,7 @@ and run P's figures, passed the record check and ended in ``SIGNOFF FAIL
 tx_sched (not signed off): 28 passed; failed: goals``, the listed die goal
 alone (runs/signoff_05.rst).
 
-4.2 Changes
+5.2 Changes
 -----------
 
 * **Completions at the transmit unit.** The candidate carries the buffer
@@ -561,7 +620,7 @@ alone (runs/signoff_05.rst).
   data proof with the handle. The ECO stages ran a trial change on the release
   1.3 base (runs/eco_03.rst).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table below compares the four releases. Figures of release 1.3 come from
@@ -605,7 +664,7 @@ make area-report, make check-floorplan, make report-cells and make
 report-hold-cells on each release's final layout. The synthesized cells of
 release 1.1 are those of its base, which is release 1.0's RTL.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 * The grant rate of section 6.2 is not met in every window. Section 12 of
@@ -624,10 +683,10 @@ release 1.1 are those of its base, which is release 1.0's RTL.
   change, the timing ECO mends setup only in part, and the functional ECO
   finds its changes by random simulation.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 of tx_sched is commit 231aefc. It keeps the function, rate,
@@ -672,7 +731,7 @@ ended as below.
    drc --seed 2 and --seed 3: PASS, 126 of 630 windows each
    signoff: sign-off runs and own checks passed
 
-5.2 Changes
+6.2 Changes
 -----------
 
 * **STATUS[3] in the RTL.** The grant_held bit and VERSION 0x54580101 of
@@ -683,7 +742,7 @@ ended as below.
   signoff/tx_sched_eco.toml and signoff/tx_sched_eco_function.toml left the
   checkout: they describe a change to release 1.0's RTL, which no longer
   applies, and they stay in release 1.1's commit af62572, whose own
-  ``make signoff`` rebuilds and signs release 1.1 (section 5).
+  ``make signoff`` rebuilds and signs release 1.1 (section 9).
 * **Backlog lists.** Each bank's 256-flop backlog bitmap is replaced by two
   lists threaded through spare bits of SRAM A, served in rounds
   (Specification, sections 4 and 11). The bank number is no longer stored in
@@ -704,7 +763,7 @@ ended as below.
   workload-peaks and make bench-bank are new; the scan trace and the spare
   reach have self-tests (Design review, rows E3, E4 and F1 to F5).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table below compares the three releases. Figures of release 1.2 come
@@ -739,7 +798,7 @@ grant_held.
 Cells, cell area, utilization, SLVT share, hold cells and spares come from
 make area-report and make report-cells on each release's final layout.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 * The rate target is missed in two of the 320 windows of make
@@ -765,7 +824,7 @@ make area-report and make report-cells on each release's final layout.
   functional ECO finds its changes by random simulation.
 
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of tx_sched is commit af62572. It adds STATUS[3] (grant_held) and
@@ -843,10 +902,10 @@ closed: D4 and D5 have tests that fail without their mechanism, D14's
 power-of-two depth is checked in every run, and the spread of the row merge
 stations is explained (Floorplan document, section 12).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of tx_sched is commit e24edca. A clean checkout of it with an
@@ -878,7 +937,7 @@ which runs E and F signed off, and the bus plan was written again from it.
 The eleven-cycle bound passed on the RTL (bench) and on the synthesized and
 routed netlists (gatesim) in this run.
 
-7.2 Figures
+8.2 Figures
 -----------
 
 The main figures of the release run are below.
@@ -902,7 +961,7 @@ Coverage, lines / branches          90%             99.6% / 99.3%
 
 (1) The corrected plan of the Specification, section 2.
 
-7.3 Tools
+8.3 Tools
 ---------
 
 The versions of the synthesis, layout, simulation and equivalence tools, and
@@ -921,7 +980,7 @@ Verilator            5.046
 KLayout              0.30.8
 ===================  ======================
 
-7.4 Views
+8.4 Views
 ---------
 
 ``make handoff`` writes the hand-off views into build/handoff/, and the
@@ -930,7 +989,7 @@ with the SRAM cell empty, the abstract LEF, the Liberty models at SS, TT and
 FF, the final netlist, the SPEF and the constraints of both modes. The views
 are built, not committed.
 
-7.5 Open items
+8.5 Open items
 --------------
 
 * The GDS holds no SRAM layout, and the SRAM has a typical timing view only,
@@ -951,7 +1010,7 @@ are built, not committed.
   over much of the band.
 
 
-8 Rebuilding each release
+9 Rebuilding each release
 =========================
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
