@@ -191,3 +191,39 @@ limits, 2 of the 800 random-ID windows held a lane for 34 lane-cycles in all
 (at most 5 windows allowed, the chain expects 1.43), 1.999996 grants a cycle
 over 8,000,000 cycles, and the one-chunk runs with random IDs sent 0.905 and
 0.917 descriptors a cycle at 32 and 160 entries.
+
+The project's own reports on the same build: the SLVT share is 16.83% of cells
+(make report-cells), every setup endpoint meets at 800 ps in OpenSTA with the
+worst at +17.6 ps (make timing-groups), and two input endpoints lie under the
++20 ps aim for inputs::
+
+   1  17.6 ps  cmpl_ready -> u_setup_cmpl.head[27]
+   2  18.3 ps  setup_data[21] -> u_setup_cmpl.skid[0][49]
+
+Release 1.6 read +47.9 ps on its worst input. The hold cells rose from 3,301
+to 5,043 (make hold-groups):
+
+======================================  =======  =======
+Nearest register pin                    1.6      1.7
+======================================  =======  =======
+SRAM write data and address             681      1,193
+Bank registers, scan inputs             930      1,225
+Bank registers, data inputs             418      846
+Grant and setup skid registers          434      572
+Other                                   838      1,207
+Total                                   3,301    5,043
+======================================  =======  =======
+
+The placement of release 1.7 keeps no placer buffers and closes setup after
+the tree, and the input paths and the hold repair were not traced further.
+
+7. Unchecked
+============
+
+* Which of the intake hold and the bank's count made the port difference at
+  core_clk cycle 341 of the workload run (section 5).
+* The cause of the larger hold cell count and of the lower input slack.
+* The sign-off mutant runs use the locked testbench only; survivor 2 was
+  checked against make order-tests by hand, not by the sign-off command.
+* The scan_en budget of the functional mode is timed by no mode, since that
+  mode holds scan_en at 0; the documents give scan_en no functional budget.
