@@ -1020,6 +1020,7 @@ clean checkout with an empty build folder, by ``make signoff``:
 ===========  ========  =======================================  =================================
 Release      Commit    Command in a checkout of the commit      Final DEF
 ===========  ========  =======================================  =================================
+1.7          c366a98   ``make signoff``                         9ae58acb... (run S)
 1.6          7b981ce   ``make signoff``                         bd8890d6... (run S)
 1.5          e7be9bc   ``make signoff``                         46ca8954... (run S)
 1.4          6b8b90f   ``make signoff``                         c9b745ff... (run S)
