@@ -50,8 +50,7 @@ set_port_budget $core 2000 {grant0_* grant1_* desc_* setup_* cmpl_*}
 
 # scan_en has no case analysis in this mode. Held at 1 it would start no path,
 # and its 2.0 ns budget would time nothing. Left free, it is timed as data to
-# every scan flop's SE pin and every clock gate's test enable, and the capture
-# paths through D are timed at the shift clock as well.
+# every scan flop's SE pin and every clock gate's test enable.
 set_port_budget $core 2000 {core_rst_n scan_en scan_in[*] scan_out[*]}
 
 # ---------------------------------------------------------------- axi_clk
