@@ -109,8 +109,12 @@ at it and its budgets (460 ps in func, 2.0 ns in shift) timed nothing. A
 one-flop case showed it: from the port, +7,955.5 ps at a 10 ns clock and a
 2.0 ns input delay without the case analysis, and no path found with it. The
 shift mode now leaves scan_en free, so it is timed as data to every scan flop's
-SE pin and every clock gate's test enable against its 2.0 ns budget, and the
-capture paths through D are timed at the shift clock too. The functional mode
+SE pin and every clock gate's test enable against its 2.0 ns budget. On
+release 1.6's layout the same constraints timed 32,916 scan flop SE pins and
+681 clock gate enables from scan_en, with setup +7.327 ns and hold +71.3 ps at
+the SE pins at SS (+53.7 ps at FF), and the rest of the timing group passed
+unchanged. A mode of its own was tried and refused by sign-off's constraint
+check, since the locked limits give no clock or port budget for it. The functional mode
 still holds it at 0, so the documents give scan_en no functional budget, and a
 tester must switch it in a shift cycle. The layout's comment, which said that
 sign-off's shift mode gave scan_en 8 ns, now says what the modes do.
