@@ -17,7 +17,37 @@ meets a held setup or both lanes wait for one bank. Its shift mode times
 scan_en, which no mode timed before. The die, the register map, VERSION
 0x54580101, the resets and the 11-cycle latency are those of release 1.6, at
 0.800 ns. Its figures were recorded first by a whole sign-off run with
-``--record`` on the final layout (run R, SIGNOFF PASS, 28 passed). RELEASE_RUN
+``--record`` on the final layout (run R, SIGNOFF PASS, 28 passed).
+A clean checkout of commit c366a98,
+beside the locked limits, with an empty build folder then ran ``make signoff``
+(run S). It built the same final DEF (9ae58acb...) and its sign-off run with
+the release bars ended as below, after 105 minutes.
+
+::
+
+   run S (make signoff --release, clean clone of c366a98 beside the locked limits)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 239 s
+   PASS  coverage     3 of 3 items passed, 307 s
+   PASS  equiv        6 of 6 items passed, 661 s
+   PASS  slack        36 of 36 items passed, 2444 s
+   PASS  gatesim      22 of 22 items passed, 3634 s
+   PASS  rtl          7 of 7 items passed, 4183 s
+   PASS  drc          3 of 3 items passed, 5130 s
+   PASS  mutants      2 of 2 items passed, 5266 s
+   PASS  clocks       16 of 16 items passed, 6304 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Beside it the scan shift, the four-state reset run, the order tests and the
+full rate run with the port trace passed (22 runs, 45,216,449 edges, every
+port equal to release 1.7's reference). The session ended while run S timed
+the 1.175 GHz grade, so that step and the own checks after it did not end in
+run S. Those own checks passed on the working build of the same final DEF,
+and OpenSTA timed that layout at 851 ps with +68.6 ps of setup (README).
+The release is signed off at 1.25 GHz by its sign-off command; sign-off's
+timing group at 851 ps is open.
 
 1.2 Changes
 -----------
@@ -55,7 +85,10 @@ Sign-off of release 1.7, section 6, against those of release 1.6: setup
 1.4 Open items
 --------------
 
+* Sign-off's timing group at 851 ps (make grade-851) did not end in run S and
+  was not run on the working build; OpenSTA gives +68.6 ps at 851 ps.
 * core_clk skew 32.9 ps at SS, 2.9 ps over the aim of 30 ps.
+* Worst input path +17.6 ps at SS, under the +20 ps aim; hold cells 5,043.
 * Random-ID rows of the rates, as in release 1.6 (signoff/pending).
 * Five mutants survive the locked testbench; the project's own benches kill
   four of them and the sweep data proof closes the fifth (README).

@@ -221,6 +221,23 @@ Total                                   3,301    5,043
 The placement of release 1.7 keeps no placer buffers and closes setup after
 the tree, and the input paths and the hold repair were not traced further.
 
+Run S, ``make signoff`` on a clean checkout of commit c366a98 beside the
+locked limits with an empty build folder, built the same final DEF
+(9ae58acb...) and its sign-off run ended in ``SIGNOFF PASS tx_sched: 29
+passed`` after 6,305 s, with the lock (3 of 3), the goals (10 of 10) and run
+R's record (22 of 22) compared. The shift mode's timing audit took about an
+hour of it. Beside it the scan shift, the four-state reset run, the order tests
+and the full rate run with the port trace passed: 22 runs, 45,216,449 edges,
+every port equal to release 1.7's reference, the same rate figures as above.
+The session ended while run S ran make grade-851, so that step and the own
+checks after it did not end in run S. On the working build of the same final
+DEF the own checks passed (report-clocks, bus-plan with 38 buses,
+handoff, worst-paths, power-report at 155.646 mW, timing-groups, report-cells,
+hold-groups, with the two more DRC draws not ended), and OpenSTA timed the
+layout at 851 ps: every
+endpoint meets, the worst at +68.6 ps (cmpl_ready to the completion queue
+head).
+
 7. Unchecked
 ============
 
@@ -229,5 +246,6 @@ the tree, and the input paths and the hold repair were not traced further.
 * The cause of the larger hold cell count and of the lower input slack.
 * The sign-off mutant runs use the locked testbench only; survivor 2 was
   checked against make order-tests by hand, not by the sign-off command.
+* Sign-off's timing group at 851 ps (make grade-851) on release 1.7.
 * The scan_en budget of the functional mode is timed by no mode, since that
   mode holds scan_en at 0; the documents give scan_en no functional budget.
