@@ -233,7 +233,8 @@ The session ended while run S ran make grade-851, so that step and the own
 checks after it did not end in run S. On the working build of the same final
 DEF the own checks passed (report-clocks, bus-plan with 38 buses,
 handoff, worst-paths, power-report at 155.646 mW, timing-groups, report-cells,
-hold-groups, with the two more DRC draws not ended), and OpenSTA timed the
+hold-groups, and the DRC draw of seed 2 on 126 of 630 windows; the draw of
+seed 3 did not end), and OpenSTA timed the
 layout at 851 ps: every
 endpoint meets, the worst at +68.6 ps (cmpl_ready to the completion queue
 head).
