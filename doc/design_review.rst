@@ -114,10 +114,11 @@ R12    MAX_CHUNK at 0 makes every chunk        medium       Range 1 to 4096 with
        empty, and a change from 4096 to 1024                answered SLVERR, reset value 4096, and  strobes, a change while listed),
        under a flagged last chunk completes a               a new value taken up only with the      registers, axi_reset and both_resets
        message with 1,976 bytes unsent.                     list empty.                             (MAX_CHUNK written in traffic)
-R13    A zero-length setup is never eligible   medium       A zero-length setup completes at once,  errors (zero-length and busy setups
-       and its ID is lost, and a busy-ID                    and completions made by a bank use a    with cmpl_ready held low, a setup
-       refusal with the completion queue full               credit pool held by the setup intake.   waiting at the port while the setup
-       stalls the bank.                                                                             pool is used up)
+R13    A zero-length setup is never eligible   medium       A zero-length setup for a free ID is    errors (zero-length and busy setups
+       and its ID is lost, and a busy-ID                    answered with a completion of status    with cmpl_ready held low, a setup
+       refusal with the completion queue full               empty, and completions made by a bank   waiting at the port while the setup
+       stalls the bank.                                     use a credit pool held by the setup     pool is used up)
+                                                            intake.
 R14    About 630 wires cross the busiest cut,  medium       Long horizontal segments run on M6      the bus plan (wires, layers and slack
        where a 10 um street has 156 M6 and                  over the macro rows, the street keeps   of each bus from a routed database),
        208 M4 tracks.                                       stations, repeaters and drops, and the  and the routed layout's congestion

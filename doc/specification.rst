@@ -465,10 +465,11 @@ other candidate.
 
 The buffer handle from SRAM B returns to the host in the message's completion. A
 grant whose flow differs from the stored flow is dropped and counted, as is a grant
-for a free ID. A setup for a busy ID is refused with a busy completion, and a
-zero-length setup completes at once. The Interface specification, sections 4 and 7,
-gives these outcomes and the order wherever requests meet, and section 9 gives the
-host rule on reusing an ID.
+for a free ID. A setup for a busy ID is refused with a busy completion. A
+zero-length setup for a free ID is answered with a completion of status empty,
+without storing a message. The Interface specification, sections 4 and 7, gives
+these outcomes and the order wherever requests meet, and section 9 gives the host
+rule on reusing an ID.
 
 7 Clocks, resets and test
 =========================
