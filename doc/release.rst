@@ -17,37 +17,57 @@ meets a held setup or both lanes wait for one bank. Its shift mode times
 scan_en, which no mode timed before. The die, the register map, VERSION
 0x54580101, the resets and the 11-cycle latency are those of release 1.6, at
 0.800 ns. Its figures were recorded first by a whole sign-off run with
-``--record`` on the final layout (run R, SIGNOFF PASS, 28 passed).
-A clean checkout of commit c366a98,
-beside the locked limits, with an empty build folder then ran ``make signoff``
-(run S). It built the same final DEF (9ae58acb...) and its sign-off run with
-the release bars ended as below, after 105 minutes.
+``--record`` on the final layout (run R, SIGNOFF PASS, 28 passed). A clean
+checkout of commit c366a98 then ran the sign-off command with the release bars
+in ``make signoff`` (run S, SIGNOFF PASS, 29 passed), which did not run to its
+end.
+
+``make signoff`` ran to its end on a clean checkout of commit 2a0d5d3 beside
+the locked limits, with an empty build folder (run T, 258 minutes). That
+commit holds release 1.7's RTL, constraints and flow; the commits between
+them change documents, records, the bus plan document and one SDC comment.
+Run T built the same final DEF as runs R and S (9ae58acb...), and its steps
+ended as below.
 
 ::
 
-   run S (make signoff --release, clean clone of c366a98 beside the locked limits)
+   run T (make signoff, clean clone of 2a0d5d3 beside the locked limits)
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  bench        15 of 15 items passed, 239 s
-   PASS  coverage     3 of 3 items passed, 307 s
-   PASS  equiv        6 of 6 items passed, 661 s
-   PASS  slack        36 of 36 items passed, 2444 s
-   PASS  gatesim      22 of 22 items passed, 3634 s
-   PASS  rtl          7 of 7 items passed, 4183 s
-   PASS  drc          3 of 3 items passed, 5130 s
-   PASS  mutants      2 of 2 items passed, 5266 s
-   PASS  clocks       16 of 16 items passed, 6304 s
+   PASS  bench        15 of 15 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 527 s
+   PASS  equiv        6 of 6 items passed, 827 s
+   PASS  slack        36 of 36 items passed, 1952 s
+   PASS  rtl          7 of 7 items passed, 4080 s
+   PASS  gatesim      22 of 22 items passed, 4404 s
+   PASS  drc          3 of 3 items passed, 5483 s
+   PASS  mutants      2 of 2 items passed, 5625 s
+   PASS  sdc          21 of 21 items passed, 5798 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS tx_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   grade-851 (--only timing at 851 ps): electrical, parasitics, slack, corners,
+     exceptions, constrained, clocks, sdc passed (8 of 8)
+   signoff: release run pass
+   signoff: timing of the 1.175 GHz grade pass
+   signoff: timing-groups pass
+   signoff: report-cells pass
+   signoff: report-clocks pass
+   signoff: bus-plan pass
+   signoff: handoff pass
+   signoff: worst-paths pass
+   signoff: power-report pass
+   signoff: hold-groups pass
+   signoff: drc --seed 2 pass
+   signoff: drc --seed 3 pass
+   signoff: scan-shift pass
+   signoff: reset-xcheck pass
+   signoff: order-tests pass
+   signoff: trace-compare-full pass
+   signoff: sign-off runs and own checks passed
 
-Beside it the scan shift, the four-state reset run, the order tests and the
-full rate run with the port trace passed (22 runs, 45,216,449 edges, every
-port equal to release 1.7's reference). The session ended while run S timed
-the 1.175 GHz grade, so that step and the own checks after it did not end in
-run S. Those own checks passed on the working build of the same final DEF,
-and OpenSTA timed that layout at 851 ps with +68.6 ps of setup (README).
-The release is signed off at 1.25 GHz by its sign-off command; sign-off's
-timing group at 851 ps is open.
+At 851 ps sign-off's timing group read setup +69.8/+151.5/+199.8 ps and hold
++30.6/+18.1/+12.3 ps at SS, TT and FF. The release is signed off at 1.25 GHz
+and at the 1.175 GHz grade.
 
 1.2 Changes
 -----------
@@ -85,8 +105,7 @@ Sign-off of release 1.7, section 6, against those of release 1.6: setup
 1.4 Open items
 --------------
 
-* Sign-off's timing group at 851 ps (make grade-851) did not end in run S and
-  was not run on the working build; OpenSTA gives +68.6 ps at 851 ps.
+* CI takes 3,421 s, against an aim of 30 minutes.
 * core_clk skew 32.9 ps at SS, 2.9 ps over the aim of 30 ps.
 * Worst input path +17.6 ps at SS, under the +20 ps aim; hold cells 5,043.
 * Random-ID rows of the rates, as in release 1.6 (signoff/pending).
@@ -1048,12 +1067,14 @@ are built, not committed.
 
 Every layout rebuilds from committed files, and no database, netlist or DEF
 is committed. Each release is rebuilt and signed off from its own commit, in a
-clean checkout with an empty build folder, by ``make signoff``:
+clean checkout with an empty build folder, by ``make signoff``. Release 1.7's
+run T ran at commit 2a0d5d3, whose RTL, constraints and flow are those of
+c366a98:
 
 ===========  ========  =======================================  =================================
 Release      Commit    Command in a checkout of the commit      Final DEF
 ===========  ========  =======================================  =================================
-1.7          c366a98   ``make signoff``                         9ae58acb... (run S)
+1.7          c366a98   ``make signoff``                         9ae58acb... (runs S and T)
 1.6          7b981ce   ``make signoff``                         bd8890d6... (run S)
 1.5          e7be9bc   ``make signoff``                         46ca8954... (run S)
 1.4          6b8b90f   ``make signoff``                         c9b745ff... (run S)

@@ -144,8 +144,9 @@ order17-5 are the second form: release 1.6's flow (placed 75.4%), the placer
 keeping no buffers (75.3%), the repairs capped at 75% of the core (74.5%), and
 capped at the floorplan check's limit (74.9%), whose slacks are the flow's at
 global route; their areas are the placed design areas with the SRAMs and taps.
-Rel17-1 is the layout of release 1.7 (run R, final DEF 9ae58acb...), the flow of
-order17-5; its slacks are sign-off's worst setup (SS) and hold (FF).
+Rel17-1 is the layout of release 1.7 (runs R, S and T, final DEF
+9ae58acb...), the flow of order17-5; its slacks are sign-off's worst setup (SS)
+and hold (FF).
 
 The sign-off runs have records of their own: First whole sign-off run (route-3,
 commit 2663db7, SIGNOFF FAIL, and the follow-up run of the failed checks),
@@ -154,7 +155,7 @@ Sign-off of the layout with 32 entries (runs E and F, route-4), Sign-off of
 release 1.2 (runs M and N, area-2), Sign-off of release 1.3 (runs O and P,
 rate13-4), Sign-off of release 1.4 (runs R, S and T, rel14-1), and Sign-off of
 release 1.5 (runs R and S, rel15-1), and Sign-off of release 1.6 (runs R, S, T
-and U, rel16-1), and Sign-off of release 1.7 (runs R and S, rel17-1). The workload
+and U, rel16-1), and Sign-off of release 1.7 (runs R, S and T, rel17-1). The workload
 rate at each list size and the scan chain order have records of their own as
 well (Workload rate at each list size; Scan chain order and hold cells of
 tx_sched).

@@ -230,14 +230,45 @@ hour of it. Beside it the scan shift, the four-state reset run, the order tests
 and the full rate run with the port trace passed: 22 runs, 45,216,449 edges,
 every port equal to release 1.7's reference, the same rate figures as above.
 The session ended while run S ran make grade-851, so that step and the own
-checks after it did not end in run S. On the working build of the same final
-DEF the own checks passed (report-clocks, bus-plan with 38 buses,
-handoff, worst-paths, power-report at 155.646 mW, timing-groups, report-cells,
-hold-groups, and the DRC draw of seed 2 on 126 of 630 windows; the draw of
-seed 3 did not end), and OpenSTA timed the
-layout at 851 ps: every
-endpoint meets, the worst at +68.6 ps (cmpl_ready to the completion queue
-head).
+checks after it did not end in run S.
+
+Run T, ``make signoff`` on a clean checkout of commit 2a0d5d3 beside the
+locked limits with an empty build folder, ran to its end in 258 minutes.
+Commit 2a0d5d3 holds the RTL, constraints and flow of c366a98. It built the
+same final DEF (9ae58acb...), and its sign-off run ended in ``SIGNOFF PASS
+tx_sched: 29 passed`` after 5,798 s (lock 3 of 3, goals 10 of 10, record 22 of
+22). Sign-off's timing group at 851 ps (make grade-851, 3,932 s) passed all 8
+of its checks::
+
+   PASS  slack        36 of 36 items passed, 875 s
+   PASS  corners      11 of 11 items passed, 875 s
+   PASS  exceptions   3 of 3 items passed, 3928 s
+   PASS  clocks       16 of 16 items passed, 3932 s
+   PASS  sdc          21 of 21 items passed, 3932 s
+   SIGNOFF PARTIAL tx_sched (not signed off): 8 passed; not run: lock, design, ...
+
+The partial verdict is that of a run with ``--only``. Its figures at 851 ps:
+
+=========  ==========  =========  ==============
+Corner     Setup       Hold       Shift setup
+=========  ==========  =========  ==============
+SS         +69.8 ps    +30.6 ps   +7,308.1 ps
+TT         +151.5 ps   +18.1 ps   +7,482.6 ps
+FF         +199.8 ps   +12.3 ps   +7,572.2 ps
+=========  ==========  =========  ==============
+
+OpenSTA had read +68.6 ps at SS on the same layout (make timing-groups at 851
+ps). The own checks of run T passed with the figures of the working build:
+setup by path group (worst +17.6 ps, cmpl_ready), the SLVT share (16.83%), the
+clock reports, the bus plan (38 buses), the hand-off views and their check,
+the worst paths, the power report (155.646 mW) and the hold cells (5,043), and
+two more DRC draws (seeds 2 and 3, 126 of 630 windows each, no marker judged).
+Beside the sign-off run, the scan shift, the four-state reset run, the order
+tests and the full rate run with the port trace passed (22 runs, 45,216,449
+edges, 3,851 s).
+
+CI (.ci/run) passed on a clean checkout of 2a0d5d3 with an empty HOME in
+4,533 s beside run T; it had passed in 3,421 s when that commit landed.
 
 7. Unchecked
 ============
@@ -247,6 +278,7 @@ head).
 * The cause of the larger hold cell count and of the lower input slack.
 * The sign-off mutant runs use the locked testbench only; survivor 2 was
   checked against make order-tests by hand, not by the sign-off command.
-* Sign-off's timing group at 851 ps (make grade-851) on release 1.7.
+* Where CI's time grew from 1,780 s on release 1.6 to 3,421 s, against its
+  aim of 30 minutes.
 * The scan_en budget of the functional mode is timed by no mode, since that
   mode holds scan_en at 0; the documents give scan_en no functional budget.
